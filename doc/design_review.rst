@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the
+requirements and the plan. Each finding below names the failing case, the fix that went into the specification,
+and the test or run that covers it. The last column says where the coverage stands today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - R1
+     - high
+     - Job A is aborted after its last candidate has issued. It reports at once, its slot is freed and job C
+       takes it. A's last candidate then reaches the compare and presents a second result for A, or one for C.
+       Separately, an abort at zero credits could not both report at once and wait for a credit.
+     - Candidates carry slot and generation bit, and candidates of an ended job change nothing. An aborted job
+       waits for a credit like any other. The abort window is stated in cycles, and an abort that meets the
+       presentation of its job's result is ignored.
+     - Bench run ``abort``: one trial for every cycle from JOB beat to result, at zero credits and with a result
+       waiting, then slot reuse, one result per tag and the next job's cost.
+     - run exists, see runs/
+   * - R2
+     - high
+     - With two slots, one-candidate 8x8 jobs run at one candidate per 45 to 60 cycles, not one per 16.
+     - Four slots. No gap while 16k(S - 1) + 16 >= T + 22, and the rate of smaller jobs is specified.
+     - Bench runs ``workload`` (16-candidate CUs) and ``small_masks`` (1, 2 and 4 candidates).
+     - run exists, see runs/
+   * - R3
+     - high
+     - Lane k's east half and lane k+1's west half form one 915 ps path. With 330 ps port delays each half may take
+       585 ps, so an abutted pair fails by about 165 ps while each lane passes alone.
+     - The stream ports are constrained with 613 ps (943 - 330) of input and output delay.
+     - SDC review by sign-off's timing check, then the two-instance flat timing and the model-against-flat
+       comparison.
+     - SDC in place; pair timing not yet run
+   * - R4
+     - medium
+     - A 4x4 tie between non-transposed mode 5 and transposed mode 2 went to mode 5, against the rule that a tie
+       goes to the lower mode.
+     - c = 2 * mode + transposed, so a tie goes to the lower mode and then to the non-transposed form.
+     - tests/cases/tie (weights chosen so both costs are equal), applied by bench run ``vectors``.
+     - run exists, see runs/
+   * - R5
+     - high
+     - JOB C is dropped with the slots full and its ORIG beats land in job B. A job whose originals never arrive
+       holds its slot and blocks weight writes.
+     - ORIG beats carry tag and beat index and are matched to a held job. Unmatched or repeated beats are dropped
+       and flagged. A job starts only with all its originals, an abort ends one that waits, and clearing enable
+       stops new jobs only.
+     - Bench run ``orig_errors``.
+     - run exists, see runs/
+   * - R6
+     - high
+     - An idle lane holds credits with the cost unit's gate closed. A core reset passes, but the gated flops see no
+       edge, so the credit count survives the reset.
+     - Clock gates are held open in reset. Valid, acknowledge, credit and port flip-flops sit on the ungated clock.
+     - Bench run ``core_reset`` (reset of an idle lane that holds credits), the four-state reset simulation and
+       gate-level runs from random starts.
+     - bench run exists; four-state simulation not yet run
+   * - R7
+     - high
+     - A LAMBDA write waits for a job. cfg_rst_n is pulsed and the master starts a STATUS read in the first cycle
+       after. The core later performs the stale write and raises its acknowledge, which answers the read.
+     - The configuration reset is synchronized into the core, cancels an access not yet performed and clears the
+       core's acknowledge. The cfg_clk side forwards a new request only when the core's handshake reads idle.
+     - Bench run ``cfg_reset``.
+     - run exists, see runs/
+   * - R8
+     - medium
+     - After core_rst_n rises, a credit or LINE beat in the third cycle is taken by some lanes and not by others,
+       and a refused credit is lost.
+     - doc/interface.rst gives the edge table: edges 1 and 2 ignored, 3 undefined, 4 and later taken.
+     - Bench run ``core_reset``: a credit and a LINE beat in each of the first five cycles after release.
+     - run exists, see runs/
+   * - R9
+     - high
+     - A north-to-south trunk takes about 110 ps at SS, so the stream and decision registers see the clock about
+       110 ps apart, beyond 80 ps of skew and sign-off's port-register window.
+     - A trunk to the core's centre, equal delay to every unit gate, one target latency for every subtree, and the
+       insertion-delay sum shown in the specification.
+     - Clock tree run with arrivals at every gate and port register at SS, TT and FF, sign-off's clock checks and
+       the project's insertion and skew script.
+     - not yet run
+   * - R10
+     - high
+     - cfg_rdata is held in core flip-flops but budgeted on cfg_clk, so every core edge near a cfg_clk edge fails
+       setup, and clock groups would remove the bound.
+     - Every control input is captured and every control output driven by cfg_clk flip-flops. The core samples held
+       cfg_clk registers under a qualified crossing.
+     - Sign-off timing and crossings in mode func on every control port, and the model-against-flat comparison.
+     - not yet run
+   * - R11
+     - medium
+     - The east column stacks 84 + 21.6 + 46.8 = 152.4 um under a 25 um top band in a 185 um core, leaving 7.6 um
+       for all halos.
+     - A top band of about 14 um, halos of at least 4 um, and the column sums in the specification.
+     - The floorplan script with its halos, check_placement, and the CI floorplan check.
+     - see runs/
+   * - R12
+     - medium
+     - The outline was to be fixed before W and without scan flip-flops, which moves utilization from 54% to 56%.
+     - W is settled first. Utilization is counted at the floorplan with scan flip-flops, taps and macros, before
+       repair buffers.
+     - The floorplan script's utilization count and sign-off's utilisation_pct.
+     - see runs/
+   * - R13
+     - medium
+     - Nothing stood between the decision flip-flops and their pins, sign-off wants a buffer at each switching
+       port, and SDFHx1 has only QN.
+     - A buffer at every port pin, fed by its flip-flop within a few microns, counted in the 300 ps.
+     - Sign-off's electrical check and the decision paths at SS.
+     - see runs/
+   * - R14
+     - low
+     - The largest cost was given as 71,155,776. The right value is 71,155,712.
+     - Corrected, and 27 bits still suffice.
+     - Bench run ``extremes`` (samples 0 against 1023, full rate table and lambda) and tests/cases/extremes.
+     - run exists, see runs/
+
+No finding eased a requirement.

@@ -1,0 +1,419 @@
+Interface of mip_lane
+=====================
+
+This document gives everything that is seen at the ports and registers of the lane, in enough detail to verify the
+design from it. Sizes assume the build parameter ``RESIDUAL_WIDTH`` (W) of 4, the value the lane is built with.
+Where a rule depends on W it is written with W.
+
+Ports
+-----
+
+All ports are single-bit or packed vectors. Inputs on ``core_clk`` are sampled at its rising edge, and outputs on
+``core_clk`` change only after its rising edge. A "cycle" is one ``core_clk`` period, and "the value in cycle k" is
+the value sampled at the rising edge that ends cycle k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 
+     - north
+     - core clock, 1.06 GHz
+   * - ``cfg_clk``
+     - in
+     - 
+     - north
+     - configuration clock, 250 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - async
+     - north
+     - core domain reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - north
+     - configuration domain reset, active low
+   * - ``str_in_valid``, ``str_in_data[111:0]``
+     - in
+     - core
+     - west
+     - stream beat from the west neighbour
+   * - ``str_out_valid``, ``str_out_data[111:0]``
+     - out
+     - core
+     - east
+     - the same beat one cycle later, to the east neighbour
+   * - ``dec_valid``, ``dec_tag[7:0]``, ``dec_mode[4:0]``, ``dec_cost[26:0]``
+     - out
+     - core
+     - south
+     - one result per accepted job
+   * - ``dec_abort``, ``dec_abort_tag[7:0]``
+     - in
+     - core
+     - south
+     - ends the held job with this tag
+   * - ``dec_credit``
+     - in
+     - core
+     - south
+     - returns one result credit
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
+     - in
+     - cfg
+     - north
+     - register access request
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - cfg
+     - north
+     - register access acknowledge and read data
+   * - ``scan_en``, ``scan_in[8:0]``
+     - in
+     - 
+     - north
+     - scan shift enable and chain inputs, low in functional use
+   * - ``scan_out[8:0]``
+     - out
+     - 
+     - north
+     - chain outputs
+
+Stream
+------
+
+The stream is valid-only and can't be stalled. Every beat on ``str_in_*`` appears unchanged on ``str_out_*`` in the
+next cycle, whether or not this lane uses it. When ``str_in_valid`` is low, ``str_out_valid`` is low in the next
+cycle and ``str_out_data`` is undefined. The lane decodes the beat from its output register, so what the lane
+takes in cycle k+1 is the beat that was on ``str_in_*`` in cycle k.
+
+Every beat starts with a kind and a lane field. JOB and ORIG beats are for the lane whose ``CTRL.lane`` equals the
+lane field. LINE and CTU beats are for every lane, and their lane field is ignored. Bits not listed are ignored.
+
+.. list-table:: Common fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - [111:110]
+     - kind
+     - 0 JOB, 1 ORIG, 2 LINE, 3 CTU
+   * - [109:107]
+     - lane
+     - 0 to 7
+
+.. list-table:: JOB beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [106:99]
+     - tag
+     - job tag, returned on ``dec_tag``
+   * - [98:97]
+     - size
+     - 0 for 4x4, 1 for 4x8 (4 wide, 8 tall), 2 for 8x4, 3 for 8x8
+   * - [96:85]
+     - x
+     - picture column of the CU's left edge, a multiple of 4 below 3840
+   * - [84:78]
+     - y
+     - row of the CU's top edge inside the CTU, a multiple of 4 below 128
+   * - [77:72]
+     - qp
+     - luma QP (QpY), 0 to 63
+   * - [71]
+     - top_available
+     - the row above the CU may be used
+   * - [70]
+     - left_available
+     - the column left of the CU may be used
+   * - [31:0]
+     - mask
+     - bit c requests candidate c
+
+.. list-table:: ORIG beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [106:99]
+     - tag
+     - tag of the job the samples belong to
+   * - [98:96]
+     - beat
+     - beat index, 0 to N/8 - 1 for a CU of N samples
+   * - [79:0]
+     - samples
+     - eight original samples, sample i in bits [10i+9:10i]
+
+The samples of a CU of width w are numbered in raster order, n = y * w + x, and beat b carries samples 8b to 8b+7.
+A 4x4 CU has 2 beats, 4x8 and 8x4 have 4, and 8x8 has 8.
+
+.. list-table:: LINE beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [106:98]
+     - group
+     - 0 to 479, covering picture columns 8 * group to 8 * group + 7
+   * - [79:0]
+     - samples
+     - sample i (column 8 * group + i) in bits [10i+9:10i]
+
+.. list-table:: CTU beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [106]
+     - side
+     - 0 for the top row, 1 for the left column
+   * - [105:101]
+     - word
+     - 0 to 31, covering positions 4 * word to 4 * word + 3
+   * - [39:0]
+     - samples
+     - sample i (position 4 * word + i) in bits [10i+9:10i]
+
+Neighbour samples
+-----------------
+
+The lane keeps two neighbour stores, which the SoC writes through the stream with final reconstructed samples.
+The line store holds the bottom row of the CTU row above, for the whole 3840-wide picture (LINE beats). The CTU
+store holds, for the CTU being coded, the row of reconstructed samples directly above the current position at each
+of the 128 columns of the CTU (side 0) and the column directly to its left at each of the 128 rows (side 1) (CTU
+beats). Position p of side 0 is column ``x mod 128`` of the CTU, and position p of side 1 is row y.
+
+For a job of width w and height h, the reference samples are taken as follows:
+
+* ``refT[i]`` for i = 0 to w - 1 is line store column x + i when y = 0, and CTU store side 0 position
+  ``(x mod 128) + i`` otherwise.
+* ``refL[j]`` for j = 0 to h - 1 is CTU store side 1 position y + j.
+
+Unavailable references are substituted as the standard's reference sample substitution gives them when the
+above-left sample is also unavailable: with neither side available every reference is 512, with only the top
+available every ``refL[j]`` equals ``refT[0]``, and with only the left available every ``refT[i]`` equals
+``refL[0]``.
+
+The references of a job are read from the stores when its JOB beat is accepted. A job sees every LINE and CTU
+write that is on the stream before its JOB beat and none that follows it, whatever the spacing. The lane keeps
+the stores in stream order with an operation queue of 16 entries for the CTU store. A CTU write that finds the
+queue full is dropped and sets ``STATUS.neighbour_overflow``. The queue can only fill when more than four jobs
+are accepted within about 16 cycles with CTU beats between them, which a four-slot lane never needs.
+
+Jobs and candidates
+-------------------
+
+A JOB beat is accepted when its lane field equals ``CTRL.lane``, ``CTRL.enable`` is set, a job slot is free, no
+held job has the same tag, and its mask requests at least one candidate of its size. Otherwise it is dropped and
+sets a sticky STATUS bit (see the register table). A job is held from its acceptance until its result is
+presented. The lane holds four jobs at once. Clearing ``CTRL.enable`` stops new jobs only.
+
+An ORIG beat is matched to a held job that has not ended by its lane field and tag. A beat whose tag matches no
+such job, whose index is out of range for the job's size, or whose index has already arrived for that job is
+dropped and sets ``STATUS.orig_unmatched`` or ``STATUS.orig_repeated``. A job starts its first candidate only
+when all its ORIG beats have arrived.
+
+Candidate c is ``2 * mode + transposed``, so c runs from 0 to 31 for a 4x4 CU (sizeId 0, 16 modes) and from 0 to
+15 for the other sizes (sizeId 1, 8 modes). Mask bits above the size's last candidate are ignored. A job's
+candidates run in increasing c over its set mask bits. Among the jobs whose samples are complete, the one
+accepted first starts first, and a job runs all its candidates before the next job starts. The lane starts one candidate every 64 / W cycles (16 at W = 4), whatever the CU size, and
+the next job's first candidate follows the previous job's last one with no gap when the next job is ready.
+
+The cost of a candidate is ``SSE + ((lambda * R) >> 8)``. SSE is the sum over the CU of the squared difference
+between the original and the reconstructed samples. R is the sum over all coefficients of
+``RATE[min(|level|, 15)]``. Prediction, transform, quantization, dequantization and reconstruction are given in
+the specification. The job's result is the candidate with the lowest cost, and a tie keeps the lower c.
+
+Results
+-------
+
+Every accepted job gives exactly one result: ``dec_valid`` high for one cycle with the job's tag on ``dec_tag``, the
+best candidate on ``dec_mode`` and its cost on ``dec_cost``. An aborted job gives ``dec_mode`` 0 and ``dec_cost``
+all ones (134,217,727), which no real cost reaches. At most one result is presented in a cycle. A job's result
+becomes ready when its last candidate has been judged, or when the job is aborted. Ready results are presented in
+the order in which they became ready. If a candidate's judgement and an abort make two results ready in one cycle,
+the judged job goes first.
+
+A result is presented only while the lane holds a credit. The credit count starts at zero after a core reset. A
+high ``dec_credit`` in cycle k adds one credit, which can be used for a result presented in cycle k + 3 or later.
+A presented result uses one credit. The count saturates at 15, and a credit returned at 15 is lost and sets
+``STATUS.credit_overflow``.
+
+``dec_abort`` high in cycle k with ``dec_abort_tag`` T ends the job with tag T if its JOB beat was on ``str_in_*``
+in cycle k - 1 or earlier and its result is not presented in cycle k + 2 or earlier. An abort that finds no such
+job is ignored. An ended job starts no further candidate, and candidates of it that are already in flight change
+nothing. The job's result is then presented as aborted when a credit allows, and its slot is freed then.
+
+Job slot numbers, the buffer of the best candidate and the generation of a slot are internal, but the slot
+result registers show them for reading the candidate store.
+
+Latency and rate
+----------------
+
+The candidate latency is counted from the cycle in which a one-candidate 8x8 JOB beat is on ``str_in_*``, followed
+in the next eight cycles by its eight ORIG beats, to the cycle in which its result is on ``dec_*``, with credits
+held and no other work in the lane. The limit is 40 + 320 / W cycles, 120 at W = 4.
+
+In a sustained run of 8x8 jobs of 16 candidates each, a job's result follows the previous one every 1024 / W
+cycles (256 at W = 4). With S = 4 slots, k candidates a job and a latency T from a job's last issue to its result,
+the lane runs without gaps while 16k(S - 1) + 16 >= T + 22, so every job of three or more candidates runs at
+the full rate. Jobs of one or two candidates are limited by the four slots to one job every (T + 22) / 4 cycles.
+
+Control port
+------------
+
+The control port is a four-phase handshake on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid
+from the cycle in which ``cfg_ack`` is high until ``cfg_req`` falls. The master then lowers ``cfg_req``, the lane
+lowers ``cfg_ack``, and only then may the next request start. Every control input is captured and every control
+output is driven by ``cfg_clk`` flip-flops.
+
+Addresses are in 32-bit words. Writes to unused addresses are acknowledged and ignored, and reads return 0.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000 to 0x1FF
+     - WEIGHT
+     - read and write when idle
+     - bit 8 is the matrix lane, bits 7:1 the word, bit 0 the half; low half (bits 31:0) first, high half (bits 63:32, of which 55:32 are used) second; the write of the high half stores the word
+   * - 0x200
+     - CTRL
+     - read, write
+     - bit 0 enable, bits 6:4 lane; reset 0
+   * - 0x201
+     - STATUS
+     - read, write 1 to clear
+     - sticky error bits, see below; reset 0
+   * - 0x202
+     - LAMBDA
+     - read, write when idle
+     - bits 15:0 lambda; reset 0
+   * - 0x210 to 0x21F
+     - RATE[0..15]
+     - read, write when idle
+     - bits 7:0 rate of a level magnitude of 0 to 15 (15 stands for 15 and more); reset 0
+   * - 0x220 to 0x223
+     - SLOT_RESULT[0..3]
+     - read
+     - bit 31 valid, bit 30 aborted, bits 26:24 buffer, bits 20:16 candidate, bits 7:0 tag of the result last presented from this slot
+   * - 0x800 to 0x9FF
+     - STORE
+     - read
+     - candidate store: bits 8:6 buffer, bits 5:3 word, bits 2:0 the 32-bit part (part 0 is bits 31:0)
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - slots_full
+     - a JOB beat for this lane is dropped because four jobs are held
+   * - 1
+     - tag_in_use
+     - a JOB beat is dropped because a held job has its tag
+   * - 2
+     - empty_mask
+     - a JOB beat is dropped because it requests no candidate of its size
+   * - 3
+     - orig_unmatched
+     - an ORIG beat for this lane matches no held job that has not ended, or its index is out of range
+   * - 4
+     - orig_repeated
+     - an ORIG beat repeats an index that has already arrived
+   * - 5
+     - credit_overflow
+     - a credit is returned while the count is 15
+   * - 6
+     - neighbour_overflow
+     - a CTU write is dropped because the operation queue is full
+
+A JOB beat dropped while CTRL.enable is clear, or for another lane, sets no bit.
+
+"Write when idle" means that the write is performed, and acknowledged, only in a cycle in which the lane holds no
+job. To be sure that such a write completes, the SoC clears ``CTRL.enable`` and lets the held jobs report. A job
+accepted after the write is performed uses the new value. Reads and writes of CTRL and STATUS and all reads are
+performed at once, except reads of WEIGHT, which also wait for idle because the matrix unit owns the weight
+memories while jobs are held.
+
+Weights
+~~~~~~~
+
+Each matrix lane has a weight memory of 128 words, and a word holds eight 7-bit weights, weight k in bits
+[7k+6:7k]. Output sample j of a candidate (j = 0 to 15, see the specification) is computed by matrix lane
+``j mod 2``, and its weights ``mWeight[i][j]`` for inputs i = 0 to 7 are found as follows:
+
+* sizeId 1, mode m (0 to 7): word ``64 + 8m + floor(j / 2)``, weight k = i.
+* sizeId 0, mode m (0 to 15): word ``4m + floor(j / 4)``, weight k = i + 4 * (floor(j / 2) mod 2), for i = 0 to 3.
+
+Candidate store
+~~~~~~~~~~~~~~~
+
+The store has 8 buffers of 8 words of 256 bits. A candidate that is judged best for its job keeps its buffer
+until a later candidate of the job beats it, and after the result is presented, until the first candidate of the
+slot's next job has been judged. SLOT_RESULT[s] then names the buffer. Words 0 to 3 hold the levels, 16 to a word,
+as 16-bit two's complement numbers, level n in word ``floor(n / 16)`` bits [16(n mod 16)+15:16(n mod 16)]. Levels
+are numbered in column order, ``n = x * h + y`` for coefficient column x and row y of a CU of height h. Words 4 to 6
+hold the reconstructed samples, 24 to a word, sample n (raster order) in word ``4 + floor(n / 24)`` bits
+[10(n mod 24)+9:10(n mod 24)]. Words and bits beyond the CU's size are undefined.
+
+Resets
+------
+
+Each domain has its own reset input, which is synchronized inside that domain. Let edge 1 be the first rising
+edge of the domain's clock after its reset input rises.
+
+.. list-table:: After ``core_rst_n`` rises
+   :header-rows: 1
+
+   * - edge
+     - stream beats, credits, aborts, control accesses
+   * - 1 and 2
+     - ignored
+   * - 3
+     - either ignored or taken, depending on when the synchronizer resolves, so the SoC must send nothing
+   * - 4 and later
+     - taken
+
+While ``core_rst_n`` is low, and from the third ``core_clk`` edge after it falls, ``str_out_valid`` and
+``dec_valid`` are low and the lane takes nothing from the stream. A core reset drops every held job and every
+credit, empties the neighbour queue, and sets CTRL, STATUS, LAMBDA, RATE and SLOT_RESULT to 0, so the lane is
+disabled afterwards. The weight, neighbour and candidate memories keep their contents. A control request that is
+pending when the core reset starts is performed after it ends. A request whose acknowledge had not yet reached the
+``cfg_clk`` side may be performed again, which is harmless because every access is idempotent.
+
+A configuration reset alone returns ``cfg_ack`` to low and the handshake to idle within three ``cfg_clk`` edges
+after ``cfg_rst_n`` falls. The reset also reaches the core domain through its own synchronizer, where it cancels an
+access that has not been performed (a write waiting for idle is dropped) and clears the core's acknowledge. An
+access that was already performed stays done. After the reset the port takes a new request, raised in any cycle
+from edge 1 on, but forwards it to the core only once the core's handshake reads idle, so a stale acknowledge can
+never answer it.
+
+Scan
+----
+
+With ``scan_en`` high the flip-flops form nine chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 hold
+``core_clk`` flip-flops and chain 8 holds ``cfg_clk`` flip-flops. The chain order is written by the layout flow.
+Every unit clock gate is open while ``scan_en`` is high. ``scan_en`` must be low in functional use. In the RTL
+``scan_out`` is tied low, and the chains are stitched after placement.

@@ -1,0 +1,274 @@
+Melkite-MIP lane specification
+==============================
+
+The lane ``mip_lane`` scores matrix-weighted intra prediction (MIP) candidates for 10-bit luma coding units (CUs)
+of 4x4, 4x8, 8x4 and 8x8. For each job it predicts every requested candidate, codes the residual with a 4- or
+8-point DCT-II and a scalar quantizer, reconstructs it exactly as a VVC decoder would, and reports the candidate
+with the lowest rate-distortion cost. It is one hard macro on ASAP7 at 1.06 GHz. The SoC places eight identical
+instances abutted in a row, so the macro forwards the stream from its west edge to its east edge.
+
+The ports, stream beats, registers and reset behaviour are in doc/interface.rst, and the arithmetic in
+doc/algorithm.rst. doc/units.rst gives the signals between the units. This document covers the structure,
+clocking, memories, floorplan and the budgets that size them.
+
+Build parameter
+---------------
+
+The residual-path width ``RESIDUAL_WIDTH`` (W) is the number of samples or coefficients that the residual path
+handles each cycle. W may be 2, 4 or 8, since it must divide the 16 samples of the smallest CU. The lane is built
+with W = 4, because the first synthesis at that width came nearest the planned 52,000 cells (runs/ has the
+counts). All figures below are for W = 4.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - mode ``func``
+     - mode ``shift``
+   * - core
+     - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+   * - configuration
+     - ``cfg_clk``
+     - 4 ns (250 MHz), asynchronous to core
+     - 10 ns, asynchronous to core
+
+In shift mode the tester drives both clocks at 100 MHz with ``scan_en`` high. The nine scan chains never mix the
+domains, so no lockup latch is needed. Timing uses 28 ps of setup and 8 ps of hold uncertainty and 5% OCV derates
+on cells and nets. The SRAM views exist only at the typical corner, so the SRAM cells get 10% derates, and every
+figure that rests on them is an estimate.
+
+Each domain has its own active-low reset input, which passes a two-flop synchronizer inside its domain and then
+resets flip-flops synchronously. The kit's scan flip-flops have no asynchronous reset, so no functional
+flip-flop uses one. Datapath flip-flops have no reset. Every valid, acknowledge and credit flip-flop has one and
+sits on the ungated clock. A synchronous reset needs clock edges, so every unit's clock gate is held open while its
+domain's reset is asserted. The edge from which transfers are taken after a reset is given in doc/interface.rst.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work at W = 4
+   * - stream port
+     - ``stream_port``
+     - forward register and beat decode
+   * - job intake
+     - ``job_intake``
+     - four job slots with their originals and references, ORIG matching, candidate scheduling
+   * - neighbour memories
+     - ``line_memory``, ``ctu_memory``
+     - LINE and CTU writes, reference reads, the CTU operation queue
+   * - boundary
+     - ``boundary_unit``
+     - reference substitution and the reduced boundary
+   * - matrix
+     - ``matrix_unit``
+     - two 8-tap dot-product lanes, offset, shift and clip, two reduced samples a cycle
+   * - upsampler
+     - ``upsampler`` (two instances)
+     - transposition, horizontal then vertical interpolation, W samples a cycle
+   * - forward transform
+     - ``forward_transform``
+     - residual, row DCT, transpose, column DCT
+   * - quantizer
+     - ``quantizer``
+     - four multipliers, offset 171/512, levels and rate lookup
+   * - inverse transform
+     - ``inverse_transform``
+     - dequantization, column and row inverse DCT with the standard's clipping, reconstruction
+   * - cost
+     - ``cost_unit``
+     - SSE, rate sum, lambda product, best compare-and-update, results, credits and aborts
+   * - candidate store
+     - ``candidate_store``
+     - levels and reconstruction of candidates in flight and of each slot's best
+   * - control
+     - ``control_port``
+     - ``cfg_clk`` handshake, crossing, register file, weight loads
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_*``, ``clock_gate`` and ``sync_cell``. One
+clock gate serves each unit, with its test enable tied to ``scan_en``.
+
+Pipeline and rates
+------------------
+
+An 8x8 candidate moves through the residual path at W samples a cycle, so a new one starts every 64 / W = 16
+cycles and the 16 candidates of an 8x8 CU take 1,024 / W = 256 cycles. Smaller CUs use the same issue slot and
+leave idle cycles behind them. Each 2-D transform needs a whole block before its second pass, so each transpose
+buffer alternates its write and read direction between blocks. The inverse transform takes the forward column
+order unchanged, so only the two transposes and the final row drain add a whole block of latency. The prediction
+travels as the 4x4 reduced block (160 bits) and is interpolated again at reconstruction by a second upsampler,
+which costs an upsampler but saves a 64-sample delay line for every candidate in flight.
+
+The latency limit is 40 + 320 / W = 120 cycles for a one-candidate 8x8 job (doc/interface.rst gives the exact
+count). The plan splits it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - stream register, intake and the last of eight ORIG beats
+     - 10
+   * - reference read and boundary, overlapped with the ORIG beats
+     - 0
+   * - matrix (8 cycles of products and the pipeline)
+     - 12
+   * - forward rows and first transpose
+     - 16
+   * - column DCT, quantization and dequantization
+     - 8
+   * - inverse columns and second transpose
+     - 16
+   * - inverse rows (the final drain)
+     - 16
+   * - reconstruction, SSE and cost
+     - 10
+   * - total, leaving 30 cycles for pipeline registers
+     - 88
+
+The measured figure is the bench's ``candidate_latency``. The next job's first candidate follows the previous
+job's last one with no gap while the slots hold enough work. With S slots, k candidates a job and T cycles from a
+job's last issue to its result, a job's slot is freed T cycles after its last issue, and the job that then takes
+the slot needs about 22 cycles to arrive and be ready. The other S - 1 slots keep the path busy for 16k(S - 1)
+cycles, plus the 16 of the last issue, so the lane runs without gaps while 16k(S - 1) + 16 >= T + 22. At S = 4 and
+T near 98, every job of three or more candidates runs at the full rate.
+
+Cost width
+----------
+
+The largest SSE of an 8x8 CU is 64 * 1023^2 = 66,977,856. The largest rate is 64 * 255 = 16,320, and
+(65535 * 16,320) >> 8 = 4,177,856. The sum, 71,155,712, is below 2^27 = 134,217,728, so ``dec_cost`` has 27 bits
+and its all-ones value marks an aborted job.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_weights0``, ``u_weights1``
+     - fakeram7_128x64
+     - 2,048 MIP weights, eight 7-bit weights a word, one memory for each matrix lane
+   * - ``u_line0``, ``u_line1``
+     - fakeram_256x128
+     - the line above the CTU row for a 3,840-wide picture, one 8-sample group (80 bits) a word, bank = bit 0 of
+       the group index, 240 words each
+   * - ``u_ctu``
+     - fakeram_256x64
+     - the CTU's row above and column left, four samples (40 bits) a word, 64 words of 256 used, because no
+       smaller macro of this width exists
+   * - ``u_cand``
+     - fakeram7_64x256
+     - levels and reconstruction, eight buffers of eight words
+
+The standard's weight tables are loaded through the control port and are not part of the design. The kit has no
+model for fakeram7_128x64 and fakeram7_64x256, so sim/ holds our own.
+
+Timing budgets
+--------------
+
+Stream. Lane k's east half and lane k+1's west half form one register-to-register path of 943 - 28 = 915 ps.
+Each lane assumes that its neighbour's half takes 330 ps, so each half must itself fit 330 ps. The constraints
+therefore set 613 ps (943 - 330) of input and output delay on the stream ports, which the specification's limits
+allow. Each half keeps about 300 ps for about 58 um of wire, a flip-flop, the port buffer and the derates.
+
+Decision interface. After 615 ps of external delay and 28 ps of uncertainty, 300 ps remain for clock-to-output
+(81 ps for SDFHx1 at SS with derate), the port buffer and the wire to the south edge, or for the wire and setup on
+the way in. Every decision output is driven by a buffer at its pin, fed by its flip-flop within a few microns, and
+every decision input drives one buffer at its pin and then a flip-flop. The clock tree must place these flip-flops
+within sign-off's port-register window of the mean arrival.
+
+Control and scan. 1.8 ns of a 4 ns or 10 ns period leaves more than 2 ns inside the macro. Every control input is
+captured and every control output driven by ``cfg_clk`` flip-flops, so these budgets are all on ``cfg_clk``.
+
+Clock tree
+----------
+
+The core clock enters at the middle of the north edge and runs on a placed trunk on M5 and M6 to the core's
+centre. From there a balanced tree reaches every unit clock gate with equal delay, and each gate's subtree is
+built to one common target latency, with the short ones padded. The insertion delay at SS is the sum below, which
+must stay at or under 350 ps, with at most 80 ps of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate at SS (ps)
+   * - port buffer
+     - 25
+   * - trunk to the centre, about 95 um
+     - 60
+   * - distribution to the unit gates
+     - 60
+   * - clock gate
+     - 40
+   * - subtree to the flip-flops
+     - 120
+   * - total
+     - 305
+
+The port registers on the west, east and south edges hang on leaves within sign-off's port-register window of
+the mean arrival. The SRAM clock pins join the register tree after it is built. The configuration clock serves
+only the north band. The measured figures come from the clock tree run in runs/.
+
+Floorplan
+---------
+
+The outline is 1:1.6, width to height, at 54% starting utilization. Utilization is counted at the floorplan as
+standard cells with scan flip-flops swapped in, taps and macros, over the core, before any repair buffer. The
+macros total 5,790 um2. With the plan's 5,700 um2 of cells and 420 um2 more for scan flip-flops the core comes to
+about 118 x 190 um. The floorplan script computes the outline from the synthesized netlist and prints it.
+
+Data flows from north to south. The top band, about 14 um tall, holds the stream pins on both side edges (113
+pins at two track pitches on M4 and M6 take about 11 um), the stream register at mid-width, the control port under
+its pins, and the job intake. Below it the two line banks stand flush with the west and east edges, pins facing
+inward, with the boundary unit between them. The weight SRAMs sit under the line banks on either edge with the
+matrix unit between them. The forward transform and quantizer fill the middle of the core, with the inverse
+transform under them. The candidate store stands on the east edge in the lowest third, next to reconstruction,
+and the CTU memory on the west edge. The cost unit and the result, abort and credit flip-flops sit on the south
+edge, each within a few microns of the buffer at its decision pin.
+
+.. list-table:: Side columns (heights in um)
+   :header-rows: 1
+
+   * - column
+     - contents
+     - sum
+   * - west
+     - top band 14, halo 4, u_line0 84, halo 4, u_weights0 21.6, halo 4, u_ctu 42, halo 4
+     - 177.6
+   * - east
+     - top band 14, halo 4, u_line1 84, halo 4, u_weights1 21.6, halo 4, u_cand 46.8, halo 4
+     - 182.4
+
+Both fit a core of 190 um. The channels between macros get soft blockages.
+
+Signals use M1 to M6. M7 stays free for SoC routes, except for the via landings of the power stacks, which stand
+in a few columns. The grid has M1 and M2 rails, M5 and M6 straps, and M8 straps that run edge to edge so that they
+join across abutted instances, with M9 straps above. The M8 and M9 straps are the block's supply pins. The static
+IR drop is at most 2% per rail, with 2 mW for each SRAM. The SoC's grid above the row has its own share of the drop,
+since the drops of the two levels add.
+
+Verification
+------------
+
+A bit-exact reference model (model/mip_model.py) follows doc/algorithm.rst and generates the test vectors in
+tests/cases/. The self-checking testbench (tb/) is written from doc/interface.rst and doc/algorithm.rst and has
+twelve runs, among them the sustained workload that measures the rate and gives the activity for power, and the
+latency run. The machine's ``signoff`` command, configured in signoff/, is the sign-off. The project's own scripts
+cover the scan shift through every chain, a four-state reset simulation, the stream twin pins, flat timing across
+abutted instances, the Liberty models against flat extracted timing, clock insertion and skew, SLVT share and
+utilization.

@@ -1,0 +1,332 @@
+Units and their interfaces
+==========================
+
+The lane is one module per unit under the top ``mip_lane``. This document fixes the signals between the units,
+so that each can be built and tested on its own. The external behaviour is in doc/interface.rst and the arithmetic
+in doc/algorithm.rst.
+
+Conventions
+-----------
+
+Every unit of the core domain has these inputs:
+
+* ``clk``, the ungated ``core_clk``. Valid, acknowledge, credit and other control flip-flops use it and have a
+  synchronous reset.
+* ``gated_clk``, the output of the unit's own clock gate. Datapath flip-flops use it and have no reset.
+* ``rst``, the synchronized core reset, active high, synchronous.
+
+Every unit has an output ``clock_enable``. The top feeds it to the unit's ``clock_gate``, which also opens while
+``rst`` is high and while ``scan_en`` is high. ``clock_enable`` must be high in every cycle at whose end a
+datapath flip-flop of the unit has to load, and it is normally the OR of the unit's input valid and its pipeline
+valids. No flip-flop has an asynchronous reset.
+
+Units that depend on the residual-path width have the parameter ``RESIDUAL_WIDTH`` (W), default 4, which the top
+passes down. A group is W consecutive samples or coefficients, and its element k sits at bits
+``[B*k + B-1 : B*k]`` of the bus for elements of B bits. Samples are 10-bit unsigned. Coefficients, levels and
+dequantized values are 16-bit two's complement.
+
+The candidate descriptor ``candidate_t`` (rtl/mip_pkg.sv) travels with every candidate. It holds the job slot,
+the slot's generation bit, the candidate number c, the CU size, the QpY and ``last``, which marks the job's last
+candidate. A stream of groups carries ``*_valid``, ``*_candidate``, ``*_first`` and ``*_last`` (first and last group
+of the candidate) with its data. Candidates never overtake each other anywhere in the pipeline.
+
+Flat buses for the four job slots put slot s at ``[s*N + N-1 : s*N]`` for a field of N bits.
+
+Instances
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock gate
+   * - ``u_stream``
+     - ``stream_port``
+     - ``u_gate_stream``
+   * - ``u_intake``
+     - ``job_intake``
+     - ``u_gate_intake``
+   * - ``u_line_memory``
+     - ``line_memory``
+     - ``u_gate_line``
+   * - ``u_ctu_memory``
+     - ``ctu_memory``
+     - ``u_gate_ctu``
+   * - ``u_boundary``
+     - ``boundary_unit``
+     - ``u_gate_boundary``
+   * - ``u_matrix``
+     - ``matrix_unit``
+     - ``u_gate_matrix``
+   * - ``u_upsample_forward``, ``u_upsample_recon``
+     - ``upsampler``
+     - ``u_gate_upsample_forward``, ``u_gate_upsample_recon``
+   * - ``u_forward``
+     - ``forward_transform``
+     - ``u_gate_forward``
+   * - ``u_quantizer``
+     - ``quantizer``
+     - ``u_gate_quantizer``
+   * - ``u_inverse``
+     - ``inverse_transform``
+     - ``u_gate_inverse``
+   * - ``u_cost``
+     - ``cost_unit``
+     - ``u_gate_cost``
+   * - ``u_store``
+     - ``candidate_store``
+     - ``u_gate_store``
+   * - ``u_control``
+     - ``control_port``
+     - ``u_gate_control`` (core side only, the ``cfg_clk`` side is not gated)
+   * - ``u_weights0``, ``u_weights1``
+     - ``sram_weights`` (fakeram7_128x64 inside, instance ``u_macro``)
+     - 
+   * - ``u_line0``, ``u_line1``
+     - ``sram_line`` (fakeram_256x128)
+     - 
+   * - ``u_ctu``
+     - ``sram_ctu`` (fakeram_256x64)
+     - 
+   * - ``u_cand``
+     - ``sram_cand`` (fakeram7_64x256)
+     - 
+   * - ``u_core_reset``, ``u_cfg_reset``, ``u_cfg_reset_core``
+     - ``reset_sync``
+     - 
+
+The SRAM wrappers have the ports ``clk``, ``chip_enable``, ``write_enable``, ``address``, ``write_data`` and
+``read_data``. Read data appear in the cycle after the address, and a write replaces the whole word. They use the
+ungated ``core_clk``. ``clock_gate`` has ``clk``, ``enable``, ``hold_open``, ``test_enable`` and ``gated_clk``, and
+holds the kit cell ICGx2_ASAP7_75t_L as ``u_icg``. ``sync_cell`` is a two-flop synchronizer (``clk``, ``data_in``,
+``data_out``). ``reset_sync`` puts an active-low reset input through a ``sync_cell`` and gives an active-high
+synchronous reset.
+
+Stream port
+-----------
+
+.. list-table:: ``stream_port``
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``str_in_valid``, ``str_in_data[111:0]``
+     - in
+     - the ports
+   * - ``str_out_valid``, ``str_out_data[111:0]``
+     - out
+     - the forward register, low valid in reset
+   * - ``beat_job``, ``beat_orig``, ``beat_line``, ``beat_ctu``
+     - out
+     - the kind of the beat in the forward register, valid for one cycle
+   * - ``beat_data[111:0]``
+     - out
+     - the beat in the forward register
+
+Job intake
+----------
+
+The intake holds the four job slots, matches ORIG beats, requests the boundary references, and schedules the
+candidates. A new job takes the lowest free slot and toggles that slot's generation bit. Among the jobs whose
+samples and references are complete, the one accepted first starts first, and it issues all its candidates
+before the next job starts. One candidate is issued every 64 / W cycles at most.
+
+.. list-table:: ``job_intake``
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``beat_job``, ``beat_orig``, ``beat_data[111:0]``
+     - in
+     - from the stream port
+   * - ``ctrl_enable``, ``ctrl_lane[2:0]``
+     - in
+     - CTRL
+   * - ``read_valid``, ``read_slot[1:0]``, ``read_size[1:0]``, ``read_x[11:0]``, ``read_y[6:0]``
+     - out
+     - reference read for a job accepted in this cycle, to both neighbour memories
+   * - ``line_result_valid``, ``line_result_slot[1:0]``, ``line_result_top[79:0]``
+     - in
+     - line store samples for ``refT`` (used when y = 0), two cycles after ``read_valid``
+   * - ``ctu_result_valid``, ``ctu_result_slot[1:0]``, ``ctu_result_top[79:0]``, ``ctu_result_left[79:0]``
+     - in
+     - CTU store samples, at least three cycles after ``read_valid``
+   * - ``boundary_request_valid``, ``boundary_request_slot[1:0]``, ``boundary_request_size[1:0]``,
+       ``boundary_request_top_available``, ``boundary_request_left_available``, ``boundary_request_top[79:0]``,
+       ``boundary_request_left[79:0]``
+     - out
+     - raw references of a job to the boundary unit
+   * - ``boundary_valid``, ``boundary_slot[1:0]``, ``boundary_ref_top[79:0]``, ``boundary_ref_left[79:0]``,
+       ``boundary_reduced_top[39:0]``, ``boundary_reduced_left[39:0]``
+     - in
+     - substituted and reduced references, stored in the slot
+   * - ``issue_valid``, ``issue_candidate``, ``issue_reduced_top[39:0]``, ``issue_reduced_left[39:0]``
+     - out
+     - next candidate to the matrix unit
+   * - ``slot_held[3:0]``, ``slot_tag[31:0]``, ``slot_generation[3:0]``
+     - out
+     - slot table, for the cost unit
+   * - ``slot_original[2559:0]``, ``slot_ref_top[319:0]``, ``slot_ref_left[319:0]``
+     - out
+     - the slots' originals (raster order, sample n at ``[10n+9:10n]`` of the slot's 640 bits) and references
+   * - ``jobs_held``
+     - out
+     - any slot held, for the control port's write-when-idle
+   * - ``free_valid``, ``free_slot[1:0]``
+     - in
+     - the slot's result was presented, the slot is free from the next cycle
+   * - ``end_valid``, ``end_slot[1:0]``
+     - in
+     - the slot's job was aborted and issues no further candidate
+   * - ``status_slots_full``, ``status_tag_in_use``, ``status_empty_mask``, ``status_orig_unmatched``,
+       ``status_orig_repeated``
+     - out
+     - one-cycle STATUS set pulses
+
+Neighbour memories
+------------------
+
+``line_memory`` serves the two line banks. A LINE beat writes group g to bank ``g mod 2`` at address
+``floor(g / 2)``. A reference read takes one cycle and reads both banks, so that any four-aligned run of up to
+eight columns is found in one read. Since the stream brings at most one beat a cycle, reads and writes never
+meet, and the result follows ``read_valid`` by exactly two cycles. Its SRAM ports are ``bank0_*`` and ``bank1_*``
+with the wrapper's names.
+
+``ctu_memory`` serves ``u_ctu``. Side s, word k is address ``32 s + k``. CTU writes and reference reads pass one
+ordered queue of 16 operations, so that a read sees exactly the writes before its JOB beat. A read takes one
+cycle for each four-sample word it needs (top words only when y is not 0). The result
+(``ctu_result_*``) follows ``read_valid`` by three cycles or more. A write that finds the queue full is dropped and
+pulses ``status_neighbour_overflow``.
+
+Boundary unit
+-------------
+
+``boundary_unit`` takes ``request_valid``, ``request_slot``, ``request_size``, ``request_top_available``,
+``request_left_available``, ``request_top[79:0]`` and ``request_left[79:0]``, and gives after a fixed latency
+``boundary_valid``, ``boundary_slot``, the substituted ``ref_top[79:0]`` and ``ref_left[79:0]``, and the reduced
+``reduced_top[39:0]`` and ``reduced_left[39:0]`` (two samples used for 4x4).
+
+Matrix unit
+-----------
+
+.. list-table:: ``matrix_unit``
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``issue_valid``, ``issue_candidate``, ``issue_reduced_top[39:0]``, ``issue_reduced_left[39:0]``
+     - in
+     - one candidate, at most every 64 / W cycles
+   * - ``weight_read``, ``weight_address[6:0]``
+     - out
+     - read of both weight memories at the same address (matrix lane 0 computes even j, lane 1 odd j)
+   * - ``weight_read_data0[63:0]``, ``weight_read_data1[63:0]``
+     - in
+     - read data, one cycle later
+   * - ``prediction_valid``, ``prediction_candidate``, ``prediction_block[159:0]``
+     - out
+     - the 16 clipped predMip samples, output j at ``[10j+9:10j]``, before transposition, within 16 cycles of
+       the issue
+
+The top gives the control port the weight memories in any cycle in which it accesses them. That happens only while
+no job is held, so a matrix read that loses the memories belongs to an ended job and its result is discarded.
+
+Upsampler
+---------
+
+``upsampler`` is a pure function with a one-cycle register. Its inputs are ``request_valid``, ``request_candidate``
+(size and transposition), ``request_block[159:0]``, ``request_ref_top[79:0]``, ``request_ref_left[79:0]`` and
+``request_first_sample[5:0]``, the raster index of the group's first sample. Its output ``prediction[W*10-1:0]``
+holds the predicted samples ``first_sample`` to ``first_sample + W - 1`` in the next cycle. Its ``clock_enable`` is
+``request_valid``.
+
+Residual path
+-------------
+
+``forward_transform`` takes the matrix unit's ``prediction_*`` outputs and the slot buses. It drives
+``u_upsample_forward`` through ``upsample_*`` outputs named as the upsampler's ``request_*`` inputs, and reads its
+``upsample_prediction``. It forms the residual in raster order, runs the row DCT, transposes and runs the column
+DCT, and gives ``coefficient_valid``, ``coefficient_candidate``, ``coefficient_first``, ``coefficient_last`` and
+``coefficient_data[W*16-1:0]`` in column order, n = x * h + y, one group a cycle. It takes a new candidate every
+64 / W cycles.
+
+``quantizer`` turns that stream into ``level_valid``, ``level_candidate``, ``level_first``, ``level_last``,
+``level_data[W*16-1:0]`` in the same order, plus ``level_rate_sum[11:0]``, the sum of the group's RATE entries. It
+reads ``rate_table[127:0]`` (RATE[i] at ``[8i+7:8i]``).
+
+``inverse_transform`` takes the level stream, dequantizes, runs the column inverse DCT, transposes, runs the row
+inverse DCT and reconstructs. It keeps the matrix unit's ``prediction_*`` blocks in an eight-entry queue in
+candidate order, drives ``u_upsample_recon`` as the forward transform drives its own, and gives ``recon_valid``,
+``recon_candidate``, ``recon_first``, ``recon_last``, ``recon_data[W*10-1:0]`` and ``recon_original[W*10-1:0]`` in
+raster order, one group a cycle.
+
+Cost unit
+---------
+
+.. list-table:: ``cost_unit``
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``level_valid``, ``level_candidate``, ``level_first``, ``level_last``, ``level_rate_sum[11:0]``
+     - in
+     - rate of each group, from the quantizer
+   * - ``recon_valid``, ``recon_candidate``, ``recon_first``, ``recon_last``, ``recon_data``, ``recon_original``
+     - in
+     - from the inverse transform
+   * - ``lambda[15:0]``
+     - in
+     - LAMBDA
+   * - ``slot_held[3:0]``, ``slot_tag[31:0]``, ``slot_generation[3:0]``
+     - in
+     - from the intake
+   * - ``dec_abort``, ``dec_abort_tag[7:0]``, ``dec_credit``
+     - in
+     - the ports, registered here
+   * - ``dec_valid``, ``dec_tag[7:0]``, ``dec_mode[4:0]``, ``dec_cost[26:0]``
+     - out
+     - the ports, driven from flip-flops
+   * - ``decide_valid``, ``decide_slot[1:0]``, ``decide_best``
+     - out
+     - one pulse per judged candidate in candidate order, ``decide_best`` when it became its job's best
+       (0 for a candidate of an ended or freed job)
+   * - ``present_valid``, ``present_slot[1:0]``, ``present_tag[7:0]``, ``present_candidate[4:0]``,
+       ``present_aborted``
+     - out
+     - a result is loaded into the ``dec_*`` registers in this cycle, the slot is freed
+   * - ``end_valid``, ``end_slot[1:0]``
+     - out
+     - an abort ended the slot's job in this cycle
+   * - ``status_credit_overflow``
+     - out
+     - STATUS set pulse
+
+A candidate counts only while its slot is held, its generation matches the slot's and its job has not ended. The
+compare-and-update of the best takes one cycle.
+
+Candidate store
+---------------
+
+``candidate_store`` owns ``u_cand`` and the eight buffers. A buffer is taken when a candidate's first level group
+arrives, filled with 16 levels and 24 reconstructed samples a write, and given back at the candidate's decision
+unless the candidate became its job's best. A slot's best buffer is given back when the slot's next job has its
+first best, or when a later candidate of the same job beats it. The store also keeps the SLOT_RESULT registers,
+which ``present_*`` loads and the release of the slot's buffer clears. Control reads (``store_read_valid``,
+``store_read_address[8:0]``, answered by ``store_read_done`` and ``store_read_data[31:0]``) take the SRAM in a
+cycle when no write needs it. ``slot_result[127:0]`` gives the four registers.
+
+Control port
+------------
+
+``control_port`` holds the ``cfg_clk`` side (the port flip-flops and the handshake, reset by ``cfg_rst``) and the
+core side (register file and accesses, reset by ``rst`` and by ``cfg_reset_core``). Its core-side outputs are
+``ctrl_enable``, ``ctrl_lane[2:0]``, ``lambda[15:0]`` and ``rate_table[127:0]``. It takes ``jobs_held``,
+``status_set[6:0]`` (the STATUS bits' set pulses in bit order) and ``slot_result[127:0]``. For weights it drives
+``weight_access``, ``weight_write``, ``weight_lane``, ``weight_address[6:0]`` and ``weight_write_data[63:0]`` and
+reads ``weight_read_data0`` and ``weight_read_data1`` a cycle later. For the store it drives ``store_read_valid``
+and ``store_read_address`` and waits for ``store_read_done``.

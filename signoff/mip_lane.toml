@@ -1,0 +1,51 @@
+# Sign-off configuration of mip_lane, following the implementation
+include = "signoff/mip_lane.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/mip_lane.v"
+odb = "build/final/mip_lane.odb"
+gds = "build/final/mip_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mip_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mip_lane_shift.sdc"]
+
+# Kit macros without a model of their own
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Resets are asynchronous inputs, each through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized in the core domain by u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous configuration reset, synchronized in the cfg_clk domain by u_cfg_reset and in the core domain by u_cfg_reset_core"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
