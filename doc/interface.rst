@@ -157,6 +157,9 @@ lane field. LINE and CTU beats are for every lane, and their lane field is ignor
      - samples
      - eight original samples, sample i in bits [10i+9:10i]
 
+A CU lies inside its CTU and the picture, so x mod 128 + w <= 128, y + h <= 128 and x + w <= 3840 for a CU of
+width w and height h. A JOB beat that breaks this is outside the specification and its result is undefined.
+
 The samples of a CU of width w are numbered in raster order, n = y * w + x, and beat b carries samples 8b to 8b+7.
 A 4x4 CU has 2 beats, 4x8 and 8x4 have 4, and 8x8 has 8.
 
@@ -366,6 +369,10 @@ Each matrix lane has a weight memory of 128 words, and a word holds eight 7-bit 
 
 * sizeId 1, mode m (0 to 7): word ``64 + 8m + floor(j / 2)``, weight k = i.
 * sizeId 0, mode m (0 to 15): word ``4m + floor(j / 4)``, weight k = i + 4 * (floor(j / 2) mod 2), for i = 0 to 3.
+
+One staging register serves both matrix lanes. A write of a low half loads it, and a write of a high half stores
+the high half with the staging register's contents as the low half into the word that the high half's address
+names. A core reset does not clear the staging register.
 
 Candidate store
 ~~~~~~~~~~~~~~~
