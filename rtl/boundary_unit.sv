@@ -1,0 +1,91 @@
+// Reference substitution and boundary reduction, one cycle.
+// Missing references are replaced as the availability bits give, and each
+// side is reduced to four samples by pair averages. A reduction of two
+// samples per output (bDwn 2) covers every case except the 4-sample side of
+// a 4x8 or 8x4 CU, which is copied.
+
+module boundary_unit
+  import mip_pkg::*;
+(
+  input  logic        clk,
+  input  logic        gated_clk,
+  input  logic        rst,
+
+  input  logic        request_valid,
+  input  logic [1:0]  request_slot,
+  input  logic [1:0]  request_size,
+  input  logic        request_top_available,
+  input  logic        request_left_available,
+  input  logic [79:0] request_top,
+  input  logic [79:0] request_left,
+
+  output logic        boundary_valid,
+  output logic [1:0]  boundary_slot,
+  output logic [79:0] ref_top,
+  output logic [79:0] ref_left,
+  output logic [39:0] reduced_top,
+  output logic [39:0] reduced_left,
+
+  output logic        clock_enable
+);
+
+  // Substitution
+  logic [79:0] top;
+  logic [79:0] left;
+
+  always_comb begin
+    case ({request_top_available, request_left_available})
+      2'b11: begin
+        top = request_top;
+        left = request_left;
+      end
+      2'b10: begin
+        top = request_top;
+        left = {8{request_top[9:0]}};
+      end
+      2'b01: begin
+        top = {8{request_left[9:0]}};
+        left = request_left;
+      end
+      default: begin
+        top = {8{10'd512}};
+        left = {8{10'd512}};
+      end
+    endcase
+  end
+
+  // Reduction
+  logic [39:0] top_pairs;
+  logic [39:0] left_pairs;
+  logic [10:0] top_sum [4];
+  logic [10:0] left_sum [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      top_sum[k] = {1'b0, top[20*k +: 10]} + {1'b0, top[20*k+10 +: 10]} + 11'd1;
+      left_sum[k] = {1'b0, left[20*k +: 10]} + {1'b0, left[20*k+10 +: 10]} + 11'd1;
+      top_pairs[10*k +: 10] = top_sum[k][10:1];
+      left_pairs[10*k +: 10] = left_sum[k][10:1];
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      boundary_valid <= 1'b0;
+    end else begin
+      boundary_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    boundary_slot <= request_slot;
+    ref_top <= top;
+    ref_left <= left;
+    reduced_top <= request_size == SIZE_4X8 ? top[39:0] : top_pairs;
+    reduced_left <= request_size == SIZE_8X4 ? left[39:0] : left_pairs;
+  end
+
+  assign clock_enable = request_valid;
+
+endmodule

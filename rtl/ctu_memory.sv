@@ -1,0 +1,225 @@
+// CTU store: CTU writes and reference reads through one ordered queue.
+// Every CTU write and every reference read takes one entry, in stream order,
+// so a read sees exactly the writes ahead of its JOB beat. The head entry uses
+// the single-port SRAM: a write in one cycle, a read in one cycle for each
+// four-sample word it needs, top words first, then left words.
+
+module ctu_memory
+  import mip_pkg::*;
+(
+  input  logic         clk,
+  input  logic         gated_clk,
+  input  logic         rst,
+
+  input  logic         beat_ctu,
+  // Only the CTU fields of the beat are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [111:0] beat_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic         read_valid,
+  input  logic [1:0]   read_slot,
+  input  logic [1:0]   read_size,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]  read_x,
+  input  logic [6:0]   read_y,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic         sram_chip_enable,
+  output logic         sram_write_enable,
+  output logic [7:0]   sram_address,
+  output logic [63:0]  sram_write_data,
+  // Bits 63:40 of a word are never written
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]  sram_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic         ctu_result_valid,
+  output logic [1:0]   ctu_result_slot,
+  output logic [79:0]  ctu_result_top,
+  output logic [79:0]  ctu_result_left,
+
+  output logic         status_neighbour_overflow,
+  output logic         clock_enable
+);
+
+  localparam int DEPTH = 16;
+
+  // Queue entry
+  typedef struct packed {
+    logic        read;
+    logic        side;
+    logic [4:0]  word;
+    logic [39:0] samples;
+  } write_entry_t;
+
+  typedef struct packed {
+    logic [1:0]  slot;
+    logic        wide;
+    logic        tall;
+    logic        top_needed;
+    logic [4:0]  top_word;
+    logic [4:0]  left_word;
+  } read_fields_t;
+
+  write_entry_t entries [DEPTH];
+  logic [3:0]   write_pointer;
+  logic [3:0]   read_pointer;
+  logic [4:0]   count;
+  logic         full;
+  logic         empty;
+  logic         push;
+  logic         pop;
+  write_entry_t push_entry;
+
+  assign full = count == 5'(DEPTH);
+  assign empty = count == 5'd0;
+  assign push = (beat_ctu || read_valid) && !full;
+  assign status_neighbour_overflow = beat_ctu && full;
+
+  // Entry formation
+  read_fields_t read_entry;
+
+  always_comb begin
+    read_entry.slot = read_slot;
+    read_entry.wide = size_width(read_size) == 4'd8;
+    read_entry.tall = size_height(read_size) == 4'd8;
+    read_entry.top_needed = read_y != 7'd0;
+    read_entry.top_word = read_x[6:2];
+    read_entry.left_word = read_y[6:2];
+  end
+
+  always_comb begin
+    if (read_valid) begin
+      push_entry.read = 1'b1;
+      push_entry.side = 1'b0;
+      push_entry.word = 5'd0;
+      push_entry.samples = {25'd0, read_entry};
+    end else begin
+      push_entry.read = 1'b0;
+      push_entry.side = beat_data[106];
+      push_entry.word = beat_data[105:101];
+      push_entry.samples = beat_data[39:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_entry;
+    end
+  end
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      count <= 5'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      if (push && !pop) begin
+        count <= count + 5'd1;
+      end else if (pop && !push) begin
+        count <= count - 5'd1;
+      end
+    end
+  end
+
+  // Head decode
+  write_entry_t head;
+  read_fields_t head_read;
+  logic         read_active;
+  logic [1:0]   part_register;
+  logic [1:0]   part;
+  logic [1:0]   part_next;
+  logic         part_last;
+  logic [4:0]   word;
+
+  assign head = entries[read_pointer];
+  assign head_read = read_fields_t'(head.samples[14:0]);
+
+  // Parts are top word 0, top word 1, left word 0 and left word 1
+  always_comb begin
+    if (read_active) begin
+      part = part_register;
+    end else begin
+      part = head_read.top_needed ? 2'd0 : 2'd2;
+    end
+  end
+
+  assign part_last = part[1] && (part[0] || !head_read.tall);
+  assign part_next = part == 2'd0 && head_read.wide ? 2'd1 : part + 2'd1 + {1'b0, part == 2'd0};
+  assign word = (part[1] ? head_read.left_word : head_read.top_word) + {4'd0, part[0]};
+  assign pop = !empty && (!head.read || part_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      part_register <= 2'd0;
+    end else if (!empty && head.read) begin
+      read_active <= !part_last;
+      part_register <= part_next;
+    end
+  end
+
+  // SRAM access
+  assign sram_chip_enable = !empty;
+  assign sram_write_enable = !head.read;
+  assign sram_address = head.read ? {2'b00, part[1], word} : {2'b00, head.side, head.word};
+  assign sram_write_data = {24'd0, head.samples};
+
+  // Read capture
+  logic       capture_valid;
+  logic       capture_last;
+  logic [1:0] capture_part;
+  logic [1:0] capture_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+      ctu_result_valid <= 1'b0;
+    end else begin
+      capture_valid <= !empty && head.read;
+      ctu_result_valid <= capture_valid && capture_last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!empty && head.read) begin
+      capture_last <= part_last;
+      capture_part <= part;
+      capture_slot <= head_read.slot;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (capture_valid) begin
+      case (capture_part)
+        2'd0: ctu_result_top[39:0] <= sram_read_data[39:0];
+        2'd1: ctu_result_top[79:40] <= sram_read_data[39:0];
+        2'd2: ctu_result_left[39:0] <= sram_read_data[39:0];
+        default: ctu_result_left[79:40] <= sram_read_data[39:0];
+      endcase
+      if (capture_last) begin
+        ctu_result_slot <= capture_slot;
+      end
+    end
+  end
+
+  assign clock_enable = beat_ctu || read_valid || !empty || capture_valid;
+
+  // A read that found the queue full would be lost and leave its job waiting
+  // until it is aborted. Only a stream that ends and replaces jobs within a few
+  // cycles among back-to-back CTU beats can get there.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(read_valid && full));
+    end
+  end
+
+endmodule

@@ -1,0 +1,436 @@
+// Job slots, ORIG matching, reference requests and candidate scheduling.
+// A JOB beat for this lane takes the lowest free slot and sends one reference
+// read to both neighbour memories. The line samples are parked in the slot's
+// top reference until the CTU result arrives, and the boundary unit's answer
+// then makes the references complete. A job whose originals and references are
+// complete waits for its turn in acceptance order and then issues its
+// candidates in increasing c, one every 64 / W cycles.
+
+module job_intake
+  import mip_pkg::*;
+#(
+  parameter int RESIDUAL_WIDTH = 4
+) (
+  input  logic          clk,
+  input  logic          gated_clk,
+  input  logic          rst,
+
+  input  logic          beat_job,
+  input  logic          beat_orig,
+  // Bits 69:32 of a JOB beat and 95:80 of an ORIG beat are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [111:0]  beat_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic          ctrl_enable,
+  input  logic [2:0]    ctrl_lane,
+
+  output logic          read_valid,
+  output logic [1:0]    read_slot,
+  output logic [1:0]    read_size,
+  output logic [11:0]   read_x,
+  output logic [6:0]    read_y,
+
+  input  logic          line_result_valid,
+  input  logic [1:0]    line_result_slot,
+  input  logic [79:0]   line_result_top,
+
+  input  logic          ctu_result_valid,
+  input  logic [1:0]    ctu_result_slot,
+  input  logic [79:0]   ctu_result_top,
+  input  logic [79:0]   ctu_result_left,
+
+  output logic          boundary_request_valid,
+  output logic [1:0]    boundary_request_slot,
+  output logic [1:0]    boundary_request_size,
+  output logic          boundary_request_top_available,
+  output logic          boundary_request_left_available,
+  output logic [79:0]   boundary_request_top,
+  output logic [79:0]   boundary_request_left,
+
+  input  logic          boundary_valid,
+  input  logic [1:0]    boundary_slot,
+  input  logic [79:0]   boundary_ref_top,
+  input  logic [79:0]   boundary_ref_left,
+  input  logic [39:0]   boundary_reduced_top,
+  input  logic [39:0]   boundary_reduced_left,
+
+  output logic          issue_valid,
+  output candidate_t    issue_candidate,
+  output logic [39:0]   issue_reduced_top,
+  output logic [39:0]   issue_reduced_left,
+
+  output logic [3:0]    slot_held,
+  output logic [31:0]   slot_tag,
+  output logic [3:0]    slot_generation,
+  output logic [2559:0] slot_original,
+  output logic [319:0]  slot_ref_top,
+  output logic [319:0]  slot_ref_left,
+
+  output logic          jobs_held,
+
+  input  logic          free_valid,
+  input  logic [1:0]    free_slot,
+
+  input  logic          end_valid,
+  input  logic [1:0]    end_slot,
+
+  output logic          status_slots_full,
+  output logic          status_tag_in_use,
+  output logic          status_empty_mask,
+  output logic          status_orig_unmatched,
+  output logic          status_orig_repeated,
+
+  output logic          clock_enable
+);
+
+  localparam int SLOTS = 4;
+  localparam int SPACING = 64 / RESIDUAL_WIDTH;
+  localparam int SPACING_BITS = $clog2(SPACING);
+
+  // Slot state
+  logic        held [SLOTS];
+  logic        ended [SLOTS];
+  logic        waiting [SLOTS];
+  logic        references_done [SLOTS];
+  logic        generation [SLOTS];
+  logic [4:0]  references_pending [SLOTS];
+
+  logic [7:0]  tag [SLOTS];
+  logic [1:0]  size [SLOTS];
+  logic [5:0]  qp [SLOTS];
+  logic        top_available [SLOTS];
+  logic        left_available [SLOTS];
+  logic        top_row [SLOTS];
+  logic [31:0] mask [SLOTS];
+  logic [7:0]  arrived [SLOTS];
+  logic [79:0] original [SLOTS][8];
+  logic [79:0] ref_top [SLOTS];
+  logic [79:0] ref_left [SLOTS];
+  logic [39:0] reduced_top [SLOTS];
+  logic [39:0] reduced_left [SLOTS];
+
+  function automatic logic [7:0] beats_needed(input logic [1:0] job_size);
+    case (job_size)
+      SIZE_4X4: return 8'h03;
+      SIZE_8X8: return 8'hff;
+      default:  return 8'h0f;
+    endcase
+  endfunction
+
+  // JOB beat
+  logic [7:0]  job_tag;
+  logic [1:0]  job_size;
+  logic [31:0] job_mask;
+  logic        job_for_lane;
+  logic        slot_free;
+  logic [1:0]  free_index;
+  logic        tag_in_use;
+  logic        accept;
+
+  assign job_tag = beat_data[106:99];
+  assign job_size = beat_data[98:97];
+  assign job_mask = job_size == SIZE_4X4 ? beat_data[31:0] : {16'd0, beat_data[15:0]};
+  assign job_for_lane = beat_job && beat_data[109:107] == ctrl_lane && ctrl_enable;
+
+  always_comb begin
+    slot_free = 1'b0;
+    free_index = 2'd0;
+    tag_in_use = 1'b0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!held[s]) begin
+        slot_free = 1'b1;
+        free_index = 2'(s);
+      end
+      if (held[s] && tag[s] == job_tag) begin
+        tag_in_use = 1'b1;
+      end
+    end
+  end
+
+  assign accept = job_for_lane && slot_free && !tag_in_use && job_mask != 32'd0;
+
+  assign status_slots_full = job_for_lane && !slot_free;
+  assign status_tag_in_use = job_for_lane && slot_free && tag_in_use;
+  assign status_empty_mask = job_for_lane && slot_free && !tag_in_use && job_mask == 32'd0;
+
+  assign read_valid = accept;
+  assign read_slot = free_index;
+  assign read_size = job_size;
+  assign read_x = beat_data[96:85];
+  assign read_y = beat_data[84:78];
+
+  // ORIG beat
+  logic [2:0] orig_index;
+  logic       orig_for_lane;
+  logic       orig_matched;
+  logic [1:0] orig_slot;
+  logic       orig_in_range;
+  logic       orig_repeated;
+  logic       orig_store;
+
+  assign orig_index = beat_data[98:96];
+  assign orig_for_lane = beat_orig && beat_data[109:107] == ctrl_lane;
+
+  always_comb begin
+    orig_matched = 1'b0;
+    orig_slot = 2'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (held[s] && !ended[s] && tag[s] == job_tag) begin
+        orig_matched = 1'b1;
+        orig_slot = 2'(s);
+      end
+    end
+  end
+
+  assign orig_in_range = beats_needed(size[orig_slot])[orig_index];
+  assign orig_repeated = arrived[orig_slot][orig_index];
+  assign orig_store = orig_for_lane && orig_matched && orig_in_range && !orig_repeated;
+
+  assign status_orig_unmatched = orig_for_lane && !(orig_matched && orig_in_range);
+  assign status_orig_repeated = orig_for_lane && orig_matched && orig_in_range && orig_repeated;
+
+  // Boundary request
+  assign boundary_request_valid = ctu_result_valid;
+  assign boundary_request_slot = ctu_result_slot;
+  assign boundary_request_size = size[ctu_result_slot];
+  assign boundary_request_top_available = top_available[ctu_result_slot];
+  assign boundary_request_left_available = left_available[ctu_result_slot];
+  assign boundary_request_top = top_row[ctu_result_slot] ? ref_top[ctu_result_slot] : ctu_result_top;
+  assign boundary_request_left = ctu_result_left;
+
+  // References come back in request order. A slot that is freed and taken
+  // again before its old request has returned counts both, and only the answer
+  // to the newest request is kept.
+  logic boundary_current;
+
+  assign boundary_current = boundary_valid && references_pending[boundary_slot] == 5'd1;
+
+  // Age order, older[pair] set when the lower slot of the pair was accepted first
+  logic [5:0] older;
+
+  function automatic int pair_index(input int low, input int high);
+    return low == 0 ? high - 1 : low + high;
+  endfunction
+
+  function automatic logic is_older(input int first, input int second);
+    if (first < second) begin
+      return older[pair_index(first, second)];
+    end
+    return !older[pair_index(second, first)];
+  endfunction
+
+  // Scheduler
+  logic                    ready [SLOTS];
+  logic                    any_ready;
+  logic [1:0]              oldest;
+  logic                    issuing;
+  logic [1:0]              issue_slot;
+  logic [SPACING_BITS-1:0] spacing;
+  logic                    end_issuing;
+  logic                    start;
+  logic                    fire;
+  logic [31:0]             issue_mask;
+  logic [31:0]             issue_mask_rest;
+  logic [4:0]              issue_number;
+
+  always_comb begin
+    any_ready = 1'b0;
+    oldest = 2'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      logic first;
+      ready[s] = held[s] && waiting[s] && !ended[s] && references_done[s] && arrived[s] == beats_needed(size[s]);
+      first = ready[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && ready[t] && !is_older(s, t)) begin
+          first = 1'b0;
+        end
+      end
+      if (first) begin
+        any_ready = 1'b1;
+        oldest = 2'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    issue_number = 5'd0;
+    for (int c = 31; c >= 0; c--) begin
+      if (issue_mask[c]) begin
+        issue_number = 5'(c);
+      end
+    end
+  end
+
+  assign issue_mask = mask[issue_slot];
+  assign issue_mask_rest = issue_mask & (issue_mask - 32'd1);
+  assign end_issuing = ended[issue_slot] || (end_valid && end_slot == issue_slot);
+  assign start = !issuing && any_ready;
+  assign fire = issuing && spacing == '0 && !end_issuing;
+
+  assign issue_valid = fire;
+  assign issue_candidate.slot = issue_slot;
+  assign issue_candidate.generation = generation[issue_slot];
+  assign issue_candidate.candidate = issue_number;
+  assign issue_candidate.size = size[issue_slot];
+  assign issue_candidate.qp = qp[issue_slot];
+  assign issue_candidate.last = issue_mask_rest == 32'd0;
+  assign issue_reduced_top = reduced_top[issue_slot];
+  assign issue_reduced_left = reduced_left[issue_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issuing <= 1'b0;
+      spacing <= '0;
+    end else begin
+      if (start) begin
+        issuing <= 1'b1;
+      end else if (end_issuing || (fire && issue_candidate.last)) begin
+        issuing <= 1'b0;
+      end
+      if (fire) begin
+        spacing <= SPACING_BITS'(SPACING - 1);
+      end else if (spacing != '0) begin
+        spacing <= spacing - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      issue_slot <= oldest;
+    end
+  end
+
+  // Slot control
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic new_job;
+      logic answered;
+      new_job = accept && free_index == 2'(s);
+      answered = boundary_valid && boundary_slot == 2'(s);
+      if (rst) begin
+        held[s] <= 1'b0;
+        ended[s] <= 1'b0;
+        waiting[s] <= 1'b0;
+        references_done[s] <= 1'b0;
+        generation[s] <= 1'b0;
+        references_pending[s] <= 5'd0;
+      end else begin
+        if (new_job) begin
+          held[s] <= 1'b1;
+        end else if (free_valid && free_slot == 2'(s)) begin
+          held[s] <= 1'b0;
+        end
+        if (new_job) begin
+          ended[s] <= 1'b0;
+        end else if (end_valid && end_slot == 2'(s)) begin
+          ended[s] <= 1'b1;
+        end
+        if (new_job) begin
+          waiting[s] <= 1'b1;
+        end else if (start && oldest == 2'(s)) begin
+          waiting[s] <= 1'b0;
+        end
+        if (new_job) begin
+          references_done[s] <= 1'b0;
+        end else if (boundary_current && answered) begin
+          references_done[s] <= 1'b1;
+        end
+        if (new_job) begin
+          generation[s] <= !generation[s];
+        end
+        if (new_job && !answered) begin
+          references_pending[s] <= references_pending[s] + 5'd1;
+        end else if (answered && !new_job) begin
+          references_pending[s] <= references_pending[s] - 5'd1;
+        end
+      end
+    end
+  end
+
+  // Slot fields
+  always_ff @(posedge gated_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (accept && free_index == 2'(s)) begin
+        tag[s] <= job_tag;
+        size[s] <= job_size;
+        qp[s] <= beat_data[77:72];
+        top_available[s] <= beat_data[71];
+        left_available[s] <= beat_data[70];
+        top_row[s] <= read_y == 7'd0;
+        mask[s] <= job_mask;
+      end else if (fire && issue_slot == 2'(s)) begin
+        mask[s] <= issue_mask_rest;
+      end
+
+      if (accept && free_index == 2'(s)) begin
+        arrived[s] <= 8'd0;
+      end else if (orig_store && orig_slot == 2'(s)) begin
+        arrived[s][orig_index] <= 1'b1;
+      end
+
+      for (int b = 0; b < 8; b++) begin
+        if (orig_store && orig_slot == 2'(s) && orig_index == 3'(b)) begin
+          original[s][b] <= beat_data[79:0];
+        end
+      end
+
+      // The line samples wait in the top reference until the boundary unit
+      // returns the substituted one.
+      if (line_result_valid && line_result_slot == 2'(s)) begin
+        ref_top[s] <= line_result_top;
+      end else if (boundary_current && boundary_slot == 2'(s)) begin
+        ref_top[s] <= boundary_ref_top;
+      end
+
+      if (boundary_current && boundary_slot == 2'(s)) begin
+        ref_left[s] <= boundary_ref_left;
+        reduced_top[s] <= boundary_reduced_top;
+        reduced_left[s] <= boundary_reduced_left;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      for (int low = 0; low < SLOTS; low++) begin
+        for (int high = low + 1; high < SLOTS; high++) begin
+          if (free_index == 2'(low)) begin
+            older[pair_index(low, high)] <= 1'b0;
+          end else if (free_index == 2'(high)) begin
+            older[pair_index(low, high)] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Slot table
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_held[s] = held[s];
+      slot_tag[8*s +: 8] = tag[s];
+      slot_generation[s] = generation[s];
+      slot_ref_top[80*s +: 80] = ref_top[s];
+      slot_ref_left[80*s +: 80] = ref_left[s];
+      for (int b = 0; b < 8; b++) begin
+        slot_original[640*s + 80*b +: 80] = original[s][b];
+      end
+    end
+  end
+
+  assign jobs_held = held[0] || held[1] || held[2] || held[3];
+
+  assign clock_enable = accept || orig_store || line_result_valid || boundary_valid || start || fire;
+
+  // Internal checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(issuing && issue_mask == 32'd0));
+      assert (!(boundary_valid && references_pending[boundary_slot] == 5'd0));
+      assert (!(accept && references_pending[free_index] == 5'd31));
+    end
+  end
+
+endmodule

@@ -1,0 +1,48 @@
+// Stream forward register and beat decode
+
+module stream_port
+  import mip_pkg::*;
+(
+  input  logic         clk,
+  input  logic         gated_clk,
+  input  logic         rst,
+
+  input  logic         str_in_valid,
+  input  logic [111:0] str_in_data,
+  output logic         str_out_valid,
+  output logic [111:0] str_out_data,
+
+  output logic         beat_job,
+  output logic         beat_orig,
+  output logic         beat_line,
+  output logic         beat_ctu,
+  output logic [111:0] beat_data,
+
+  output logic         clock_enable
+);
+
+  // Forward register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      str_out_valid <= 1'b0;
+    end else begin
+      str_out_valid <= str_in_valid;
+    end
+  end
+
+  // The data flops load in every cycle in which the gate is open, and the gate
+  // opens only for a valid beat, so no enable is needed here.
+  always_ff @(posedge gated_clk) begin
+    str_out_data <= str_in_data;
+  end
+
+  assign clock_enable = str_in_valid;
+
+  // Beat decode
+  assign beat_job  = str_out_valid && str_out_data[111:110] == KIND_JOB;
+  assign beat_orig = str_out_valid && str_out_data[111:110] == KIND_ORIG;
+  assign beat_line = str_out_valid && str_out_data[111:110] == KIND_LINE;
+  assign beat_ctu  = str_out_valid && str_out_data[111:110] == KIND_CTU;
+  assign beat_data = str_out_data;
+
+endmodule
