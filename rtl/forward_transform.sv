@@ -1,0 +1,387 @@
+// Residual and forward 2-D transform of one candidate every 64 / W cycles.
+// The predicted block is upsampled again here, W samples a cycle in raster order, and
+// subtracted from the original. Rows go through the row DCT into a transpose buffer, and
+// once the block is in, its columns go through the column DCT and leave as coefficient
+// groups in column order. Every size runs on the timetable of an 8x8 block, one line every
+// 8 / W cycles, so a smaller CU leaves idle cycles and never crowds the next candidate.
+
+module forward_transform
+  import mip_pkg::*;
+#(
+  parameter int RESIDUAL_WIDTH = 4
+) (
+  input  logic                         clk,
+  input  logic                         gated_clk,
+  input  logic                         rst,
+
+  input  logic                         prediction_valid,
+  input  candidate_t                   prediction_candidate,
+  input  logic [159:0]                 prediction_block,
+
+  input  logic [2559:0]                slot_original,
+  input  logic [319:0]                 slot_ref_top,
+  input  logic [319:0]                 slot_ref_left,
+
+  output logic                         upsample_valid,
+  output candidate_t                   upsample_candidate,
+  output logic [159:0]                 upsample_block,
+  output logic [79:0]                  upsample_ref_top,
+  output logic [79:0]                  upsample_ref_left,
+  output logic [5:0]                   upsample_first_sample,
+  input  logic [RESIDUAL_WIDTH*10-1:0] upsample_prediction,
+
+  output logic                         coefficient_valid,
+  output candidate_t                   coefficient_candidate,
+  output logic                         coefficient_first,
+  output logic                         coefficient_last,
+  output logic [RESIDUAL_WIDTH*16-1:0] coefficient_data,
+
+  output logic                         clock_enable
+);
+
+  localparam int W = RESIDUAL_WIDTH;
+  localparam int LINE_CYCLES = 8 / W;
+  localparam int BLOCK_CYCLES = 64 / W;
+  localparam int COUNT_BITS = $clog2(BLOCK_CYCLES);
+  localparam int GROUP_BITS = $clog2(64 / W);
+
+  // block register
+  logic                  feed_active;
+  logic [COUNT_BITS-1:0] feed_count;
+  candidate_t            feed_candidate;
+  logic [159:0]          feed_block;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_active <= 1'b0;
+      feed_count <= '0;
+    end else if (prediction_valid) begin
+      feed_active <= 1'b1;
+      feed_count <= '0;
+    end else if (feed_active) begin
+      feed_count <= feed_count + 1'b1;
+      if (feed_count == COUNT_BITS'(BLOCK_CYCLES - 1)) begin
+        feed_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (prediction_valid) begin
+      feed_block <= prediction_block;
+      feed_candidate <= prediction_candidate;
+    end
+  end
+
+  // The feed takes exactly 64 / W cycles, so a block may arrive in its last cycle at the earliest
+  always_ff @(posedge clk) begin
+    if (!rst && prediction_valid) begin
+      assert (!feed_active || feed_count == COUNT_BITS'(BLOCK_CYCLES - 1));
+    end
+  end
+
+  // upsampler requests
+  logic       feed_wide;
+  logic       feed_tall;
+  logic [2:0] feed_line;
+  int         feed_phase;
+  logic       feed_request;
+
+  assign feed_wide = size_width(feed_candidate.size) == 4'd8;
+  assign feed_tall = size_height(feed_candidate.size) == 4'd8;
+  assign feed_line = 3'(feed_count / LINE_CYCLES);
+  assign feed_phase = int'(feed_count) % LINE_CYCLES;
+
+  // A row of four at W = 8 shares its group with the next row
+  always_comb begin
+    feed_request = feed_active && (feed_tall || !feed_line[2]);
+    if (!feed_wide && W == 8) begin
+      feed_request = feed_request && !feed_line[0];
+    end else if (!feed_wide) begin
+      feed_request = feed_request && feed_phase * W < 4;
+    end
+  end
+
+  assign upsample_valid = feed_request;
+  assign upsample_candidate = feed_candidate;
+  assign upsample_block = feed_block;
+  assign upsample_ref_top = slot_ref_top[80*feed_candidate.slot +: 80];
+  assign upsample_ref_left = slot_ref_left[80*feed_candidate.slot +: 80];
+  assign upsample_first_sample = feed_wide ? 6'(8 * feed_line + feed_phase * W) : 6'(4 * feed_line + feed_phase * W);
+
+  // residual
+  logic                  subtract_valid;
+  logic [1:0]            subtract_slot;
+  logic [GROUP_BITS-1:0] subtract_group;
+  logic [2:0]            subtract_line;
+  logic                  subtract_wide;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      subtract_valid <= 1'b0;
+    end else begin
+      subtract_valid <= feed_request;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (feed_request) begin
+      subtract_slot <= feed_candidate.slot;
+      subtract_group <= GROUP_BITS'(upsample_first_sample / W);
+      subtract_line <= feed_line;
+      subtract_wide <= feed_wide;
+    end
+  end
+
+  logic [4*64/W-1:0][W*10-1:0] original_words;
+  logic [W*10-1:0]             original_group;
+  logic signed [10:0]          residual [W];
+
+  assign original_words = slot_original;
+  assign original_group = original_words[{subtract_slot, subtract_group}];
+
+  always_comb begin
+    for (int j = 0; j < W; j++) begin
+      residual[j] = $signed({1'b0, original_group[10*j +: 10]}) - $signed({1'b0, upsample_prediction[10*j +: 10]});
+    end
+  end
+
+  // row assembly
+  logic               row_ready;
+  logic [2:0]         row_line;
+  logic               row_wide;
+  logic [7:0][10:0]   row_samples;
+
+  if (W < 8) begin : row_narrow
+    logic [2:0] subtract_position;
+    logic       subtract_row_end;
+
+    always_ff @(posedge gated_clk) begin
+      if (feed_request) begin
+        subtract_position <= 3'(feed_phase * W);
+        subtract_row_end <= feed_wide ? feed_phase == LINE_CYCLES - 1 : (feed_phase + 1) * W >= 4;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_ready <= 1'b0;
+      end else begin
+        row_ready <= subtract_valid && subtract_row_end;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (subtract_valid) begin
+        row_line <= subtract_line;
+        row_wide <= subtract_wide;
+        for (int j = 0; j < W; j++) begin
+          row_samples[int'(subtract_position) + j] <= residual[j];
+        end
+      end
+    end
+  end else begin : row_full
+    // The group of a CU four wide holds two rows, and the second moves down a cycle later
+    logic second_ready;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_ready <= 1'b0;
+        second_ready <= 1'b0;
+      end else begin
+        row_ready <= subtract_valid || second_ready;
+        second_ready <= subtract_valid && !subtract_wide;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (subtract_valid) begin
+        row_line <= subtract_line;
+        row_wide <= subtract_wide;
+        for (int j = 0; j < 8; j++) begin
+          row_samples[j] <= residual[j];
+        end
+      end else if (second_ready) begin
+        row_line <= row_line + 1'b1;
+        row_samples[3:0] <= row_samples[7:4];
+      end
+    end
+  end
+
+  // row transform
+  logic            row_busy;
+  logic            row_result_valid;
+  logic [2:0]      row_result_line;
+  logic [7:0][15:0] row_result;
+
+  forward_dct_core #(
+    .INPUT_WIDTH (11),
+    .SHIFT_BASE  (1),
+    .TAG_WIDTH   (3)
+  ) u_row_dct (
+    .clk          (clk),
+    .gated_clk    (gated_clk),
+    .rst          (rst),
+    .line_valid   (row_ready),
+    .line_eight   (row_wide),
+    .line_tag     (row_line),
+    .line_data    (row_samples),
+    .busy         (row_busy),
+    .result_valid (row_result_valid),
+    .result_tag   (row_result_line),
+    .result_data  (row_result)
+  );
+
+  // block end
+  // The end token follows the last feed cycle through the same four stages as row 7 of an 8x8 block
+  logic [3:0] block_end;
+  candidate_t tail_candidate;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_end <= '0;
+    end else begin
+      block_end <= {block_end[2:0], feed_active && feed_count == COUNT_BITS'(BLOCK_CYCLES - 1)};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (feed_active && feed_count == COUNT_BITS'(BLOCK_CYCLES - 1)) begin
+      tail_candidate <= feed_candidate;
+    end
+  end
+
+  // transpose
+  logic                  read_active;
+  logic [COUNT_BITS-1:0] read_count;
+  candidate_t            read_candidate;
+  logic [2:0]            read_line;
+  logic                  read_tall;
+  logic                  column_fire;
+  logic                  read_end;
+  logic [7:0][15:0]      column_samples;
+
+  transpose_buffer #(
+    .WIDTH (16)
+  ) u_transpose (
+    .clk             (clk),
+    .gated_clk       (gated_clk),
+    .rst             (rst),
+    .write_valid     (row_result_valid),
+    .write_line      (row_result_line),
+    .write_data      (row_result),
+    .write_block_end (block_end[3]),
+    .read_line       (read_line),
+    .read_block_end  (read_end),
+    .read_data       (column_samples)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_count <= '0;
+    end else if (block_end[3]) begin
+      read_active <= 1'b1;
+      read_count <= '0;
+    end else if (read_active) begin
+      read_count <= read_count + 1'b1;
+      if (read_end) begin
+        read_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (block_end[3]) begin
+      read_candidate <= tail_candidate;
+    end
+  end
+
+  assign read_line = 3'(read_count / LINE_CYCLES);
+  assign read_tall = size_height(read_candidate.size) == 4'd8;
+  assign read_end = read_active && read_count == COUNT_BITS'(BLOCK_CYCLES - 1);
+  assign column_fire = read_active && int'(read_count) % LINE_CYCLES == 0
+                       && (size_width(read_candidate.size) == 4'd8 || !read_line[2]);
+
+  // column transform
+  logic             column_busy;
+  logic             column_result_valid;
+  logic             column_result_tall;
+  logic [2:0]       column_result_line;
+  logic [7:0][15:0] column_result;
+
+  forward_dct_core #(
+    .INPUT_WIDTH (16),
+    .SHIFT_BASE  (6),
+    .TAG_WIDTH   (4)
+  ) u_column_dct (
+    .clk          (clk),
+    .gated_clk    (gated_clk),
+    .rst          (rst),
+    .line_valid   (column_fire),
+    .line_eight   (read_tall),
+    .line_tag     ({read_tall, read_line}),
+    .line_data    (column_samples),
+    .busy         (column_busy),
+    .result_valid (column_result_valid),
+    .result_tag   ({column_result_tall, column_result_line}),
+    .result_data  (column_result)
+  );
+
+  // coefficient groups
+  logic [7:0][15:0]      output_samples;
+  logic [2:0]            output_column;
+  logic [$clog2(LINE_CYCLES+1)-1:0] output_phase;
+  logic                  output_tall;
+  logic                  output_wide;
+  logic [5:0]            output_index;
+  int                    column_groups;
+
+  assign output_tall = size_height(coefficient_candidate.size) == 4'd8;
+  assign output_wide = size_width(coefficient_candidate.size) == 4'd8;
+  assign column_groups = output_tall ? LINE_CYCLES : (W < 8 ? 4 / W : 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coefficient_valid <= 1'b0;
+      output_phase <= '0;
+    end else if (column_result_valid) begin
+      coefficient_valid <= W < 8 || column_result_tall || column_result_line[0];
+      output_phase <= '0;
+    end else if (coefficient_valid) begin
+      if (int'(output_phase) == column_groups - 1) begin
+        coefficient_valid <= 1'b0;
+      end else begin
+        output_phase <= output_phase + 1'b1;
+      end
+    end
+  end
+
+  // The column of a CU four tall fills half a group at W = 8, so columns pair up
+  always_ff @(posedge gated_clk) begin
+    if (column_result_valid) begin
+      output_column <= column_result_line;
+      if (column_result_line == 3'd0) begin
+        coefficient_candidate <= read_candidate;
+      end
+      if (W == 8 && !column_result_tall) begin
+        if (column_result_line[0]) begin
+          output_samples[7:4] <= column_result[3:0];
+        end else begin
+          output_samples[3:0] <= column_result[3:0];
+        end
+      end else begin
+        output_samples <= column_result;
+      end
+    end
+  end
+
+  assign output_index = 6'((int'(output_column) * (output_tall ? 8 : 4) + int'(output_phase) * W) / W);
+  assign coefficient_first = output_index == 6'd0;
+  assign coefficient_last = int'(output_index) == (output_wide ? 8 : 4) * (output_tall ? 8 : 4) / W - 1;
+  assign coefficient_data = output_samples[int'(output_phase) * W +: W];
+
+  assign clock_enable = prediction_valid | feed_active | subtract_valid | row_ready | row_busy
+                        | (|block_end) | read_active | column_busy;
+
+endmodule
