@@ -1,0 +1,350 @@
+// Candidate store of the lane.
+// Each candidate takes one of eight buffers of u_cand at its first level group, and its levels and reconstructed
+// samples are gathered into whole 256-bit words before they are written, because the macro has no write mask.
+// Buffers are handed back in candidate order as the cost unit judges them, except the best of each slot, which is
+// kept for reading through SLOT_RESULT until the slot's next best replaces it.
+
+module candidate_store #(
+  parameter int RESIDUAL_WIDTH = 4
+) (
+  input  logic clk,
+  input  logic gated_clk,
+  input  logic rst,
+  output logic clock_enable,
+
+  // level and reconstruction streams
+  input  logic level_valid,
+  input  logic level_first,
+  input  logic level_last,
+  input  logic [RESIDUAL_WIDTH*16-1:0] level_data,
+  input  logic recon_valid,
+  input  logic recon_last,
+  input  logic [RESIDUAL_WIDTH*10-1:0] recon_data,
+
+  // cost unit
+  input  logic decide_valid,
+  input  logic [1:0] decide_slot,
+  input  logic decide_best,
+  input  logic present_valid,
+  input  logic [1:0] present_slot,
+  input  logic [7:0] present_tag,
+  input  logic [4:0] present_candidate,
+  input  logic present_aborted,
+
+  // control port
+  input  logic store_read_valid,
+  input  logic [8:0] store_read_address,
+  output logic store_read_done,
+  output logic [31:0] store_read_data,
+  output logic [127:0] slot_result,
+
+  // u_cand
+  output logic cand_chip_enable,
+  output logic cand_write_enable,
+  output logic [5:0] cand_address,
+  output logic [255:0] cand_write_data,
+  input  logic [255:0] cand_read_data
+);
+
+  localparam int W = RESIDUAL_WIDTH;
+  localparam int LEVEL_GROUPS = 16 / W;
+  localparam int RECON_GROUPS = 24 / W;
+  localparam int LEVEL_GROUP_BITS = $clog2(LEVEL_GROUPS);
+  localparam int RECON_GROUP_BITS = $clog2(RECON_GROUPS);
+
+  // buffer allocation
+  logic [7:0] buffer_free;
+  logic [2:0] allocate_buffer;
+  logic allocate;
+  logic [7:0] release_mask;
+
+  always_comb begin
+    allocate_buffer = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (buffer_free[b])
+        allocate_buffer = 3'(b);
+    end
+  end
+
+  assign allocate = level_valid & level_first;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      buffer_free <= 8'hff;
+    else
+      buffer_free <= (buffer_free & ~(8'(allocate) << allocate_buffer)) | release_mask;
+  end
+
+  // Buffers of candidates in flight, in candidate order. The recon pointer follows the reconstruction stream
+  // and the read pointer the decisions.
+  logic [2:0] order [8];
+  logic [2:0] order_write;
+  logic [2:0] order_recon;
+  logic [2:0] order_read;
+  logic [2:0] recon_buffer;
+  logic [2:0] decide_buffer;
+
+  always_ff @(posedge gated_clk) begin
+    if (allocate)
+      order[order_write] <= allocate_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_write <= 3'd0;
+      order_recon <= 3'd0;
+      order_read <= 3'd0;
+    end else begin
+      order_write <= order_write + 3'(allocate);
+      order_recon <= order_recon + 3'(recon_valid & recon_last);
+      order_read <= order_read + 3'(decide_valid);
+    end
+  end
+
+  assign recon_buffer = order[order_recon];
+  assign decide_buffer = order[order_read];
+
+  // level words
+  logic [LEVEL_GROUP_BITS-1:0] level_group;
+  logic [1:0] level_word;
+  logic [2:0] level_buffer;
+  logic [255:0] level_word_data;
+  logic level_complete;
+  logic level_ready;
+  logic [5:0] level_write_address;
+
+  assign level_complete = level_valid & (level_group == LEVEL_GROUP_BITS'(LEVEL_GROUPS - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level_group <= '0;
+      level_word <= 2'd0;
+      level_ready <= 1'b0;
+    end else begin
+      level_ready <= level_complete;
+      if (level_valid) begin
+        level_group <= level_group + 1'b1;
+        if (level_last)
+          level_word <= 2'd0;
+        else if (level_complete)
+          level_word <= level_word + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (allocate)
+      level_buffer <= allocate_buffer;
+    if (level_complete)
+      level_write_address <= {level_buffer, 1'b0, level_word};
+    for (int g = 0; g < LEVEL_GROUPS; g++) begin
+      if (level_valid && level_group == LEVEL_GROUP_BITS'(g))
+        level_word_data[g*W*16 +: W*16] <= level_data;
+    end
+  end
+
+  // reconstruction words, the last one of a candidate may be partly filled
+  logic [RECON_GROUP_BITS-1:0] recon_group;
+  logic [1:0] recon_word;
+  logic [239:0] recon_word_data;
+  logic recon_complete;
+  logic recon_ready;
+  logic [5:0] recon_write_address;
+
+  assign recon_complete = recon_valid & (recon_last | recon_group == RECON_GROUP_BITS'(RECON_GROUPS - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recon_group <= '0;
+      recon_word <= 2'd0;
+      recon_ready <= 1'b0;
+    end else begin
+      recon_ready <= recon_complete;
+      if (recon_valid) begin
+        if (recon_complete)
+          recon_group <= '0;
+        else
+          recon_group <= recon_group + 1'b1;
+        if (recon_last)
+          recon_word <= 2'd0;
+        else if (recon_complete)
+          recon_word <= recon_word + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (recon_complete)
+      recon_write_address <= {recon_buffer, 1'b1, recon_word};
+    for (int g = 0; g < RECON_GROUPS; g++) begin
+      if (recon_valid && recon_group == RECON_GROUP_BITS'(g))
+        recon_word_data[g*W*10 +: W*10] <= recon_data;
+    end
+  end
+
+  // Write port. A level word and a reconstruction word can finish in the same cycle, so one of them waits a
+  // cycle in the hold register. The next group overwrites the assembly registers, so the word can't wait there.
+  logic hold_valid;
+  logic [255:0] hold_data;
+  logic [5:0] hold_address;
+  logic write_request;
+  logic [255:0] recon_padded;
+
+  assign write_request = hold_valid | level_ready | recon_ready;
+  assign recon_padded = {16'd0, recon_word_data};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hold_valid <= 1'b0;
+    else
+      hold_valid <= (hold_valid & (level_ready | recon_ready)) | (level_ready & recon_ready);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (hold_valid && level_ready) begin
+      hold_data <= level_word_data;
+      hold_address <= level_write_address;
+    end else begin
+      hold_data <= recon_padded;
+      hold_address <= recon_write_address;
+    end
+  end
+
+  // control reads take the port when no word is waiting
+  logic read_launch;
+  logic read_busy;
+  logic read_capture;
+
+  assign read_launch = store_read_valid & ~read_busy & ~write_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_busy <= 1'b0;
+      read_capture <= 1'b0;
+      store_read_done <= 1'b0;
+    end else begin
+      read_capture <= read_launch;
+      store_read_done <= read_capture;
+      if (read_launch)
+        read_busy <= 1'b1;
+      else if (store_read_done)
+        read_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_capture)
+      store_read_data <= cand_read_data[32*store_read_address[2:0] +: 32];
+  end
+
+  assign cand_chip_enable = write_request | read_launch;
+  assign cand_write_enable = write_request;
+
+  always_comb begin
+    if (hold_valid) begin
+      cand_address = hold_address;
+      cand_write_data = hold_data;
+    end else if (level_ready) begin
+      cand_address = level_write_address;
+      cand_write_data = level_word_data;
+    end else if (recon_ready) begin
+      cand_address = recon_write_address;
+      cand_write_data = recon_padded;
+    end else begin
+      cand_address = store_read_address[8:3];
+      cand_write_data = level_word_data;
+    end
+  end
+
+  // best buffers and release
+  logic [3:0] best_valid;
+  logic [2:0] best_buffer [4];
+  logic [3:0] best_release;
+
+  always_comb begin
+    release_mask = 8'd0;
+    best_release = 4'd0;
+    if (decide_valid) begin
+      if (decide_best) begin
+        best_release[decide_slot] = best_valid[decide_slot];
+        release_mask = 8'(best_valid[decide_slot]) << best_buffer[decide_slot];
+      end else begin
+        release_mask = 8'd1 << decide_buffer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      best_valid <= 4'd0;
+    else if (decide_valid && decide_best)
+      best_valid[decide_slot] <= 1'b1;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (decide_valid && decide_best)
+      best_buffer[decide_slot] <= decide_buffer;
+  end
+
+  // SLOT_RESULT
+  logic [3:0] result_valid;
+  logic [3:0] result_aborted;
+  logic [2:0] result_buffer [4];
+  logic [4:0] result_candidate [4];
+  logic [7:0] result_tag [4];
+  logic [2:0] present_buffer;
+
+  // The last candidate of a job can be judged best in the cycle its result is presented.
+  always_comb begin
+    if (decide_valid && decide_best && decide_slot == present_slot)
+      present_buffer = decide_buffer;
+    else if (best_valid[present_slot])
+      present_buffer = best_buffer[present_slot];
+    else
+      present_buffer = 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 4'd0;
+      result_aborted <= 4'd0;
+      for (int s = 0; s < 4; s++) begin
+        result_buffer[s] <= 3'd0;
+        result_candidate[s] <= 5'd0;
+        result_tag[s] <= 8'd0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (present_valid && present_slot == 2'(s)) begin
+          result_valid[s] <= 1'b1;
+          result_aborted[s] <= present_aborted;
+          result_buffer[s] <= present_buffer;
+          result_candidate[s] <= present_candidate;
+          result_tag[s] <= present_tag;
+        end else if (best_release[s]) begin
+          result_valid[s] <= 1'b0;
+          result_aborted[s] <= 1'b0;
+          result_buffer[s] <= 3'd0;
+          result_candidate[s] <= 5'd0;
+          result_tag[s] <= 8'd0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++)
+      slot_result[32*s +: 32] = {result_valid[s], result_aborted[s], 3'd0, result_buffer[s], 3'd0, result_candidate[s], 8'd0, result_tag[s]};
+  end
+
+  assign clock_enable = level_valid | recon_valid | level_ready | recon_ready | read_capture | decide_valid;
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(allocate && buffer_free == 8'd0));
+      assert (!(hold_valid && level_ready && recon_ready));
+    end
+  end
+
+endmodule

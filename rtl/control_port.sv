@@ -1,0 +1,279 @@
+// Control port of the lane.
+// The cfg_clk side captures the port, forwards one request at a time to the core through a four-phase link and
+// returns the core's read data on cfg_ack. The core side samples the held access once the request arrives,
+// performs it (waiting for an idle lane where the access needs one) and holds its read data and acknowledge until
+// the request falls. A configuration reset cancels an access that the core hasn't performed yet.
+
+module control_port (
+  // cfg_clk side
+  input  logic cfg_clk,
+  input  logic cfg_rst,
+  input  logic cfg_req,
+  input  logic cfg_we,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic cfg_ack,
+  output logic [31:0] cfg_rdata,
+
+  // core side
+  input  logic clk,
+  input  logic gated_clk,
+  input  logic rst,
+  input  logic cfg_reset_core,
+  output logic clock_enable,
+
+  // registers
+  output logic ctrl_enable,
+  output logic [2:0] ctrl_lane,
+  output logic [15:0] lambda,
+  output logic [127:0] rate_table,
+  input  logic jobs_held,
+  input  logic [6:0] status_set,
+  input  logic [127:0] slot_result,
+
+  // weight memories
+  output logic weight_access,
+  output logic weight_write,
+  output logic weight_lane,
+  output logic [6:0] weight_address,
+  output logic [63:0] weight_write_data,
+  input  logic [63:0] weight_read_data0,
+  input  logic [63:0] weight_read_data1,
+
+  // candidate store
+  output logic store_read_valid,
+  output logic [8:0] store_read_address,
+  input  logic store_read_done,
+  input  logic [31:0] store_read_data
+);
+
+  // cfg port flops
+  logic request_captured;
+  logic write_captured;
+  logic [11:0] address_captured;
+  logic [31:0] data_captured;
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst)
+      request_captured <= 1'b0;
+    else
+      request_captured <= cfg_req;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    write_captured <= cfg_we;
+    address_captured <= cfg_addr;
+    data_captured <= cfg_wdata;
+  end
+
+  // link to the core
+  logic link_request;
+  logic link_ack;
+  logic request_seen;
+  logic core_ack;
+  logic [31:0] read_data;
+
+  sync_cell u_request_sync (
+    .clk      (clk),
+    .data_in  (link_request),
+    .data_out (request_seen)
+  );
+
+  sync_cell u_ack_sync (
+    .clk      (cfg_clk),
+    .data_in  (core_ack),
+    .data_out (link_ack)
+  );
+
+  // A new request is forwarded only while the core's acknowledge reads low, so that an acknowledge left over
+  // from before a configuration reset can't answer it.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst)
+      link_request <= 1'b0;
+    else if (link_request)
+      link_request <= ~link_ack;
+    else
+      link_request <= request_captured & ~cfg_ack & ~link_ack;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst)
+      cfg_ack <= 1'b0;
+    else if (link_request && link_ack)
+      cfg_ack <= 1'b1;
+    else if (!request_captured)
+      cfg_ack <= 1'b0;
+  end
+
+  // The core holds read_data stable while its acknowledge is high.
+  always_ff @(posedge cfg_clk) begin
+    if (link_request && link_ack)
+      cfg_rdata <= read_data;
+  end
+
+  // core side access
+  logic access_reset;
+  logic pending;
+  logic weight_reading;
+  logic access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_data;
+  logic request_stale;
+  logic start;
+
+  assign access_reset = rst | cfg_reset_core;
+  assign start = request_seen & ~core_ack & ~pending & ~request_stale;
+
+  // After a configuration reset the synchronized request can still show the cancelled access for a few cycles.
+  // We take no request until it has been seen low, so that the cancelled access is never sampled again.
+  always_ff @(posedge clk) begin
+    if (cfg_reset_core)
+      request_stale <= 1'b1;
+    else if (!request_seen)
+      request_stale <= 1'b0;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      access_write <= write_captured;
+      access_address <= address_captured;
+      access_data <= data_captured;
+    end
+  end
+
+  // address decode
+  logic is_weight;
+  logic is_ctrl;
+  logic is_status;
+  logic is_lambda;
+  logic is_rate;
+  logic is_slot;
+  logic is_store;
+  logic needs_idle;
+
+  assign is_weight = access_address[11:9] == 3'b000;
+  assign is_ctrl = access_address == 12'h200;
+  assign is_status = access_address == 12'h201;
+  assign is_lambda = access_address == 12'h202;
+  assign is_rate = access_address[11:4] == 8'h21;
+  assign is_slot = access_address[11:2] == 10'h088;
+  assign is_store = access_address[11:9] == 3'b100;
+  assign needs_idle = is_weight | (access_write & (is_lambda | is_rate));
+
+  // perform
+  logic ready;
+  logic finish;
+  logic perform_write;
+
+  assign ready = pending & ~(needs_idle & jobs_held) & ~weight_reading & ~store_read_valid;
+  assign weight_access = ready & is_weight & (~access_write | access_address[0]);
+  assign weight_write = access_write;
+  assign weight_lane = access_address[8];
+  assign weight_address = access_address[7:1];
+  assign perform_write = ready & access_write;
+  assign finish = (ready & ~(is_weight & ~access_write) & ~(is_store & ~access_write)) | weight_reading
+                | (store_read_valid & store_read_done);
+
+  always_ff @(posedge clk) begin
+    if (access_reset) begin
+      pending <= 1'b0;
+      weight_reading <= 1'b0;
+      store_read_valid <= 1'b0;
+      core_ack <= 1'b0;
+    end else begin
+      if (start)
+        pending <= 1'b1;
+      else if (finish)
+        pending <= 1'b0;
+      weight_reading <= ready & is_weight & ~access_write;
+      if (ready && is_store && !access_write)
+        store_read_valid <= 1'b1;
+      else if (store_read_done)
+        store_read_valid <= 1'b0;
+      if (finish)
+        core_ack <= 1'b1;
+      else if (!request_seen)
+        core_ack <= 1'b0;
+    end
+  end
+
+  assign store_read_address = access_address[8:0];
+
+  // register file
+  logic [6:0] status;
+  logic [7:0] rate [16];
+  logic [31:0] weight_staging;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_enable <= 1'b0;
+      ctrl_lane <= 3'd0;
+      lambda <= 16'd0;
+      for (int i = 0; i < 16; i++)
+        rate[i] <= 8'd0;
+    end else if (perform_write) begin
+      if (is_ctrl) begin
+        ctrl_enable <= access_data[0];
+        ctrl_lane <= access_data[6:4];
+      end
+      if (is_lambda)
+        lambda <= access_data[15:0];
+      if (is_rate)
+        rate[access_address[3:0]] <= access_data[7:0];
+    end
+  end
+
+  // A set pulse in the cycle of a clearing write wins.
+  always_ff @(posedge clk) begin
+    if (rst)
+      status <= 7'd0;
+    else if (perform_write && is_status)
+      status <= (status & ~access_data[6:0]) | status_set;
+    else
+      status <= status | status_set;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (perform_write && is_weight && !access_address[0])
+      weight_staging <= access_data;
+  end
+
+  assign weight_write_data = {8'd0, access_data[23:0], weight_staging};
+
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      rate_table[8*i +: 8] = rate[i];
+  end
+
+  // read data
+  logic [31:0] register_value;
+  logic [63:0] weight_word;
+
+  always_comb begin
+    register_value = 32'd0;
+    if (is_ctrl)
+      register_value = {25'd0, ctrl_lane, 3'd0, ctrl_enable};
+    if (is_status)
+      register_value = {25'd0, status};
+    if (is_lambda)
+      register_value = {16'd0, lambda};
+    if (is_rate)
+      register_value = {24'd0, rate[access_address[3:0]]};
+    if (is_slot)
+      register_value = slot_result[32*access_address[1:0] +: 32];
+  end
+
+  assign weight_word = access_address[8] ? weight_read_data1 : weight_read_data0;
+
+  always_ff @(posedge gated_clk) begin
+    if (weight_reading)
+      read_data <= access_address[0] ? weight_word[63:32] : weight_word[31:0];
+    else if (store_read_valid && store_read_done)
+      read_data <= store_read_data;
+    else if (finish)
+      read_data <= register_value;
+  end
+
+  assign clock_enable = request_seen | pending;
+
+endmodule
