@@ -9,6 +9,10 @@
     "rtl/sram_line.sv",
     "rtl/sram_ctu.sv",
     "rtl/sram_cand.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/forward_dct_core.sv",
+    "rtl/inverse_dct_core.sv",
+    "rtl/transpose_buffer.sv",
     "rtl/stream_port.sv",
     "rtl/job_intake.sv",
     "rtl/line_memory.sv",
@@ -26,16 +30,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mip_lane_tb",
-    "files": ["tb/mip_reference_pkg.sv", "tb/mip_lane_tb.sv"],
+    "files": [
+      "tb/mip_reference_pkg.sv",
+      "tb/mip_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -54,9 +81,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mip_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mip_lane_func.sdc"]},
-  "goal": {"figure": "bench_cu8x8_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mip_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cu8x8_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
