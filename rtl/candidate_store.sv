@@ -183,15 +183,18 @@ module candidate_store #(
   end
 
   // Write port. A level word and a reconstruction word can finish in the same cycle, so one of them waits a
-  // cycle in the hold register. The next group overwrites the assembly registers, so the word can't wait there.
+  // cycle. In that cycle only group 0 of its assembly register can be overwritten, so the hold register keeps
+  // just that group, and the rest of the word is read from the assembly register.
   logic hold_valid;
-  logic [255:0] hold_data;
+  logic hold_level;
+  logic [W*16-1:0] hold_group;
   logic [5:0] hold_address;
   logic write_request;
-  logic [255:0] recon_padded;
+  logic select_level;
+  logic [255:0] level_out;
+  logic [255:0] recon_out;
 
   assign write_request = hold_valid | level_ready | recon_ready;
-  assign recon_padded = {16'd0, recon_word_data};
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -201,14 +204,27 @@ module candidate_store #(
   end
 
   always_ff @(posedge gated_clk) begin
+    hold_level <= hold_valid & level_ready;
     if (hold_valid && level_ready) begin
-      hold_data <= level_word_data;
+      hold_group <= level_word_data[W*16-1:0];
       hold_address <= level_write_address;
     end else begin
-      hold_data <= recon_padded;
+      hold_group <= (W*16)'(recon_word_data[W*10-1:0]);
       hold_address <= recon_write_address;
     end
   end
+
+  always_comb begin
+    level_out = level_word_data;
+    recon_out = {16'd0, recon_word_data};
+    if (hold_valid) begin
+      level_out[W*16-1:0] = hold_group;
+      recon_out[W*10-1:0] = hold_group[W*10-1:0];
+    end
+  end
+
+  assign select_level = hold_valid ? hold_level : (level_ready | ~recon_ready);
+  assign cand_write_data = select_level ? level_out : recon_out;
 
   // control reads take the port when no word is waiting
   logic read_launch;
@@ -241,19 +257,14 @@ module candidate_store #(
   assign cand_write_enable = write_request;
 
   always_comb begin
-    if (hold_valid) begin
+    if (hold_valid)
       cand_address = hold_address;
-      cand_write_data = hold_data;
-    end else if (level_ready) begin
+    else if (level_ready)
       cand_address = level_write_address;
-      cand_write_data = level_word_data;
-    end else if (recon_ready) begin
+    else if (recon_ready)
       cand_address = recon_write_address;
-      cand_write_data = recon_padded;
-    end else begin
+    else
       cand_address = store_read_address[8:3];
-      cand_write_data = level_word_data;
-    end
   end
 
   // best buffers and release

@@ -1,7 +1,7 @@
 // MIP matrix multiplication, two output samples a cycle.
 // A candidate reads one weight word for each of its eight output pairs, lane 0
 // taking the even sample and lane 1 the odd one. Each pair passes through the
-// weight register, the eight products, the adder tree and the offset and clip
+// weight register, the paired products, the adder tree and the shift and clip
 // stage, so the 16 samples are complete 13 cycles after the issue and a new
 // candidate can follow every 8 cycles.
 
@@ -74,7 +74,7 @@ module matrix_unit
   logic             data_small;
   logic             weight_valid;
   logic [2:0]       weight_step;
-  logic signed [7:0] weight [2][8];
+  logic [6:0]       weight [2][8];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,11 +94,9 @@ module matrix_unit
   end
 
   // A 4x4 output pair takes weights 0 to 3 of its word for even pairs and
-  // 4 to 7 for odd pairs. The offset of 32 is folded into the weights, since
-  // sum(w * p) + 32 - 32 * sum(p) equals sum((w - 32) * p) + 32.
+  // 4 to 7 for odd pairs
   logic [63:0]      lane_word [2];
-  logic [6:0]       raw_weight [2][8];
-  logic signed [7:0] weight_next [2][8];
+  logic [6:0]       weight_next [2][8];
   logic             upper_half;
 
   assign lane_word[0] = weight_read_data0;
@@ -108,11 +106,10 @@ module matrix_unit
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < 8; i++) begin
-        raw_weight[lane][i] = lane_word[lane][7*i +: 7];
+        weight_next[lane][i] = lane_word[lane][7*i +: 7];
         if (i < 4 && upper_half) begin
-          raw_weight[lane][i] = lane_word[lane][7*(i+4) +: 7];
+          weight_next[lane][i] = lane_word[lane][7*(i+4) +: 7];
         end
-        weight_next[lane][i] = $signed({1'b0, raw_weight[lane][i]}) - 8'sd32;
       end
     end
   end
@@ -171,11 +168,15 @@ module matrix_unit
     end
   end
 
-  // Products
+  // Products, summed in pairs. The weights are unsigned, and the offset
+  // 32 - 32 * sum(p) is formed from p in the same stage and added once with
+  // the pairs, which also supplies the rounding term.
   logic               product_valid;
   logic [2:0]         product_step;
   logic [9:0]         product_first_sample;
-  logic signed [17:0] product [2][8];
+  logic signed [18:0] product_pair [2][4];
+  logic signed [13:0] p_total;
+  logic signed [20:0] product_offset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,12 +186,33 @@ module matrix_unit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_comb begin
+    p_total = '0;
+    for (int i = 0; i < 8; i++) begin
+      p_total = p_total + 14'(p[i]);
+    end
+  end
+
+  // Each pair is one sum of 14 shifted copies of p, one per weight bit,
+  // which synthesis reduces as a single carry-save tree.
+  logic signed [18:0] pair_next [2][4];
+
+  always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      for (int i = 0; i < 8; i++) begin
-        product[lane][i] <= weight[lane][i] * p[i];
+      for (int k = 0; k < 4; k++) begin
+        pair_next[lane][k] = '0;
+        for (int b = 0; b < 7; b++) begin
+          pair_next[lane][k] = pair_next[lane][k]
+                             + (weight[lane][2*k][b] ? 19'(p[2*k]) <<< b : 19'sd0)
+                             + (weight[lane][2*k+1][b] ? 19'(p[2*k+1]) <<< b : 19'sd0);
+        end
       end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    product_pair <= pair_next;
+    product_offset <= 21'sd32 - 21'(p_total) * 21'sd32;
     product_step <= weight_step;
     product_first_sample <= first_sample;
   end
@@ -207,7 +229,7 @@ module matrix_unit
   logic               sum_valid;
   logic [2:0]         sum_step;
   logic [9:0]         sum_first_sample;
-  logic signed [20:0] sum [2];
+  logic signed [20:0] rounded [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,22 +241,20 @@ module matrix_unit
 
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      sum[lane] <= 21'(product[lane][0]) + 21'(product[lane][1]) + 21'(product[lane][2]) + 21'(product[lane][3])
-                 + 21'(product[lane][4]) + 21'(product[lane][5]) + 21'(product[lane][6]) + 21'(product[lane][7]);
+      rounded[lane] <= 21'(product_pair[lane][0]) + 21'(product_pair[lane][1]) + 21'(product_pair[lane][2])
+                     + 21'(product_pair[lane][3]) + product_offset;
     end
     sum_step <= product_step;
     sum_first_sample <= product_first_sample;
   end
 
   // Offset, shift and clip
-  logic signed [20:0] rounded [2];
   logic signed [15:0] shifted [2];
   logic signed [15:0] value [2];
   logic [9:0]         clipped [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      rounded[lane] = sum[lane] + 21'sd32;
       shifted[lane] = 16'(rounded[lane] >>> 6);
       value[lane] = shifted[lane] + $signed({6'd0, sum_first_sample});
       if (value[lane] < 0) begin
@@ -248,8 +268,10 @@ module matrix_unit
   end
 
   always_ff @(posedge gated_clk) begin
-    if (sum_valid) begin
-      prediction_block[20*sum_step +: 20] <= {clipped[1], clipped[0]};
+    for (int step = 0; step < 8; step++) begin
+      if (sum_valid && sum_step == 3'(step)) begin
+        prediction_block[20*step +: 20] <= {clipped[1], clipped[0]};
+      end
     end
   end
 
