@@ -1,12 +1,14 @@
-// One-dimensional forward DCT-II of a line of eight or four values.
-// The first stage folds the line into even and odd halves. The second reduces the shifted
-// terms of each output's constant products to carry-save form, and the third adds, rounds
-// and shifts. A line of four uses the even half alone, with the upper inputs forced to zero.
+// One-dimensional forward DCT-II of a line of eight or four values, LANES outputs a cycle.
+// The line is folded into even and odd halves and held, then each of the 8 / LANES phases
+// forms LANES outputs from shifted copies of the halves in a small carry-save tree per lane.
+// The last phase leaves the lanes directly, so the latency is max(2, 8 / LANES) at any width.
+// A line of four uses the even half alone, with the upper inputs forced to zero.
 
 module forward_dct_core #(
   parameter int INPUT_WIDTH = 11,
   parameter int SHIFT_BASE = 1,
-  parameter int TAG_WIDTH = 3
+  parameter int TAG_WIDTH = 3,
+  parameter int LANES = 8
 ) (
   input  logic                        clk,
   input  logic                        gated_clk,
@@ -23,8 +25,12 @@ module forward_dct_core #(
   output logic [7:0][15:0]            result_data
 );
 
+  localparam int PHASES = 8 / LANES;
+  localparam int PHASE_BITS = PHASES > 1 ? $clog2(PHASES) : 1;
   localparam int FOLD_WIDTH = INPUT_WIDTH + 1;
-  localparam int SUM_WIDTH = INPUT_WIDTH + 11;
+  localparam int SUM_WIDTH = INPUT_WIDTH + 10;
+  localparam int SLOT_ROWS = 4;
+  localparam int ROWS = 4 * SLOT_ROWS + 1;
 
   // Output k takes the even half for even k and the odd half for odd k
   localparam int MATRIX [8][4] = '{
@@ -38,37 +44,69 @@ module forward_dct_core #(
     '{18, -50,  75, -89}
   };
 
-  // A negative term is added as its complement, so each output needs one more per such term
-  function automatic int negative_bits(input logic [2:0] k);
+  // Row of the matrix that gives output slot s, or -1 for the unused slots of a line of four
+  function automatic int output_row(input int slot, input bit eight);
+    if (eight) begin
+      return slot;
+    end else if (slot < 4) begin
+      return 2 * slot;
+    end else begin
+      return -1;
+    end
+  endfunction
+
+  function automatic int coefficient(input int row, input logic [1:0] column);
+    return row < 0 ? 0 : MATRIX[row][column];
+  endfunction
+
+  // A negative term is added as its complement, so each output needs one more per set bit
+  function automatic int negative_bits(input int row);
     int count;
     count = 0;
     for (int i = 0; i < 4; i++) begin
-      if (MATRIX[k][i] < 0) begin
-        count += $countones(-MATRIX[k][i]);
+      if (coefficient(row, 2'(i)) < 0) begin
+        count += $countones(-coefficient(row, 2'(i)));
       end
     end
     return count;
   endfunction
 
   // fold
-  logic                                fold_valid;
-  logic                                fold_eight;
-  logic [TAG_WIDTH-1:0]                fold_tag;
-  logic signed [FOLD_WIDTH-1:0]        even_half [4];
-  logic signed [FOLD_WIDTH-1:0]        odd_half [4];
+  logic                         term_active;
+  logic [PHASE_BITS-1:0]        term_phase;
+  logic                         term_eight;
+  logic [TAG_WIDTH-1:0]         term_tag;
+  logic signed [FOLD_WIDTH-1:0] even_half [4];
+  logic signed [FOLD_WIDTH-1:0] odd_half [4];
+  logic                         last_phase;
+
+  assign last_phase = term_active && int'(term_phase) == PHASES - 1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fold_valid <= 1'b0;
-    end else begin
-      fold_valid <= line_valid;
+      term_active <= 1'b0;
+      term_phase <= '0;
+    end else if (line_valid) begin
+      term_active <= 1'b1;
+      term_phase <= '0;
+    end else if (term_active) begin
+      term_phase <= term_phase + 1'b1;
+      if (last_phase) begin
+        term_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && line_valid) begin
+      assert (!term_active || last_phase);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (line_valid) begin
-      fold_eight <= line_eight;
-      fold_tag <= line_tag;
+      term_eight <= line_eight;
+      term_tag <= line_tag;
       for (int i = 0; i < 4; i++) begin
         logic signed [FOLD_WIDTH-1:0] low;
         logic signed [FOLD_WIDTH-1:0] high;
@@ -80,36 +118,49 @@ module forward_dct_core #(
     end
   end
 
-  // products in carry-save form
-  logic                                product_valid;
-  logic                                product_eight;
-  logic [TAG_WIDTH-1:0]                product_tag;
-  logic [SUM_WIDTH-1:0]                product_sum [8];
-  logic [SUM_WIDTH-1:0]                product_carry [8];
+  // lanes
+  logic [LANES-1:0][15:0] lane_result;
 
-  for (genvar k = 0; k < 8; k++) begin : output_terms
-    logic [27:0][SUM_WIDTH-1:0] terms;
-    logic [SUM_WIDTH-1:0]       tree_sum;
-    logic [SUM_WIDTH-1:0]       tree_carry;
+  for (genvar j = 0; j < LANES; j++) begin : lane
+    logic [ROWS-1:0][SUM_WIDTH-1:0] terms;
+    logic [SUM_WIDTH-1:0]           tree_sum;
+    logic [SUM_WIDTH-1:0]           tree_carry;
+    logic [SUM_WIDTH-1:0]           total;
 
+    // Each phase and line length picks its own shifted copies of the halves
     always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        logic [SUM_WIDTH-1:0] value;
-        int magnitude;
-        value = SUM_WIDTH'((k % 2 == 1) ? odd_half[i] : even_half[i]);
-        magnitude = MATRIX[k][i] < 0 ? -MATRIX[k][i] : MATRIX[k][i];
-        for (int b = 0; b < 7; b++) begin
-          if (magnitude[b]) begin
-            terms[7*i+b] = MATRIX[k][i] < 0 ? ~(value << b) : value << b;
-          end else begin
-            terms[7*i+b] = '0;
+      terms = '0;
+      for (int option = 0; option < 2 * PHASES; option++) begin
+        int row;
+        int shift;
+        logic chosen;
+        row = output_row((option % PHASES) * LANES + j, option >= PHASES);
+        shift = option >= PHASES ? SHIFT_BASE + 3 : SHIFT_BASE + 2;
+        chosen = int'(term_phase) == option % PHASES && term_eight == (option >= PHASES);
+        for (int i = 0; i < 4; i++) begin
+          logic [SUM_WIDTH-1:0] value;
+          int magnitude;
+          int used;
+          value = (row % 2 == 1) ? SUM_WIDTH'(odd_half[i]) : SUM_WIDTH'(even_half[i]);
+          magnitude = coefficient(row, 2'(i)) < 0 ? -coefficient(row, 2'(i)) : coefficient(row, 2'(i));
+          used = 0;
+          for (int b = 0; b < 7; b++) begin
+            if (magnitude[b] && used < SLOT_ROWS) begin
+              if (chosen) begin
+                terms[SLOT_ROWS*i+used] = coefficient(row, 2'(i)) < 0 ? ~(value << b) : value << b;
+              end
+              used++;
+            end
           end
+        end
+        if (chosen) begin
+          terms[ROWS-1] = SUM_WIDTH'((1 << (shift - 1)) + negative_bits(row));
         end
       end
     end
 
     carry_save_tree #(
-      .ROWS  (28),
+      .ROWS  (ROWS),
       .WIDTH (SUM_WIDTH)
     ) u_tree (
       .rows  (terms),
@@ -117,61 +168,44 @@ module forward_dct_core #(
       .carry (tree_carry)
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (fold_valid) begin
-        product_sum[k] <= tree_sum;
-        product_carry[k] <= tree_carry;
-      end
-    end
+    assign total = tree_sum + tree_carry;
+    assign lane_result[j] = term_eight ? 16'($signed(total) >>> (SHIFT_BASE + 3))
+                                       : 16'($signed(total) >>> (SHIFT_BASE + 2));
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= fold_valid;
-    end
-  end
+  // results
+  // The outputs of every phase but the last are held, and the last phase is passed on as it is formed
+  logic [7:0][15:0] held;
+  logic             held_valid;
 
   always_ff @(posedge gated_clk) begin
-    if (fold_valid) begin
-      product_eight <= fold_eight;
-      product_tag <= fold_tag;
+    if (term_active) begin
+      held[int'(term_phase)*LANES +: LANES] <= lane_result;
+      result_tag <= term_tag;
     end
   end
 
-  // add, round and shift
-  logic signed [SUM_WIDTH-1:0] rounded [8];
+  if (PHASES > 1) begin : serial
+    assign held_valid = 1'b0;
+    assign result_valid = last_phase;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      logic [SUM_WIDTH-1:0] constant_term;
-      logic [SUM_WIDTH-1:0] total;
-      if (product_eight) begin
-        constant_term = SUM_WIDTH'((1 << (SHIFT_BASE + 2)) + negative_bits(3'(k)));
-        total = product_sum[k] + product_carry[k] + constant_term;
-        rounded[k] = $signed(total) >>> (SHIFT_BASE + 3);
+    always_comb begin
+      result_data = held;
+      result_data[8-LANES +: LANES] = lane_result;
+    end
+  end else begin : parallel
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_valid <= 1'b0;
       end else begin
-        constant_term = SUM_WIDTH'((1 << (SHIFT_BASE + 1)) + negative_bits(3'(k)));
-        total = product_sum[k] + product_carry[k] + constant_term;
-        rounded[k] = $signed(total) >>> (SHIFT_BASE + 2);
+        held_valid <= term_active;
       end
     end
+
+    assign result_valid = held_valid;
+    assign result_data = held;
   end
 
-  // A four-point line takes the even outputs 0, 2, 4 and 6 as its coefficients 0 to 3
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      if (product_eight || k >= 4) begin
-        result_data[k] = rounded[k][15:0];
-      end else begin
-        result_data[k] = rounded[2*k][15:0];
-      end
-    end
-  end
-
-  assign result_valid = product_valid;
-  assign result_tag = product_tag;
-  assign busy = line_valid | fold_valid | product_valid;
+  assign busy = line_valid | term_active | held_valid;
 
 endmodule

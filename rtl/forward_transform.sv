@@ -44,6 +44,8 @@ module forward_transform
   localparam int BLOCK_CYCLES = 64 / W;
   localparam int COUNT_BITS = $clog2(BLOCK_CYCLES);
   localparam int GROUP_BITS = $clog2(64 / W);
+  localparam int CORE_LATENCY = LINE_CYCLES > 2 ? LINE_CYCLES : 2;
+  localparam int END_STAGES = CORE_LATENCY + 2;
 
   // block register
   logic                  feed_active;
@@ -159,15 +161,18 @@ module forward_transform
     always_ff @(posedge gated_clk) begin
       if (feed_request) begin
         subtract_position <= 3'(feed_phase * W);
-        subtract_row_end <= feed_wide ? feed_phase == LINE_CYCLES - 1 : (feed_phase + 1) * W >= 4;
       end
     end
 
+    // A row of four is complete after its first half, but it is passed on at the end of its
+    // line time like any other, because the row transform takes a line every 8 / W cycles.
     always_ff @(posedge clk) begin
       if (rst) begin
+        subtract_row_end <= 1'b0;
         row_ready <= 1'b0;
       end else begin
-        row_ready <= subtract_valid && subtract_row_end;
+        subtract_row_end <= feed_active && feed_phase == LINE_CYCLES - 1 && (feed_tall || !feed_line[2]);
+        row_ready <= subtract_row_end;
       end
     end
 
@@ -217,7 +222,8 @@ module forward_transform
   forward_dct_core #(
     .INPUT_WIDTH (11),
     .SHIFT_BASE  (1),
-    .TAG_WIDTH   (3)
+    .TAG_WIDTH   (3),
+    .LANES       (W)
   ) u_row_dct (
     .clk          (clk),
     .gated_clk    (gated_clk),
@@ -233,15 +239,15 @@ module forward_transform
   );
 
   // block end
-  // The end token follows the last feed cycle through the same four stages as row 7 of an 8x8 block
-  logic [3:0] block_end;
+  // The end token follows the last feed cycle through the same stages as row 7 of an 8x8 block
+  logic [END_STAGES-1:0] block_end;
   candidate_t tail_candidate;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       block_end <= '0;
     end else begin
-      block_end <= {block_end[2:0], feed_active && feed_count == COUNT_BITS'(BLOCK_CYCLES - 1)};
+      block_end <= {block_end[END_STAGES-2:0], feed_active && feed_count == COUNT_BITS'(BLOCK_CYCLES - 1)};
     end
   end
 
@@ -270,7 +276,7 @@ module forward_transform
     .write_valid     (row_result_valid),
     .write_line      (row_result_line),
     .write_data      (row_result),
-    .write_block_end (block_end[3]),
+    .write_block_end (block_end[END_STAGES-1]),
     .read_line       (read_line),
     .read_block_end  (read_end),
     .read_data       (column_samples)
@@ -280,7 +286,7 @@ module forward_transform
     if (rst) begin
       read_active <= 1'b0;
       read_count <= '0;
-    end else if (block_end[3]) begin
+    end else if (block_end[END_STAGES-1]) begin
       read_active <= 1'b1;
       read_count <= '0;
     end else if (read_active) begin
@@ -292,7 +298,7 @@ module forward_transform
   end
 
   always_ff @(posedge gated_clk) begin
-    if (block_end[3]) begin
+    if (block_end[END_STAGES-1]) begin
       read_candidate <= tail_candidate;
     end
   end
@@ -313,7 +319,8 @@ module forward_transform
   forward_dct_core #(
     .INPUT_WIDTH (16),
     .SHIFT_BASE  (6),
-    .TAG_WIDTH   (4)
+    .TAG_WIDTH   (4),
+    .LANES       (W)
   ) u_column_dct (
     .clk          (clk),
     .gated_clk    (gated_clk),

@@ -1,14 +1,16 @@
-// One-dimensional inverse DCT-II of a line of eight or four values.
-// The first stage reduces the constant products of the odd sums and of the two even
-// partial sums to carry-save form, the second forms the odd sums and the four even sums,
-// and the third combines them, rounds and shifts. A line of four is placed on the even
-// inputs with the odd inputs at zero, so its four results appear as outputs 0 to 3.
+// One-dimensional inverse DCT-II of a line of eight or four values, LANES outputs a cycle.
+// The line is held, and each of the 8 / LANES phases forms LANES / 2 mirrored output pairs
+// m and 7 - m as the even sum plus and minus the odd sum, both kept in carry-save form until
+// the final adders. The last phase leaves the lanes directly, so the latency is max(2, 8 / LANES).
+// A line of four is placed on the even inputs with the odd inputs at zero, so its four results
+// appear as outputs 0 to 3.
 
 module inverse_dct_core #(
   parameter int INPUT_WIDTH = 16,
   parameter int SHIFT = 7,
   parameter bit CLIP = 1'b1,
-  parameter int TAG_WIDTH = 3
+  parameter int TAG_WIDTH = 3,
+  parameter int LANES = 8
 ) (
   input  logic                        clk,
   input  logic                        gated_clk,
@@ -25,37 +27,32 @@ module inverse_dct_core #(
   output logic [7:0][15:0]            result_data
 );
 
-  localparam int SUM_WIDTH = INPUT_WIDTH + 11;
+  localparam int PAIRS = LANES / 2;
+  localparam int PHASES = 4 / PAIRS;
+  localparam int PHASE_BITS = PHASES > 1 ? $clog2(PHASES) : 1;
+  localparam int SUM_WIDTH = INPUT_WIDTH + 10;
+  localparam int SLOT_ROWS = 4;
+  localparam int ROWS = 4 * SLOT_ROWS + 1;
 
-  // Trees 0 to 3 give the odd sums, 4 and 5 the odd-even parts and 6 and 7 the even-even parts
-  localparam int TREE_INPUT [8][4] = '{
-    '{1, 3, 5, 7},
-    '{1, 3, 5, 7},
-    '{1, 3, 5, 7},
-    '{1, 3, 5, 7},
-    '{2, 6, 0, 0},
-    '{2, 6, 0, 0},
-    '{0, 4, 0, 0},
-    '{0, 4, 0, 0}
-  };
-
-  localparam int TREE_COEFFICIENT [8][4] = '{
+  // Basis function k at positions 0 to 3, mirrored with the sign of k at positions 7 to 4
+  localparam int MATRIX [8][4] = '{
+    '{64,  64,  64,  64},
     '{89,  75,  50,  18},
+    '{83,  36, -36, -83},
     '{75, -18, -89, -50},
+    '{64, -64, -64,  64},
     '{50, -89,  18,  75},
-    '{18, -50,  75, -89},
-    '{83,  36,   0,   0},
-    '{36, -83,   0,   0},
-    '{64,  64,   0,   0},
-    '{64, -64,   0,   0}
+    '{36, -83,  83, -36},
+    '{18, -50,  75, -89}
   };
 
-  function automatic int negative_bits(input logic [2:0] tree);
+  // A negative term is added as its complement, so each sum needs one more per set bit
+  function automatic int negative_bits(input logic [1:0] position, input int parity);
     int count;
     count = 0;
     for (int i = 0; i < 4; i++) begin
-      if (TREE_COEFFICIENT[tree][i] < 0) begin
-        count += $countones(-TREE_COEFFICIENT[tree][i]);
+      if (MATRIX[2*i+parity][position] < 0) begin
+        count += $countones(-MATRIX[2*i+parity][position]);
       end
     end
     return count;
@@ -76,109 +73,45 @@ module inverse_dct_core #(
     end
   end
 
-  // products in carry-save form
-  logic                 product_valid;
-  logic [TAG_WIDTH-1:0] product_tag;
-  logic [SUM_WIDTH-1:0] product_sum [8];
-  logic [SUM_WIDTH-1:0] product_carry [8];
+  // held line
+  logic                          term_active;
+  logic [PHASE_BITS-1:0]         term_phase;
+  logic [TAG_WIDTH-1:0]          term_tag;
+  logic signed [INPUT_WIDTH-1:0] term_input [8];
+  logic                          last_phase;
 
-  for (genvar t = 0; t < 8; t++) begin : tree_terms
-    logic [27:0][SUM_WIDTH-1:0] terms;
-    logic [SUM_WIDTH-1:0]       tree_sum;
-    logic [SUM_WIDTH-1:0]       tree_carry;
+  assign last_phase = term_active && int'(term_phase) == PHASES - 1;
 
-    always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        logic [SUM_WIDTH-1:0] value;
-        int coefficient;
-        int magnitude;
-        value = SUM_WIDTH'(placed[TREE_INPUT[t][i]]);
-        coefficient = TREE_COEFFICIENT[t][i];
-        magnitude = coefficient < 0 ? -coefficient : coefficient;
-        for (int b = 0; b < 7; b++) begin
-          if (magnitude[b]) begin
-            terms[7*i+b] = coefficient < 0 ? ~(value << b) : value << b;
-          end else begin
-            terms[7*i+b] = '0;
-          end
-        end
-      end
-    end
-
-    carry_save_tree #(
-      .ROWS  (28),
-      .WIDTH (SUM_WIDTH)
-    ) u_tree (
-      .rows  (terms),
-      .sum   (tree_sum),
-      .carry (tree_carry)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      if (line_valid) begin
-        product_sum[t] <= tree_sum;
-        product_carry[t] <= tree_carry;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_active <= 1'b0;
+      term_phase <= '0;
+    end else if (line_valid) begin
+      term_active <= 1'b1;
+      term_phase <= '0;
+    end else if (term_active) begin
+      term_phase <= term_phase + 1'b1;
+      if (last_phase) begin
+        term_active <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= line_valid;
+    if (!rst && line_valid) begin
+      assert (!term_active || last_phase);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (line_valid) begin
-      product_tag <= line_tag;
+      term_tag <= line_tag;
+      term_input <= placed;
     end
   end
 
-  // odd and even sums
-  logic                 partial_valid;
-  logic [TAG_WIDTH-1:0] partial_tag;
-  logic [SUM_WIDTH-1:0] odd_sum [4];
-  logic [SUM_WIDTH-1:0] even_sum [4];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      partial_valid <= 1'b0;
-    end else begin
-      partial_valid <= product_valid;
-    end
-  end
-
-  // Even sum k adds odd-even part 0 for k = 0 and 3 and part 1 for k = 1 and 2, subtracted for k >= 2
-  always_ff @(posedge gated_clk) begin
-    if (product_valid) begin
-      partial_tag <= product_tag;
-      for (int k = 0; k < 4; k++) begin
-        odd_sum[k] <= product_sum[k] + product_carry[k] + SUM_WIDTH'(negative_bits(3'(k)));
-      end
-      even_sum[0] <= product_sum[6] + product_carry[6] + product_sum[4] + product_carry[4]
-                     + SUM_WIDTH'(negative_bits(3'd6) + negative_bits(3'd4));
-      even_sum[1] <= product_sum[7] + product_carry[7] + product_sum[5] + product_carry[5]
-                     + SUM_WIDTH'(negative_bits(3'd7) + negative_bits(3'd5));
-      even_sum[2] <= product_sum[7] + product_carry[7] + ~product_sum[5] + ~product_carry[5]
-                     + SUM_WIDTH'(negative_bits(3'd7) - negative_bits(3'd5) + 2);
-      even_sum[3] <= product_sum[6] + product_carry[6] + ~product_sum[4] + ~product_carry[4]
-                     + SUM_WIDTH'(negative_bits(3'd6) - negative_bits(3'd4) + 2);
-    end
-  end
-
-  // combine, round, shift and clip
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [SUM_WIDTH-1:0] upper;
-      logic [SUM_WIDTH-1:0] lower;
-      upper = even_sum[k] + odd_sum[k] + SUM_WIDTH'(1 << (SHIFT - 1));
-      lower = even_sum[k] + ~odd_sum[k] + SUM_WIDTH'((1 << (SHIFT - 1)) + 1);
-      result_data[k] = limit($signed(upper) >>> SHIFT);
-      result_data[7-k] = limit($signed(lower) >>> SHIFT);
-    end
-  end
+  // pairs
+  logic [7:0][15:0] pair_result;
 
   function automatic logic [15:0] limit(input logic signed [SUM_WIDTH-1:0] value);
     if (CLIP && value > 32767) begin
@@ -190,8 +123,136 @@ module inverse_dct_core #(
     end
   endfunction
 
-  assign result_valid = partial_valid;
-  assign result_tag = partial_tag;
-  assign busy = line_valid | product_valid | partial_valid;
+  for (genvar q = 0; q < PAIRS; q++) begin : pair
+    logic [1:0][ROWS-1:0][SUM_WIDTH-1:0] terms;
+    logic [1:0][SUM_WIDTH-1:0]           half_sum;
+    logic [1:0][SUM_WIDTH-1:0]           half_carry;
+    logic [4:0][SUM_WIDTH-1:0]           upper_rows;
+    logic [4:0][SUM_WIDTH-1:0]           lower_rows;
+    logic [SUM_WIDTH-1:0]                upper_sum;
+    logic [SUM_WIDTH-1:0]                upper_carry;
+    logic [SUM_WIDTH-1:0]                lower_sum;
+    logic [SUM_WIDTH-1:0]                lower_carry;
+    logic [SUM_WIDTH-1:0]                upper;
+    logic [SUM_WIDTH-1:0]                lower;
+
+    // Half 0 is the even sum and half 1 the odd sum of position m
+    always_comb begin
+      terms = '0;
+      for (int phase = 0; phase < PHASES; phase++) begin
+        logic [1:0] position;
+        logic chosen;
+        position = 2'(phase * PAIRS + q);
+        chosen = int'(term_phase) == phase;
+        for (int parity = 0; parity < 2; parity++) begin
+          for (int i = 0; i < 4; i++) begin
+            logic [SUM_WIDTH-1:0] value;
+            int weight;
+            int magnitude;
+            int used;
+            value = SUM_WIDTH'(term_input[2*i+parity]);
+            weight = MATRIX[2*i+parity][position];
+            magnitude = weight < 0 ? -weight : weight;
+            used = 0;
+            for (int b = 0; b < 7; b++) begin
+              if (magnitude[b] && used < SLOT_ROWS) begin
+                if (chosen) begin
+                  terms[parity][SLOT_ROWS*i+used] = weight < 0 ? ~(value << b) : value << b;
+                end
+                used++;
+              end
+            end
+          end
+          if (chosen) begin
+            terms[parity][ROWS-1] = SUM_WIDTH'(negative_bits(position, parity));
+          end
+        end
+      end
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : half
+      carry_save_tree #(
+        .ROWS  (ROWS),
+        .WIDTH (SUM_WIDTH)
+      ) u_tree (
+        .rows  (terms[h]),
+        .sum   (half_sum[h]),
+        .carry (half_carry[h])
+      );
+    end
+
+    // Position 7 - m takes the even sum minus the odd sum, the odd rows complemented with 2 added
+    assign upper_rows = {SUM_WIDTH'(1 << (SHIFT - 1)), half_carry[1], half_sum[1], half_carry[0], half_sum[0]};
+    assign lower_rows = {SUM_WIDTH'((1 << (SHIFT - 1)) + 2), ~half_carry[1], ~half_sum[1], half_carry[0],
+                         half_sum[0]};
+
+    carry_save_tree #(
+      .ROWS  (5),
+      .WIDTH (SUM_WIDTH)
+    ) u_upper (
+      .rows  (upper_rows),
+      .sum   (upper_sum),
+      .carry (upper_carry)
+    );
+
+    carry_save_tree #(
+      .ROWS  (5),
+      .WIDTH (SUM_WIDTH)
+    ) u_lower (
+      .rows  (lower_rows),
+      .sum   (lower_sum),
+      .carry (lower_carry)
+    );
+
+    assign upper = upper_sum + upper_carry;
+    assign lower = lower_sum + lower_carry;
+    assign pair_result[2*q] = limit($signed(upper) >>> SHIFT);
+    assign pair_result[2*q+1] = limit($signed(lower) >>> SHIFT);
+  end
+
+  if (PAIRS < 4) begin : unused_pairs
+    assign pair_result[7:LANES] = '0;
+  end
+
+  // results
+  // The pairs of every phase but the last are held, and the last phase is passed on as it is formed
+  logic [7:0][15:0] held;
+  logic             held_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (term_active) begin
+      for (int q = 0; q < PAIRS; q++) begin
+        held[int'(term_phase)*PAIRS+q] <= pair_result[2*q];
+        held[7-int'(term_phase)*PAIRS-q] <= pair_result[2*q+1];
+      end
+      result_tag <= term_tag;
+    end
+  end
+
+  if (PHASES > 1) begin : serial
+    assign held_valid = 1'b0;
+    assign result_valid = last_phase;
+
+    always_comb begin
+      result_data = held;
+      for (int q = 0; q < PAIRS; q++) begin
+        result_data[(PHASES-1)*PAIRS+q] = pair_result[2*q];
+        result_data[7-(PHASES-1)*PAIRS-q] = pair_result[2*q+1];
+      end
+    end
+  end else begin : parallel
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= term_active;
+      end
+    end
+
+    assign result_valid = held_valid;
+    assign result_data = held;
+  end
+
+  assign busy = line_valid | term_active | held_valid;
 
 endmodule

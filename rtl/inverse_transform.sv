@@ -53,6 +53,8 @@ module inverse_transform
   localparam int BLOCK_CYCLES = 64 / W;
   localparam int COUNT_BITS = $clog2(BLOCK_CYCLES);
   localparam int GROUP_BITS = $clog2(64 / W);
+  localparam int CORE_LATENCY = LINE_CYCLES > 2 ? LINE_CYCLES : 2;
+  localparam int END_STAGES = CORE_LATENCY + 1;
 
   localparam int LEVEL_SCALE [2][6] = '{
     '{40, 45, 51, 57, 64, 72},
@@ -208,18 +210,30 @@ module inverse_transform
     end
   end
 
+  logic column_waiting;
+
   if (W < 8) begin : column_narrow
     int position;
 
     assign position = int'(group_index) * W % (column_tall ? 8 : 4);
 
+    // A column of four is complete after its first groups, but it is held back to the end of
+    // its line time, because the column transform takes a line every 8 / W cycles.
+    localparam int SHORT_DELAY = LINE_CYCLES - 4 / W;
+
+    logic [SHORT_DELAY-1:0] short_ready;
+
     always_ff @(posedge clk) begin
       if (rst) begin
+        short_ready <= '0;
         column_ready <= 1'b0;
       end else begin
-        column_ready <= column_valid && position + W == (column_tall ? 8 : 4);
+        short_ready <= SHORT_DELAY'({short_ready, column_valid && !column_tall && position + W == 4});
+        column_ready <= (column_valid && column_tall && position + W == 8) || short_ready[SHORT_DELAY-1];
       end
     end
+
+    assign column_waiting = |short_ready;
 
     always_ff @(posedge gated_clk) begin
       if (column_valid) begin
@@ -240,6 +254,7 @@ module inverse_transform
     // transform, the second a cycle later, which keeps both on the 8x8 timetable.
     logic bypass;
 
+    assign column_waiting = 1'b0;
     assign bypass = column_valid && !column_tall;
 
     always_ff @(posedge clk) begin
@@ -281,7 +296,8 @@ module inverse_transform
     .INPUT_WIDTH (16),
     .SHIFT       (7),
     .CLIP        (1'b1),
-    .TAG_WIDTH   (3)
+    .TAG_WIDTH   (3),
+    .LANES       (W)
   ) u_column_dct (
     .clk          (clk),
     .gated_clk    (gated_clk),
@@ -301,7 +317,7 @@ module inverse_transform
   logic                  block_active;
   logic [COUNT_BITS-1:0] block_count;
   logic                  block_origin;
-  logic [2:0]            block_end;
+  logic [END_STAGES-1:0] block_end;
   candidate_t            tail_candidate;
 
   assign block_origin = block_active && block_count == COUNT_BITS'(BLOCK_CYCLES - 1);
@@ -312,7 +328,7 @@ module inverse_transform
       block_count <= '0;
       block_end <= '0;
     end else begin
-      block_end <= {block_end[1:0], block_origin};
+      block_end <= {block_end[END_STAGES-2:0], block_origin};
       if (column_valid && dequant_first[2]) begin
         block_active <= 1'b1;
         block_count <= (W == 8 && !column_tall) ? COUNT_BITS'(2) : COUNT_BITS'(1);
@@ -350,7 +366,7 @@ module inverse_transform
     .write_valid     (column_result_valid),
     .write_line      (column_result_line),
     .write_data      (column_result),
-    .write_block_end (block_end[2]),
+    .write_block_end (block_end[END_STAGES-1]),
     .read_line       (read_line),
     .read_block_end  (read_end),
     .read_data       (read_samples)
@@ -360,7 +376,7 @@ module inverse_transform
     if (rst) begin
       read_active <= 1'b0;
       read_count <= '0;
-    end else if (block_end[2]) begin
+    end else if (block_end[END_STAGES-1]) begin
       read_active <= 1'b1;
       read_count <= '0;
     end else if (read_active) begin
@@ -372,7 +388,7 @@ module inverse_transform
   end
 
   always_ff @(posedge gated_clk) begin
-    if (block_end[2]) begin
+    if (block_end[END_STAGES-1]) begin
       read_candidate <= tail_candidate;
     end
   end
@@ -414,7 +430,8 @@ module inverse_transform
     .INPUT_WIDTH (16),
     .SHIFT       (10),
     .CLIP        (1'b0),
-    .TAG_WIDTH   (4)
+    .TAG_WIDTH   (4),
+    .LANES       (W)
   ) u_row_dct (
     .clk          (clk),
     .gated_clk    (gated_clk),
@@ -454,7 +471,7 @@ module inverse_transform
   logic         recon_start;
 
   // The head stays in use until the next candidate starts, which then pops it
-  assign recon_start = read_active && read_count == COUNT_BITS'(2);
+  assign recon_start = read_active && read_count == COUNT_BITS'(CORE_LATENCY);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -595,7 +612,7 @@ module inverse_transform
     end
   end
 
-  assign clock_enable = level_valid | (|dequant_valid) | column_ready | column_busy | block_active
+  assign clock_enable = level_valid | (|dequant_valid) | column_ready | column_waiting | column_busy | block_active
                         | (|block_end) | read_active | row_loaded | row_busy | request_active
                         | stage_valid | prediction_valid;
 

@@ -113,6 +113,7 @@ module quantizer
     logic [15:0]        magnitude;
     logic               negative_pipe [4];
     logic [14:0]        lane_scale;
+    logic [11:0]        level_magnitude;
 
     assign coefficient = $signed(coefficient_data[16*j +: 16]);
 
@@ -162,18 +163,23 @@ module quantizer
       end
     end
 
-    // shift and clip
-    logic [31:0] shifted;
-    logic [15:0] limited;
-    logic [15:0] level_magnitude;
+    // shift
+    // The shift is at least 18 and the product below 2^30, so the level never exceeds 3277
+    // and the clip to 16 bits can never act. Only bits 29 to 18 of the product are shifted.
+    logic [11:0] shifted;
 
-    assign shifted = product >> stage_shift[2];
-    assign limited = negative_pipe[2] ? 16'd32768 : 16'd32767;
+    assign shifted = product[29:18] >> (stage_shift[2] - 5'd18);
 
     always_ff @(posedge gated_clk) begin
       if (stage_valid[2]) begin
-        level_magnitude <= shifted > 32'(limited) ? limited : shifted[15:0];
-        rate_index[j] <= shifted > 32'd15 ? 4'd15 : shifted[3:0];
+        level_magnitude <= shifted;
+        rate_index[j] <= |shifted[11:4] ? 4'd15 : shifted[3:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && stage_valid[2]) begin
+        assert (stage_shift[2] >= 5'd18 && product < 32'h4000_0000);
       end
     end
 
@@ -188,7 +194,7 @@ module quantizer
         end
       end
       if (stage_valid[3]) begin
-        level_data[16*j +: 16] <= negative_pipe[3] ? 16'(-level_magnitude) : level_magnitude;
+        level_data[16*j +: 16] <= negative_pipe[3] ? -16'(level_magnitude) : 16'(level_magnitude);
       end
     end
   end
