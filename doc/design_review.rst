@@ -123,5 +123,16 @@ and the test or run that covers it. The last column says where the coverage stan
      - Corrected, and 27 bits still suffice.
      - Bench run ``extremes`` (samples 0 against 1023, full rate table and lambda) and tests/cases/extremes.
      - run exists, see runs/
+   * - R15
+     - high
+     - Found by bench run ``random`` (seed 1) after the plan was fixed. Job 164 in slot s is aborted with
+       candidates in flight, reports, and the slot is taken and freed again by another aborted job before job
+       197 takes it. With a one-bit generation the third owner has the first owner's bit, so job 164's
+       candidate c = 15 updates job 197's best, and job 197 reports mode 15, which its mask does not request,
+       23 cycles after its JOB beat.
+     - The generation is an 8-bit job number counted over accepted jobs. At most one job is accepted a cycle
+       and a candidate is in flight for about 100 cycles, so the number cannot repeat within a flight.
+     - Bench run ``random`` at seed 1, which failed before the fix, and seeds 2 to 11, all passing.
+     - passing; change reviewed as below
 
 No finding eased a requirement.

@@ -262,7 +262,7 @@ in cycle k - 1 or earlier and its result is not presented in cycle k + 2 or earl
 job is ignored. An ended job starts no further candidate, and candidates of it that are already in flight change
 nothing. The job's result is then presented as aborted when a credit allows, and its slot is freed then.
 
-Job slot numbers, the buffer of the best candidate and the generation of a slot are internal, but the slot
+Job slot numbers, the buffer of the best candidate and the generation number of a job are internal, but the slot
 result registers show them for reading the candidate store.
 
 Latency and rate

@@ -26,7 +26,7 @@ passes down. A group is W consecutive samples or coefficients, and its element k
 dequantized values are 16-bit two's complement.
 
 The candidate descriptor ``candidate_t`` (rtl/mip_pkg.sv) travels with every candidate. It holds the job slot,
-the slot's generation bit, the candidate number c, the CU size, the QpY and ``last``, which marks the job's last
+the job's generation (an 8-bit number counted over accepted jobs), the candidate number c, the CU size, the QpY and ``last``, which marks the job's last
 candidate. A stream of groups carries ``*_valid``, ``*_candidate``, ``*_first`` and ``*_last`` (first and last group
 of the candidate) with its data. Candidates never overtake each other anywhere in the pipeline.
 
@@ -129,7 +129,10 @@ Job intake
 ----------
 
 The intake holds the four job slots, matches ORIG beats, requests the boundary references, and schedules the
-candidates. A new job takes the lowest free slot and toggles that slot's generation bit. Among the jobs whose
+candidates. A new job takes the lowest free slot and the next generation number, which the intake counts over
+accepted jobs. The number must not repeat while a candidate of an earlier job of the slot is in flight. A one-bit
+generation fails that when aborts free and refill a slot twice within a candidate's flight, so the number has
+8 bits, more than the jobs that can be accepted in the about 100 cycles of a flight. Among the jobs whose
 samples and references are complete, the one accepted first starts first, and it issues all its candidates
 before the next job starts. One candidate is issued every 64 / W cycles at most.
 
@@ -166,7 +169,7 @@ before the next job starts. One candidate is issued every 64 / W cycles at most.
    * - ``issue_valid``, ``issue_candidate``, ``issue_reduced_top[39:0]``, ``issue_reduced_left[39:0]``
      - out
      - next candidate to the matrix unit
-   * - ``slot_held[3:0]``, ``slot_tag[31:0]``, ``slot_generation[3:0]``
+   * - ``slot_held[3:0]``, ``slot_tag[31:0]``, ``slot_generation[31:0]``
      - out
      - slot table, for the cost unit
    * - ``slot_original[2559:0]``, ``slot_ref_top[319:0]``, ``slot_ref_left[319:0]``
@@ -282,7 +285,7 @@ Cost unit
    * - ``lambda[15:0]``
      - in
      - LAMBDA
-   * - ``slot_held[3:0]``, ``slot_tag[31:0]``, ``slot_generation[3:0]``
+   * - ``slot_held[3:0]``, ``slot_tag[31:0]``, ``slot_generation[31:0]``
      - in
      - from the intake
    * - ``dec_abort``, ``dec_abort_tag[7:0]``, ``dec_credit``

@@ -38,7 +38,7 @@ module cost_unit
   // slot table
   input  logic [3:0] slot_held,
   input  logic [31:0] slot_tag,
-  input  logic [3:0] slot_generation,
+  input  logic [4*mip_pkg::GENERATION_BITS-1:0] slot_generation,
 
   // decision port
   input  logic dec_abort,
@@ -71,7 +71,7 @@ module cost_unit
 
   typedef struct packed {
     logic [1:0] slot;
-    logic       generation;
+    logic [mip_pkg::GENERATION_BITS-1:0] generation;
     logic [4:0] candidate;
     logic       last;
   } judged_t;
@@ -252,7 +252,7 @@ module cost_unit
   logic judged_ready;
 
   assign judge_slot = judge_tag.slot;
-  assign counts = judge_valid & slot_held[judge_slot] & (slot_generation[judge_slot] == judge_tag.generation) & ~ended[judge_slot];
+  assign counts = judge_valid & slot_held[judge_slot] & (slot_generation[mip_pkg::GENERATION_BITS*judge_slot +: mip_pkg::GENERATION_BITS] == judge_tag.generation) & ~ended[judge_slot];
   assign better = ~has_best[judge_slot] | (cost_sum < best_cost[judge_slot]);
   assign take = counts & better;
   assign judged_ready = counts & judge_tag.last;

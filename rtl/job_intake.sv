@@ -62,7 +62,7 @@ module job_intake
 
   output logic [3:0]    slot_held,
   output logic [31:0]   slot_tag,
-  output logic [3:0]    slot_generation,
+  output logic [4*mip_pkg::GENERATION_BITS-1:0] slot_generation,
   output logic [2559:0] slot_original,
   output logic [319:0]  slot_ref_top,
   output logic [319:0]  slot_ref_left,
@@ -93,7 +93,8 @@ module job_intake
   logic        ended [SLOTS];
   logic        waiting [SLOTS];
   logic        references_done [SLOTS];
-  logic        generation [SLOTS];
+  logic [mip_pkg::GENERATION_BITS-1:0] generation [SLOTS];
+  logic [mip_pkg::GENERATION_BITS-1:0] job_number;
   logic [4:0]  references_pending [SLOTS];
 
   logic [7:0]  tag [SLOTS];
@@ -302,6 +303,14 @@ module job_intake
     end
   end
 
+  // Job numbers
+  always_ff @(posedge clk) begin
+    if (rst)
+      job_number <= '0;
+    else if (accept)
+      job_number <= job_number + 1'b1;
+  end
+
   // Slot control
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -314,7 +323,7 @@ module job_intake
         ended[s] <= 1'b0;
         waiting[s] <= 1'b0;
         references_done[s] <= 1'b0;
-        generation[s] <= 1'b0;
+        generation[s] <= '0;
         references_pending[s] <= 5'd0;
       end else begin
         if (new_job) begin
@@ -338,7 +347,7 @@ module job_intake
           references_done[s] <= 1'b1;
         end
         if (new_job) begin
-          generation[s] <= !generation[s];
+          generation[s] <= job_number;
         end
         if (new_job && !answered) begin
           references_pending[s] <= references_pending[s] + 5'd1;
@@ -411,7 +420,7 @@ module job_intake
     for (int s = 0; s < SLOTS; s++) begin
       slot_held[s] = held[s];
       slot_tag[8*s +: 8] = tag[s];
-      slot_generation[s] = generation[s];
+      slot_generation[mip_pkg::GENERATION_BITS*s +: mip_pkg::GENERATION_BITS] = generation[s];
       slot_ref_top[80*s +: 80] = ref_top[s];
       slot_ref_left[80*s +: 80] = ref_left[s];
       for (int b = 0; b < 8; b++) begin

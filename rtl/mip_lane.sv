@@ -134,7 +134,7 @@ module mip_lane
   logic [39:0] issue_reduced_left;
   logic [3:0] slot_held;
   logic [31:0] slot_tag;
-  logic [3:0] slot_generation;
+  logic [4*mip_pkg::GENERATION_BITS-1:0] slot_generation;
   logic [2559:0] slot_original;
   logic [319:0] slot_ref_top;
   logic [319:0] slot_ref_left;

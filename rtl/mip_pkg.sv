@@ -2,17 +2,22 @@
 
 package mip_pkg;
 
+  // A candidate's generation is the number of its job, counted over accepted jobs. At most one job is accepted
+  // a cycle and no candidate stays in flight for more than about 100 cycles, so 8 bits never wrap inside that
+  // window, even when aborts free and refill one slot every few cycles.
+  localparam int GENERATION_BITS = 8;
+
   // Candidate descriptor, carried by every stage of the candidate pipeline
   typedef struct packed {
     logic [1:0] slot;
-    logic       generation;
+    logic [GENERATION_BITS-1:0] generation;
     logic [4:0] candidate;
     logic [1:0] size;
     logic [5:0] qp;
     logic       last;
   } candidate_t;
 
-  localparam int CANDIDATE_BITS = 17;
+  localparam int CANDIDATE_BITS = 16 + GENERATION_BITS;
 
   // CU size codes
   localparam logic [1:0] SIZE_4X4 = 2'd0;

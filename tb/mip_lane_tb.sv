@@ -1,0 +1,1581 @@
+// Self-checking top-level testbench of mip_lane
+`timescale 1ns/1ps
+
+module mip_lane_tb;
+  import mip_reference_pkg::*;
+
+  // ports
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic str_in_valid;
+  logic [111:0] str_in_data;
+  logic str_out_valid;
+  logic [111:0] str_out_data;
+  logic dec_valid;
+  logic [7:0] dec_tag;
+  logic [4:0] dec_mode;
+  logic [26:0] dec_cost;
+  logic dec_abort;
+  logic [7:0] dec_abort_tag;
+  logic dec_credit;
+  logic cfg_req;
+  logic cfg_we;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  // The model's functions sit in a class because Verilator inlines module functions
+  // at every call, which made the bench too large to compile.
+  lane_model scoreboard = new();
+
+  mip_lane dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .str_in_valid(str_in_valid),
+    .str_in_data(str_in_data),
+    .str_out_valid(str_out_valid),
+    .str_out_data(str_out_data),
+    .dec_valid(dec_valid),
+    .dec_tag(dec_tag),
+    .dec_mode(dec_mode),
+    .dec_cost(dec_cost),
+    .dec_abort(dec_abort),
+    .dec_abort_tag(dec_abort_tag),
+    .dec_credit(dec_credit),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name;
+  int seed;
+  longint cycle;
+  longint cfg_cycle;
+  longint watchdog_cycles;
+  event tick;
+
+  // stimulus queues
+  typedef struct packed {
+    logic modelled;
+    logic [111:0] data;
+  } stream_item;
+
+  stream_item stream_fifo[$];
+  stream_item stream_at[longint];
+  int abort_at[longint];
+  bit credit_at[longint];
+  bit core_level_at[longint];
+  int credit_requests;
+  bit auto_credit;
+  int auto_credit_limit;
+  int auto_credit_percent;
+  longint core_fall_cycle;
+  longint core_release_cycle;
+  int drive_take;
+  bit drive_settled;
+
+  // control port master
+  cfg_op cfg_queue[$];
+  cfg_op cfg_current;
+  int cfg_state;
+  bit cfg_level_at[longint];
+  longint cfg_fall_cycle;
+  bit cfg_checks_on;
+  bit cfg_hold;
+
+  // clocks
+  real core_period;
+  int core_low_ps;
+  int core_high_ps;
+
+  initial begin
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.943;
+    core_low_ps = $rtoi(core_period * 1000.0 + 0.5) / 2;
+    core_high_ps = $rtoi(core_period * 1000.0 + 0.5) - core_low_ps;
+    forever begin
+      #(core_low_ps / 1000.0);
+      core_clk = 1;
+      #(core_high_ps / 1000.0);
+      core_clk = 0;
+    end
+  end
+
+  // 4 ns against 0.943 ns is no ratio of small integers, so the cfg_clk edge
+  // walks through every phase of core_clk within a few cycles.
+  initial begin
+    int offset_ps;
+    cfg_clk = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    offset_ps = 137 + (seed * 389) % 1700;
+    #(offset_ps / 1000.0);
+    forever begin
+      #2.0;
+      cfg_clk = 1;
+      #2.0;
+      cfg_clk = 0;
+    end
+  end
+
+  // stimulus, driven between rising edges
+  initial begin
+    core_rst_n = 0;
+    str_in_valid = 0;
+    str_in_data = '0;
+    dec_abort = 0;
+    dec_abort_tag = 0;
+    dec_credit = 0;
+    scan_en = 0;
+    scan_in = 0;
+    credit_requests = 0;
+    auto_credit = 0;
+    auto_credit_limit = 4;
+    auto_credit_percent = 100;
+    core_fall_cycle = 1;
+    core_release_cycle = 1 << 40;
+    drive_take = TAKE_RESET;
+    drive_settled = 0;
+  end
+
+  always @(negedge core_clk) begin : drive
+    longint k;
+    stream_item item;
+    bit have;
+    k = cycle + 1;
+
+    // core reset
+    if (core_level_at.exists(k)) begin
+      if (!core_level_at[k] && core_rst_n !== 1'b0) begin
+        core_rst_n = 0;
+        core_fall_cycle = k;
+        scoreboard.model_core_reset(k);
+      end else if (core_level_at[k] && core_rst_n !== 1'b1) begin
+        core_rst_n = 1;
+        core_release_cycle = k;
+      end
+      core_level_at.delete(k);
+    end
+    if (core_rst_n !== 1'b1) drive_take = TAKE_RESET;
+    else if (k - core_release_cycle < 2) drive_take = TAKE_IGNORED;
+    else if (k - core_release_cycle == 2) drive_take = TAKE_EITHER;
+    else drive_take = TAKE_TAKEN;
+    drive_settled = (core_rst_n !== 1'b1) && (k >= core_fall_cycle + 2);
+
+    // stream
+    have = 0;
+    if (stream_at.exists(k)) begin
+      item = stream_at[k];
+      stream_at.delete(k);
+      have = 1;
+    end else if (stream_fifo.size() > 0) begin
+      item = stream_fifo.pop_front();
+      have = 1;
+    end
+    str_in_valid = have;
+    if (have) begin
+      str_in_data = item.data;
+      if (item.modelled) scoreboard.model_beat(item.data, k, drive_take);
+    end
+
+    // credits
+    dec_credit = 0;
+    if (credit_at.exists(k)) begin
+      dec_credit = 1;
+      credit_at.delete(k);
+    end else if (credit_requests > 0) begin
+      credit_requests--;
+      dec_credit = 1;
+    end else if (auto_credit && (scoreboard.credits_returned - scoreboard.results_seen) < auto_credit_limit &&
+                 $urandom_range(99) < auto_credit_percent) begin
+      dec_credit = 1;
+    end
+    if (dec_credit && drive_take == TAKE_TAKEN) begin
+      scoreboard.credit_taken[k] = 1;
+      scoreboard.credits_returned++;
+    end
+
+    // aborts
+    dec_abort = 0;
+    if (abort_at.exists(k)) begin
+      dec_abort = 1;
+      dec_abort_tag = 8'(abort_at[k]);
+      scoreboard.model_abort(abort_at[k], k, drive_take);
+      abort_at.delete(k);
+    end
+  end
+
+  // checks at every rising edge
+  int previous_take;
+  bit previous_settled;
+  logic previous_valid;
+  logic [111:0] previous_data;
+
+  initial begin
+    cycle = 0;
+    previous_take = TAKE_RESET;
+    previous_settled = 0;
+    previous_valid = 0;
+    previous_data = '0;
+  end
+
+  always @(posedge core_clk) begin : monitor
+    longint k;
+    cycle++;
+    k = cycle;
+    scoreboard.now = cycle;
+
+    // a credit of cycle k - 3 is usable from cycle k
+    if (scoreboard.credit_taken.exists(k - 3)) begin
+      if (scoreboard.credit_count == 15) scoreboard.status_must |= CREDIT_OVERFLOW;
+      else scoreboard.credit_count++;
+      scoreboard.credit_taken.delete(k - 3);
+    end
+
+    // stream forwarding and quiet outputs in reset
+    case (previous_take)
+      TAKE_TAKEN: begin
+        if (str_out_valid !== previous_valid)
+          scoreboard.fail($sformatf("str_out_valid %b, expected %b", str_out_valid, previous_valid));
+        else if (previous_valid && str_out_data !== previous_data)
+          scoreboard.fail($sformatf("str_out_data %h, expected %h", str_out_data, previous_data));
+      end
+      TAKE_EITHER: begin
+        if (str_out_valid === 1'b1 && (!previous_valid || str_out_data !== previous_data))
+          scoreboard.fail("str_out carries a beat that was not on str_in after the third edge of a core reset");
+      end
+      TAKE_IGNORED: begin
+        if (str_out_valid !== 1'b0) scoreboard.fail("str_out_valid not low for a beat ignored after a core reset");
+        if (dec_valid !== 1'b0) scoreboard.fail("dec_valid not low right after a core reset");
+      end
+      default: begin
+        if (previous_settled && str_out_valid !== 1'b0) scoreboard.fail("str_out_valid not low in core reset");
+        if (previous_settled && dec_valid !== 1'b0) scoreboard.fail("dec_valid not low in core reset");
+      end
+    endcase
+
+    // results
+    if (previous_take != TAKE_RESET) begin
+      if (dec_valid === 1'b1) scoreboard.check_result(k, dec_tag, dec_mode, dec_cost);
+      else if (dec_valid !== 1'b0) scoreboard.fail("dec_valid unknown");
+    end
+
+    previous_take = drive_take;
+    previous_settled = drive_settled;
+    previous_valid = str_in_valid;
+    previous_data = str_in_data;
+
+    if (cycle > watchdog_cycles) begin
+      scoreboard.fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL: %s", scoreboard.first_error);
+      $finish;
+    end
+    -> tick;
+  end
+
+  // control port master
+  initial begin
+    cfg_rst_n = 0;
+    cfg_req = 0;
+    cfg_we = 0;
+    cfg_addr = 0;
+    cfg_wdata = 0;
+    cfg_cycle = 0;
+    cfg_state = 0;
+    cfg_fall_cycle = 1;
+    cfg_checks_on = 0;
+    cfg_hold = 0;
+  end
+
+  always @(posedge cfg_clk) begin : cfg_monitor
+    cfg_cycle++;
+    if (cfg_rst_n === 1'b0) begin
+      if (cfg_cycle >= cfg_fall_cycle + 3 && cfg_ack !== 1'b0)
+        scoreboard.fail("cfg_ack not low three cfg_clk edges after cfg_rst_n fell");
+    end else if (cfg_state == 1 && cfg_ack === 1'b1) begin
+      cfg_current.rdata = cfg_rdata;
+      cfg_current.done = 1;
+      cfg_current.ack_cycle = cycle;
+      scoreboard.cfg_performed(cfg_current);
+      cfg_state = 2;
+    end else if (cfg_state == 2 && cfg_ack === 1'b0) begin
+      cfg_current.finished = 1;
+      cfg_state = 0;
+    end else if (cfg_state == 0 && cfg_checks_on && cfg_ack !== 1'b0) begin
+      scoreboard.fail("cfg_ack high with no request");
+    end
+  end
+
+  always @(negedge cfg_clk) begin : cfg_drive
+    longint k;
+    k = cfg_cycle + 1;
+    if (cfg_level_at.exists(k)) begin
+      if (!cfg_level_at[k] && cfg_rst_n !== 1'b0) begin
+        cfg_rst_n = 0;
+        cfg_fall_cycle = k;
+        if (cfg_current != null && !cfg_current.done && !cfg_current.cancelled) begin
+          cfg_current.cancelled = 1;
+          scoreboard.cfg_release(cfg_current);
+        end
+        cfg_state = 0;
+        cfg_req = 0;
+      end else if (cfg_level_at[k]) begin
+        cfg_rst_n = 1;
+      end
+      cfg_level_at.delete(k);
+    end
+    if (cfg_rst_n === 1'b1) begin
+      if (cfg_state == 0 && cfg_queue.size() > 0) begin
+        cfg_current = cfg_queue.pop_front();
+        cfg_current.start_cycle = cycle;
+        cfg_req = 1;
+        cfg_we = cfg_current.write;
+        cfg_addr = 12'(cfg_current.addr);
+        cfg_wdata = cfg_current.wdata;
+        cfg_state = 1;
+      end else if (cfg_state == 2 && !cfg_hold) begin
+        cfg_req = 0;
+      end
+    end
+  end
+
+  // waiting
+  task automatic step(int count = 1);
+    repeat (count) @(tick);
+  endtask
+
+  task automatic wait_stream();
+    while (stream_fifo.size() > 0 || stream_at.size() > 0) step();
+  endtask
+
+  function automatic cfg_op cfg_post(bit write, int addr, logic [31:0] wdata);
+    cfg_op op;
+    op = new();
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    if (write && scoreboard.idle_write_address(addr)) scoreboard.idle_writes_pending++;
+    if (write && addr == ADDR_CTRL) scoreboard.ctrl_writes_pending++;
+    cfg_queue.push_back(op);
+    return op;
+  endfunction
+
+  task automatic cfg_wait(cfg_op op);
+    while (!op.finished && !op.cancelled) step();
+  endtask
+
+  task automatic cfg_write(int addr, logic [31:0] wdata);
+    cfg_op op;
+    op = cfg_post(1, addr, wdata);
+    cfg_wait(op);
+  endtask
+
+  task automatic cfg_read(int addr, output logic [31:0] rdata);
+    cfg_op op;
+    op = cfg_post(0, addr, 0);
+    cfg_wait(op);
+    rdata = op.rdata;
+  endtask
+
+  // value a read must return, from the model; returns 0 where the map leaves it to the test
+  task automatic check_read(int addr);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] care;
+    cfg_read(addr, data);
+    if (!scoreboard.expected_read(addr, value, care)) return;
+    if (((data ^ value) & care) != 0 || $isunknown(data))
+      scoreboard.fail($sformatf("read of 0x%03h gave %h, expected %h (mask %h)", addr, data, value, care));
+  endtask
+
+  task automatic check_status();
+    check_read(ADDR_STATUS);
+  endtask
+
+  task automatic clear_status();
+    cfg_write(ADDR_STATUS, 32'hffffffff);
+  endtask
+
+  // stimulus
+  task automatic send(logic [111:0] beat, bit modelled = 1);
+    stream_item item;
+    item.modelled = modelled;
+    item.data = beat;
+    stream_fifo.push_back(item);
+  endtask
+
+  task automatic send_job_beat(lane_job job);
+    send(scoreboard.job_beat(job));
+  endtask
+
+  task automatic send_origs(lane_job job);
+    for (int b = 0; b < job.beat_count; b++) send(scoreboard.orig_beat(job, b));
+  endtask
+
+  task automatic send_job(lane_job job);
+    send_job_beat(job);
+    send_origs(job);
+  endtask
+
+  // JOB beat in cycle k and its originals in the cycles after it
+  task automatic send_job_at(lane_job job, longint k);
+    stream_at[k] = '{modelled: 1'b1, data: scoreboard.job_beat(job)};
+    for (int b = 0; b < job.beat_count; b++) stream_at[k + 1 + b] = '{modelled: 1'b1, data: scoreboard.orig_beat(job, b)};
+  endtask
+
+  task automatic give_credits(int count);
+    credit_requests += count;
+  endtask
+
+  // neighbour stores, filled in full so that every reference is known
+  task automatic fill_neighbours(int base, int spread);
+    int line[8];
+    int word[4];
+    for (int group = 0; group < 480; group++) begin
+      for (int i = 0; i < 8; i++) line[i] = scoreboard.smooth_sample(base, spread);
+      send(scoreboard.line_beat(group, line));
+    end
+    for (int side = 0; side < 2; side++)
+      for (int w = 0; w < 32; w++) begin
+        for (int i = 0; i < 4; i++) word[i] = scoreboard.smooth_sample(base, spread);
+        send(scoreboard.ctu_beat(side, w, word));
+      end
+  endtask
+
+  task automatic load_weights(int low, int high);
+    logic [55:0] word;
+    for (int lane = 0; lane < 2; lane++)
+      for (int w = 0; w < 128; w++) begin
+        for (int k = 0; k < 8; k++) word[7 * k +: 7] = 7'($urandom_range(low, high));
+        void'(cfg_post(1, (lane << 8) | (w << 1), word[31:0]));
+        void'(cfg_post(1, (lane << 8) | (w << 1) | 1, {8'($urandom), word[55:32]}));
+      end
+  endtask
+
+  task automatic wait_cfg_idle();
+    while (cfg_queue.size() > 0 || cfg_state != 0) step();
+  endtask
+
+  task automatic set_rates(int lambda, bit random_rates);
+    void'(cfg_post(1, ADDR_LAMBDA, {16'($urandom), 16'(lambda)}));
+    for (int i = 0; i < 16; i++)
+      void'(cfg_post(1, ADDR_RATE + i, {24'($urandom), 8'(random_rates ? $urandom_range(255) : 4 * i + 1)}));
+  endtask
+
+  task automatic bring_up(int lane, int lambda);
+    fill_neighbours(512, 200);
+    load_weights(0, 127);
+    set_rates(lambda, 1);
+    void'(cfg_post(1, ADDR_CTRL, 32'h1 | (lane << 4)));
+    wait_cfg_idle();
+    wait_stream();
+    step(4);
+    $display("bring-up done in cycle %0d", cycle);
+  endtask
+
+  task automatic wait_idle(int timeout = 4000);
+    longint deadline;
+    deadline = cycle + timeout;
+    while ((scoreboard.held.size() > 0 || stream_fifo.size() > 0 || stream_at.size() > 0) && cycle < deadline) step();
+    if (scoreboard.held.size() > 0) scoreboard.fail($sformatf("%0d jobs still held after %0d cycles, oldest tag %0d", scoreboard.held.size(), timeout, scoreboard.held[0].tag));
+  endtask
+
+  task automatic wait_presented(lane_job job, int timeout = 4000);
+    longint deadline;
+    deadline = cycle + timeout;
+    while (!job.presented && cycle < deadline) step();
+  endtask
+
+  // the model job that the lane accepted for a stimulus
+  task automatic drain();
+    auto_credit = 1;
+    auto_credit_limit = 8;
+    auto_credit_percent = 100;
+    wait_idle(6000);
+    auto_credit = 0;
+    step(8);
+  endtask
+
+  task automatic finish_run();
+    wait_cfg_idle();
+    step(20);
+    check_status();
+    foreach (scoreboard.jobs[i])
+      if (!scoreboard.jobs[i].presented && !scoreboard.jobs[i].dropped) scoreboard.fail($sformatf("tag %0d never gave a result", scoreboard.jobs[i].tag));
+    if (scoreboard.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", scoreboard.errors, scoreboard.first_error);
+    end
+    $finish;
+  endtask
+
+  // 1. sustained 8x8 jobs of 16 candidates
+  task automatic test_workload();
+    lane_job job;
+    lane_job mine[$];
+    longint interval;
+    longint steady;
+    int tag;
+    bring_up(3, 1200);
+    auto_credit = 1;
+    auto_credit_limit = 6;
+    tag = 16;
+    for (int n = 0; n < 8; n++) begin
+      while (scoreboard.held.size() >= 4 || stream_fifo.size() > 2) step();
+      job = scoreboard.make_job(tag, 3, 16);
+      job.mask = 32'hffff;
+      send_job(job);
+      mine.push_back(job);
+      tag = (tag + 37) % 256;
+
+      // other lanes and neighbour writes share the stream
+      for (int other = 0; other < 2; other++) begin
+        lane_job foreign;
+        foreign = scoreboard.make_job($urandom_range(255), $urandom_range(3), 0);
+        foreign.lane = (scoreboard.own_lane + 1 + $urandom_range(6)) % 8;
+        send_job(foreign);
+      end
+      if (n % 2 == 1) begin
+        int line[8];
+        for (int i = 0; i < 8; i++) line[i] = scoreboard.smooth_sample(512, 200);
+        send(scoreboard.line_beat($urandom_range(479), line));
+      end
+    end
+    wait_idle(6000);
+    steady = 0;
+    for (int n = 3; n < mine.size(); n++) begin
+      lane_job previous;
+      lane_job current;
+      previous = scoreboard.accepted(mine[n - 1].tag);
+      current = scoreboard.accepted(mine[n].tag);
+      if (previous == null || current == null || !previous.presented || !current.presented) begin
+        scoreboard.fail("workload job without a result");
+        continue;
+      end
+      interval = current.presented_cycle - previous.presented_cycle;
+      if (interval > steady) steady = interval;
+    end
+    $display("FIGURE cu8x8_cycles %0d", steady);
+    if (steady > 256) scoreboard.fail($sformatf("8x8 results %0d cycles apart, the rate allows 256", steady));
+    drain();
+  endtask
+
+  // one isolated one-candidate 8x8 job; returns the candidate latency
+  task automatic isolated_latency(int tag, output longint latency);
+    lane_job job;
+    lane_job seen;
+    wait_idle();
+    give_credits(2);
+    step(8);
+    job = scoreboard.make_job(tag, 3, 1);
+    send_job(job);
+    step(2);
+    seen = scoreboard.accepted(tag);
+    if (seen == null) begin
+      scoreboard.fail("latency job not accepted");
+      latency = 0;
+      return;
+    end
+    wait_presented(seen, 1000);
+    if (!seen.presented) begin
+      scoreboard.fail("latency job gave no result");
+      latency = 0;
+      return;
+    end
+    latency = seen.presented_cycle - seen.job_cycle;
+    wait_idle();
+  endtask
+
+  // 2. candidate latency
+  task automatic test_latency();
+    longint latency;
+    bring_up(0, 800);
+    isolated_latency(5, latency);
+    $display("FIGURE candidate_latency %0d", latency);
+    if (latency > 120) scoreboard.fail($sformatf("candidate latency %0d cycles, limit 120", latency));
+    drain();
+  endtask
+
+  // 3. random traffic
+  task automatic test_random();
+    lane_job waiting[$];
+    int next_tag;
+    int issued;
+    int target;
+    int sent[8];
+    bring_up($urandom_range(7), $urandom_range(4000));
+    auto_credit = 1;
+    auto_credit_limit = 14;
+    auto_credit_percent = 20;
+    target = 60;
+    next_tag = $urandom_range(255);
+    issued = 0;
+    while (issued < target || waiting.size() > 0) begin
+      int choice;
+      step();
+      if ($urandom_range(99) < 2 && scoreboard.held.size() > 0) begin
+        lane_job victim;
+        victim = scoreboard.held[$urandom_range(scoreboard.held.size() - 1)];
+        if (victim.complete() && victim.complete_cycle < cycle - 2) abort_at[cycle + 1] = victim.tag;
+      end
+      if ($urandom_range(199) == 0) abort_at[cycle + 1] = $urandom_range(255);
+      if (stream_fifo.size() > 0) continue;
+      choice = $urandom_range(99);
+
+      if (choice < 12 && issued < target && scoreboard.held.size() < 4 && waiting.size() < 4) begin
+        lane_job job;
+        while (scoreboard.find_held(next_tag) != null) next_tag = (next_tag + 1) % 256;
+        job = scoreboard.make_job(next_tag, $urandom_range(3), 0);
+        if ($urandom_range(3) == 0) job.mask = 32'hffffffff;
+        send_job_beat(job);
+        waiting.push_back(job);
+        sent[waiting.size() - 1] = 0;
+        next_tag = (next_tag + 1 + $urandom_range(20)) % 256;
+        issued++;
+      end else if (choice < 60 && waiting.size() > 0) begin
+        // originals complete in acceptance order, though beats of two jobs interleave
+        int pick;
+        pick = (waiting.size() > 1 && $urandom_range(2) == 0 && sent[1] < waiting[1].beat_count - 1) ? 1 : 0;
+        send(scoreboard.orig_beat(waiting[pick], sent[pick]));
+        sent[pick]++;
+        if (sent[0] == waiting[0].beat_count) begin
+          void'(waiting.pop_front());
+          for (int i = 0; i < 7; i++) sent[i] = sent[i + 1];
+        end
+      end else if (choice < 80) begin
+        lane_job foreign;
+        foreign = scoreboard.make_job($urandom_range(255), $urandom_range(3), 0);
+        foreign.lane = (scoreboard.own_lane + 1 + $urandom_range(6)) % 8;
+        if ($urandom_range(1)) send(scoreboard.job_beat(foreign));
+        else send(scoreboard.orig_beat(foreign, $urandom_range(7)));
+      end else if (choice < 90) begin
+        int line[8];
+        for (int i = 0; i < 8; i++) line[i] = scoreboard.smooth_sample(512, 300);
+        send(scoreboard.line_beat($urandom_range(479), line));
+      end else if (choice < 96) begin
+        int word[4];
+        for (int i = 0; i < 4; i++) word[i] = scoreboard.smooth_sample(512, 300);
+        send(scoreboard.ctu_beat($urandom_range(1), $urandom_range(31), word));
+      end
+    end
+    drain();
+  endtask
+
+  // 4. rate of small jobs
+  task automatic test_small_masks();
+    longint latency;
+    int counts[3] = '{1, 2, 4};
+    int tag;
+    bring_up(6, 300);
+    isolated_latency(200, latency);
+    $display("candidate latency %0d cycles", latency);
+    tag = 0;
+    foreach (counts[m]) begin
+      lane_job mine[$];
+      longint first;
+      longint last;
+      longint job_cycles;
+      longint per_candidate;
+      longint allowed;
+      auto_credit = 1;
+      auto_credit_limit = 8;
+      for (int n = 0; n < 12; n++) begin
+        lane_job job;
+        while (scoreboard.held.size() >= 4 || stream_fifo.size() > 0) step();
+        job = scoreboard.make_job(tag, 3, counts[m]);
+        send_job(job);
+        mine.push_back(job);
+        tag++;
+        step();
+      end
+      wait_idle();
+      first = scoreboard.accepted(mine[4].tag).presented_cycle;
+      last = scoreboard.accepted(mine[11].tag).presented_cycle;
+      job_cycles = (last - first + 6) / 7;
+      per_candidate = (job_cycles + counts[m] - 1) / counts[m];
+      $display("FIGURE cycles_per_candidate_k%0d %0d", counts[m], per_candidate);
+      allowed = 16 * counts[m];
+      if (counts[m] < 3 && (latency + 13 + 3) / 4 > allowed) allowed = (latency + 13 + 3) / 4;
+      if (job_cycles > allowed)
+        scoreboard.fail($sformatf("jobs of %0d candidates every %0d cycles, the rate allows %0d", counts[m], job_cycles, allowed));
+    end
+    drain();
+  endtask
+
+  // 5. aborts at every cycle of a job's life
+  task automatic abort_trial_credited(int offset, int tag, output longint life);
+    lane_job job;
+    lane_job model;
+    lane_job reuse;
+    longint job_cycle;
+    auto_credit = 1;
+    auto_credit_limit = 4;
+    wait_idle();
+    step(6);
+    job = scoreboard.make_job(tag, 3, 2);
+    job_cycle = cycle + 3;
+    send_job_at(job, job_cycle);
+    abort_at[job_cycle + offset] = tag;
+    step(4);
+    model = scoreboard.accepted(tag);
+    if (model == null || model.job_cycle != job_cycle) begin
+      scoreboard.fail("abort trial job not accepted in the planned cycle");
+      life = 0;
+      return;
+    end
+    wait_presented(model, 1000);
+    wait_stream();
+    life = model.presented_cycle - model.job_cycle;
+
+    // the freed slot takes a job of the same tag while the aborted candidates may still be in flight
+    reuse = scoreboard.make_job(tag, 0, 3);
+    send_job(reuse);
+    step(4);
+    wait_idle();
+  endtask
+
+  task automatic abort_trial_waiting(int offset, int tag, output longint life);
+    lane_job first;
+    lane_job job;
+    lane_job model;
+    lane_job reuse;
+    longint job_cycle;
+    auto_credit = 0;
+    wait_idle();
+    step(6);
+    first = scoreboard.make_job((tag + 128) % 256, 3, 1);
+    send_job(first);
+    wait_stream();
+    job = scoreboard.make_job(tag, 3, 2);
+    job_cycle = cycle + 3;
+    send_job_at(job, job_cycle);
+    abort_at[job_cycle + offset] = tag;
+
+    // both results wait for credits given well after both jobs are judged
+    step(4);
+    model = scoreboard.accepted(tag);
+    step(150);
+    give_credits(1);
+    step(9);
+    give_credits(1);
+    if (model == null || model.job_cycle != job_cycle) begin
+      scoreboard.fail("abort trial job not accepted in the planned cycle");
+      life = 0;
+      return;
+    end
+    wait_presented(model, 1000);
+    life = model.presented_cycle - model.job_cycle;
+    wait_idle();
+
+    reuse = scoreboard.make_job(tag, 2, 4);
+    send_job(reuse);
+    give_credits(1);
+    wait_idle();
+  endtask
+
+  task automatic test_abort();
+    longint life;
+    longint last;
+    bring_up(2, 500);
+
+    // abort at zero credits while another result waits, before any credit is given
+    last = 250;
+    for (int offset = -1; offset <= last + 3; offset++) begin
+      abort_trial_waiting(offset, 150 + (offset + 1) % 100, life);
+      if (offset == -1) last = life;
+    end
+
+    $display("aborts swept from one cycle before the JOB beat to %0d cycles after it", last + 3);
+
+    // abort with credits at hand, then reuse of the freed slot
+    last = 200;
+    for (int offset = -1; offset <= last + 3; offset++) begin
+      abort_trial_credited(offset, 40 + (offset + 1) % 100, life);
+      if (offset == -1) last = life;
+    end
+    $display("aborts swept from one cycle before the JOB beat to %0d cycles after it", last + 3);
+
+    // abort of a job that waits behind a long one, and a new job in its slot
+    auto_credit = 1;
+    auto_credit_limit = 4;
+    for (int trial = 0; trial < 4; trial++) begin
+      lane_job running;
+      lane_job victim;
+      lane_job next;
+      lane_job model;
+      wait_idle();
+      running = scoreboard.make_job(60 + trial, 3, 16);
+      running.mask = 32'hffff;
+      send_job(running);
+      victim = scoreboard.make_job(70 + trial, 0, 8);
+      if (trial % 2 == 0) send_job(victim);
+      else send_job_beat(victim);
+      wait_stream();
+      step(30);
+      abort_at[cycle + 1] = victim.tag;
+      step(4);
+      model = scoreboard.accepted(victim.tag);
+      if (model != null) wait_presented(model, 500);
+      next = scoreboard.make_job(80 + trial, trial % 4, 3);
+      send_job(next);
+      wait_idle();
+    end
+
+    // an abort for no held tag changes nothing
+    auto_credit = 1;
+    abort_at[cycle + 3] = 77;
+    step(6);
+    drain();
+  endtask
+
+  // 6. ORIG matching and JOB drop rules
+  task automatic test_orig_errors();
+    lane_job four[4];
+    lane_job extra;
+    lane_job job;
+    lane_job model;
+    bring_up(4, 600);
+
+    // five jobs at zero credits: the fifth is dropped and its originals land nowhere
+    for (int n = 0; n < 4; n++) begin
+      four[n] = scoreboard.make_job(10 + n, n, 0);
+      send_job(four[n]);
+    end
+    extra = scoreboard.make_job(20, 3, 5);
+    send_job(extra);
+    wait_stream();
+    step(16);
+    if (scoreboard.held.size() != 4) scoreboard.fail("four jobs should be held");
+    check_status();
+    clear_status();
+
+    // tag already held
+    extra = scoreboard.make_job(11, 0, 1);
+    send_job_beat(extra);
+    wait_stream();
+    step(16);
+    check_status();
+    clear_status();
+
+    // stray, repeated and out-of-range originals
+    send(scoreboard.orig_beat(scoreboard.make_job(99, 3, 1), 0));
+    wait_stream();
+    step(16);
+    check_status();
+    clear_status();
+    send(scoreboard.orig_beat(four[2], 1));
+    wait_stream();
+    step(16);
+    check_status();
+    clear_status();
+    send(scoreboard.orig_beat(four[0], 3));
+    wait_stream();
+    step(16);
+    check_status();
+    clear_status();
+
+    // other lanes set nothing
+    job = scoreboard.make_job(12, 0, 1);
+    job.lane = (scoreboard.own_lane + 3) % 8;
+    send(scoreboard.orig_beat(job, 7));
+    send_job_beat(job);
+    wait_stream();
+    step(16);
+    check_status();
+    drain();
+
+    // empty masks: none at all, and only bits above the size's last candidate
+    send_job_beat(scoreboard.empty_job(30, 3));
+    wait_stream();
+    step(16);
+    check_status();
+    clear_status();
+    job = scoreboard.make_job(31, 1, 1);
+    job.mask = 32'hffff0000;
+    send_job_beat(job);
+    wait_stream();
+    step(16);
+    check_status();
+    clear_status();
+    job = scoreboard.make_job(32, 0, 1);
+    job.mask = 32'h80000000;
+    send_job(job);
+    drain();
+
+    // a missing ORIG beat holds the job back until it arrives
+    give_credits(4);
+    job = scoreboard.make_job(40, 3, 2);
+    send_job_beat(job);
+    for (int b = 0; b < 8; b++) if (b != 5) send(scoreboard.orig_beat(job, b));
+    wait_stream();
+    step(400);
+    model = scoreboard.accepted(40);
+    if (model == null || model.presented) scoreboard.fail("job with a missing ORIG beat gave a result");
+    send(scoreboard.orig_beat(job, 5));
+    wait_idle();
+
+    // an abort ends a job that waits for originals
+    job = scoreboard.make_job(41, 2, 3);
+    send_job_beat(job);
+    send(scoreboard.orig_beat(job, 0));
+    wait_stream();
+    step(20);
+    abort_at[cycle + 1] = 41;
+    give_credits(1);
+    wait_idle();
+    step(20);
+    send(scoreboard.orig_beat(job, 1));
+    wait_stream();
+    step(16);
+    check_status();
+    clear_status();
+
+    // clearing enable stops new jobs, not the held one
+    job = scoreboard.make_job(50, 3, 3);
+    send_job_beat(job);
+    wait_stream();
+    cfg_write(ADDR_CTRL, scoreboard.own_lane << 4);
+    send_origs(job);
+    extra = scoreboard.make_job(51, 0, 2);
+    send_job(extra);
+    give_credits(2);
+    wait_idle();
+    step(16);
+    check_status();
+    clear_status();
+    cfg_write(ADDR_CTRL, 1 | (scoreboard.own_lane << 4));
+
+    drain();
+  endtask
+
+  // 7. credits
+  task automatic test_credits();
+    lane_job job;
+    lane_job model;
+    int tag;
+    int results_before;
+    bring_up(1, 900);
+
+    // a result waits at zero credits and leaves three cycles after its credit
+    job = scoreboard.make_job(1, 3, 1);
+    send_job(job);
+    step(400);
+    model = scoreboard.accepted(1);
+    if (model == null || model.presented) scoreboard.fail("result presented with no credit");
+    give_credits(1);
+    wait_idle();
+
+    // fifteen credits fill the count without overflow, the sixteenth sets credit_overflow
+    give_credits(14);
+    step(40);
+    check_status();
+    give_credits(1);
+    step(40);
+    check_status();
+    give_credits(1);
+    step(40);
+    check_status();
+
+    // fifteen results leave with no further credit and the sixteenth waits
+    tag = 100;
+    results_before = scoreboard.results.size();
+    for (int n = 0; n < 16; n++) begin
+      while (scoreboard.held.size() >= 4 || stream_fifo.size() > 0) step();
+      job = scoreboard.make_job(tag, $urandom_range(3), 1);
+      send_job(job);
+      tag++;
+      step();
+    end
+    step(600);
+    if (scoreboard.results.size() - results_before != 15) scoreboard.fail($sformatf("%0d results from fifteen credits", scoreboard.results.size() - results_before));
+    give_credits(1);
+    wait_idle();
+    clear_status();
+
+    // credits in consecutive cycles with four results waiting
+    for (int n = 0; n < 4; n++) send_job(scoreboard.make_job(tag + n, 0, 2));
+    step(500);
+    give_credits(4);
+    wait_idle();
+    drain();
+  endtask
+
+  // candidate store window of the best candidate of job
+  task automatic check_store(lane_job job);
+    logic [31:0] data;
+    logic [255:0] word;
+    int slot;
+    int buffer;
+    slot = -1;
+    for (int s = 0; s < 4; s++) begin
+      cfg_read(ADDR_SLOT_RESULT + s, data);
+      if (data[31] && int'(data[7:0]) == job.tag) begin
+        slot = s;
+        buffer = int'(data[26:24]);
+        if (data[30]) scoreboard.fail($sformatf("SLOT_RESULT[%0d] marks tag %0d aborted", s, job.tag));
+        if (int'(data[20:16]) != job.best_c)
+          scoreboard.fail($sformatf("SLOT_RESULT[%0d] candidate %0d, expected %0d", s, data[20:16], job.best_c));
+      end
+    end
+    if (slot < 0) begin
+      scoreboard.fail($sformatf("no SLOT_RESULT names tag %0d", job.tag));
+      return;
+    end
+    for (int w = 0; w < 7; w++) begin
+      if (w < 4 && 16 * w >= job.width * job.height) continue;
+      if (w >= 4 && 24 * (w - 4) >= job.width * job.height) continue;
+      for (int part = 0; part < 8; part++) begin
+        cfg_read(ADDR_STORE | (buffer << 6) | (w << 3) | part, data);
+        word[32 * part +: 32] = data;
+      end
+      for (int n = 0; n < job.width * job.height; n++) begin
+        if (w < 4 && n / 16 == w && word[16 * (n % 16) +: 16] !== 16'(job.best_levels[n]))
+          scoreboard.fail($sformatf("tag %0d level %0d in the store is %0d, expected %0d",
+                         job.tag, n, $signed(word[16 * (n % 16) +: 16]), job.best_levels[n]));
+        if (w >= 4 && n / 24 == w - 4 && word[10 * (n % 24) +: 10] !== 10'(job.best_recon[n]))
+          scoreboard.fail($sformatf("tag %0d reconstructed sample %0d in the store is %0d, expected %0d",
+                         job.tag, n, word[10 * (n % 24) +: 10], job.best_recon[n]));
+      end
+    end
+  endtask
+
+  // 8. registers, waits for idle, store window
+  task automatic test_control();
+    logic [31:0] data;
+    lane_job job;
+    lane_job model;
+    cfg_op op;
+    int unused[6] = '{'h203, 'h20f, 'h224, 'h300, 'h7ff, 'ha00};
+
+    // reset values
+    for (int a = ADDR_CTRL; a <= ADDR_LAMBDA; a++) check_read(a);
+    for (int a = ADDR_RATE; a < ADDR_RATE + 16; a++) check_read(a);
+    for (int s = 0; s < 4; s++) begin
+      cfg_read(ADDR_SLOT_RESULT + s, data);
+      if (data !== 0) scoreboard.fail($sformatf("SLOT_RESULT[%0d] is %h after reset", s, data));
+    end
+    foreach (unused[i]) begin
+      cfg_write(unused[i], 32'hffffffff);
+      cfg_read(unused[i], data);
+      if (data !== 0) scoreboard.fail($sformatf("unused address 0x%03h reads %h", unused[i], data));
+    end
+
+    bring_up(5, 1000);
+
+    // read-back of every register, reserved bits included
+    cfg_write(ADDR_CTRL, 32'hffffff81 | (scoreboard.own_lane << 4));
+    check_read(ADDR_CTRL);
+    cfg_write(ADDR_LAMBDA, 32'hfffe1234);
+    check_read(ADDR_LAMBDA);
+    for (int a = ADDR_RATE; a < ADDR_RATE + 16; a++) check_read(a);
+    for (int a = 0; a < 'h200; a += 37) check_read(a);
+    check_read(ADDR_STATUS);
+
+    // a LAMBDA write and a WEIGHT read wait for the held job, a CTRL read does not
+    job = scoreboard.make_job(7, 3, 4);
+    send_job(job);
+    wait_stream();
+    op = cfg_post(0, ADDR_CTRL, 0);
+    cfg_wait(op);
+    if (op.ack_cycle - op.start_cycle > 100)
+      scoreboard.fail($sformatf("CTRL read during a job took %0d cycles", op.ack_cycle - op.start_cycle));
+    op = cfg_post(1, ADDR_STATUS, 0);
+    cfg_wait(op);
+    if (op.ack_cycle - op.start_cycle > 100)
+      scoreboard.fail($sformatf("STATUS write during a job took %0d cycles", op.ack_cycle - op.start_cycle));
+    op = cfg_post(1, ADDR_LAMBDA, 32'd4321);
+    step(300);
+    if (op.done) scoreboard.fail("LAMBDA write performed while a job was held");
+    give_credits(1);
+    cfg_wait(op);
+    model = scoreboard.accepted(7);
+    if (model == null || !model.presented) scoreboard.fail("job 7 not presented before the LAMBDA write");
+    else if (op.ack_cycle < model.presented_cycle) scoreboard.fail("LAMBDA write acknowledged before the lane was idle");
+    if (model != null) check_store(model);
+    check_read(ADDR_LAMBDA);
+
+    job = scoreboard.make_job(8, 0, 5);
+    send_job(job);
+    wait_stream();
+    op = cfg_post(0, 64, 0);
+    step(200);
+    if (op.done) scoreboard.fail("WEIGHT read performed while a job was held");
+    give_credits(1);
+    cfg_wait(op);
+    begin
+      logic [31:0] value;
+      logic [31:0] care;
+      void'(scoreboard.expected_read(64, value, care));
+      if (((op.rdata ^ value) & care) != 0 || $isunknown(op.rdata)) scoreboard.fail($sformatf("WEIGHT read gave %h, expected %h", op.rdata, value));
+    end
+    check_store(scoreboard.accepted(8));
+
+    // a RATE write during a job waits, and the next job uses the new table
+    job = scoreboard.make_job(9, 1, 3);
+    send_job(job);
+    wait_stream();
+    op = cfg_post(1, ADDR_RATE + 1, 32'd77);
+    step(150);
+    if (op.done) scoreboard.fail("RATE write performed while a job was held");
+    give_credits(1);
+    cfg_wait(op);
+    check_store(scoreboard.accepted(9));
+    job = scoreboard.make_job(10, 2, 6);
+    send_job(job);
+    give_credits(1);
+    wait_idle();
+    check_store(scoreboard.accepted(10));
+
+    // STATUS: write one to clear
+    send_job_beat(scoreboard.empty_job(11, 3));
+    send(scoreboard.orig_beat(scoreboard.make_job(12, 3, 1), 0));
+    wait_stream();
+    step(16);
+    check_status();
+    cfg_write(ADDR_STATUS, EMPTY_MASK);
+    check_status();
+    clear_status();
+    check_status();
+
+    // an aborted job shows in its slot result
+    job = scoreboard.make_job(13, 3, 2);
+    send_job(job);
+    wait_stream();
+    step(10);
+    abort_at[cycle + 1] = 13;
+    give_credits(1);
+    wait_idle();
+    begin
+      bit found;
+      found = 0;
+      for (int s = 0; s < 4; s++) begin
+        cfg_read(ADDR_SLOT_RESULT + s, data);
+        if (data[31] && data[7:0] == 8'd13) begin
+          found = 1;
+          if (!data[30]) scoreboard.fail("SLOT_RESULT of an aborted job lacks the aborted bit");
+        end
+      end
+      if (!found) scoreboard.fail("no SLOT_RESULT names the aborted tag 13");
+    end
+    drain();
+  endtask
+
+  // 9. core reset alone
+  task automatic core_reset_pulse(int low_cycles);
+    core_level_at[cycle + 1] = 0;
+    core_level_at[cycle + 1 + low_cycles] = 1;
+    step(low_cycles + 1);
+  endtask
+
+  task automatic test_core_reset();
+    lane_job job;
+    lane_job model;
+    cfg_op op;
+    int group;
+    int old_line[8];
+    int new_line[8];
+    bring_up(7, 700);
+
+    // mid traffic, with results waiting, a job running and a LAMBDA write waiting for idle
+    for (int n = 0; n < 3; n++) send_job(scoreboard.make_job(60 + n, $urandom_range(3), 0));
+    wait_stream();
+    step(130);
+    op = cfg_post(1, ADDR_LAMBDA, 32'd2222);
+    step(20);
+    for (int n = 0; n < 6; n++) begin
+      lane_job foreign;
+      foreign = scoreboard.make_job(n, 3, 1);
+      foreign.lane = (scoreboard.own_lane + 1) % 8;
+      send(scoreboard.job_beat(foreign), 0);
+    end
+    core_reset_pulse(5);
+    step(10);
+    cfg_wait(op);
+
+    // the waiting write is performed after the reset, everything else is at reset values
+    check_read(ADDR_LAMBDA);
+    check_read(ADDR_CTRL);
+    check_read(ADDR_STATUS);
+    for (int a = ADDR_RATE; a < ADDR_RATE + 16; a++) check_read(a);
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] data;
+      cfg_read(ADDR_SLOT_RESULT + s, data);
+      if (data !== 0) scoreboard.fail($sformatf("SLOT_RESULT[%0d] is %h after a core reset", s, data));
+    end
+    step(300);
+
+    // weights and neighbour stores survive
+    set_rates(300, 1);
+    cfg_write(ADDR_CTRL, 1 | (scoreboard.own_lane << 4));
+    wait_cfg_idle();
+    give_credits(2);
+    send_job(scoreboard.make_job(70, 3, 6));
+    send_job(scoreboard.make_job(71, 0, 6));
+    wait_idle();
+
+    // a credit and a LINE beat in each of the first five cycles after release
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+      longint release_cycle;
+      longint trial_cycle;
+      bit credit_kept;
+      group = 100 + 7 * edge_index;
+      for (int i = 0; i < 8; i++) begin
+        old_line[i] = scoreboard.smooth_sample(300, 50);
+        new_line[i] = scoreboard.smooth_sample(800, 50);
+      end
+      send(scoreboard.line_beat(group, old_line));
+      wait_stream();
+      step(4);
+      release_cycle = cycle + 6;
+      core_level_at[cycle + 2] = 0;
+      core_level_at[release_cycle] = 1;
+      trial_cycle = release_cycle + edge_index - 1;
+      stream_at[trial_cycle] = '{modelled: 1'b0, data: scoreboard.line_beat(group, new_line)};
+      credit_at[trial_cycle] = 1;
+      if (edge_index == 3) scoreboard.credit_check_off = 1;
+      while (cycle < trial_cycle + 4) step();
+
+      // the lane is disabled after reset: configure it, then send a job that reads the group
+      set_rates(0, 0);
+      cfg_write(ADDR_CTRL, 1 | (scoreboard.own_lane << 4));
+      wait_cfg_idle();
+      for (int i = 0; i < 8; i++) scoreboard.line_store[8 * group + i] = (edge_index >= 3) ? new_line[i] : old_line[i];
+      job = scoreboard.make_job(80 + edge_index, 3, 1);
+      job.x = 8 * group;
+      job.y = 0;
+      job.top_available = 1;
+      job.left_available = 1;
+      send_job(job);
+      step(4);
+      model = scoreboard.accepted(job.tag);
+      if (model != null && edge_index == 3) begin
+        model.alternate = model.clone();
+        for (int i = 0; i < 8; i++) model.alternate.ref_top[i] = old_line[i];
+      end
+      step(400);
+      credit_kept = model != null && model.presented;
+      if (edge_index <= 2 && credit_kept) scoreboard.fail($sformatf("credit at edge %0d after release was taken", edge_index));
+      if (edge_index >= 4 && !credit_kept) scoreboard.fail($sformatf("credit at edge %0d after release was lost", edge_index));
+      if (!credit_kept) begin
+        give_credits(1);
+        if (model != null) wait_presented(model);
+      end
+      if (model == null || !model.presented) begin
+        scoreboard.fail("edge trial job gave no result");
+      end else if (edge_index == 3) begin
+        string credit_outcome;
+        string line_outcome;
+        credit_outcome = credit_kept ? "taken" : "ignored";
+        line_outcome = model.matched_alternate ? "ignored" : "taken";
+        $display("edge 3 trial: credit %s, LINE beat %s", credit_outcome, line_outcome);
+        if (model.matched_alternate) for (int i = 0; i < 8; i++) scoreboard.line_store[8 * group + i] = old_line[i];
+      end
+      wait_idle();
+      scoreboard.credit_check_off = 0;
+      scoreboard.credit_count = 0;
+      scoreboard.credits_returned = scoreboard.results_seen;
+    end
+
+    // an idle lane that holds credits loses them in a reset
+    give_credits(3);
+    step(200);
+    core_reset_pulse(4);
+    step(4);
+    set_rates(500, 1);
+    cfg_write(ADDR_CTRL, 1 | (scoreboard.own_lane << 4));
+    wait_cfg_idle();
+    send_job(scoreboard.make_job(90, 2, 2));
+    send_job(scoreboard.make_job(91, 3, 2));
+    step(500);
+    if (scoreboard.accepted(90) == null || scoreboard.accepted(90).presented || scoreboard.accepted(91) == null || scoreboard.accepted(91).presented)
+      scoreboard.fail("jobs 90 and 91: not held, or presented on a credit given before the core reset");
+    give_credits(1);
+    step(300);
+    give_credits(1);
+    wait_idle();
+    drain();
+  endtask
+
+  // 10. configuration reset alone
+  task automatic test_cfg_reset();
+    lane_job job;
+    cfg_op op;
+    int old_lambda;
+    bring_up(2, 1500);
+    old_lambda = scoreboard.lambda_value;
+
+    // known STATUS bits first
+    send_job_beat(scoreboard.empty_job(1, 2));
+    send(scoreboard.orig_beat(scoreboard.make_job(2, 0, 1), 1));
+    wait_stream();
+    step(16);
+    check_status();
+
+    // a LAMBDA write waits for a held job when cfg_rst_n falls
+    job = scoreboard.make_job(3, 3, 3);
+    send_job(job);
+    wait_stream();
+    op = cfg_post(1, ADDR_LAMBDA, 32'd9);
+    step(120);
+    if (op.done) scoreboard.fail("LAMBDA write performed while a job was held");
+    cfg_level_at[cfg_cycle + 2] = 0;
+    cfg_level_at[cfg_cycle + 6] = 1;
+    while (cfg_rst_n !== 1'b0) step();
+
+    // a STATUS read queued during the reset is raised with the release, so edge 1 samples it
+    op = cfg_post(0, ADDR_STATUS, 0);
+    cfg_wait(op);
+    begin
+      logic [31:0] value;
+      logic [31:0] care;
+      void'(scoreboard.expected_read(ADDR_STATUS, value, care));
+      if (op.start_cycle < 0 || ((op.rdata ^ value) & care) != 0 || $isunknown(op.rdata))
+        scoreboard.fail($sformatf("STATUS read after the configuration reset gave %h, expected %h", op.rdata, value));
+    end
+
+    // the held job reports with the old lambda, and the write stays dropped
+    give_credits(1);
+    wait_idle();
+    step(300);
+    check_read(ADDR_LAMBDA);
+    if (scoreboard.lambda_value != old_lambda) scoreboard.fail("bench: lambda changed");
+    give_credits(1);
+    send_job(scoreboard.make_job(4, 3, 4));
+    wait_idle();
+
+    // an acknowledge high when cfg_rst_n falls is low within three edges
+    cfg_hold = 1;
+    op = cfg_post(0, ADDR_CTRL, 0);
+    while (!op.done) step();
+    cfg_level_at[cfg_cycle + 2] = 0;
+    cfg_level_at[cfg_cycle + 7] = 1;
+    while (cfg_rst_n !== 1'b0) step();
+    cfg_hold = 0;
+    while (cfg_rst_n !== 1'b1) step();
+    check_read(ADDR_CTRL);
+    check_read(ADDR_STATUS);
+    drain();
+  endtask
+
+  // 11. extreme samples, QP and availability
+  task automatic test_extremes();
+    lane_job job;
+    int tag;
+    int line[8];
+    int word[4];
+    bring_up(0, 65535);
+    auto_credit = 1;
+    auto_credit_limit = 4;
+    tag = 0;
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      int value;
+      value = (pattern % 2 == 0) ? 1023 : 0;
+      for (int i = 0; i < 8; i++) line[i] = (pattern < 2) ? value : 1023 * (i % 2);
+      for (int i = 0; i < 4; i++) word[i] = (pattern < 2) ? value : 1023 * ((i / 2) % 2);
+      for (int g = 0; g < 16; g++) send(scoreboard.line_beat(g, line));
+      for (int side = 0; side < 2; side++) for (int w = 0; w < 32; w++) send(scoreboard.ctu_beat(side, w, word));
+      for (int size = 0; size < 4; size++)
+        for (int available = 0; available < 4; available++) begin
+          job = scoreboard.make_job(tag, size, 0);
+          job.mask = 32'hffffffff;
+          job.qp = ($urandom_range(1)) ? 63 : 0;
+          job.top_available = available[0];
+          job.left_available = available[1];
+          job.x = 4 * $urandom_range(31) % (128 - job.width);
+          if (size % 2 == 0) job.y = 0;
+          for (int n = 0; n < 64; n++) job.orig[n] = (pattern % 2 == 0) ? 0 : 1023 * ($urandom_range(1));
+          while (scoreboard.held.size() >= 4 || stream_fifo.size() > 0) step();
+          send_job(job);
+          tag++;
+        end
+      wait_idle();
+    end
+
+    // the largest cost: originals of 0 against references of 1023, full rates and lambda
+    // Zero weights for mode 0 keep the prediction at 1023 everywhere.
+    for (int i = 0; i < 16; i++) void'(cfg_post(1, ADDR_RATE + i, 255));
+    for (int lane = 0; lane < 2; lane++)
+      for (int w = 64; w < 72; w++) begin
+        void'(cfg_post(1, (lane << 8) | (w << 1), 0));
+        void'(cfg_post(1, (lane << 8) | (w << 1) | 1, 0));
+      end
+    wait_cfg_idle();
+    for (int i = 0; i < 8; i++) line[i] = 1023;
+    for (int i = 0; i < 4; i++) word[i] = 1023;
+    for (int g = 0; g < 16; g++) send(scoreboard.line_beat(g, line));
+    for (int side = 0; side < 2; side++) for (int w = 0; w < 32; w++) send(scoreboard.ctu_beat(side, w, word));
+    job = scoreboard.make_job(200, 3, 2);
+    job.mask = 32'h3;
+    job.qp = 63;
+    job.x = 0;
+    job.y = 0;
+    job.top_available = 1;
+    job.left_available = 1;
+    for (int n = 0; n < 64; n++) job.orig[n] = 0;
+    send_job(job);
+    wait_idle();
+    begin
+      lane_job model;
+      model = scoreboard.accepted(200);
+      if (model != null && model.presented) begin
+        $display("FIGURE largest_cost %0d", model.result_cost);
+        if (model.result_cost > 71155712) scoreboard.fail("cost above the largest real cost");
+      end
+    end
+    drain();
+  endtask
+
+  // 12. model-generated vectors
+  logic [47:0] vector_cfg [0:8191];
+  logic [111:0] vector_beats [0:16383];
+  logic [47:0] vector_expect [0:4095];
+
+  task automatic run_vector_case(string name);
+    int file;
+    int cfg_count;
+    int beat_count;
+    int expect_count;
+    int first_result;
+    bit tie_seen;
+    string path;
+
+    path = {"tests/cases/", name};
+    foreach (vector_cfg[i]) vector_cfg[i] = 'x;
+    foreach (vector_expect[i]) vector_expect[i] = 'x;
+    file = $fopen({path, ".cfg.hex"}, "r");
+    if (file == 0) begin
+      scoreboard.fail($sformatf("%s.cfg.hex is missing", path));
+      return;
+    end
+    $fclose(file);
+    file = $fopen({path, ".beats.hex"}, "r");
+    if (file == 0) begin
+      scoreboard.fail($sformatf("%s.beats.hex is missing", path));
+      return;
+    end
+    $fclose(file);
+    file = $fopen({path, ".expect.hex"}, "r");
+    if (file == 0) begin
+      scoreboard.fail($sformatf("%s.expect.hex is missing", path));
+      return;
+    end
+    $fclose(file);
+    $readmemh({path, ".cfg.hex"}, vector_cfg);
+    $readmemh({path, ".beats.hex"}, vector_beats);
+    $readmemh({path, ".expect.hex"}, vector_expect);
+    cfg_count = int'(vector_cfg[0]);
+    beat_count = int'(vector_beats[0]);
+    expect_count = int'(vector_expect[0]);
+    if ($isunknown(vector_cfg[0]) || $isunknown(vector_beats[0]) || $isunknown(vector_expect[0]) ||
+        expect_count == 0 || beat_count == 0) begin
+      scoreboard.fail($sformatf("case %s: unreadable or empty files", name));
+      return;
+    end
+
+    for (int i = 1; i <= cfg_count; i++) void'(cfg_post(1, int'(vector_cfg[i][43:32]), vector_cfg[i][31:0]));
+    wait_cfg_idle();
+    step(8);
+    first_result = scoreboard.results.size();
+    auto_credit = 1;
+    auto_credit_limit = 8;
+    for (int i = 1; i <= beat_count; i++) begin
+      logic [111:0] beat;
+      beat = vector_beats[i];
+      // hold back a JOB beat for this lane until a slot is surely free
+      if (beat[111:110] == 2'(KIND_JOB) && int'(beat[109:107]) == scoreboard.own_lane)
+        while (scoreboard.held.size() >= 4 || stream_fifo.size() > 0) step();
+      send(beat);
+      if (stream_fifo.size() > 8) step();
+    end
+    wait_idle();
+
+    if (scoreboard.results.size() - first_result != expect_count)
+      scoreboard.fail($sformatf("case %s: %0d results, the file expects %0d", name, scoreboard.results.size() - first_result, expect_count));
+    tie_seen = 0;
+    for (int e = 1; e <= expect_count; e++) begin
+      int tag;
+      int mode;
+      longint cost;
+      lane_job found;
+      tag = int'(vector_expect[e][47:40]);
+      mode = int'(vector_expect[e][36:32]);
+      cost = longint'(vector_expect[e][26:0]);
+      found = null;
+      for (int r = first_result; r < scoreboard.results.size(); r++)
+        if (scoreboard.results[r].tag == tag && found == null) found = scoreboard.results[r];
+      if (found == null) begin
+        scoreboard.fail($sformatf("case %s: no result for tag %0d", name, tag));
+        continue;
+      end
+      if (found.result_mode != mode || found.result_cost != cost)
+        scoreboard.fail($sformatf("case %s tag %0d: lane gave mode %0d cost %0d, the file expects mode %0d cost %0d",
+                       name, tag, found.result_mode, found.result_cost, mode, cost));
+      found.compute();
+      if (found.best_c != mode || found.best_cost != cost)
+        scoreboard.fail($sformatf("case %s tag %0d: bench model gives mode %0d cost %0d, the file expects mode %0d cost %0d",
+                       name, tag, found.best_c, found.best_cost, mode, cost));
+      if (name == "tie" && mode == 5)
+        for (int c = 6; c < candidate_count(found.size); c++)
+          if (found.costs[c] == found.best_cost) tie_seen = 1;
+    end
+    if (name == "tie" && !tie_seen) scoreboard.fail("case tie: no job with an equal cost above mode 5 that resolves to mode 5");
+    // a core reset between cases leaves weights that the next case rewrites
+    drain();
+  endtask
+
+  task automatic test_vectors();
+    // files may complete originals out of acceptance order, so result order is left to the lane
+    scoreboard.order_check_off = 1;
+    run_vector_case("mixed");
+    run_vector_case("tie");
+    run_vector_case("extremes");
+  endtask
+
+  // main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    scoreboard.trace = $test$plusargs("trace");
+    watchdog_cycles = 250000;
+
+    // both domains in reset from the start
+    core_level_at[8] = 1;
+    cfg_level_at[3] = 1;
+    step(12);
+    cfg_checks_on = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "small_masks": test_small_masks();
+      "abort": test_abort();
+      "orig_errors": test_orig_errors();
+      "credits": test_credits();
+      "control": test_control();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "extremes": test_extremes();
+      "vectors": test_vectors();
+      default: scoreboard.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
