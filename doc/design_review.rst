@@ -135,4 +135,70 @@ and the test or run that covers it. The last column says where the coverage stan
      - Bench run ``random`` at seed 1, which failed before the fix, and seeds 2 to 11, all passing.
      - passing; change reviewed as below
 
+Changes review
+--------------
+
+The changes made after the first review (the 8-bit generation of R15, the CTU operation queue with its discard
+of stale answers, the eight-buffer candidate store, and the 8x8 timetable for every CU size in the residual path)
+were reviewed in the same way, from the requirements and the specification documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - C1
+     - high
+     - Job A in slot 0 is aborted while its CTU read waits behind other reads, its slot is freed and job B takes it.
+       A's answer then arrives with slot number 0 and would be taken as B's references.
+     - The intake counts each slot's outstanding reference reads and keeps an answer only when it is the slot's
+       last outstanding one. The rule was in the RTL but not in doc/units.rst, which now states it.
+     - Bench runs ``abort`` and ``random`` (slot reuse after aborts), and the intake unit testbench's directed
+       case of an abort with a pending CTU read.
+     - covered
+   * - C2
+     - medium
+     - The stream repeats JOB (8x8, y not 0, aborted at once with a credit returned) and three CTU beats. Each
+       read leaves three cycles of backlog, and after about nine jobs a CTU write finds the queue full and is
+       dropped, so later jobs use a wrong neighbour sample. The claim that four slots never fill the queue is
+       false.
+     - Proposed: mark the queued read of an ended job void and pop it without an SRAM cycle, which bounds the queue
+       at 12 entries. Not done. The overflow is flagged in STATUS.neighbour_overflow, and doc/interface.rst now
+       states the case.
+     - None yet. The bench never provokes the overflow.
+     - open
+   * - C3
+     - high
+     - A 4x4 candidate that follows an 8x8 candidate with no gap writes the in-place transpose rows where the 8x8
+       block's columns have not yet been read.
+     - Every size runs on the 8x8 timetable, one line every 8 / W cycles, so each write of a small CU lands where
+       the previous block's read has just freed a cell. doc/units.rst now states the timetable.
+     - The residual-path unit testbench (all sizes mixed back to back at the full rate, against the model) and
+       bench runs ``random`` and ``vectors`` (mixed sizes).
+     - covered
+   * - C4
+     - medium
+     - With sustained 16-candidate 8x8 jobs, four slots can hold a best or a kept buffer and four candidates can be
+       between their first level group and their decision, which is exactly eight, with no rule for a ninth.
+     - At W = 4 a buffer is held from the first level group to the decision for about 48 cycles, so at most three
+       candidates are in flight and seven buffers are used. An assertion in the store fires if none is free.
+       doc/units.rst states the bound.
+     - Bench run ``workload`` with the store's assertion.
+     - covered at W = 4
+   * - C5
+     - medium
+     - The SoC reads a presented result's 56 store words over about 1,500 cycles while the slot's next job gets
+       its first best and releases the buffer, so later reads return another candidate's data. SLOT_RESULT has no
+       generation field to detect it.
+     - Proposed: put the job's generation in SLOT_RESULT and have the SoC check it after the reads, or a hold bit
+       that keeps the slot from refilling. Not done. doc/interface.rst states the hazard and the SoC's rule of
+       reading SLOT_RESULT again after the data.
+     - None yet.
+     - open
+
 No finding eased a requirement.

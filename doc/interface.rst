@@ -215,8 +215,10 @@ available every ``refL[j]`` equals ``refT[0]``, and with only the left available
 The references of a job are read from the stores when its JOB beat is accepted. A job sees every LINE and CTU
 write that is on the stream before its JOB beat and none that follows it, whatever the spacing. The lane keeps
 the stores in stream order with an operation queue of 16 entries for the CTU store. A CTU write that finds the
-queue full is dropped and sets ``STATUS.neighbour_overflow``. The queue can only fill when more than four jobs
-are accepted within about 16 cycles with CTU beats between them, which a four-slot lane never needs.
+queue full is dropped and sets ``STATUS.neighbour_overflow``. Without aborts at most four reads wait, and the queue stays within 12 entries. A stream that
+aborts jobs as soon as they are accepted, frees their slots with credits and sends three CTU beats after every
+JOB beat can fill the queue after about nine jobs, so the SoC must not abort jobs at that rate while it writes the
+CTU store.
 
 Jobs and candidates
 -------------------
@@ -384,6 +386,11 @@ as 16-bit two's complement numbers, level n in word ``floor(n / 16)`` bits [16(n
 are numbered in column order, ``n = x * h + y`` for coefficient column x and row y of a CU of height h. Words 4 to 6
 hold the reconstructed samples, 24 to a word, sample n (raster order) in word ``4 + floor(n / 24)`` bits
 [10(n mod 24)+9:10(n mod 24)]. Words and bits beyond the CU's size are undefined.
+
+A buffer that SLOT_RESULT names is released when the slot's next job has its first best, which can happen while
+the SoC is still reading it. The SoC must therefore read SLOT_RESULT[s] again after reading the data and discard
+the data unless it still reads valid with the same buffer and tag, and it must not send the next JOB beat with
+that tag before it has done so.
 
 Resets
 ------

@@ -198,6 +198,10 @@ eight columns is found in one read. Since the stream brings at most one beat a c
 meet, and the result follows ``read_valid`` by exactly two cycles. Its SRAM ports are ``bank0_*`` and ``bank1_*``
 with the wrapper's names.
 
+A reference answer carries only its slot number, so a slot reused after an abort could receive the earlier
+job's answer. The intake therefore counts the reference reads outstanding for each slot and keeps an answer only
+when it is the slot's last outstanding one. Answers come back in request order, which makes this exact.
+
 ``ctu_memory`` serves ``u_ctu``. Side s, word k is address ``32 s + k``. CTU writes and reference reads pass one
 ordered queue of 16 operations, so that a read sees exactly the writes before its JOB beat. A read takes one
 cycle for each four-sample word it needs (top words only when y is not 0). The result
@@ -256,6 +260,10 @@ Residual path
 DCT, and gives ``coefficient_valid``, ``coefficient_candidate``, ``coefficient_first``, ``coefficient_last`` and
 ``coefficient_data[W*16-1:0]`` in column order, n = x * h + y, one group a cycle. It takes a new candidate every
 64 / W cycles.
+
+Every CU size runs on the 8x8 timetable, one line every 8 / W cycles, so a 4x4, 4x8 or 8x4 candidate leaves idle
+cycles inside its streams. This keeps the in-place transposes safe when a small CU follows an 8x8 one with no gap,
+because each write lands where the previous block's read has just freed a cell.
 
 ``quantizer`` turns that stream into ``level_valid``, ``level_candidate``, ``level_first``, ``level_last``,
 ``level_data[W*16-1:0]`` in the same order, plus ``level_rate_sum[11:0]``, the sum of the group's RATE entries. It
@@ -318,7 +326,9 @@ Candidate store
 ``candidate_store`` owns ``u_cand`` and the eight buffers. A buffer is taken when a candidate's first level group
 arrives, filled with 16 levels and 24 reconstructed samples a write, and given back at the candidate's decision
 unless the candidate became its job's best. A slot's best buffer is given back when the slot's next job has its
-first best, or when a later candidate of the same job beats it. The store also keeps the SLOT_RESULT registers,
+first best, or when a later candidate of the same job beats it. At W = 4 a candidate holds a buffer for about 48
+cycles from its first level group to its decision, so at most three are in flight, and with four slots' best or
+kept buffers seven of the eight are used. An assertion fires if a candidate finds none free. The store also keeps the SLOT_RESULT registers,
 which ``present_*`` loads and the release of the slot's buffer clears. Control reads (``store_read_valid``,
 ``store_read_address[8:0]``, answered by ``store_read_done`` and ``store_read_data[31:0]``) take the SRAM in a
 cycle when no write needs it. ``slot_result[127:0]`` gives the four registers.
