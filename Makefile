@@ -12,7 +12,8 @@ NUM_CORES := 4
 BUILD := build
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 RUN_STAGE = mkdir -p $(BUILD)/$(1)/reports && /usr/bin/time -v -o $(BUILD)/$(1)/time.txt \
-	$(OPENROAD) -log $(BUILD)/$(1)/$(1).log -metrics $(BUILD)/$(1)/metrics.json flow/$(1).tcl >/dev/null
+	$(OPENROAD) -log $(BUILD)/$(1)/$(1).log -metrics $(BUILD)/$(1)/metrics.json flow/$(1).tcl > $(BUILD)/$(1)/$(1).out 2>&1 \
+	|| { tail -n 20 $(BUILD)/$(1)/$(1).out; exit 1; }
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
 # DFFHQx4 has no scan twin, and SLVT cells are kept for timing repair.
@@ -24,10 +25,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 SYNTH_RESULTS := $(BUILD)/synth/results/asap7/mip_lane/base
 
-export DESIGN_JSON
-
-rtl_files = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get("files") or []))' $(DESIGN_JSON) 2>/dev/null)
-kit_views = $(FLOW_HOME)/platforms/asap7/lef/*.lef $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib
+rtl_files = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get("files") or []))' $(DESIGN_JSON))
 sdc_files = constraints/mip_lane_func.sdc constraints/mip_lane_shift.sdc constraints/mip_lane_common.sdc
 
 stage_inputs.synth = $(DESIGN_JSON) $(rtl_files) flow/config.mk $(sdc_files)
@@ -45,6 +43,10 @@ pdn: $(BUILD)/pdn/mip_lane.odb
 place: $(BUILD)/place/mip_lane.odb
 
 # content hashes
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/mip_lane.v
+$(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/mip_lane.odb
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/scan/mip_lane.odb
+$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/mip_lane.odb
 $(BUILD)/%/inputs.sha256: FORCE
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(stage_inputs.$*); echo "NUM_CORES=$(NUM_CORES) DONT_USE=$(SYNTH_DONT_USE)"; } > $@.new
@@ -52,7 +54,7 @@ $(BUILD)/%/inputs.sha256: FORCE
 
 $(BUILD)/synth/mip_lane.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/results $(BUILD)/synth/logs $(BUILD)/synth/objects $(BUILD)/synth/reports
-	/usr/bin/time -v -o $(BUILD)/synth/time.txt $(ORFS_SYNTH) synth > $(BUILD)/synth/synth.log 2>&1
+	/usr/bin/time -v -o $(BUILD)/synth/time.txt $(ORFS_SYNTH) $(abspath $(SYNTH_RESULTS))/1_2_yosys.v > $(BUILD)/synth/synth.log 2>&1
 	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
 
 $(BUILD)/floorplan/mip_lane.odb: $(BUILD)/floorplan/inputs.sha256
@@ -70,7 +72,8 @@ $(BUILD)/place/mip_lane.odb: $(BUILD)/place/inputs.sha256
 # CI gate through global placement
 ci-flow: place
 	mkdir -p $(BUILD)/ci
-	$(OPENROAD) -log $(BUILD)/ci/ci_checks.log flow/ci_checks.tcl >/dev/null
+	SDC_MODE=func $(OPENROAD) -log $(BUILD)/ci/ci_func.log flow/ci_checks.tcl >/dev/null
+	SDC_MODE=shift $(OPENROAD) -log $(BUILD)/ci/ci_shift.log flow/ci_checks.tcl >/dev/null
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan: place

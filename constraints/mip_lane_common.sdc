@@ -95,7 +95,10 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[8]}]
 # asynchronous resets
 # core_rst_n and cfg_rst_n are asynchronous to both clocks and each enters a
 # two-flop synchronizer in its own domain. Hold has no meaning at the first
-# stage, but the wire to it keeps a bound of one period of its clock.
+# stage, but the wire to it keeps a bound of one period of its clock. The
+# zero input delay only starts the path, which OpenSTA otherwise leaves out.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]

@@ -14,7 +14,7 @@ first owner's bit, so job 164's last candidate updated job 197's best and ended 
 8-bit job number (doc/design_review.rst, R15). Afterwards all twelve runs passed, and ``random`` passed at seeds
 1 to 11.
 
-Sign-off's bench check (``signoff run signoff/mip_lane.toml --only lock,design,bench``, commit 6d3e2b8 and later)
+Sign-off's bench check (``signoff run signoff/mip_lane.toml --only lock,design,bench``, commit 1f23a6b)
 then gave:
 
 .. code-block:: text
