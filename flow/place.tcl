@@ -1,0 +1,39 @@
+source flow/common.tcl
+read_db [stage_db pdn]
+load_timing func
+set_dont_use $dont_use_cells
+set reports build/place/reports
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# global placement
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+global_connect
+write_db build/place/global.odb
+report_design_area
+
+# The scan chains are stitched here in a later stage, by location and from
+# the plan in build/scan/chain_plan.tsv, before the electrical repair.
+
+# electrical repair and legalisation
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+# buffers from the placer and from repair join the supply nets
+global_connect
+write_db [stage_db place]
+
+# timing at SS, mode func
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max > $reports/wns.txt
+report_tns > $reports/tns.txt
+report_worst_slack -min > $reports/whs.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+check_setup -verbose > $reports/check_setup.txt
+set worst [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+puts [format "place: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $worst $tns [sta::worst_slack -min]]
