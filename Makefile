@@ -82,5 +82,46 @@ check-floorplan: place
 cts route final views signoff:
 	@echo "make $@: this stage is not written yet" >&2; exit 1
 
+# Landing check: function sign-off, the flow through global placement, early sign-off and the floorplan check
+SIGNOFF_CONFIG := signoff/mip_lane.toml
+CI_STEPS := model lock-bench mutants ci-flow early
+.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory ci-step-$$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	        echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	    else \
+	        echo "ci: $$step FAILED, last lines of $(BUILD)/ci/$$step.log:"; tail -n 15 $(BUILD)/ci/$$step.log; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-step-model:
+	python3 -m unittest model.test_model
+	python3 -m model.make_cases --check
+
+ci-step-lock-bench:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j $(NUM_CORES) | tee $(BUILD)/ci/lock-bench.verdict
+	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci/lock-bench.verdict
+	! grep -q '^FAIL' $(BUILD)/ci/lock-bench.verdict
+
+ci-step-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/ci-mutants -j $(NUM_CORES) | tee $(BUILD)/ci/mutants.verdict
+	! grep -q '^FAIL' $(BUILD)/ci/mutants.verdict
+
+ci-step-ci-flow:
+	$(MAKE) --no-print-directory ci-flow
+
+ci-step-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/mip_lane.odb --out $(BUILD)/signoff/ci-early -j $(NUM_CORES) | tee $(BUILD)/ci/early.verdict
+	! grep -q '^FAIL' $(BUILD)/ci/early.verdict
+	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci/early.verdict
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/ci
