@@ -125,3 +125,4 @@ ci-step-early:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/ci
+include scripts/checks/checks.mk

@@ -1,4 +1,4 @@
-# Kit views of one corner, shared by the timing checks
+# Kit views of one corner, common to the timing checks
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 set srams {fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x256}
