@@ -32,17 +32,22 @@ module forward_dct_core #(
   localparam int SLOT_ROWS = 4;
   localparam int ROWS = 4 * SLOT_ROWS + 1;
 
-  // Output k takes the even half for even k and the odd half for odd k
-  localparam int MATRIX [8][4] = '{
-    '{64,  64,  64,  64},
-    '{89,  75,  50,  18},
-    '{83,  36, -36, -83},
-    '{75, -18, -89, -50},
-    '{64, -64, -64,  64},
-    '{50, -89,  18,  75},
-    '{36, -83,  83, -36},
-    '{18, -50,  75, -89}
+  // Output k takes the even half for even k and the odd half for odd k. The
+  // table is packed a byte per entry with row 0 at the top, so Icarus can read it.
+  localparam logic [255:0] MATRIX = {
+     8'sd64,  8'sd64,  8'sd64,  8'sd64,
+     8'sd89,  8'sd75,  8'sd50,  8'sd18,
+     8'sd83,  8'sd36, -8'sd36, -8'sd83,
+     8'sd75, -8'sd18, -8'sd89, -8'sd50,
+     8'sd64, -8'sd64, -8'sd64,  8'sd64,
+     8'sd50, -8'sd89,  8'sd18,  8'sd75,
+     8'sd36, -8'sd83,  8'sd83, -8'sd36,
+     8'sd18, -8'sd50,  8'sd75, -8'sd89
   };
+
+  function automatic int coefficient(input int row, input logic [1:0] column);
+    return row < 0 ? 0 : int'($signed(MATRIX[8*(31-4*row-int'(column)) +: 8]));
+  endfunction
 
   // Row of the matrix that gives output slot s, or -1 for the unused slots of a line of four
   function automatic int output_row(input int slot, input bit eight);
@@ -53,10 +58,6 @@ module forward_dct_core #(
     end else begin
       return -1;
     end
-  endfunction
-
-  function automatic int coefficient(input int row, input logic [1:0] column);
-    return row < 0 ? 0 : MATRIX[row][column];
   endfunction
 
   // A negative term is added as its complement, so each output needs one more per set bit
@@ -180,7 +181,9 @@ module forward_dct_core #(
 
   always_ff @(posedge gated_clk) begin
     if (term_active) begin
-      held[int'(term_phase)*LANES +: LANES] <= lane_result;
+      for (int i = 0; i < LANES; i++) begin
+        held[int'(term_phase)*LANES + i] <= lane_result[i];
+      end
       result_tag <= term_tag;
     end
   end

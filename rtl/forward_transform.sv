@@ -386,7 +386,12 @@ module forward_transform
   assign output_index = 6'((int'(output_column) * (output_tall ? 8 : 4) + int'(output_phase) * W) / W);
   assign coefficient_first = output_index == 6'd0;
   assign coefficient_last = int'(output_index) == (output_wide ? 8 : 4) * (output_tall ? 8 : 4) / W - 1;
-  assign coefficient_data = output_samples[int'(output_phase) * W +: W];
+
+  always_comb begin
+    for (int i = 0; i < W; i++) begin
+      coefficient_data[16*i +: 16] = output_samples[int'(output_phase) * W + i];
+    end
+  end
 
   assign clock_enable = prediction_valid | feed_active | subtract_valid | row_ready | row_busy
                         | (|block_end) | read_active | column_busy;

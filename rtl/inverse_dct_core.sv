@@ -34,25 +34,30 @@ module inverse_dct_core #(
   localparam int SLOT_ROWS = 4;
   localparam int ROWS = 4 * SLOT_ROWS + 1;
 
-  // Basis function k at positions 0 to 3, mirrored with the sign of k at positions 7 to 4
-  localparam int MATRIX [8][4] = '{
-    '{64,  64,  64,  64},
-    '{89,  75,  50,  18},
-    '{83,  36, -36, -83},
-    '{75, -18, -89, -50},
-    '{64, -64, -64,  64},
-    '{50, -89,  18,  75},
-    '{36, -83,  83, -36},
-    '{18, -50,  75, -89}
+  // Basis function k at positions 0 to 3, mirrored with the sign of k at positions 7 to 4.
+  // The table is packed a byte per entry with row 0 at the top, so Icarus can read it.
+  localparam logic [255:0] MATRIX = {
+     8'sd64,  8'sd64,  8'sd64,  8'sd64,
+     8'sd89,  8'sd75,  8'sd50,  8'sd18,
+     8'sd83,  8'sd36, -8'sd36, -8'sd83,
+     8'sd75, -8'sd18, -8'sd89, -8'sd50,
+     8'sd64, -8'sd64, -8'sd64,  8'sd64,
+     8'sd50, -8'sd89,  8'sd18,  8'sd75,
+     8'sd36, -8'sd83,  8'sd83, -8'sd36,
+     8'sd18, -8'sd50,  8'sd75, -8'sd89
   };
+
+  function automatic int matrix_entry(input int row, input logic [1:0] column);
+    return int'($signed(MATRIX[8*(31-4*row-int'(column)) +: 8]));
+  endfunction
 
   // A negative term is added as its complement, so each sum needs one more per set bit
   function automatic int negative_bits(input logic [1:0] position, input int parity);
     int count;
     count = 0;
     for (int i = 0; i < 4; i++) begin
-      if (MATRIX[2*i+parity][position] < 0) begin
-        count += $countones(-MATRIX[2*i+parity][position]);
+      if (matrix_entry(2*i+parity, position) < 0) begin
+        count += $countones(-matrix_entry(2*i+parity, position));
       end
     end
     return count;
@@ -106,7 +111,9 @@ module inverse_dct_core #(
   always_ff @(posedge gated_clk) begin
     if (line_valid) begin
       term_tag <= line_tag;
-      term_input <= placed;
+      for (int i = 0; i < 8; i++) begin
+        term_input[i] <= placed[i];
+      end
     end
   end
 
@@ -136,7 +143,9 @@ module inverse_dct_core #(
     logic [SUM_WIDTH-1:0]                upper;
     logic [SUM_WIDTH-1:0]                lower;
 
-    // Half 0 is the even sum and half 1 the odd sum of position m
+    // Half 0 is the even sum and half 1 the odd sum of position m. The half is
+    // written with a constant index because Icarus takes a variable index only
+    // in the last dimension of a packed target.
     always_comb begin
       terms = '0;
       for (int phase = 0; phase < PHASES; phase++) begin
@@ -151,20 +160,26 @@ module inverse_dct_core #(
             int magnitude;
             int used;
             value = SUM_WIDTH'(term_input[2*i+parity]);
-            weight = MATRIX[2*i+parity][position];
+            weight = matrix_entry(2*i+parity, position);
             magnitude = weight < 0 ? -weight : weight;
             used = 0;
             for (int b = 0; b < 7; b++) begin
               if (magnitude[b] && used < SLOT_ROWS) begin
-                if (chosen) begin
-                  terms[parity][SLOT_ROWS*i+used] = weight < 0 ? ~(value << b) : value << b;
+                if (chosen && parity == 0) begin
+                  terms[0][SLOT_ROWS*i+used] = weight < 0 ? ~(value << b) : value << b;
+                end
+                if (chosen && parity == 1) begin
+                  terms[1][SLOT_ROWS*i+used] = weight < 0 ? ~(value << b) : value << b;
                 end
                 used++;
               end
             end
           end
-          if (chosen) begin
-            terms[parity][ROWS-1] = SUM_WIDTH'(negative_bits(position, parity));
+          if (chosen && parity == 0) begin
+            terms[0][ROWS-1] = SUM_WIDTH'(negative_bits(position, parity));
+          end
+          if (chosen && parity == 1) begin
+            terms[1][ROWS-1] = SUM_WIDTH'(negative_bits(position, parity));
           end
         end
       end

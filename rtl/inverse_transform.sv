@@ -56,10 +56,17 @@ module inverse_transform
   localparam int CORE_LATENCY = LINE_CYCLES > 2 ? LINE_CYCLES : 2;
   localparam int END_STAGES = CORE_LATENCY + 1;
 
-  localparam int LEVEL_SCALE [2][6] = '{
-    '{40, 45, 51, 57, 64, 72},
-    '{57, 64, 72, 80, 90, 102}
-  };
+  function automatic int level_scale_entry(input logic rectangular, input logic [2:0] remainder);
+    case (remainder)
+      3'd0:    return rectangular ? 57 : 40;
+      3'd1:    return rectangular ? 64 : 45;
+      3'd2:    return rectangular ? 72 : 51;
+      3'd3:    return rectangular ? 80 : 57;
+      3'd4:    return rectangular ? 90 : 64;
+      3'd5:    return rectangular ? 102 : 72;
+      default: return 0;
+    endcase
+  endfunction
 
   // dequantization parameters
   logic [6:0] scaled_qp;
@@ -76,7 +83,7 @@ module inverse_transform
   assign log_sum = (size_width(level_candidate.size) == 4'd8 ? 3'd3 : 3'd2)
                    + (size_height(level_candidate.size) == 4'd8 ? 3'd3 : 3'd2);
   assign rect = log_sum[0];
-  assign level_scale = 7'(LEVEL_SCALE[rect][rem]);
+  assign level_scale = 7'(level_scale_entry(rect, rem));
 
   // The factor 16 and the shifts by per and bdShift fold into one shift, left when positive
   assign dequant_shift = 5'(per) - 5'd1 - 5'(rect) - 5'(log_sum >> 1);
@@ -112,7 +119,7 @@ module inverse_transform
     end
   end
 
-  logic [7:0][15:0] dequantized;
+  logic [W-1:0][15:0] dequantized;
 
   for (genvar j = 0; j < W; j++) begin : lane
     logic [6:0][22:0] terms;
@@ -180,10 +187,6 @@ module inverse_transform
     end
   end
 
-  if (W < 8) begin : upper_lanes
-    assign dequantized[7:W] = '0;
-  end
-
   // column assembly
   logic             column_valid;
   logic             column_tall;
@@ -197,9 +200,15 @@ module inverse_transform
   logic [2:0]       column_fire_line;
   logic             column_fire_eight;
   logic [7:0][15:0] column_fire_samples;
+  // Only the size is read. The copy is kept because Icarus fails on a member
+  // of an array element.
+  /* verilator lint_off UNUSEDSIGNAL */
+  candidate_t       column_candidate;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign column_valid = dequant_valid[2];
-  assign column_tall = size_height(dequant_candidate[2].size) == 4'd8;
+  assign column_candidate = dequant_candidate[2];
+  assign column_tall = size_height(column_candidate.size) == 4'd8;
   assign group_index = dequant_first[2] ? '0 : group_count;
 
   always_ff @(posedge clk) begin

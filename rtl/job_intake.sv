@@ -167,6 +167,7 @@ module job_intake
   logic       orig_matched;
   logic [1:0] orig_slot;
   logic       orig_in_range;
+  logic [7:0] orig_beats;
   logic       orig_repeated;
   logic       orig_store;
 
@@ -184,7 +185,8 @@ module job_intake
     end
   end
 
-  assign orig_in_range = beats_needed(size[orig_slot])[orig_index];
+  assign orig_beats = beats_needed(size[orig_slot]);
+  assign orig_in_range = orig_beats[orig_index];
   assign orig_repeated = arrived[orig_slot][orig_index];
   assign orig_store = orig_for_lane && orig_matched && orig_in_range && !orig_repeated;
 

@@ -115,7 +115,11 @@ module matrix_unit
   end
 
   always_ff @(posedge gated_clk) begin
-    weight <= weight_next;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 8; i++) begin
+        weight[lane][i] <= weight_next[lane][i];
+      end
+    end
     weight_step <= data_step;
   end
 
@@ -162,7 +166,9 @@ module matrix_unit
 
   always_ff @(posedge gated_clk) begin
     if (load_p) begin
-      p <= p_next;
+      for (int i = 0; i < 8; i++) begin
+        p[i] <= p_next[i];
+      end
       first_sample <= sample[0];
       product_candidate <= issued;
     end
@@ -211,7 +217,11 @@ module matrix_unit
   end
 
   always_ff @(posedge gated_clk) begin
-    product_pair <= pair_next;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < 4; k++) begin
+        product_pair[lane][k] <= pair_next[lane][k];
+      end
+    end
     product_offset <= 21'sd32 - 21'(p_total) * 21'sd32;
     product_step <= weight_step;
     product_first_sample <= first_sample;

@@ -33,10 +33,17 @@ module quantizer
   localparam int W = RESIDUAL_WIDTH;
   localparam int STAGES = 4;
 
-  localparam int SCALE [2][6] = '{
-    '{26214, 23302, 20560, 18396, 16384, 14564},
-    '{18396, 16384, 14564, 13107, 11651, 10280}
-  };
+  function automatic int scale_entry(input logic rectangular, input logic [2:0] remainder);
+    case (remainder)
+      3'd0:    return rectangular ? 18396 : 26214;
+      3'd1:    return rectangular ? 16384 : 23302;
+      3'd2:    return rectangular ? 14564 : 20560;
+      3'd3:    return rectangular ? 13107 : 18396;
+      3'd4:    return rectangular ? 11651 : 16384;
+      3'd5:    return rectangular ? 10280 : 14564;
+      default: return 0;
+    endcase
+  endfunction
 
   // stream pipeline
   logic [STAGES-1:0] stage_valid;
@@ -89,7 +96,7 @@ module quantizer
   assign log_sum = (size_width(coefficient_candidate.size) == 4'd8 ? 3'd3 : 3'd2)
                    + (size_height(coefficient_candidate.size) == 4'd8 ? 3'd3 : 3'd2);
   assign rect = log_sum[0];
-  assign scale = 15'(SCALE[rect][rem]);
+  assign scale = 15'(scale_entry(rect, rem));
   assign shift = 5'd19 + 5'(per) - 5'(log_sum >> 1) - 5'(rect);
 
   logic [4:0] stage_shift [3];
