@@ -22,7 +22,9 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Units keep their hierarchy, but small helpers such as carry_save_tree are
+# flattened into their parent so that constant rows are optimized away.
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
 
 # SRAMs
 SRAMS = fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x256

@@ -170,6 +170,9 @@ foreach {line weights bottom} {u_line0 u_weights0 u_ctu u_line1 u_weights1 u_can
     lassign [dict get $macro_boxes $weights] wx0 wy0 wx1 wy1
     lassign [dict get $macro_boxes $bottom] bx0 by0 bx1 by1
     if {$by1 + 2 * $halo >= $wy0} continue
+    # A gap much taller than the macros' own channel is ordinary core area, so
+    # only gaps up to 20 um are blocked.
+    if {$wy0 - $by1 > 20.0} continue
     set cx0 [expr {min($wx0, $bx0) - ($wx0 > $x0 ? $halo : 0)}]
     set cx1 [expr {max($wx1, $bx1) + ($wx1 < $x1 ? $halo : 0)}]
     set blockage [odb::dbBlockage_create $block [dbu $cx0] [dbu [expr {$by1 + $halo}]] [dbu $cx1] [dbu [expr {$wy0 - $halo}]]]

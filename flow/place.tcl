@@ -6,7 +6,9 @@ set reports build/place/reports
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # global placement
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+# Timing-driven placement rebuffers the whole netlist at each of its iterations, which took about 45 minutes an
+# iteration at 148,000 instances, so setup is repaired after the clock tree instead.
+global_placement -density 0.62 -pad_left 1 -pad_right 1
 global_connect
 write_db build/place/global.odb
 report_design_area
