@@ -49,3 +49,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# Functional ports in shift mode: the tester holds them, and they are given the control port's budget on the
+# 10 ns shift clock, which the shift SDC sets.
+[[timing.port]]
+name = "str_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
