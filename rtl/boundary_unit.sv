@@ -1,8 +1,8 @@
-// Reference substitution and boundary reduction, one cycle.
-// Missing references are replaced as the availability bits give, and each
-// side is reduced to four samples by pair averages. A reduction of two
-// samples per output (bDwn 2) covers every case except the 4-sample side of
-// a 4x8 or 8x4 CU, which is copied.
+// Reference substitution and boundary reduction, two cycles.
+// Missing references are replaced as the availability bits give and registered,
+// and in the next cycle each side is reduced to four samples by pair averages.
+// A reduction of two samples per output (bDwn 2) covers every case except the
+// 4-sample side of a 4x8 or 8x4 CU, which is copied.
 
 module boundary_unit
   import mip_pkg::*;
@@ -54,6 +54,31 @@ module boundary_unit
     endcase
   end
 
+  // Substituted register
+  // The data flops of both stages load whenever the gate is open, so the valid
+  // flops drive only the gate and the next valid. What they hold between
+  // requests is never used.
+  logic        substituted_valid;
+  logic [1:0]  substituted_slot;
+  logic [1:0]  substituted_size;
+  logic [79:0] substituted_top;
+  logic [79:0] substituted_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      substituted_valid <= 1'b0;
+    end else begin
+      substituted_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    substituted_slot <= request_slot;
+    substituted_size <= request_size;
+    substituted_top <= top;
+    substituted_left <= left;
+  end
+
   // Reduction
   logic [39:0] top_pairs;
   logic [39:0] left_pairs;
@@ -62,8 +87,8 @@ module boundary_unit
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      top_sum[k] = {1'b0, top[20*k +: 10]} + {1'b0, top[20*k+10 +: 10]} + 11'd1;
-      left_sum[k] = {1'b0, left[20*k +: 10]} + {1'b0, left[20*k+10 +: 10]} + 11'd1;
+      top_sum[k] = {1'b0, substituted_top[20*k +: 10]} + {1'b0, substituted_top[20*k+10 +: 10]} + 11'd1;
+      left_sum[k] = {1'b0, substituted_left[20*k +: 10]} + {1'b0, substituted_left[20*k+10 +: 10]} + 11'd1;
       top_pairs[10*k +: 10] = top_sum[k][10:1];
       left_pairs[10*k +: 10] = left_sum[k][10:1];
     end
@@ -74,18 +99,18 @@ module boundary_unit
     if (rst) begin
       boundary_valid <= 1'b0;
     end else begin
-      boundary_valid <= request_valid;
+      boundary_valid <= substituted_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    boundary_slot <= request_slot;
-    ref_top <= top;
-    ref_left <= left;
-    reduced_top <= request_size == SIZE_4X8 ? top[39:0] : top_pairs;
-    reduced_left <= request_size == SIZE_8X4 ? left[39:0] : left_pairs;
+    boundary_slot <= substituted_slot;
+    ref_top <= substituted_top;
+    ref_left <= substituted_left;
+    reduced_top <= substituted_size == SIZE_4X8 ? substituted_top[39:0] : top_pairs;
+    reduced_left <= substituted_size == SIZE_8X4 ? substituted_left[39:0] : left_pairs;
   end
 
-  assign clock_enable = request_valid;
+  assign clock_enable = request_valid || substituted_valid;
 
 endmodule

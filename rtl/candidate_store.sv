@@ -297,23 +297,40 @@ module candidate_store #(
       best_buffer[decide_slot] <= decide_buffer;
   end
 
-  // SLOT_RESULT
+  // SLOT_RESULT. A presentation is loaded a cycle after the cost unit makes it, because present_slot comes late
+  // from its ready queue.
+  logic result_load;
+  logic [1:0] load_slot;
+  logic [7:0] load_tag;
+  logic [4:0] load_candidate;
+  logic load_aborted;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_load <= 1'b0;
+    else
+      result_load <= present_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (present_valid) begin
+      load_slot <= present_slot;
+      load_tag <= present_tag;
+      load_candidate <= present_candidate;
+      load_aborted <= present_aborted;
+    end
+  end
+
   logic [3:0] result_valid;
   logic [3:0] result_aborted;
   logic [2:0] result_buffer [4];
   logic [4:0] result_candidate [4];
   logic [7:0] result_tag [4];
-  logic [2:0] present_buffer;
+  logic [2:0] load_buffer;
 
-  // The last candidate of a job can be judged best in the cycle its result is presented.
-  always_comb begin
-    if (decide_valid && decide_best && decide_slot == present_slot)
-      present_buffer = decide_buffer;
-    else if (best_valid[present_slot])
-      present_buffer = best_buffer[present_slot];
-    else
-      present_buffer = 3'd0;
-  end
+  // The last candidate of a job can be judged best in the cycle its result is presented. That decision is in
+  // best_buffer by the load a cycle later, so no bypass is needed.
+  assign load_buffer = best_valid[load_slot] ? best_buffer[load_slot] : 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -326,12 +343,12 @@ module candidate_store #(
       end
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (present_valid && present_slot == 2'(s)) begin
+        if (result_load && load_slot == 2'(s)) begin
           result_valid[s] <= 1'b1;
-          result_aborted[s] <= present_aborted;
-          result_buffer[s] <= present_buffer;
-          result_candidate[s] <= present_candidate;
-          result_tag[s] <= present_tag;
+          result_aborted[s] <= load_aborted;
+          result_buffer[s] <= load_buffer;
+          result_candidate[s] <= load_candidate;
+          result_tag[s] <= load_tag;
         end else if (best_release[s]) begin
           result_valid[s] <= 1'b0;
           result_aborted[s] <= 1'b0;
@@ -348,7 +365,8 @@ module candidate_store #(
       slot_result[32*s +: 32] = {result_valid[s], result_aborted[s], 3'd0, result_buffer[s], 3'd0, result_candidate[s], 8'd0, result_tag[s]};
   end
 
-  assign clock_enable = level_valid | recon_valid | level_ready | recon_ready | read_capture | decide_valid;
+  assign clock_enable = level_valid | recon_valid | level_ready | recon_ready | read_capture | decide_valid
+                      | present_valid;
 
   // invariants
   always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
 // Cost unit of the lane.
 // The rate of each candidate is summed from the quantizer's groups and multiplied by lambda as soon as it is
 // complete, and the product waits in a short queue until it seeds the candidate's SSE accumulator at its first
-// reconstructed group. The finished cost is compared with its job's best in one cycle. Jobs that are complete or
-// aborted wait in a ready queue and are presented on the decision port whenever a credit is held.
+// reconstructed group. The finished cost is compared with its job's best in one cycle, against a best and a slot
+// check picked up while the cost takes its last group. Jobs that are complete or aborted wait in a ready queue and
+// are presented on the decision port whenever a credit is held.
 
 module cost_unit
   import mip_pkg::*;
@@ -244,6 +245,22 @@ module cost_unit
   logic [26:0] best_cost [4];
   logic [4:0] best_candidate [4];
 
+  // Judged slot, picked from the group stage. Its best is read a cycle early, which is safe because judged
+  // candidates are 64 / W cycles apart and never in consecutive cycles. Held and generation are matched early too: a slot is seen free
+  // for a cycle before a new job takes it, so a match that still finds the slot held is the same job.
+  logic [1:0] group_slot;
+  logic [3:0] judge_select;
+  logic judge_current;
+  logic [26:0] judge_best_cost;
+
+  assign group_slot = group_tag.slot;
+
+  always_ff @(posedge gated_clk) begin
+    judge_select <= 4'd1 << group_slot;
+    judge_current <= slot_held[group_slot] & (slot_generation[mip_pkg::GENERATION_BITS*group_slot +: mip_pkg::GENERATION_BITS] == group_tag.generation);
+    judge_best_cost <= best_cost[group_slot];
+  end
+
   // compare and update
   logic [1:0] judge_slot;
   logic counts;
@@ -252,14 +269,29 @@ module cost_unit
   logic judged_ready;
 
   assign judge_slot = judge_tag.slot;
-  assign counts = judge_valid & slot_held[judge_slot] & (slot_generation[mip_pkg::GENERATION_BITS*judge_slot +: mip_pkg::GENERATION_BITS] == judge_tag.generation) & ~ended[judge_slot];
-  assign better = ~has_best[judge_slot] | (cost_sum < best_cost[judge_slot]);
+  assign counts = judge_valid & judge_current & |(judge_select & slot_held & ~ended);
+
+  // The 27-bit compare is split in three parts that resolve side by side, which synthesis otherwise builds as
+  // one long borrow chain.
+  logic [2:0] part_less;
+  logic [2:0] part_equal;
+  logic less;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      part_less[i] = cost_sum[9*i +: 9] < judge_best_cost[9*i +: 9];
+      part_equal[i] = cost_sum[9*i +: 9] == judge_best_cost[9*i +: 9];
+    end
+  end
+
+  assign less = part_less[2] | (part_equal[2] & part_less[1]) | (part_equal[2] & part_equal[1] & part_less[0]);
+  assign better = ~|(judge_select & has_best) | less;
   assign take = counts & better;
   assign judged_ready = counts & judge_tag.last;
 
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (take && judge_slot == 2'(s)) begin
+      if (take && judge_select[s]) begin
         best_cost[s] <= cost_sum;
         best_candidate[s] <= judge_tag.candidate;
       end
@@ -355,7 +387,7 @@ module cost_unit
       queued <= 4'd0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (take && judge_slot == 2'(s))
+        if (take && judge_select[s])
           has_best[s] <= 1'b1;
         if (abort_match[s])
           ended[s] <= 1'b1;
@@ -414,6 +446,7 @@ module cost_unit
       assert (!(rate_pop && rate_count == 3'd0));
       assert (!(present_now && !present_aborted && !has_best[ready_head]));
       assert (!(judged_ready && queued[judge_slot]));
+      assert (!(judge_valid && group_valid && group_last));
     end
   end
 

@@ -1,6 +1,8 @@
 // CTU store: CTU writes and reference reads through one ordered queue.
 // Every CTU write and every reference read takes one entry, in stream order,
-// so a read sees exactly the writes ahead of its JOB beat. The head entry uses
+// so a read sees exactly the writes ahead of its JOB beat. A CTU write waits
+// one cycle in a register before it is queued, as the read does in the
+// intake, so at most one entry comes in a cycle. The head entry uses
 // the single-port SRAM: a write in one cycle, a read in one cycle for each
 // four-sample word it needs, top words first, then left words.
 
@@ -72,10 +74,32 @@ module ctu_memory
   logic         pop;
   write_entry_t push_entry;
 
+  // CTU write register
+  logic        ctu_write;
+  logic        write_side;
+  logic [4:0]  write_word;
+  logic [39:0] write_samples;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctu_write <= 1'b0;
+    end else begin
+      ctu_write <= beat_ctu;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_ctu) begin
+      write_side <= beat_data[106];
+      write_word <= beat_data[105:101];
+      write_samples <= beat_data[39:0];
+    end
+  end
+
   assign full = count == 5'(DEPTH);
   assign empty = count == 5'd0;
-  assign push = (beat_ctu || read_valid) && !full;
-  assign status_neighbour_overflow = beat_ctu && full;
+  assign push = (ctu_write || read_valid) && !full;
+  assign status_neighbour_overflow = ctu_write && full;
 
   // Entry formation
   read_fields_t read_entry;
@@ -97,9 +121,9 @@ module ctu_memory
       push_entry.samples = {25'd0, read_entry};
     end else begin
       push_entry.read = 1'b0;
-      push_entry.side = beat_data[106];
-      push_entry.word = beat_data[105:101];
-      push_entry.samples = beat_data[39:0];
+      push_entry.side = write_side;
+      push_entry.word = write_word;
+      push_entry.samples = write_samples;
     end
   end
 
@@ -211,7 +235,7 @@ module ctu_memory
     end
   end
 
-  assign clock_enable = beat_ctu || read_valid || !empty || capture_valid;
+  assign clock_enable = beat_ctu || ctu_write || read_valid || !empty || capture_valid;
 
   // A read that found the queue full would be lost and leave its job waiting
   // until it is aborted. Only a stream that ends and replaces jobs within a few
@@ -219,6 +243,7 @@ module ctu_memory
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(read_valid && full));
+      assert (!(read_valid && ctu_write));
     end
   end
 

@@ -1,8 +1,8 @@
 // One-dimensional forward DCT-II of a line of eight or four values, LANES outputs a cycle.
 // The line is folded into even and odd halves and held, then each of the 8 / LANES phases
-// forms LANES outputs from shifted copies of the halves in a small carry-save tree per lane.
-// The last phase leaves the lanes directly, so the latency is max(2, 8 / LANES) at any width.
-// A line of four uses the even half alone, with the upper inputs forced to zero.
+// reduces shifted copies of the halves in a carry-save tree per lane. The tree's two rows are
+// registered, added and rounded in the next cycle into the result register, so the latency is
+// 8 / LANES + 2. A line of four uses the even half alone, with the upper inputs forced to zero.
 
 module forward_dct_core #(
   parameter int INPUT_WIDTH = 11,
@@ -121,23 +121,57 @@ module forward_dct_core #(
 
   // lanes
   logic [LANES-1:0][15:0] lane_result;
+  logic                   sum_valid;
+  logic [PHASE_BITS-1:0]  sum_phase;
+  logic                   sum_eight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= term_active;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (term_active) begin
+      sum_phase <= term_phase;
+      sum_eight <= term_eight;
+    end
+  end
 
   for (genvar j = 0; j < LANES; j++) begin : lane
     logic [ROWS-1:0][SUM_WIDTH-1:0] terms;
     logic [SUM_WIDTH-1:0]           tree_sum;
     logic [SUM_WIDTH-1:0]           tree_carry;
+    logic [SUM_WIDTH-1:0]           held_sum;
+    logic [SUM_WIDTH-1:0]           held_carry;
     logic [SUM_WIDTH-1:0]           total;
+    logic [4:0][2*PHASES-1:0]       select;
 
-    // Each phase and line length picks its own shifted copies of the halves
+    // Option o is phase o % PHASES of a line of eight (o >= PHASES) or four. Each input
+    // and the constant row keep their own one-hot ring, which follows the shared phase
+    // count. The rings feed back on themselves so synthesis keeps them apart, and no
+    // select net has to reach the whole lane.
+    for (genvar i = 0; i < 5; i++) begin : ring
+      always_ff @(posedge gated_clk) begin
+        if (line_valid) begin
+          select[i] <= line_eight ? (2*PHASES)'(1) << PHASES : (2*PHASES)'(1);
+        end else if (term_active) begin
+          for (int option = 0; option < 2 * PHASES; option++) begin
+            select[i][option] <= select[i][option - option % PHASES + (option % PHASES + PHASES - 1) % PHASES];
+          end
+        end
+      end
+    end
+
     always_comb begin
       terms = '0;
       for (int option = 0; option < 2 * PHASES; option++) begin
         int row;
         int shift;
-        logic chosen;
         row = output_row((option % PHASES) * LANES + j, option >= PHASES);
         shift = option >= PHASES ? SHIFT_BASE + 3 : SHIFT_BASE + 2;
-        chosen = int'(term_phase) == option % PHASES && term_eight == (option >= PHASES);
         for (int i = 0; i < 4; i++) begin
           logic [SUM_WIDTH-1:0] value;
           int magnitude;
@@ -147,15 +181,15 @@ module forward_dct_core #(
           used = 0;
           for (int b = 0; b < 7; b++) begin
             if (magnitude[b] && used < SLOT_ROWS) begin
-              if (chosen) begin
-                terms[SLOT_ROWS*i+used] = coefficient(row, 2'(i)) < 0 ? ~(value << b) : value << b;
+              if (select[i][option]) begin
+                terms[SLOT_ROWS*i+used] |= coefficient(row, 2'(i)) < 0 ? ~(value << b) : value << b;
               end
               used++;
             end
           end
         end
-        if (chosen) begin
-          terms[ROWS-1] = SUM_WIDTH'((1 << (shift - 1)) + negative_bits(row));
+        if (select[4][option]) begin
+          terms[ROWS-1] |= SUM_WIDTH'((1 << (shift - 1)) + negative_bits(row));
         end
       end
     end
@@ -169,46 +203,46 @@ module forward_dct_core #(
       .carry (tree_carry)
     );
 
-    assign total = tree_sum + tree_carry;
-    assign lane_result[j] = term_eight ? 16'($signed(total) >>> (SHIFT_BASE + 3))
-                                       : 16'($signed(total) >>> (SHIFT_BASE + 2));
+    // tree register
+    always_ff @(posedge gated_clk) begin
+      if (term_active) begin
+        held_sum <= tree_sum;
+        held_carry <= tree_carry;
+      end
+    end
+
+    assign total = held_sum + held_carry;
+    assign lane_result[j] = sum_eight ? 16'($signed(total) >>> (SHIFT_BASE + 3))
+                                      : 16'($signed(total) >>> (SHIFT_BASE + 2));
   end
 
   // results
-  // The outputs of every phase but the last are held, and the last phase is passed on as it is formed
-  logic [7:0][15:0] held;
-  logic             held_valid;
+  logic [7:0][15:0]     held;
+  logic                 held_valid;
+  logic [TAG_WIDTH-1:0] sum_tag;
 
   always_ff @(posedge gated_clk) begin
     if (term_active) begin
+      sum_tag <= term_tag;
+    end
+    if (sum_valid) begin
       for (int i = 0; i < LANES; i++) begin
-        held[int'(term_phase)*LANES + i] <= lane_result[i];
+        held[int'(sum_phase)*LANES + i] <= lane_result[i];
       end
-      result_tag <= term_tag;
+      result_tag <= sum_tag;
     end
   end
 
-  if (PHASES > 1) begin : serial
-    assign held_valid = 1'b0;
-    assign result_valid = last_phase;
-
-    always_comb begin
-      result_data = held;
-      result_data[8-LANES +: LANES] = lane_result;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= sum_valid && int'(sum_phase) == PHASES - 1;
     end
-  end else begin : parallel
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        held_valid <= 1'b0;
-      end else begin
-        held_valid <= term_active;
-      end
-    end
-
-    assign result_valid = held_valid;
-    assign result_data = held;
   end
 
-  assign busy = line_valid | term_active | held_valid;
+  assign result_valid = held_valid;
+  assign result_data = held;
+  assign busy = line_valid | term_active | sum_valid | held_valid;
 
 endmodule

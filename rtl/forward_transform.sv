@@ -44,7 +44,7 @@ module forward_transform
   localparam int BLOCK_CYCLES = 64 / W;
   localparam int COUNT_BITS = $clog2(BLOCK_CYCLES);
   localparam int GROUP_BITS = $clog2(64 / W);
-  localparam int CORE_LATENCY = LINE_CYCLES > 2 ? LINE_CYCLES : 2;
+  localparam int CORE_LATENCY = LINE_CYCLES + 2;
   localparam int END_STAGES = CORE_LATENCY + 2;
 
   // block register
@@ -83,33 +83,76 @@ module forward_transform
   end
 
   // upsampler requests
-  logic       feed_wide;
-  logic       feed_tall;
-  logic [2:0] feed_line;
-  int         feed_phase;
-  logic       feed_request;
+  // The requests are formed from the feed's next state and registered, so the upsampler
+  // starts from flip-flops. The feed block and candidate registers already line up with them.
+  logic                  next_active;
+  logic [COUNT_BITS-1:0] next_count;
+  candidate_t            next_candidate;
+  logic                  next_wide;
+  logic                  next_tall;
+  logic [2:0]            next_line;
+  int                    next_phase;
+  logic                  next_request;
+  logic [2:0]            feed_line;
+  int                    feed_phase;
+  logic                  feed_tall;
+  logic                  feed_wide;
+  logic                  feed_request;
+  logic [5:0]            feed_first_sample;
+
+  always_comb begin
+    next_active = feed_active && feed_count != COUNT_BITS'(BLOCK_CYCLES - 1);
+    next_count = feed_count + 1'b1;
+    next_candidate = feed_candidate;
+    if (prediction_valid) begin
+      next_active = 1'b1;
+      next_count = '0;
+      next_candidate = prediction_candidate;
+    end
+  end
+
+  assign next_wide = size_width(next_candidate.size) == 4'd8;
+  assign next_tall = size_height(next_candidate.size) == 4'd8;
+  assign next_line = 3'(next_count / LINE_CYCLES);
+  assign next_phase = int'(next_count) % LINE_CYCLES;
+
+  // A row of four at W = 8 shares its group with the next row
+  always_comb begin
+    next_request = next_active && (next_tall || !next_line[2]);
+    if (!next_wide && W == 8) begin
+      next_request = next_request && !next_line[0];
+    end else if (!next_wide) begin
+      next_request = next_request && next_phase * W < 4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_request <= 1'b0;
+    end else begin
+      feed_request <= next_request;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (next_active) begin
+      feed_first_sample <= next_wide ? 6'(8 * next_line + next_phase * W) : 6'(4 * next_line + next_phase * W);
+    end
+    if (prediction_valid) begin
+      upsample_ref_top <= slot_ref_top[80*prediction_candidate.slot +: 80];
+      upsample_ref_left <= slot_ref_left[80*prediction_candidate.slot +: 80];
+    end
+  end
 
   assign feed_wide = size_width(feed_candidate.size) == 4'd8;
   assign feed_tall = size_height(feed_candidate.size) == 4'd8;
   assign feed_line = 3'(feed_count / LINE_CYCLES);
   assign feed_phase = int'(feed_count) % LINE_CYCLES;
 
-  // A row of four at W = 8 shares its group with the next row
-  always_comb begin
-    feed_request = feed_active && (feed_tall || !feed_line[2]);
-    if (!feed_wide && W == 8) begin
-      feed_request = feed_request && !feed_line[0];
-    end else if (!feed_wide) begin
-      feed_request = feed_request && feed_phase * W < 4;
-    end
-  end
-
   assign upsample_valid = feed_request;
   assign upsample_candidate = feed_candidate;
   assign upsample_block = feed_block;
-  assign upsample_ref_top = slot_ref_top[80*feed_candidate.slot +: 80];
-  assign upsample_ref_left = slot_ref_left[80*feed_candidate.slot +: 80];
-  assign upsample_first_sample = feed_wide ? 6'(8 * feed_line + feed_phase * W) : 6'(4 * feed_line + feed_phase * W);
+  assign upsample_first_sample = feed_first_sample;
 
   // residual
   logic                  subtract_valid;

@@ -1,9 +1,10 @@
 // One-dimensional inverse DCT-II of a line of eight or four values, LANES outputs a cycle.
 // The line is held, and each of the 8 / LANES phases forms LANES / 2 mirrored output pairs
-// m and 7 - m as the even sum plus and minus the odd sum, both kept in carry-save form until
-// the final adders. The last phase leaves the lanes directly, so the latency is max(2, 8 / LANES).
-// A line of four is placed on the even inputs with the odd inputs at zero, so its four results
-// appear as outputs 0 to 3.
+// m and 7 - m as the even sum plus and minus the odd sum. The even and odd trees are
+// registered in carry-save form, the next cycle combines and adds them, and the cycle after
+// that clips into the result register, so the latency is 8 / LANES + 3. A line of four is
+// placed on the even inputs with the odd inputs at zero, so its four results appear as
+// outputs 0 to 3.
 
 module inverse_dct_core #(
   parameter int INPUT_WIDTH = 16,
@@ -118,9 +119,38 @@ module inverse_dct_core #(
   end
 
   // pairs
-  logic [7:0][15:0] pair_result;
+  localparam int KEPT_WIDTH = SUM_WIDTH - SHIFT;
 
-  function automatic logic [15:0] limit(input logic signed [SUM_WIDTH-1:0] value);
+  logic [LANES-1:0][KEPT_WIDTH-1:0] pair_result;
+  logic                       sum_valid;
+  logic [PHASE_BITS-1:0]      sum_phase;
+  logic [TAG_WIDTH-1:0]       sum_tag;
+  logic                       add_valid;
+  logic [PHASE_BITS-1:0]      add_phase;
+  logic [TAG_WIDTH-1:0]       add_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+      add_valid <= 1'b0;
+    end else begin
+      sum_valid <= term_active;
+      add_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (term_active) begin
+      sum_phase <= term_phase;
+      sum_tag <= term_tag;
+    end
+    if (sum_valid) begin
+      add_phase <= sum_phase;
+      add_tag <= sum_tag;
+    end
+  end
+
+  function automatic logic [15:0] limit(input logic signed [KEPT_WIDTH-1:0] value);
     if (CLIP && value > 32767) begin
       return 16'h7fff;
     end else if (CLIP && value < -32768) begin
@@ -134,6 +164,8 @@ module inverse_dct_core #(
     logic [1:0][ROWS-1:0][SUM_WIDTH-1:0] terms;
     logic [1:0][SUM_WIDTH-1:0]           half_sum;
     logic [1:0][SUM_WIDTH-1:0]           half_carry;
+    logic [1:0][SUM_WIDTH-1:0]           held_sum;
+    logic [1:0][SUM_WIDTH-1:0]           held_carry;
     logic [4:0][SUM_WIDTH-1:0]           upper_rows;
     logic [4:0][SUM_WIDTH-1:0]           lower_rows;
     logic [SUM_WIDTH-1:0]                upper_sum;
@@ -142,6 +174,24 @@ module inverse_dct_core #(
     logic [SUM_WIDTH-1:0]                lower_carry;
     logic [SUM_WIDTH-1:0]                upper;
     logic [SUM_WIDTH-1:0]                lower;
+    logic [1:0][4:0][PHASES-1:0]         select;
+
+    // Every input and constant row of each half keeps its own one-hot phase ring, which
+    // follows the shared phase count. The rings feed back on themselves so synthesis keeps
+    // them apart, and no select net has to reach a whole tree.
+    for (genvar h = 0; h < 2; h++) begin : half_ring
+      for (genvar i = 0; i < 5; i++) begin : ring
+        always_ff @(posedge gated_clk) begin
+          if (line_valid) begin
+            select[h][i] <= PHASES'(1);
+          end else if (term_active) begin
+            for (int phase = 0; phase < PHASES; phase++) begin
+              select[h][i][phase] <= select[h][i][(phase + PHASES - 1) % PHASES];
+            end
+          end
+        end
+      end
+    end
 
     // Half 0 is the even sum and half 1 the odd sum of position m. The half is
     // written with a constant index because Icarus takes a variable index only
@@ -150,9 +200,7 @@ module inverse_dct_core #(
       terms = '0;
       for (int phase = 0; phase < PHASES; phase++) begin
         logic [1:0] position;
-        logic chosen;
         position = 2'(phase * PAIRS + q);
-        chosen = int'(term_phase) == phase;
         for (int parity = 0; parity < 2; parity++) begin
           for (int i = 0; i < 4; i++) begin
             logic [SUM_WIDTH-1:0] value;
@@ -165,21 +213,21 @@ module inverse_dct_core #(
             used = 0;
             for (int b = 0; b < 7; b++) begin
               if (magnitude[b] && used < SLOT_ROWS) begin
-                if (chosen && parity == 0) begin
-                  terms[0][SLOT_ROWS*i+used] = weight < 0 ? ~(value << b) : value << b;
+                if (parity == 0 && select[0][i][phase]) begin
+                  terms[0][SLOT_ROWS*i+used] |= weight < 0 ? ~(value << b) : value << b;
                 end
-                if (chosen && parity == 1) begin
-                  terms[1][SLOT_ROWS*i+used] = weight < 0 ? ~(value << b) : value << b;
+                if (parity == 1 && select[1][i][phase]) begin
+                  terms[1][SLOT_ROWS*i+used] |= weight < 0 ? ~(value << b) : value << b;
                 end
                 used++;
               end
             end
           end
-          if (chosen && parity == 0) begin
-            terms[0][ROWS-1] = SUM_WIDTH'(negative_bits(position, parity));
+          if (parity == 0 && select[0][4][phase]) begin
+            terms[0][ROWS-1] |= SUM_WIDTH'(negative_bits(position, parity));
           end
-          if (chosen && parity == 1) begin
-            terms[1][ROWS-1] = SUM_WIDTH'(negative_bits(position, parity));
+          if (parity == 1 && select[1][4][phase]) begin
+            terms[1][ROWS-1] |= SUM_WIDTH'(negative_bits(position, parity));
           end
         end
       end
@@ -196,10 +244,18 @@ module inverse_dct_core #(
       );
     end
 
+    // tree register
+    always_ff @(posedge gated_clk) begin
+      if (term_active) begin
+        held_sum <= half_sum;
+        held_carry <= half_carry;
+      end
+    end
+
     // Position 7 - m takes the even sum minus the odd sum, the odd rows complemented with 2 added
-    assign upper_rows = {SUM_WIDTH'(1 << (SHIFT - 1)), half_carry[1], half_sum[1], half_carry[0], half_sum[0]};
-    assign lower_rows = {SUM_WIDTH'((1 << (SHIFT - 1)) + 2), ~half_carry[1], ~half_sum[1], half_carry[0],
-                         half_sum[0]};
+    assign upper_rows = {SUM_WIDTH'(1 << (SHIFT - 1)), held_carry[1], held_sum[1], held_carry[0], held_sum[0]};
+    assign lower_rows = {SUM_WIDTH'((1 << (SHIFT - 1)) + 2), ~held_carry[1], ~held_sum[1], held_carry[0],
+                         held_sum[0]};
 
     carry_save_tree #(
       .ROWS  (5),
@@ -221,53 +277,40 @@ module inverse_dct_core #(
 
     assign upper = upper_sum + upper_carry;
     assign lower = lower_sum + lower_carry;
-    assign pair_result[2*q] = limit($signed(upper) >>> SHIFT);
-    assign pair_result[2*q+1] = limit($signed(lower) >>> SHIFT);
-  end
 
-  if (PAIRS < 4) begin : unused_pairs
-    assign pair_result[7:LANES] = '0;
+    // sum register, the rounding shift already applied
+    always_ff @(posedge gated_clk) begin
+      if (sum_valid) begin
+        pair_result[2*q] <= KEPT_WIDTH'($signed(upper) >>> SHIFT);
+        pair_result[2*q+1] <= KEPT_WIDTH'($signed(lower) >>> SHIFT);
+      end
+    end
   end
 
   // results
-  // The pairs of every phase but the last are held, and the last phase is passed on as it is formed
   logic [7:0][15:0] held;
   logic             held_valid;
 
   always_ff @(posedge gated_clk) begin
-    if (term_active) begin
+    if (add_valid) begin
       for (int q = 0; q < PAIRS; q++) begin
-        held[int'(term_phase)*PAIRS+q] <= pair_result[2*q];
-        held[7-int'(term_phase)*PAIRS-q] <= pair_result[2*q+1];
+        held[int'(add_phase)*PAIRS+q] <= limit(pair_result[2*q]);
+        held[7-int'(add_phase)*PAIRS-q] <= limit(pair_result[2*q+1]);
       end
-      result_tag <= term_tag;
+      result_tag <= add_tag;
     end
   end
 
-  if (PHASES > 1) begin : serial
-    assign held_valid = 1'b0;
-    assign result_valid = last_phase;
-
-    always_comb begin
-      result_data = held;
-      for (int q = 0; q < PAIRS; q++) begin
-        result_data[(PHASES-1)*PAIRS+q] = pair_result[2*q];
-        result_data[7-(PHASES-1)*PAIRS-q] = pair_result[2*q+1];
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= add_valid && int'(add_phase) == PHASES - 1;
     end
-  end else begin : parallel
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        held_valid <= 1'b0;
-      end else begin
-        held_valid <= term_active;
-      end
-    end
-
-    assign result_valid = held_valid;
-    assign result_data = held;
   end
 
-  assign busy = line_valid | term_active | held_valid;
+  assign result_valid = held_valid;
+  assign result_data = held;
+  assign busy = line_valid | term_active | sum_valid | add_valid | held_valid;
 
 endmodule

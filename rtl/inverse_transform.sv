@@ -53,7 +53,7 @@ module inverse_transform
   localparam int BLOCK_CYCLES = 64 / W;
   localparam int COUNT_BITS = $clog2(BLOCK_CYCLES);
   localparam int GROUP_BITS = $clog2(64 / W);
-  localparam int CORE_LATENCY = LINE_CYCLES > 2 ? LINE_CYCLES : 2;
+  localparam int CORE_LATENCY = LINE_CYCLES + 3;
   localparam int END_STAGES = CORE_LATENCY + 1;
 
   function automatic int level_scale_entry(input logic rectangular, input logic [2:0] remainder);
@@ -475,12 +475,14 @@ module inverse_transform
   candidate_t   queue_candidate [8];
   logic [2:0]   queue_write;
   logic [2:0]   queue_read;
+  logic [2:0]   queue_next_read;
   logic         queue_head_used;
   candidate_t   request_candidate;
   logic         recon_start;
 
   // The head stays in use until the next candidate starts, which then pops it
   assign recon_start = read_active && read_count == COUNT_BITS'(CORE_LATENCY);
+  assign queue_next_read = queue_head_used ? queue_read + 1'b1 : queue_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -493,9 +495,7 @@ module inverse_transform
       end
       if (recon_start) begin
         queue_head_used <= 1'b1;
-        if (queue_head_used) begin
-          queue_read <= queue_read + 1'b1;
-        end
+        queue_read <= queue_next_read;
       end
     end
   end
@@ -507,6 +507,54 @@ module inverse_transform
     end
     if (recon_start) begin
       request_candidate <= read_candidate;
+      upsample_block <= queue_block[queue_next_read];
+      upsample_ref_top <= slot_ref_top[80*read_candidate.slot +: 80];
+      upsample_ref_left <= slot_ref_left[80*read_candidate.slot +: 80];
+    end
+  end
+
+  // row results ahead
+  // The row transform's timing is fixed, so the requests are worked out a cycle before its
+  // results appear and registered, which keeps the upsampler's inputs on flip-flops.
+  localparam int AHEAD_STAGES = CORE_LATENCY - 1;
+
+  logic [AHEAD_STAGES-1:0] ahead_valid;
+  logic [3:0]              ahead_tag [AHEAD_STAGES];
+  logic                    soon_valid;
+  logic                    soon_wide;
+  logic [2:0]              soon_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_valid <= '0;
+    end else begin
+      ahead_valid <= {ahead_valid[AHEAD_STAGES-2:0], row_loaded};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (row_loaded) begin
+      ahead_tag[0] <= row_tag;
+    end
+    for (int s = 1; s < AHEAD_STAGES; s++) begin
+      if (ahead_valid[s-1]) begin
+        ahead_tag[s] <= ahead_tag[s-1];
+      end
+    end
+  end
+
+  assign soon_valid = ahead_valid[AHEAD_STAGES-1];
+  assign soon_wide = ahead_tag[AHEAD_STAGES-1][3];
+  assign soon_line = ahead_tag[AHEAD_STAGES-1][2:0];
+
+  logic result_expected;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_expected <= 1'b0;
+    end else begin
+      result_expected <= soon_valid;
+      assert (result_expected == row_result_valid);
     end
   end
 
@@ -519,19 +567,20 @@ module inverse_transform
   logic [2:0]                          current_line;
   int                                  current_phase;
   logic                                current_wide;
+  logic [2:0]                          upsample_position;
 
   function automatic int row_groups(input logic wide);
     return wide ? LINE_CYCLES : (W < 8 ? 4 / W : 1);
   endfunction
 
-  assign request_first = row_result_valid && (W < 8 || row_result_wide || row_result_line[0]);
+  assign request_first = soon_valid && (W < 8 || soon_wide || soon_line[0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_active <= 1'b0;
       request_phase <= '0;
     end else if (request_first) begin
-      request_active <= row_groups(row_result_wide) > 1;
+      request_active <= row_groups(soon_wide) > 1;
       request_phase <= 1;
     end else if (request_active) begin
       if (int'(request_phase) == row_groups(request_wide) - 1) begin
@@ -544,21 +593,31 @@ module inverse_transform
 
   always_ff @(posedge gated_clk) begin
     if (request_first) begin
-      request_line <= row_result_line;
-      request_wide <= row_result_wide;
+      request_line <= soon_line;
+      request_wide <= soon_wide;
     end
   end
 
-  assign current_line = request_first ? row_result_line : request_line;
+  assign current_line = request_first ? soon_line : request_line;
   assign current_phase = request_first ? 0 : int'(request_phase);
-  assign current_wide = request_first ? row_result_wide : request_wide;
+  assign current_wide = request_first ? soon_wide : request_wide;
 
-  assign upsample_valid = request_first || request_active;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upsample_valid <= 1'b0;
+    end else begin
+      upsample_valid <= request_first || request_active;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (request_first || request_active) begin
+      upsample_first_sample <= 6'(((current_wide ? 8 : 4) * int'(current_line) + current_phase * W) / W * W);
+      upsample_position <= 3'(current_phase * W);
+    end
+  end
+
   assign upsample_candidate = request_candidate;
-  assign upsample_block = queue_block[queue_read];
-  assign upsample_ref_top = slot_ref_top[80*request_candidate.slot +: 80];
-  assign upsample_ref_left = slot_ref_left[80*request_candidate.slot +: 80];
-  assign upsample_first_sample = 6'(((current_wide ? 8 : 4) * int'(current_line) + current_phase * W) / W * W);
 
   always_ff @(posedge clk) begin
     if (!rst && upsample_valid) begin
@@ -585,7 +644,7 @@ module inverse_transform
   always_ff @(posedge gated_clk) begin
     if (upsample_valid) begin
       stage_first_sample <= upsample_first_sample;
-      stage_position <= 3'(current_phase * W);
+      stage_position <= upsample_position;
       stage_candidate <= request_candidate;
     end
   end
@@ -623,6 +682,6 @@ module inverse_transform
 
   assign clock_enable = level_valid | (|dequant_valid) | column_ready | column_waiting | column_busy | block_active
                         | (|block_end) | read_active | row_loaded | row_busy | request_active
-                        | stage_valid | prediction_valid;
+                        | upsample_valid | stage_valid | prediction_valid;
 
 endmodule

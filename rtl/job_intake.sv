@@ -1,10 +1,10 @@
 // Job slots, ORIG matching, reference requests and candidate scheduling.
-// A JOB beat for this lane takes the lowest free slot and sends one reference
-// read to both neighbour memories. The line samples are parked in the slot's
-// top reference until the CTU result arrives, and the boundary unit's answer
-// then makes the references complete. A job whose originals and references are
-// complete waits for its turn in acceptance order and then issues its
-// candidates in increasing c, one every 64 / W cycles.
+// A JOB beat for this lane takes the lowest free slot and, one cycle later,
+// sends one reference read to both neighbour memories. The line samples are
+// parked in the slot's top reference until the CTU result arrives, and the
+// boundary unit's answer then makes the references complete. A job whose
+// originals and references are complete waits for its turn in acceptance order
+// and then issues its candidates in increasing c, one every 64 / W cycles.
 
 module job_intake
   import mip_pkg::*;
@@ -122,7 +122,7 @@ module job_intake
   // JOB beat
   logic [7:0]  job_tag;
   logic [1:0]  job_size;
-  logic [31:0] job_mask;
+  logic        job_mask_empty;
   logic        job_for_lane;
   logic        slot_free;
   logic [1:0]  free_index;
@@ -131,7 +131,7 @@ module job_intake
 
   assign job_tag = beat_data[106:99];
   assign job_size = beat_data[98:97];
-  assign job_mask = job_size == SIZE_4X4 ? beat_data[31:0] : {16'd0, beat_data[15:0]};
+  assign job_mask_empty = beat_data[15:0] == 16'd0 && (job_size != SIZE_4X4 || beat_data[31:16] == 16'd0);
   assign job_for_lane = beat_job && beat_data[109:107] == ctrl_lane && ctrl_enable;
 
   always_comb begin
@@ -149,21 +149,77 @@ module job_intake
     end
   end
 
-  assign accept = job_for_lane && slot_free && !tag_in_use && job_mask != 32'd0;
+  assign accept = job_for_lane && slot_free && !tag_in_use && !job_mask_empty;
 
-  assign status_slots_full = job_for_lane && !slot_free;
-  assign status_tag_in_use = job_for_lane && slot_free && tag_in_use;
-  assign status_empty_mask = job_for_lane && slot_free && !tag_in_use && job_mask == 32'd0;
+  // Accepted job, one cycle on
+  // Only held, ended, tag, generation and the job number change in the cycle
+  // of the decision, because the cost unit matches aborts against them in the
+  // next cycle. Everything else the job sets up, the reference read included,
+  // follows from these registers.
+  logic        accepted;
+  logic [1:0]  accepted_slot;
+  logic [1:0]  accepted_size;
+  logic [11:0] accepted_x;
+  logic [6:0]  accepted_y;
+  logic [5:0]  accepted_qp;
+  logic        accepted_top_available;
+  logic        accepted_left_available;
+  logic [31:0] accepted_mask;
 
-  assign read_valid = accept;
-  assign read_slot = free_index;
-  assign read_size = job_size;
-  assign read_x = beat_data[96:85];
-  assign read_y = beat_data[84:78];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= accept;
+    end
+  end
 
-  // ORIG beat
-  logic [2:0] orig_index;
-  logic       orig_for_lane;
+  always_ff @(posedge gated_clk) begin
+    if (beat_job) begin
+      accepted_slot <= free_index;
+      accepted_size <= job_size;
+      accepted_x <= beat_data[96:85];
+      accepted_y <= beat_data[84:78];
+      accepted_qp <= beat_data[77:72];
+      accepted_top_available <= beat_data[71];
+      accepted_left_available <= beat_data[70];
+      accepted_mask <= job_size == SIZE_4X4 ? beat_data[31:0] : {16'd0, beat_data[15:0]};
+    end
+  end
+
+  assign read_valid = accepted;
+  assign read_slot = accepted_slot;
+  assign read_size = accepted_size;
+  assign read_x = accepted_x;
+  assign read_y = accepted_y;
+
+  // ORIG beat, match
+  // The beat is matched against the held jobs in its own cycle and stored in
+  // the next, so the store sees the slot fields of a job accepted just before.
+  logic        orig_valid;
+  logic [3:0]  orig_match;
+  logic [2:0]  orig_index;
+  logic [79:0] orig_samples;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      orig_valid <= 1'b0;
+    end else begin
+      orig_valid <= beat_orig && beat_data[109:107] == ctrl_lane;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_orig) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        orig_match[s] <= held[s] && !ended[s] && tag[s] == job_tag;
+      end
+      orig_index <= beat_data[98:96];
+      orig_samples <= beat_data[79:0];
+    end
+  end
+
+  // ORIG beat, store
   logic       orig_matched;
   logic [1:0] orig_slot;
   logic       orig_in_range;
@@ -171,14 +227,11 @@ module job_intake
   logic       orig_repeated;
   logic       orig_store;
 
-  assign orig_index = beat_data[98:96];
-  assign orig_for_lane = beat_orig && beat_data[109:107] == ctrl_lane;
-
   always_comb begin
     orig_matched = 1'b0;
     orig_slot = 2'd0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (held[s] && !ended[s] && tag[s] == job_tag) begin
+      if (orig_match[s]) begin
         orig_matched = 1'b1;
         orig_slot = 2'(s);
       end
@@ -188,10 +241,24 @@ module job_intake
   assign orig_beats = beats_needed(size[orig_slot]);
   assign orig_in_range = orig_beats[orig_index];
   assign orig_repeated = arrived[orig_slot][orig_index];
-  assign orig_store = orig_for_lane && orig_matched && orig_in_range && !orig_repeated;
+  assign orig_store = orig_valid && orig_matched && orig_in_range && !orig_repeated;
 
-  assign status_orig_unmatched = orig_for_lane && !(orig_matched && orig_in_range);
-  assign status_orig_repeated = orig_for_lane && orig_matched && orig_in_range && orig_repeated;
+  // Status pulses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_slots_full <= 1'b0;
+      status_tag_in_use <= 1'b0;
+      status_empty_mask <= 1'b0;
+      status_orig_unmatched <= 1'b0;
+      status_orig_repeated <= 1'b0;
+    end else begin
+      status_slots_full <= job_for_lane && !slot_free;
+      status_tag_in_use <= job_for_lane && slot_free && tag_in_use;
+      status_empty_mask <= job_for_lane && slot_free && !tag_in_use && job_mask_empty;
+      status_orig_unmatched <= orig_valid && !(orig_matched && orig_in_range);
+      status_orig_repeated <= orig_valid && orig_matched && orig_in_range && orig_repeated;
+    end
+  end
 
   // Boundary request
   assign boundary_request_valid = ctu_result_valid;
@@ -207,7 +274,10 @@ module job_intake
   // to the newest request is kept.
   logic boundary_current;
 
-  assign boundary_current = boundary_valid && references_pending[boundary_slot] == 5'd1;
+  // The count of a new job goes up one cycle after its acceptance, together
+  // with its read, so an old answer that comes back in that cycle is not taken.
+  assign boundary_current = boundary_valid && references_pending[boundary_slot] == 5'd1
+                         && !(accepted && accepted_slot == boundary_slot);
 
   // Age order, older[pair] set when the lower slot of the pair was accepted first
   logic [5:0] older;
@@ -317,8 +387,10 @@ module job_intake
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       logic new_job;
+      logic set_up;
       logic answered;
       new_job = accept && free_index == 2'(s);
+      set_up = accepted && accepted_slot == 2'(s);
       answered = boundary_valid && boundary_slot == 2'(s);
       if (rst) begin
         held[s] <= 1'b0;
@@ -338,7 +410,7 @@ module job_intake
         end else if (end_valid && end_slot == 2'(s)) begin
           ended[s] <= 1'b1;
         end
-        if (new_job) begin
+        if (set_up) begin
           waiting[s] <= 1'b1;
         end else if (start && oldest == 2'(s)) begin
           waiting[s] <= 1'b0;
@@ -348,12 +420,12 @@ module job_intake
         end else if (boundary_current && answered) begin
           references_done[s] <= 1'b1;
         end
-        if (new_job) begin
+        if (beat_job && !held[s] && free_index == 2'(s)) begin
           generation[s] <= job_number;
         end
-        if (new_job && !answered) begin
+        if (set_up && !answered) begin
           references_pending[s] <= references_pending[s] + 5'd1;
-        end else if (answered && !new_job) begin
+        end else if (answered && !set_up) begin
           references_pending[s] <= references_pending[s] - 5'd1;
         end
       end
@@ -361,21 +433,30 @@ module job_intake
   end
 
   // Slot fields
+  // The tag is written into the lowest free slot for every JOB beat, accepted
+  // or not. Nothing reads it while the slot is free, and the write then stays
+  // off the acceptance logic. The generation does the same in slot control.
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (accept && free_index == 2'(s)) begin
+      logic set_up;
+      set_up = accepted && accepted_slot == 2'(s);
+
+      if (beat_job && !held[s] && free_index == 2'(s)) begin
         tag[s] <= job_tag;
-        size[s] <= job_size;
-        qp[s] <= beat_data[77:72];
-        top_available[s] <= beat_data[71];
-        left_available[s] <= beat_data[70];
-        top_row[s] <= read_y == 7'd0;
-        mask[s] <= job_mask;
+      end
+
+      if (set_up) begin
+        size[s] <= accepted_size;
+        qp[s] <= accepted_qp;
+        top_available[s] <= accepted_top_available;
+        left_available[s] <= accepted_left_available;
+        top_row[s] <= accepted_y == 7'd0;
+        mask[s] <= accepted_mask;
       end else if (fire && issue_slot == 2'(s)) begin
         mask[s] <= issue_mask_rest;
       end
 
-      if (accept && free_index == 2'(s)) begin
+      if (set_up) begin
         arrived[s] <= 8'd0;
       end else if (orig_store && orig_slot == 2'(s)) begin
         arrived[s][orig_index] <= 1'b1;
@@ -383,7 +464,7 @@ module job_intake
 
       for (int b = 0; b < 8; b++) begin
         if (orig_store && orig_slot == 2'(s) && orig_index == 3'(b)) begin
-          original[s][b] <= beat_data[79:0];
+          original[s][b] <= orig_samples;
         end
       end
 
@@ -404,12 +485,12 @@ module job_intake
   end
 
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
+    if (accepted) begin
       for (int low = 0; low < SLOTS; low++) begin
         for (int high = low + 1; high < SLOTS; high++) begin
-          if (free_index == 2'(low)) begin
+          if (accepted_slot == 2'(low)) begin
             older[pair_index(low, high)] <= 1'b0;
-          end else if (free_index == 2'(high)) begin
+          end else if (accepted_slot == 2'(high)) begin
             older[pair_index(low, high)] <= 1'b1;
           end
         end
@@ -433,14 +514,15 @@ module job_intake
 
   assign jobs_held = held[0] || held[1] || held[2] || held[3];
 
-  assign clock_enable = accept || orig_store || line_result_valid || boundary_valid || start || fire;
+  assign clock_enable = beat_job || beat_orig || accepted || orig_valid || line_result_valid || boundary_valid || start
+                      || fire;
 
   // Internal checks
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(issuing && issue_mask == 32'd0));
       assert (!(boundary_valid && references_pending[boundary_slot] == 5'd0));
-      assert (!(accept && references_pending[free_index] == 5'd31));
+      assert (!(accepted && references_pending[accepted_slot] == 5'd31));
     end
   end
 

@@ -1,9 +1,10 @@
 // Line store: LINE writes and the top-reference read over both banks.
 // Group g sits in bank g mod 2 at address g / 2. A read at column x fetches the
 // group holding x from its bank and the next group from the other bank in the
-// same cycle, then picks the eight samples from x onward. Both banks are
-// driven straight from the stream register, which is safe because a cycle
-// carries either a LINE write or a JOB read, never both.
+// same cycle, then picks the eight samples from x onward. A LINE write waits
+// one cycle in a register, as the reference read waits in the intake, so a
+// cycle carries either a LINE write or a JOB read, never both, and both keep
+// stream order.
 
 module line_memory
   import mip_pkg::*;
@@ -50,15 +51,33 @@ module line_memory
   output logic         clock_enable
 );
 
-  logic [8:0] write_group;
   logic [8:0] read_group;
   logic [7:0] read_address_next;
   logic       read_second_group;
   logic       read_bank0;
   logic       read_bank1;
 
+  // LINE write register
+  logic        line_write;
+  logic [8:0]  write_group;
+  logic [79:0] write_samples;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_write <= 1'b0;
+    end else begin
+      line_write <= beat_line;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_line) begin
+      write_group <= beat_data[106:98];
+      write_samples <= beat_data[79:0];
+    end
+  end
+
   // Address and enables
-  assign write_group = beat_data[106:98];
   assign read_group = read_x[11:3];
   assign read_address_next = read_group[8:1] + 8'd1;
 
@@ -68,13 +87,13 @@ module line_memory
   assign read_bank0 = read_valid && read_y == 7'd0 && (!read_group[0] || read_second_group);
   assign read_bank1 = read_valid && read_y == 7'd0 && (read_group[0] || read_second_group);
 
-  assign bank0_chip_enable = (beat_line && !write_group[0]) || read_bank0;
-  assign bank1_chip_enable = (beat_line && write_group[0]) || read_bank1;
-  assign bank0_write_enable = beat_line;
-  assign bank1_write_enable = beat_line;
+  assign bank0_chip_enable = (line_write && !write_group[0]) || read_bank0;
+  assign bank1_chip_enable = (line_write && write_group[0]) || read_bank1;
+  assign bank0_write_enable = line_write;
+  assign bank1_write_enable = line_write;
 
   always_comb begin
-    if (beat_line) begin
+    if (line_write) begin
       bank0_address = write_group[8:1];
       bank1_address = write_group[8:1];
     end else begin
@@ -83,8 +102,8 @@ module line_memory
     end
   end
 
-  assign bank0_write_data = {48'd0, beat_data[79:0]};
-  assign bank1_write_data = {48'd0, beat_data[79:0]};
+  assign bank0_write_data = {48'd0, write_samples};
+  assign bank1_write_data = {48'd0, write_samples};
 
   // Read pipeline
   logic       fetch_valid;
@@ -126,6 +145,6 @@ module line_memory
     end
   end
 
-  assign clock_enable = read_valid || fetch_valid;
+  assign clock_enable = beat_line || read_valid || fetch_valid;
 
 endmodule

@@ -1,9 +1,9 @@
 // MIP matrix multiplication, two output samples a cycle.
 // A candidate reads one weight word for each of its eight output pairs, lane 0
 // taking the even sample and lane 1 the odd one. Each pair passes through the
-// weight register, the paired products, the adder tree and the shift and clip
-// stage, so the 16 samples are complete 13 cycles after the issue and a new
-// candidate can follow every 8 cycles.
+// weight register, the paired products, the lane sum and the two halves of the
+// final add with the clip, so the 16 samples are complete 15 cycles after the
+// issue and a new candidate can follow every 8 cycles.
 
 module matrix_unit
   import mip_pkg::*;
@@ -32,16 +32,38 @@ module matrix_unit
   output logic         clock_enable
 );
 
+  // Issue stage. The issue comes late through the intake's abort handling, so
+  // we sample it on the ungated clock in every cycle and let neither a load
+  // enable nor the clock gate depend on issue_valid.
+  logic        accept_valid;
+  candidate_t  accept_candidate;
+  logic [39:0] accept_top;
+  logic [39:0] accept_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_valid <= 1'b0;
+    end else begin
+      accept_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_candidate <= issue_candidate;
+    accept_top <= issue_reduced_top;
+    accept_left <= issue_reduced_left;
+  end
+
   // Issue register
   candidate_t  issued;
   logic [39:0] issued_top;
   logic [39:0] issued_left;
 
   always_ff @(posedge gated_clk) begin
-    if (issue_valid) begin
-      issued <= issue_candidate;
-      issued_top <= issue_reduced_top;
-      issued_left <= issue_reduced_left;
+    if (accept_valid) begin
+      issued <= accept_candidate;
+      issued_top <= accept_top;
+      issued_left <= accept_left;
     end
   end
 
@@ -56,7 +78,7 @@ module matrix_unit
     if (rst) begin
       read_active <= 1'b0;
       read_step <= 3'd0;
-    end else if (issue_valid) begin
+    end else if (accept_valid) begin
       read_active <= 1'b1;
       read_step <= 3'd0;
     end else if (read_active) begin
@@ -174,15 +196,17 @@ module matrix_unit
     end
   end
 
-  // Products, summed in pairs. The weights are unsigned, and the offset
-  // 32 - 32 * sum(p) is formed from p in the same stage and added once with
-  // the pairs, which also supplies the rounding term.
+  // Products. Each pair is 14 shifted copies of p, one per weight bit, reduced
+  // to a sum and a carry row. The rows are kept at the full 21 bits of the
+  // lane sum, because a sum and carry row cannot be sign-extended apart.
+  // The offset 32 - 32 * sum(p) starts here as the carry-save sum of 32 * p.
   logic               product_valid;
   logic [2:0]         product_step;
   logic [9:0]         product_first_sample;
-  logic signed [18:0] product_pair [2][4];
-  logic signed [13:0] p_total;
-  logic signed [20:0] product_offset;
+  logic [20:0]        pair_sum [2][4];
+  logic [20:0]        pair_carry [2][4];
+  logic [20:0]        p_sum;
+  logic [20:0]        p_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -192,37 +216,58 @@ module matrix_unit
     end
   end
 
-  always_comb begin
-    p_total = '0;
-    for (int i = 0; i < 8; i++) begin
-      p_total = p_total + 14'(p[i]);
-    end
-  end
-
-  // Each pair is one sum of 14 shifted copies of p, one per weight bit,
-  // which synthesis reduces as a single carry-save tree.
-  logic signed [18:0] pair_next [2][4];
+  logic [13:0][20:0] pair_rows [2][4];
+  logic [20:0]       pair_sum_next [2][4];
+  logic [20:0]       pair_carry_next [2][4];
+  logic [7:0][20:0]  p_rows;
+  logic [20:0]       p_sum_next;
+  logic [20:0]       p_carry_next;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int k = 0; k < 4; k++) begin
-        pair_next[lane][k] = '0;
         for (int b = 0; b < 7; b++) begin
-          pair_next[lane][k] = pair_next[lane][k]
-                             + (weight[lane][2*k][b] ? 19'(p[2*k]) <<< b : 19'sd0)
-                             + (weight[lane][2*k+1][b] ? 19'(p[2*k+1]) <<< b : 19'sd0);
+          pair_rows[lane][k][2*b] = weight[lane][2*k][b] ? 21'(p[2*k]) << b : 21'd0;
+          pair_rows[lane][k][2*b+1] = weight[lane][2*k+1][b] ? 21'(p[2*k+1]) << b : 21'd0;
         end
       end
     end
+    for (int i = 0; i < 8; i++) begin
+      p_rows[i] = 21'(p[i]) << 5;
+    end
   end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : product_lane
+    for (genvar k = 0; k < 4; k++) begin : product_pair
+      carry_save_tree #(
+        .ROWS  (14),
+        .WIDTH (21)
+      ) u_pair (
+        .rows  (pair_rows[lane][k]),
+        .sum   (pair_sum_next[lane][k]),
+        .carry (pair_carry_next[lane][k])
+      );
+    end
+  end
+
+  carry_save_tree #(
+    .ROWS  (8),
+    .WIDTH (21)
+  ) u_p_total (
+    .rows  (p_rows),
+    .sum   (p_sum_next),
+    .carry (p_carry_next)
+  );
 
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int k = 0; k < 4; k++) begin
-        product_pair[lane][k] <= pair_next[lane][k];
+        pair_sum[lane][k] <= pair_sum_next[lane][k];
+        pair_carry[lane][k] <= pair_carry_next[lane][k];
       end
     end
-    product_offset <= 21'sd32 - 21'(p_total) * 21'sd32;
+    p_sum <= p_sum_next;
+    p_carry <= p_carry_next;
     product_step <= weight_step;
     product_first_sample <= first_sample;
   end
@@ -235,11 +280,14 @@ module matrix_unit
     end
   end
 
-  // Adder tree
+  // Lane sum. The offset goes in as ~a + ~b + 2 for -(a + b), plus the
+  // rounding 32, and the first sample is added at bit 6 ahead of the shift,
+  // which is exact because the shift floors. The constant 34 and the first
+  // sample share one row.
   logic               sum_valid;
   logic [2:0]         sum_step;
-  logic [9:0]         sum_first_sample;
-  logic signed [20:0] rounded [2];
+  logic [20:0]        lane_sum [2];
+  logic [20:0]        lane_carry [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,27 +297,82 @@ module matrix_unit
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  logic [10:0][20:0] lane_rows [2];
+  logic [20:0]       lane_sum_next [2];
+  logic [20:0]       lane_carry_next [2];
+
+  always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      rounded[lane] <= 21'(product_pair[lane][0]) + 21'(product_pair[lane][1]) + 21'(product_pair[lane][2])
-                     + 21'(product_pair[lane][3]) + product_offset;
+      for (int k = 0; k < 4; k++) begin
+        lane_rows[lane][2*k] = pair_sum[lane][k];
+        lane_rows[lane][2*k+1] = pair_carry[lane][k];
+      end
+      lane_rows[lane][8] = ~p_sum;
+      lane_rows[lane][9] = ~p_carry;
+      lane_rows[lane][10] = {5'd0, product_first_sample, 6'd34};
     end
-    sum_step <= product_step;
-    sum_first_sample <= product_first_sample;
   end
 
-  // Offset, shift and clip
-  logic signed [15:0] shifted [2];
-  logic signed [15:0] value [2];
+  for (genvar lane = 0; lane < 2; lane++) begin : sum_lane
+    carry_save_tree #(
+      .ROWS  (11),
+      .WIDTH (21)
+    ) u_lane (
+      .rows  (lane_rows[lane]),
+      .sum   (lane_sum_next[lane]),
+      .carry (lane_carry_next[lane])
+    );
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_sum[lane] <= lane_sum_next[lane];
+      lane_carry[lane] <= lane_carry_next[lane];
+    end
+    sum_step <= product_step;
+  end
+
+  // Final add, low half. Only bits 20:6 are kept, so the low half leaves its
+  // bits 12:6 and its carry into bit 13.
+  logic               round_valid;
+  logic [2:0]         round_step;
+  logic [6:0]         round_low [2];
+  logic               round_carry [2];
+  logic [7:0]         round_high_sum [2];
+  logic [7:0]         round_high_carry [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [13:0] low;
+      low = {1'b0, lane_sum[lane][12:0]} + {1'b0, lane_carry[lane][12:0]};
+      round_low[lane] <= low[12:6];
+      round_carry[lane] <= low[13];
+      round_high_sum[lane] <= lane_sum[lane][20:13];
+      round_high_carry[lane] <= lane_carry[lane][20:13];
+    end
+    round_step <= sum_step;
+  end
+
+  // High half, shift and clip
+  logic [7:0]         high [2];
+  logic signed [14:0] value [2];
   logic [9:0]         clipped [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      shifted[lane] = 16'(rounded[lane] >>> 6);
-      value[lane] = shifted[lane] + $signed({6'd0, sum_first_sample});
+      high[lane] = round_high_sum[lane] + round_high_carry[lane] + 8'(round_carry[lane]);
+      value[lane] = {high[lane], round_low[lane]};
       if (value[lane] < 0) begin
         clipped[lane] = 10'd0;
-      end else if (value[lane] > 16'sd1023) begin
+      end else if (value[lane] > 15'sd1023) begin
         clipped[lane] = 10'd1023;
       end else begin
         clipped[lane] = value[lane][9:0];
@@ -279,7 +382,7 @@ module matrix_unit
 
   always_ff @(posedge gated_clk) begin
     for (int step = 0; step < 8; step++) begin
-      if (sum_valid && sum_step == 3'(step)) begin
+      if (round_valid && round_step == 3'(step)) begin
         prediction_block[20*step +: 20] <= {clipped[1], clipped[0]};
       end
     end
@@ -289,16 +392,17 @@ module matrix_unit
     if (rst) begin
       prediction_valid <= 1'b0;
     end else begin
-      prediction_valid <= sum_valid && sum_step == 3'd7;
+      prediction_valid <= round_valid && round_step == 3'd7;
     end
   end
 
-  assign clock_enable = issue_valid || read_active || data_valid || weight_valid || product_valid || sum_valid;
+  assign clock_enable = accept_valid || read_active || data_valid || weight_valid || product_valid || sum_valid
+                      || round_valid;
 
   // Candidates come at least 8 cycles apart
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(issue_valid && read_active && read_step != 3'd7));
+      assert (!(accept_valid && read_active && read_step != 3'd7));
     end
   end
 

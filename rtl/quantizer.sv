@@ -99,11 +99,16 @@ module quantizer
   assign scale = 15'(scale_entry(rect, rem));
   assign shift = 5'd19 + 5'(per) - 5'(log_sum >> 1) - 5'(rect);
 
-  logic [4:0] stage_shift [3];
+  logic [4:0]  stage_shift [3];
+  logic [31:0] stage_offset;
 
+  // The rounding offset is shifted a stage early, off the path into the final add
   always_ff @(posedge gated_clk) begin
     if (coefficient_valid) begin
       stage_shift[0] <= shift;
+    end
+    if (stage_valid[0]) begin
+      stage_offset <= 32'd171 << (stage_shift[0] - 5'd9);
     end
     for (int s = 1; s < 3; s++) begin
       if (stage_valid[s-1]) begin
@@ -166,7 +171,7 @@ module quantizer
 
     always_ff @(posedge gated_clk) begin
       if (stage_valid[1]) begin
-        product <= 32'(product_sum) + 32'(product_carry) + (32'd171 << (stage_shift[1] - 5'd9));
+        product <= 32'(product_sum) + 32'(product_carry) + stage_offset;
       end
     end
 

@@ -36,13 +36,28 @@ module stream_port
     str_out_data <= str_in_data;
   end
 
-  assign clock_enable = str_in_valid;
+  // Beat register
+  // We keep a second copy of the beat for the lane's own units and decode the
+  // kind before the edge. The port copy then drives only the east port, and
+  // the copy feeding the intake and the memories can sit next to them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_job <= 1'b0;
+      beat_orig <= 1'b0;
+      beat_line <= 1'b0;
+      beat_ctu <= 1'b0;
+    end else begin
+      beat_job <= str_in_valid && str_in_data[111:110] == KIND_JOB;
+      beat_orig <= str_in_valid && str_in_data[111:110] == KIND_ORIG;
+      beat_line <= str_in_valid && str_in_data[111:110] == KIND_LINE;
+      beat_ctu <= str_in_valid && str_in_data[111:110] == KIND_CTU;
+    end
+  end
 
-  // Beat decode
-  assign beat_job  = str_out_valid && str_out_data[111:110] == KIND_JOB;
-  assign beat_orig = str_out_valid && str_out_data[111:110] == KIND_ORIG;
-  assign beat_line = str_out_valid && str_out_data[111:110] == KIND_LINE;
-  assign beat_ctu  = str_out_valid && str_out_data[111:110] == KIND_CTU;
-  assign beat_data = str_out_data;
+  always_ff @(posedge gated_clk) begin
+    beat_data <= str_in_data;
+  end
+
+  assign clock_enable = str_in_valid;
 
 endmodule
