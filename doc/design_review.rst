@@ -185,11 +185,12 @@ were reviewed in the same way, from the requirements and the specification docum
      - medium
      - With sustained 16-candidate 8x8 jobs, four slots can hold a best or a kept buffer and four candidates can be
        between their first level group and their decision, which is exactly eight, with no rule for a ninth.
-     - At W = 4 a buffer is held from the first level group to the decision for about 48 cycles, so at most three
-       candidates are in flight and seven buffers are used. An assertion in the store fires if none is free.
-       doc/units.rst states the bound.
-     - Bench run ``workload`` with the store's assertion.
-     - covered at W = 4
+     - At W = 4 a buffer was held from the first level group to the decision for about 48 cycles, so at most
+       three candidates were in flight. After the pipelining pass for 943 ps it is about 54 cycles and four can
+       be in flight, so all eight buffers can be in use, with no margin. An assertion in the store fires if
+       none is free. doc/units.rst states the bound.
+     - Bench run ``workload`` with the store's assertion, which has not fired.
+     - open, no margin
    * - C5
      - medium
      - The SoC reads a presented result's 56 store words over about 1,500 cycles while the slot's next job gets

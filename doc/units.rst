@@ -326,9 +326,9 @@ Candidate store
 ``candidate_store`` owns ``u_cand`` and the eight buffers. A buffer is taken when a candidate's first level group
 arrives, filled with 16 levels and 24 reconstructed samples a write, and given back at the candidate's decision
 unless the candidate became its job's best. A slot's best buffer is given back when the slot's next job has its
-first best, or when a later candidate of the same job beats it. At W = 4 a candidate holds a buffer for about 48
-cycles from its first level group to its decision, so at most three are in flight, and with four slots' best or
-kept buffers seven of the eight are used. An assertion fires if a candidate finds none free. The store also keeps the SLOT_RESULT registers,
+first best, or when a later candidate of the same job beats it. At W = 4 a candidate holds a buffer for about 54
+cycles from its first level group to its decision, so up to four are in flight, and with four slots' best or kept
+buffers all eight can be in use. An assertion fires if a candidate finds none free. The store also keeps the SLOT_RESULT registers,
 which ``present_*`` loads and the release of the slot's buffer clears. Control reads (``store_read_valid``,
 ``store_read_address[8:0]``, answered by ``store_read_done`` and ``store_read_data[31:0]``) take the SRAM in a
 cycle when no write needs it. ``slot_result[127:0]`` gives the four registers.
