@@ -43,3 +43,12 @@ says otherwise. Slack before the clock tree is with ideal clocks.
      - 
      - 
      - 25,656 (cells), 54.02% at floorplan
+   * - 04 pipelining pass, second placement
+     - 9319ff6
+     - placement
+     - -361.8
+     - -164,354
+     - +17.6
+     - 
+     - 
+     - 27,079 (cells), 54.00% at floorplan
