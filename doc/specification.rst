@@ -16,8 +16,11 @@ Build parameter
 
 The residual-path width ``RESIDUAL_WIDTH`` (W) is the number of samples or coefficients that the residual path
 handles each cycle. W may be 2, 4 or 8, since it must divide the 16 samples of the smallest CU. The lane is built
-with W = 4, because the first synthesis at that width came nearest the planned 52,000 cells (runs/ has the
-counts). All figures below are for W = 4.
+with W = 4. The first synthesis gave 196,000, 207,000 and 233,000 cells at W = 2, 4 and 8 (runs/01), all about
+four times the planned 52,000. By count W = 2 was nearest, but it cannot meet the specification's goals of 256
+cycles for an 8x8 CU of 16 candidates (1,024 / W) and 120 cycles of candidate latency, so W = 4 it is. After an
+area pass and a pipelining pass the lane synthesizes to about 160,000 cells at W = 4 (runs/04). All figures below
+are for W = 4.
 
 Clocks, modes and resets
 ------------------------
@@ -136,7 +139,10 @@ count). The plan splits it as follows.
    * - total, leaving 30 cycles for pipeline registers
      - 88
 
-The measured figure is the bench's ``candidate_latency``. The next job's first candidate follows the previous
+The measured figure is the bench's ``candidate_latency``, 114 cycles after the pipelining pass for 943 ps
+(runs/04). The matrix took 15 cycles instead of 12 and the residual path 81 cycles from the reduced block to the
+last reconstructed group instead of the 56 that the table allows, because each DCT lane and the upsampler needed
+extra register stages at 943 ps. The next job's first candidate follows the previous
 job's last one with no gap while the slots hold enough work. With S slots, k candidates a job and T cycles from a
 job's last issue to its result, a job's slot is freed T cycles after its last issue, and the job that then takes
 the slot needs about 22 cycles to arrive and be ready. The other S - 1 slots keep the path busy for 16k(S - 1)
@@ -229,8 +235,11 @@ Floorplan
 
 The outline is 1:1.6, width to height, at 54% starting utilization. Utilization is counted at the floorplan as
 standard cells with scan flip-flops swapped in, taps and macros, over the core, before any repair buffer. The
-macros total 5,790 um2. With the plan's 5,700 um2 of cells and 420 um2 more for scan flip-flops the core comes to
-about 118 x 190 um. The floorplan script computes the outline from the synthesized netlist and prints it.
+macros total 5,790 um2. With the plan's 5,700 um2 of cells and 420 um2 more for scan flip-flops the core would
+have come to about 118 x 190 um. The floorplan script computes the outline from the synthesized netlist and
+prints it. With about 21,000 um2 of cells and scan flip-flops the lane of runs/04 has a core of 175.9 x 282.7 um
+and a die of 178.0 x 284.9 um, so the side columns below leave a gap of about 100 um between the weight SRAMs and
+the lowest macros, which is ordinary core area.
 
 Data flows from north to south. The top band, about 14 um tall, holds the stream pins on both side edges (113
 pins at two track pitches on M4 and M6 take about 11 um), the stream register at mid-width, the control port under
