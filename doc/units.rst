@@ -245,7 +245,7 @@ no job is held, so a matrix read that loses the memories belongs to an ended job
 Upsampler
 ---------
 
-``upsampler`` is a pure function with a one-cycle register. Its inputs are ``request_valid``, ``request_candidate``
+``upsampler`` is a pure function with two register stages (the row selection, then the means). Its inputs are ``request_valid``, ``request_candidate``
 (size and transposition), ``request_block[159:0]``, ``request_ref_top[79:0]``, ``request_ref_left[79:0]`` and
 ``request_first_sample[5:0]``, the raster index of the group's first sample. Its output ``prediction[W*10-1:0]``
 holds the predicted samples ``first_sample`` to ``first_sample + W - 1`` in the next cycle. Its ``clock_enable`` is

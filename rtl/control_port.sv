@@ -112,8 +112,13 @@ module control_port (
   end
 
   // core side access
+  // The access is sampled in one cycle and decoded into registers in the next,
+  // and the SRAM strobes leave from flops a cycle after the access is ready.
+  // The handshake is far slower than these two cycles.
   logic access_reset;
+  logic decode;
   logic pending;
+  logic weight_go;
   logic weight_reading;
   logic access_write;
   logic [11:0] access_address;
@@ -122,7 +127,7 @@ module control_port (
   logic start;
 
   assign access_reset = rst | cfg_reset_core;
-  assign start = request_seen & ~core_ack & ~pending & ~request_stale;
+  assign start = request_seen & ~core_ack & ~decode & ~pending & ~request_stale;
 
   // After a configuration reset the synchronized request can still show the cancelled access for a few cycles.
   // We take no request until it has been seen low, so that the cancelled access is never sampled again.
@@ -148,45 +153,65 @@ module control_port (
   logic is_lambda;
   logic is_rate;
   logic is_slot;
-  logic is_store;
   logic needs_idle;
+  logic weight_operation;
+  logic store_operation;
+  logic weight_high;
+  logic [15:0] rate_select;
+  logic [3:0] rate_index;
+  logic [1:0] slot_index;
 
-  assign is_weight = access_address[11:9] == 3'b000;
-  assign is_ctrl = access_address == 12'h200;
-  assign is_status = access_address == 12'h201;
-  assign is_lambda = access_address == 12'h202;
-  assign is_rate = access_address[11:4] == 8'h21;
-  assign is_slot = access_address[11:2] == 10'h088;
-  assign is_store = access_address[11:9] == 3'b100;
-  assign needs_idle = is_weight | (access_write & (is_lambda | is_rate));
+  always_ff @(posedge gated_clk) begin
+    if (decode) begin
+      is_weight <= access_address[11:9] == 3'b000;
+      is_ctrl <= access_address == 12'h200;
+      is_status <= access_address == 12'h201;
+      is_lambda <= access_address == 12'h202;
+      is_rate <= access_address[11:4] == 8'h21;
+      is_slot <= access_address[11:2] == 10'h088;
+      needs_idle <= access_address[11:9] == 3'b000
+                  | (access_write & (access_address == 12'h202 | access_address[11:4] == 8'h21));
+      weight_operation <= access_address[11:9] == 3'b000 & (~access_write | access_address[0]);
+      store_operation <= access_address[11:9] == 3'b100 & ~access_write;
+      weight_high <= access_address[0];
+      weight_lane <= access_address[8];
+      weight_address <= access_address[7:1];
+      store_read_address <= access_address[8:0];
+      rate_select <= 16'd1 << access_address[3:0];
+      rate_index <= access_address[3:0];
+      slot_index <= access_address[1:0];
+    end
+  end
 
   // perform
   logic ready;
   logic finish;
   logic perform_write;
 
-  assign ready = pending & ~(needs_idle & jobs_held) & ~weight_reading & ~store_read_valid;
-  assign weight_access = ready & is_weight & (~access_write | access_address[0]);
+  assign ready = pending & ~(needs_idle & jobs_held) & ~weight_go & ~weight_reading & ~store_read_valid;
+  assign weight_access = weight_go;
   assign weight_write = access_write;
-  assign weight_lane = access_address[8];
-  assign weight_address = access_address[7:1];
   assign perform_write = ready & access_write;
-  assign finish = (ready & ~(is_weight & ~access_write) & ~(is_store & ~access_write)) | weight_reading
+  assign finish = (ready & ~weight_operation & ~store_operation) | (weight_go & access_write) | weight_reading
                 | (store_read_valid & store_read_done);
 
   always_ff @(posedge clk) begin
     if (access_reset) begin
+      decode <= 1'b0;
       pending <= 1'b0;
+      weight_go <= 1'b0;
       weight_reading <= 1'b0;
       store_read_valid <= 1'b0;
       core_ack <= 1'b0;
     end else begin
-      if (start)
+      decode <= start;
+      if (decode)
         pending <= 1'b1;
       else if (finish)
         pending <= 1'b0;
-      weight_reading <= ready & is_weight & ~access_write;
-      if (ready && is_store && !access_write)
+      weight_go <= ready & weight_operation;
+      weight_reading <= weight_go & ~access_write;
+      if (ready && store_operation)
         store_read_valid <= 1'b1;
       else if (store_read_done)
         store_read_valid <= 1'b0;
@@ -196,8 +221,6 @@ module control_port (
         core_ack <= 1'b0;
     end
   end
-
-  assign store_read_address = access_address[8:0];
 
   // register file
   logic [6:0] status;
@@ -218,8 +241,9 @@ module control_port (
       end
       if (is_lambda)
         lambda <= access_data[15:0];
-      if (is_rate)
-        rate[access_address[3:0]] <= access_data[7:0];
+      for (int i = 0; i < 16; i++)
+        if (is_rate && rate_select[i])
+          rate[i] <= access_data[7:0];
     end
   end
 
@@ -234,7 +258,7 @@ module control_port (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (perform_write && is_weight && !access_address[0])
+    if (perform_write && is_weight && !weight_high)
       weight_staging <= access_data;
   end
 
@@ -258,22 +282,22 @@ module control_port (
     if (is_lambda)
       register_value = {16'd0, lambda};
     if (is_rate)
-      register_value = {24'd0, rate[access_address[3:0]]};
+      register_value = {24'd0, rate[rate_index]};
     if (is_slot)
-      register_value = slot_result[32*access_address[1:0] +: 32];
+      register_value = slot_result[32*slot_index +: 32];
   end
 
-  assign weight_word = access_address[8] ? weight_read_data1 : weight_read_data0;
+  assign weight_word = weight_lane ? weight_read_data1 : weight_read_data0;
 
   always_ff @(posedge gated_clk) begin
     if (weight_reading)
-      read_data <= access_address[0] ? weight_word[63:32] : weight_word[31:0];
+      read_data <= weight_high ? weight_word[63:32] : weight_word[31:0];
     else if (store_read_valid && store_read_done)
       read_data <= store_read_data;
     else if (finish)
       read_data <= register_value;
   end
 
-  assign clock_enable = request_seen | pending;
+  assign clock_enable = request_seen | decode | pending | weight_go | weight_reading;
 
 endmodule

@@ -101,15 +101,25 @@ module cost_unit
       rate_done <= level_valid & level_last;
   end
 
-  // lambda times rate, split in two stages
-  logic [22:0] product_low;
-  logic [22:0] product_high;
+  // lambda times rate, in four slices of the rate
+  // Lambda is written only while no job is held, so a local copy a cycle
+  // behind is always settled before a job's rate arrives. It keeps the
+  // control port's register out of the product.
+  logic [15:0] lambda_local;
+  logic [15:0] rate_padded;
+  logic [19:0] product [4];
   logic [21:0] rate_cost;
   logic product_done;
 
+  always_ff @(posedge clk) begin
+    lambda_local <= lambda;
+  end
+
+  assign rate_padded = 16'(rate_total);
+
   always_ff @(posedge gated_clk) begin
-    product_low <= 23'(lambda) * 23'(rate_total[6:0]);
-    product_high <= 23'(lambda) * 23'(rate_total[13:7]);
+    for (int i = 0; i < 4; i++)
+      product[i] <= 20'(lambda_local) * 20'(rate_padded[4*i +: 4]);
   end
 
   always_ff @(posedge clk) begin
@@ -119,7 +129,8 @@ module cost_unit
       product_done <= rate_done;
   end
 
-  assign rate_cost = 22'(({product_high, 7'd0} + 30'(product_low)) >> 8);
+  assign rate_cost = 22'((30'(product[0]) + 30'({product[1], 4'd0}) + 30'({product[2], 8'd0})
+                         + 30'({product[3], 12'd0})) >> 8);
 
   // rate costs waiting for their reconstruction
   logic [21:0] rate_queue [RATE_DEPTH];

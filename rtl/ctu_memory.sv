@@ -67,6 +67,7 @@ module ctu_memory
   write_entry_t entries [DEPTH];
   logic [3:0]   write_pointer;
   logic [3:0]   read_pointer;
+  logic [DEPTH-1:0] read_select;
   logic [4:0]   count;
   logic         full;
   logic         empty;
@@ -138,6 +139,7 @@ module ctu_memory
     if (rst) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
+      read_select <= DEPTH'(1);
       count <= 5'd0;
     end else begin
       if (push) begin
@@ -145,6 +147,7 @@ module ctu_memory
       end
       if (pop) begin
         read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       if (push && !pop) begin
         count <= count + 5'd1;
@@ -164,7 +167,13 @@ module ctu_memory
   logic         part_last;
   logic [4:0]   word;
 
-  assign head = entries[read_pointer];
+  // The head is picked with a one-hot copy of the read pointer, which keeps
+  // the pointer's fanout off the SRAM path.
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++)
+      head |= entries[e] & {$bits(write_entry_t){read_select[e]}};
+  end
   assign head_read = read_fields_t'(head.samples[14:0]);
 
   // Parts are top word 0, top word 1, left word 0 and left word 1
@@ -192,10 +201,25 @@ module ctu_memory
   end
 
   // SRAM access
-  assign sram_chip_enable = !empty;
-  assign sram_write_enable = !head.read;
-  assign sram_address = head.read ? {2'b00, part[1], word} : {2'b00, head.side, head.word};
-  assign sram_write_data = {24'd0, head.samples};
+  // The SRAM inputs are registered, so a read word comes back two cycles
+  // after its head cycle and the capture fields follow one stage behind.
+  logic       access_read;
+  logic       access_last;
+  logic [1:0] access_part;
+  logic [1:0] access_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sram_chip_enable <= 1'b0;
+    else
+      sram_chip_enable <= !empty;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    sram_write_enable <= !head.read;
+    sram_address <= head.read ? {2'b00, part[1], word} : {2'b00, head.side, head.word};
+    sram_write_data <= {24'd0, head.samples};
+  end
 
   // Read capture
   logic       capture_valid;
@@ -205,19 +229,26 @@ module ctu_memory
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      access_read <= 1'b0;
       capture_valid <= 1'b0;
       ctu_result_valid <= 1'b0;
     end else begin
-      capture_valid <= !empty && head.read;
+      access_read <= !empty && head.read;
+      capture_valid <= access_read;
       ctu_result_valid <= capture_valid && capture_last;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (!empty && head.read) begin
-      capture_last <= part_last;
-      capture_part <= part;
-      capture_slot <= head_read.slot;
+      access_last <= part_last;
+      access_part <= part;
+      access_slot <= head_read.slot;
+    end
+    if (access_read) begin
+      capture_last <= access_last;
+      capture_part <= access_part;
+      capture_slot <= access_slot;
     end
   end
 
@@ -235,7 +266,7 @@ module ctu_memory
     end
   end
 
-  assign clock_enable = beat_ctu || ctu_write || read_valid || !empty || capture_valid;
+  assign clock_enable = beat_ctu || ctu_write || read_valid || !empty || access_read || capture_valid;
 
   // A read that found the queue full would be lost and leave its job waiting
   // until it is aborted. Only a stream that ends and replaces jobs within a few

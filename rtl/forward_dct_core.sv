@@ -148,6 +148,7 @@ module forward_dct_core #(
     logic [SUM_WIDTH-1:0]           held_carry;
     logic [SUM_WIDTH-1:0]           total;
     logic [4:0][2*PHASES-1:0]       select;
+    logic [5*2*PHASES-1:0]          select_bits;
 
     // Option o is phase o % PHASES of a line of eight (o >= PHASES) or four. Each input
     // and the constant row keep their own one-hot ring, which follows the shared phase
@@ -165,6 +166,8 @@ module forward_dct_core #(
       end
     end
 
+    assign select_bits = select;
+
     always_comb begin
       terms = '0;
       for (int option = 0; option < 2 * PHASES; option++) begin
@@ -181,14 +184,14 @@ module forward_dct_core #(
           used = 0;
           for (int b = 0; b < 7; b++) begin
             if (magnitude[b] && used < SLOT_ROWS) begin
-              if (select[i][option]) begin
+              if (select_bits[2*PHASES*i+option]) begin
                 terms[SLOT_ROWS*i+used] |= coefficient(row, 2'(i)) < 0 ? ~(value << b) : value << b;
               end
               used++;
             end
           end
         end
-        if (select[4][option]) begin
+        if (select_bits[2*PHASES*4+option]) begin
           terms[ROWS-1] |= SUM_WIDTH'((1 << (shift - 1)) + negative_bits(row));
         end
       end

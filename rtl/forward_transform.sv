@@ -83,22 +83,53 @@ module forward_transform
   end
 
   // upsampler requests
-  // The requests are formed from the feed's next state and registered, so the upsampler
-  // starts from flip-flops. The feed block and candidate registers already line up with them.
+  // A request goes out in the cycle before the feed reaches its count, which hides the
+  // upsampler's second stage. The first group of a block needs the block as it arrives,
+  // and every later one is worked out a cycle ahead and registered, so only a two-way
+  // select sits in front of the upsampler.
   logic                  next_active;
   logic [COUNT_BITS-1:0] next_count;
   candidate_t            next_candidate;
-  logic                  next_wide;
-  logic                  next_tall;
-  logic [2:0]            next_line;
-  int                    next_phase;
-  logic                  next_request;
+  logic                  ahead_active;
+  logic [COUNT_BITS-1:0] ahead_count;
+  logic                  ahead_request;
+  logic [5:0]            ahead_first_sample;
+  logic [79:0]           held_ref_top;
+  logic [79:0]           held_ref_left;
   logic [2:0]            feed_line;
   int                    feed_phase;
   logic                  feed_tall;
   logic                  feed_wide;
   logic                  feed_request;
   logic [5:0]            feed_first_sample;
+
+  function automatic logic group_requested(input logic [1:0] size, input logic [COUNT_BITS-1:0] count);
+    logic wide;
+    logic tall;
+    int   line;
+    int   phase;
+    wide = size_width(size) == 4'd8;
+    tall = size_height(size) == 4'd8;
+    line = int'(count) / LINE_CYCLES;
+    phase = int'(count) % LINE_CYCLES;
+    // A row of four at W = 8 shares its group with the next row
+    if (!tall && line >= 4) begin
+      return 1'b0;
+    end else if (!wide && W == 8) begin
+      return line % 2 == 0;
+    end else if (!wide) begin
+      return phase * W < 4;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [5:0] group_first_sample(input logic [1:0] size, input logic [COUNT_BITS-1:0] count);
+    int line;
+    int phase;
+    line = int'(count) / LINE_CYCLES;
+    phase = int'(count) % LINE_CYCLES;
+    return size_width(size) == 4'd8 ? 6'(8 * line + phase * W) : 6'(4 * line + phase * W);
+  endfunction
 
   always_comb begin
     next_active = feed_active && feed_count != COUNT_BITS'(BLOCK_CYCLES - 1);
@@ -111,36 +142,53 @@ module forward_transform
     end
   end
 
-  assign next_wide = size_width(next_candidate.size) == 4'd8;
-  assign next_tall = size_height(next_candidate.size) == 4'd8;
-  assign next_line = 3'(next_count / LINE_CYCLES);
-  assign next_phase = int'(next_count) % LINE_CYCLES;
+  assign ahead_active = next_active && next_count != COUNT_BITS'(BLOCK_CYCLES - 1);
+  assign ahead_count = next_count + 1'b1;
 
-  // A row of four at W = 8 shares its group with the next row
-  always_comb begin
-    next_request = next_active && (next_tall || !next_line[2]);
-    if (!next_wide && W == 8) begin
-      next_request = next_request && !next_line[0];
-    end else if (!next_wide) begin
-      next_request = next_request && next_phase * W < 4;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_request <= 1'b0;
+    end else begin
+      ahead_request <= ahead_active && group_requested(next_candidate.size, ahead_count);
     end
   end
+
+  always_ff @(posedge gated_clk) begin
+    if (ahead_active) begin
+      ahead_first_sample <= group_first_sample(next_candidate.size, ahead_count);
+    end
+    if (prediction_valid) begin
+      held_ref_top <= slot_ref_top[80*prediction_candidate.slot +: 80];
+      held_ref_left <= slot_ref_left[80*prediction_candidate.slot +: 80];
+    end
+  end
+
+  // Group 0 is requested for every size
+  assign upsample_valid = prediction_valid || ahead_request;
+  assign upsample_candidate = prediction_valid ? prediction_candidate : feed_candidate;
+  assign upsample_block = prediction_valid ? prediction_block : feed_block;
+  assign upsample_ref_top = prediction_valid ? slot_ref_top[80*prediction_candidate.slot +: 80] : held_ref_top;
+  assign upsample_ref_left = prediction_valid ? slot_ref_left[80*prediction_candidate.slot +: 80] : held_ref_left;
+  assign upsample_first_sample = prediction_valid ? 6'd0 : ahead_first_sample;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       feed_request <= 1'b0;
     end else begin
-      feed_request <= next_request;
+      feed_request <= upsample_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (next_active) begin
-      feed_first_sample <= next_wide ? 6'(8 * next_line + next_phase * W) : 6'(4 * next_line + next_phase * W);
+    if (upsample_valid) begin
+      feed_first_sample <= upsample_first_sample;
     end
-    if (prediction_valid) begin
-      upsample_ref_top <= slot_ref_top[80*prediction_candidate.slot +: 80];
-      upsample_ref_left <= slot_ref_left[80*prediction_candidate.slot +: 80];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (upsample_valid == (next_active && group_requested(next_candidate.size, next_count)));
+      assert (!upsample_valid || upsample_first_sample == group_first_sample(next_candidate.size, next_count));
     end
   end
 
@@ -149,15 +197,29 @@ module forward_transform
   assign feed_line = 3'(feed_count / LINE_CYCLES);
   assign feed_phase = int'(feed_count) % LINE_CYCLES;
 
-  assign upsample_valid = feed_request;
-  assign upsample_candidate = feed_candidate;
-  assign upsample_block = feed_block;
-  assign upsample_first_sample = feed_first_sample;
+  // original samples
+  // The slot's word is taken when the block arrives and the group a cycle before the
+  // subtraction, so neither select has to reach across all four slots and groups at once.
+  logic [63:0][9:0]            original_word;
+  logic [64/W-1:0][W*10-1:0]   original_groups;
+  logic [W*10-1:0]             original_group;
+
+  always_ff @(posedge gated_clk) begin
+    if (prediction_valid) begin
+      original_word <= slot_original[640*prediction_candidate.slot +: 640];
+    end
+  end
+
+  assign original_groups = original_word;
+
+  always_ff @(posedge gated_clk) begin
+    if (feed_request) begin
+      original_group <= original_groups[GROUP_BITS'(feed_first_sample / W)];
+    end
+  end
 
   // residual
   logic                  subtract_valid;
-  logic [1:0]            subtract_slot;
-  logic [GROUP_BITS-1:0] subtract_group;
   logic [2:0]            subtract_line;
   logic                  subtract_wide;
 
@@ -171,19 +233,12 @@ module forward_transform
 
   always_ff @(posedge gated_clk) begin
     if (feed_request) begin
-      subtract_slot <= feed_candidate.slot;
-      subtract_group <= GROUP_BITS'(upsample_first_sample / W);
       subtract_line <= feed_line;
       subtract_wide <= feed_wide;
     end
   end
 
-  logic [4*64/W-1:0][W*10-1:0] original_words;
-  logic [W*10-1:0]             original_group;
-  logic signed [10:0]          residual [W];
-
-  assign original_words = slot_original;
-  assign original_group = original_words[{subtract_slot, subtract_group}];
+  logic signed [10:0] residual [W];
 
   always_comb begin
     for (int j = 0; j < W; j++) begin

@@ -174,19 +174,21 @@ module inverse_dct_core #(
     logic [SUM_WIDTH-1:0]                lower_carry;
     logic [SUM_WIDTH-1:0]                upper;
     logic [SUM_WIDTH-1:0]                lower;
-    logic [1:0][4:0][PHASES-1:0]         select;
+    logic [1:0][ROWS-1:0][PHASES-1:0]    select;
+    logic [ROWS*PHASES-1:0]    even_select;
+    logic [ROWS*PHASES-1:0]    odd_select;
 
-    // Every input and constant row of each half keeps its own one-hot phase ring, which
-    // follows the shared phase count. The rings feed back on themselves so synthesis keeps
-    // them apart, and no select net has to reach a whole tree.
+    // Every tree row of each half keeps its own one-hot phase ring, which follows the shared
+    // phase count. The rings feed back on themselves so synthesis keeps them apart, and each
+    // select net reaches one row only.
     for (genvar h = 0; h < 2; h++) begin : half_ring
-      for (genvar i = 0; i < 5; i++) begin : ring
+      for (genvar r = 0; r < ROWS; r++) begin : ring
         always_ff @(posedge gated_clk) begin
           if (line_valid) begin
-            select[h][i] <= PHASES'(1);
+            select[h][r] <= PHASES'(1);
           end else if (term_active) begin
             for (int phase = 0; phase < PHASES; phase++) begin
-              select[h][i][phase] <= select[h][i][(phase + PHASES - 1) % PHASES];
+              select[h][r][phase] <= select[h][r][(phase + PHASES - 1) % PHASES];
             end
           end
         end
@@ -196,6 +198,9 @@ module inverse_dct_core #(
     // Half 0 is the even sum and half 1 the odd sum of position m. The half is
     // written with a constant index because Icarus takes a variable index only
     // in the last dimension of a packed target.
+    assign even_select = select[0];
+    assign odd_select = select[1];
+
     always_comb begin
       terms = '0;
       for (int phase = 0; phase < PHASES; phase++) begin
@@ -213,20 +218,20 @@ module inverse_dct_core #(
             used = 0;
             for (int b = 0; b < 7; b++) begin
               if (magnitude[b] && used < SLOT_ROWS) begin
-                if (parity == 0 && select[0][i][phase]) begin
+                if (parity == 0 && even_select[PHASES*(SLOT_ROWS*i+used)+phase]) begin
                   terms[0][SLOT_ROWS*i+used] |= weight < 0 ? ~(value << b) : value << b;
                 end
-                if (parity == 1 && select[1][i][phase]) begin
+                if (parity == 1 && odd_select[PHASES*(SLOT_ROWS*i+used)+phase]) begin
                   terms[1][SLOT_ROWS*i+used] |= weight < 0 ? ~(value << b) : value << b;
                 end
                 used++;
               end
             end
           end
-          if (parity == 0 && select[0][4][phase]) begin
+          if (parity == 0 && select[0][ROWS-1][phase]) begin
             terms[0][ROWS-1] |= SUM_WIDTH'(negative_bits(position, parity));
           end
-          if (parity == 1 && select[1][4][phase]) begin
+          if (parity == 1 && select[1][ROWS-1][phase]) begin
             terms[1][ROWS-1] |= SUM_WIDTH'(negative_bits(position, parity));
           end
         end
@@ -245,11 +250,11 @@ module inverse_dct_core #(
     end
 
     // tree register
+    // Loaded without an enable to keep the enable mux off the tree's path. It is read only
+    // in the cycle after a phase, and a load outside the phases is never read.
     always_ff @(posedge gated_clk) begin
-      if (term_active) begin
-        held_sum <= half_sum;
-        held_carry <= half_carry;
-      end
+      held_sum <= half_sum;
+      held_carry <= half_carry;
     end
 
     // Position 7 - m takes the even sum minus the odd sum, the odd rows complemented with 2 added

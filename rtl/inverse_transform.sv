@@ -481,7 +481,7 @@ module inverse_transform
   logic         recon_start;
 
   // The head stays in use until the next candidate starts, which then pops it
-  assign recon_start = read_active && read_count == COUNT_BITS'(CORE_LATENCY);
+  assign recon_start = read_active && read_count == COUNT_BITS'(CORE_LATENCY - 1);
   assign queue_next_read = queue_head_used ? queue_read + 1'b1 : queue_read;
 
   always_ff @(posedge clk) begin
@@ -514,9 +514,9 @@ module inverse_transform
   end
 
   // row results ahead
-  // The row transform's timing is fixed, so the requests are worked out a cycle before its
-  // results appear and registered, which keeps the upsampler's inputs on flip-flops.
-  localparam int AHEAD_STAGES = CORE_LATENCY - 1;
+  // The row transform's timing is fixed, so the requests are worked out two cycles before
+  // its results appear and registered. The upsampler's two stages then end with the result.
+  localparam int AHEAD_STAGES = CORE_LATENCY - 2;
 
   logic [AHEAD_STAGES-1:0] ahead_valid;
   logic [3:0]              ahead_tag [AHEAD_STAGES];
@@ -547,14 +547,14 @@ module inverse_transform
   assign soon_wide = ahead_tag[AHEAD_STAGES-1][3];
   assign soon_line = ahead_tag[AHEAD_STAGES-1][2:0];
 
-  logic result_expected;
+  logic [1:0] result_expected;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_expected <= 1'b0;
+      result_expected <= '0;
     end else begin
-      result_expected <= soon_valid;
-      assert (result_expected == row_result_valid);
+      result_expected <= {result_expected[0], soon_valid};
+      assert (result_expected[1] == row_result_valid);
     end
   end
 
@@ -626,6 +626,10 @@ module inverse_transform
   end
 
   // reconstruction
+  logic            wait_valid;
+  logic [5:0]      wait_first_sample;
+  logic [2:0]      wait_position;
+  candidate_t      wait_candidate;
   logic            stage_valid;
   logic [5:0]      stage_first_sample;
   logic [2:0]      stage_position;
@@ -633,19 +637,26 @@ module inverse_transform
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      wait_valid <= 1'b0;
       stage_valid <= 1'b0;
       recon_valid <= 1'b0;
     end else begin
-      stage_valid <= upsample_valid;
+      wait_valid <= upsample_valid;
+      stage_valid <= wait_valid;
       recon_valid <= stage_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (upsample_valid) begin
-      stage_first_sample <= upsample_first_sample;
-      stage_position <= upsample_position;
-      stage_candidate <= request_candidate;
+      wait_first_sample <= upsample_first_sample;
+      wait_position <= upsample_position;
+      wait_candidate <= request_candidate;
+    end
+    if (wait_valid) begin
+      stage_first_sample <= wait_first_sample;
+      stage_position <= wait_position;
+      stage_candidate <= wait_candidate;
     end
   end
 
@@ -682,6 +693,6 @@ module inverse_transform
 
   assign clock_enable = level_valid | (|dequant_valid) | column_ready | column_waiting | column_busy | block_active
                         | (|block_end) | read_active | row_loaded | row_busy | request_active
-                        | upsample_valid | stage_valid | prediction_valid;
+                        | upsample_valid | wait_valid | stage_valid | prediction_valid;
 
 endmodule

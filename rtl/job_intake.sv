@@ -104,6 +104,9 @@ module job_intake
   logic        left_available [SLOTS];
   logic        top_row [SLOTS];
   logic [31:0] mask [SLOTS];
+  // The candidate a job issues first, apart from the rest of its mask
+  logic [4:0]  first_number [SLOTS];
+  logic        first_last [SLOTS];
   logic [7:0]  arrived [SLOTS];
   logic [79:0] original [SLOTS][8];
   logic [79:0] ref_top [SLOTS];
@@ -165,6 +168,8 @@ module job_intake
   logic        accepted_top_available;
   logic        accepted_left_available;
   logic [31:0] accepted_mask;
+  logic [4:0]  accepted_first;
+  logic [31:0] accepted_rest;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -294,18 +299,28 @@ module job_intake
   endfunction
 
   // Scheduler
+  // The issuing job's candidates live in local registers: the one to issue
+  // next, the ones after it, and the one after that worked out a cycle ahead.
+  // Nothing on the fire path then reaches the slot masks or the priority
+  // encoder, and fire only loads the issuing and spacing flops.
   logic                    ready [SLOTS];
   logic                    any_ready;
   logic [1:0]              oldest;
   logic                    issuing;
   logic [1:0]              issue_slot;
   logic [SPACING_BITS-1:0] spacing;
+  logic                    issue_ended;
   logic                    end_issuing;
   logic                    start;
   logic                    fire;
-  logic [31:0]             issue_mask;
-  logic [31:0]             issue_mask_rest;
-  logic [4:0]              issue_number;
+  logic                    fired;
+  logic                    refresh;
+  logic [4:0]              current_number;
+  logic                    current_last;
+  logic [31:0]             remaining;
+  logic [4:0]              following_number;
+  logic                    following_last;
+  logic [31:0]             following_rest;
 
   always_comb begin
     any_ready = 1'b0;
@@ -326,28 +341,31 @@ module job_intake
     end
   end
 
-  always_comb begin
-    issue_number = 5'd0;
+  function automatic logic [4:0] lowest_candidate(input logic [31:0] candidates);
+    logic [4:0] number;
+    number = 5'd0;
     for (int c = 31; c >= 0; c--) begin
-      if (issue_mask[c]) begin
-        issue_number = 5'(c);
+      if (candidates[c]) begin
+        number = 5'(c);
       end
     end
-  end
+    return number;
+  endfunction
 
-  assign issue_mask = mask[issue_slot];
-  assign issue_mask_rest = issue_mask & (issue_mask - 32'd1);
-  assign end_issuing = ended[issue_slot] || (end_valid && end_slot == issue_slot);
+  // The abort from the cost unit arrives late in the cycle, so it meets the
+  // rest of the fire condition only at the last gate.
+  assign issue_ended = ended[issue_slot];
+  assign end_issuing = issue_ended || (end_valid && end_slot == issue_slot);
   assign start = !issuing && any_ready;
-  assign fire = issuing && spacing == '0 && !end_issuing;
+  assign fire = issuing && spacing == '0 && !issue_ended && !(end_valid && end_slot == issue_slot);
 
   assign issue_valid = fire;
   assign issue_candidate.slot = issue_slot;
   assign issue_candidate.generation = generation[issue_slot];
-  assign issue_candidate.candidate = issue_number;
+  assign issue_candidate.candidate = current_number;
   assign issue_candidate.size = size[issue_slot];
   assign issue_candidate.qp = qp[issue_slot];
-  assign issue_candidate.last = issue_mask_rest == 32'd0;
+  assign issue_candidate.last = current_last;
   assign issue_reduced_top = reduced_top[issue_slot];
   assign issue_reduced_left = reduced_left[issue_slot];
 
@@ -355,10 +373,12 @@ module job_intake
     if (rst) begin
       issuing <= 1'b0;
       spacing <= '0;
+      fired <= 1'b0;
+      refresh <= 1'b0;
     end else begin
       if (start) begin
         issuing <= 1'b1;
-      end else if (end_issuing || (fire && issue_candidate.last)) begin
+      end else if (end_issuing || (fire && current_last)) begin
         issuing <= 1'b0;
       end
       if (fire) begin
@@ -366,12 +386,33 @@ module job_intake
       end else if (spacing != '0) begin
         spacing <= spacing - 1'b1;
       end
+      fired <= fire;
+      refresh <= start || fired;
     end
   end
 
+  assign accepted_first = lowest_candidate(accepted_mask);
+  assign accepted_rest = accepted_mask & (accepted_mask - 32'd1);
+
+  // Candidate registers
+  // A fire moves the precomputed candidate in one cycle later, which is safe
+  // because the next fire is at least SPACING cycles away. A start wins over
+  // that move, since the job that fired last has then finished.
   always_ff @(posedge gated_clk) begin
     if (start) begin
       issue_slot <= oldest;
+      current_number <= first_number[oldest];
+      current_last <= first_last[oldest];
+      remaining <= mask[oldest];
+    end else if (fired) begin
+      current_number <= following_number;
+      current_last <= following_last;
+      remaining <= following_rest;
+    end
+    if (refresh) begin
+      following_number <= lowest_candidate(remaining);
+      following_rest <= remaining & (remaining - 32'd1);
+      following_last <= (remaining & (remaining - 32'd1)) == 32'd0;
     end
   end
 
@@ -451,9 +492,9 @@ module job_intake
         top_available[s] <= accepted_top_available;
         left_available[s] <= accepted_left_available;
         top_row[s] <= accepted_y == 7'd0;
-        mask[s] <= accepted_mask;
-      end else if (fire && issue_slot == 2'(s)) begin
-        mask[s] <= issue_mask_rest;
+        mask[s] <= accepted_rest;
+        first_number[s] <= accepted_first;
+        first_last[s] <= accepted_rest == 32'd0;
       end
 
       if (set_up) begin
@@ -514,13 +555,15 @@ module job_intake
 
   assign jobs_held = held[0] || held[1] || held[2] || held[3];
 
-  assign clock_enable = beat_job || beat_orig || accepted || orig_valid || line_result_valid || boundary_valid || start
-                      || fire;
+  // The gate opens from flops only. Idle held slots stand in for a start, and
+  // fired and refresh cover the candidate registers.
+  assign clock_enable = beat_job || beat_orig || accepted || orig_valid || line_result_valid || boundary_valid
+                      || (jobs_held && !issuing) || fired || refresh;
 
   // Internal checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(issuing && issue_mask == 32'd0));
+      assert (!(issuing && current_last != (remaining == 32'd0)));
       assert (!(boundary_valid && references_pending[boundary_slot] == 5'd0));
       assert (!(accepted && references_pending[accepted_slot] == 5'd31));
     end

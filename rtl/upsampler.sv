@@ -1,19 +1,17 @@
-// MIP transposition and upsampling of one group of W samples.
-// The group is worked out in quads of four neighbouring samples of one row.
-// A quad needs at most two rows of the (transposed) 4x4 block: its own and the
-// one above. Each is widened by the horizontal means (refL at the left edge),
-// and a row that falls between block rows is the mean of the two (refT on top).
+// MIP transposition and upsampling of one group of W samples, in two register stages.
+// The first stage picks, for each quad of four neighbouring samples of one row, the block
+// row it sits on and the row above it, each with its refL sample, or refT on top. The
+// second stage widens both rows by the horizontal means and, for a row between block rows,
+// takes the mean of the two. A row that needs no vertical mean gets its own row as the row
+// above, since the mean of two equal values is that value.
 
 module upsampler
   import mip_pkg::*;
 #(
   parameter int RESIDUAL_WIDTH = 4
 ) (
-  // The upsampler has no control flip-flop
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                         clk,
   input  logic                         rst,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                         gated_clk,
 
   input  logic                         request_valid,
@@ -60,51 +58,90 @@ module upsampler
     end
   end
 
-  // Four columns of one block row after horizontal upsampling
-  function automatic logic [39:0] widened(input logic [1:0] row, input logic [9:0] left, input logic upper);
+  // selection
+  logic             select_valid;
+  logic             select_wide;
+  logic [39:0]      own_row [QUADS];
+  logic [9:0]       own_left [QUADS];
+  logic [39:0]      above_row [QUADS];
+  logic [9:0]       above_left [QUADS];
+  logic [QUADS-1:0] above_widen;
+  logic [QUADS-1:0] select_upper;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (request_valid) begin
+      select_wide <= wide;
+      for (int q = 0; q < QUADS; q++) begin
+        logic [3:0] index;
+        logic [2:0] y;
+        logic       upper;
+        logic       vertical;
+        logic [1:0] row;
+        logic [1:0] row_above;
+        logic [2:0] left_row;
+        logic [2:0] above_left_row;
+        index = request_first_sample[5:2] + 4'(q);
+        y = wide ? index[3:1] : index[2:0];
+        upper = wide && index[0];
+        vertical = tall && !y[0];
+        row = tall ? y[2:1] : y[1:0];
+        row_above = vertical ? row - 2'd1 : row;
+        left_row = tall ? {row, 1'b1} : {1'b0, row};
+        above_left_row = tall ? {row_above, 1'b1} : {1'b0, row_above};
+        own_row[q] <= {block[row][3], block[row][2], block[row][1], block[row][0]};
+        own_left[q] <= request_ref_left[10*left_row +: 10];
+        if (vertical && row == 2'd0) begin
+          above_row[q] <= upper ? request_ref_top[79:40] : request_ref_top[39:0];
+        end else begin
+          above_row[q] <= {block[row_above][3], block[row_above][2], block[row_above][1], block[row_above][0]};
+        end
+        above_left[q] <= request_ref_left[10*above_left_row +: 10];
+        above_widen[q] <= wide && !(vertical && row == 2'd0);
+        select_upper[q] <= upper;
+      end
+    end
+  end
+
+  // means
+  // First and second mean inputs of the four columns of a row, first in the upper half
+  function automatic logic [79:0] pairs(input logic [39:0] samples, input logic [9:0] left, input logic upper,
+                                        input logic widen);
     logic [9:0] near;
     logic [9:0] far;
     logic [9:0] outside;
-    if (!wide) begin
-      return {block[row][3], block[row][2], block[row][1], block[row][0]};
+    if (!widen) begin
+      return {samples, samples};
     end
-    near = upper ? block[row][2] : block[row][0];
-    far = upper ? block[row][3] : block[row][1];
-    outside = upper ? block[row][1] : left;
-    return {far, mean(near, far), near, mean(outside, near)};
+    near = upper ? samples[29:20] : samples[9:0];
+    far = upper ? samples[39:30] : samples[19:10];
+    outside = upper ? samples[19:10] : left;
+    return {far, near, near, outside, far, far, near, near};
   endfunction
 
   logic [39:0] quad [QUADS];
 
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
-      logic [3:0]  index;
-      logic [2:0]  y;
-      logic        upper;
-      logic [1:0]  row;
-      logic [2:0]  left_row;
-      logic [39:0] current;
-      logic [39:0] above;
-      index = request_first_sample[5:2] + 4'(q);
-      y = wide ? index[3:1] : index[2:0];
-      upper = wide && index[0];
-      row = tall ? y[2:1] : y[1:0];
-      left_row = tall ? {row, 1'b1} : {1'b0, row};
-      current = widened(row, request_ref_left[10*left_row +: 10], upper);
-      above = upper ? request_ref_top[79:40] : request_ref_top[39:0];
-      if (row != 2'd0) begin
-        above = widened(row - 2'd1, request_ref_left[10*{row - 2'd1, 1'b1} +: 10], upper);
-      end
-      quad[q] = current;
-      if (tall && !y[0]) begin
-        for (int i = 0; i < 4; i++) begin
-          quad[q][10*i +: 10] = mean(above[10*i +: 10], current[10*i +: 10]);
-        end
+      logic [79:0] own;
+      logic [79:0] above;
+      own = pairs(own_row[q], own_left[q], select_upper[q], select_wide);
+      above = pairs(above_row[q], above_left[q], select_upper[q], above_widen[q]);
+      for (int i = 0; i < 4; i++) begin
+        quad[q][10*i +: 10] = mean(mean(above[40 + 10*i +: 10], above[10*i +: 10]),
+                                   mean(own[40 + 10*i +: 10], own[10*i +: 10]));
       end
     end
   end
 
-  // Output register
+  // The stage-one registers change only on a request, so the output holds between requests
   if (W >= 4) begin : whole_quads
     always_ff @(posedge gated_clk) begin
       for (int q = 0; q < QUADS; q++) begin
@@ -112,11 +149,16 @@ module upsampler
       end
     end
   end else begin : half_quad
+    logic select_half;
+
     always_ff @(posedge gated_clk) begin
-      prediction <= request_first_sample[1] ? quad[0][39:20] : quad[0][19:0];
+      if (request_valid) begin
+        select_half <= request_first_sample[1];
+      end
+      prediction <= select_half ? quad[0][39:20] : quad[0][19:0];
     end
   end
 
-  assign clock_enable = request_valid;
+  assign clock_enable = request_valid | select_valid;
 
 endmodule
