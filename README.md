@@ -8,29 +8,33 @@ in a row, passing the job stream from west to east.
 
 <img src="doc/images/placement.png" width="220" alt="Placed lane, coloured by unit">
 
-The picture is the placement of run 03 (runs/03_first_placement.rst), coloured by unit, with the SRAMs on the
+The picture is the placement of run 04 (runs/04_pipelining_pass.rst), coloured by unit, with the SRAMs on the
 side edges.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model, the constraints and the flow up to
-placement exist and run. The placed design misses the 943 ps clock by a wide margin (run 03), and a pipelining
-pass over the long paths is under way. No clock tree, routing, GDS or hand-off view has been built from the real
-design yet. The figures below come from commit 1f23a6b's RTL unless a row names another run.
+The design is **not signed off**, and it is not yet routed. The RTL, the testbench, the reference model, the
+constraints and the flow up to placement exist and run. The lane synthesizes to about three times the planned
+cell count, and its placement still misses the 943 ps clock. Two pipelining passes have taken the placed WNS from
+-1108.5 ps to -361.8 ps (run 04), and the second pass is being placed. Scripts for scan stitching, the clock tree,
+routing, the final database and the hand-off views are written but have not yet produced a routed lane. Unless a
+row names another run, the figures come from commit f3abd4b.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles | bench `workload`, runs/02 |
-| candidate latency | at most 120 cycles | 101 cycles | bench `latency`, runs/02 |
-| bench runs | all pass | 12 of 12 pass | runs/02 |
-| mutants | 85% and 70% caught | 93% (28 of 30) and 95% (19 of 20) | runs/02 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.5% branches | sign-off coverage check |
-| cells | about 52,000 planned (the limits say 104,000) | 145,849 after synthesis | runs/01, runs/03 |
-| core clock at SS | 943 ps | WNS -1108.5 ps at placement | runs/03 |
-| starting utilization | 54% | 54.02% | runs/03 |
-| outline | 1:1.6 | 173.5 x 277.6 um (1:1.60) | runs/03 |
+| 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles | bench `workload` |
+| candidate latency | at most 120 cycles | 115 cycles | bench `latency` |
+| bench runs | all pass | 11 of 12; `small_masks` misses the two-candidate job rate by one cycle (33 against 32) | runs/04, signoff/pending |
+| mutants | 85% and 70% caught | 93% (28 of 30) and 95% (19 of 20) at commit 1f23a6b | runs/02 |
+| RTL coverage | 90% lines and branches | 99.5% lines, 99.5% branches at commit 1f23a6b | sign-off coverage check |
+| four-state reset simulation | no unknown control output | none unknown (str_out_valid, dec_valid, cfg_ack, scan_out) | scripts/checks/reset_x.sh |
+| cells | about 52,000 planned (the limits say 104,000) | 159,584 after synthesis | runs/04, signoff/pending |
+| core clock at SS, placed | 943 ps | WNS -361.8 ps, TNS -164 ns | runs/04 |
+| starting utilization | 54% | 54.00% | runs/04 |
+| outline | 1:1.6 | die 178.0 x 284.9 um (1:1.60) | runs/04 |
 | stream twin pins | every west pin on its east twin's track and layer | 113 of 113 on the floorplan | scripts/checks/twin_pins.tcl |
-| clock insertion, skew | 350 ps, 80 ps | not built yet | |
+| constraints (sign-off early check) | clean | lock, placement, exceptions, constrained and sdc pass | runs/04 |
+| clock insertion, skew | 350 ps, 80 ps | no clock tree yet | |
 | SLVT share | at most 25% | 0% (no repair yet) | scripts/checks/vt_share.tcl |
 | setup and hold in both modes, SS and FF | met | not measured after a clock tree | |
 | static IR drop | 2% per rail | not measured | |
