@@ -277,7 +277,9 @@ held and no other work in the lane. The limit is 40 + 320 / W cycles, 120 at W =
 In a sustained run of 8x8 jobs of 16 candidates each, a job's result follows the previous one every 1024 / W
 cycles (256 at W = 4). With S = 4 slots, k candidates a job and a latency T from a job's last issue to its result,
 the lane runs without gaps while 16k(S - 1) + 16 >= T + 22, so every job of three or more candidates runs at
-the full rate. Jobs of one or two candidates are limited by the four slots to one job every (T + 22) / 4 cycles.
+the full rate. A job holds its slot for about 22 cycles from its JOB beat to its first candidate, 16(k - 1)
+cycles of its own issues and T cycles from its last issue to its result, so jobs of one or two candidates are
+limited by the four slots to one job every (T + 22 + 16(k - 1)) / 4 cycles.
 
 Control port
 ------------

@@ -710,7 +710,7 @@ module mip_lane_tb;
       per_candidate = (job_cycles + counts[m] - 1) / counts[m];
       $display("FIGURE cycles_per_candidate_k%0d %0d", counts[m], per_candidate);
       allowed = 16 * counts[m];
-      if (counts[m] < 3 && (latency + 13 + 3) / 4 > allowed) allowed = (latency + 13 + 3) / 4;
+      if (counts[m] < 3 && (latency + 13 + 16 * (counts[m] - 1) + 3) / 4 > allowed) allowed = (latency + 13 + 16 * (counts[m] - 1) + 3) / 4;
       if (job_cycles > allowed)
         scoreboard.fail($sformatf("jobs of %0d candidates every %0d cycles, the rate allows %0d", counts[m], job_cycles, allowed));
     end
