@@ -12,8 +12,14 @@ NUM_CORES := 4
 BUILD := build
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 RUN_STAGE = mkdir -p $(BUILD)/$(1)/reports && /usr/bin/time -v -o $(BUILD)/$(1)/time.txt \
-	$(OPENROAD) -log $(BUILD)/$(1)/$(1).log -metrics $(BUILD)/$(1)/metrics.json flow/$(1).tcl > $(BUILD)/$(1)/$(1).out 2>&1 \
+	openroad -no_init -threads $(or $(threads.$(1)),$(NUM_CORES)) -exit \
+	-log $(BUILD)/$(1)/$(1).log -metrics $(BUILD)/$(1)/metrics.json flow/$(1).tcl > $(BUILD)/$(1)/$(1).out 2>&1 \
 	|| { tail -n 20 $(BUILD)/$(1)/$(1).out; exit 1; }
+
+# Stages after placement run on 8 threads, and draw their pictures off screen.
+PD_STAGES := stitch cts route final eco views
+$(foreach stage,$(PD_STAGES),$(eval threads.$(stage) := 8))
+export QT_QPA_PLATFORM := offscreen
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
 # DFFHQx4 has no scan twin, and SLVT cells are kept for timing repair.
@@ -33,20 +39,38 @@ stage_inputs.floorplan = $(BUILD)/synth/mip_lane.v flow/floorplan.tcl flow/commo
 stage_inputs.scan = $(BUILD)/floorplan/mip_lane.odb flow/scan.tcl flow/common.tcl
 stage_inputs.pdn = $(BUILD)/scan/mip_lane.odb flow/pdn.tcl flow/common.tcl
 stage_inputs.place = $(BUILD)/pdn/mip_lane.odb flow/place.tcl flow/common.tcl $(sdc_files)
+stage_inputs.stitch = $(BUILD)/place/mip_lane.odb $(BUILD)/scan/chain_plan.tsv flow/stitch.tcl flow/common.tcl $(sdc_files)
+stage_inputs.cts = $(BUILD)/stitch/mip_lane.odb flow/cts.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
+stage_inputs.route = $(BUILD)/cts/mip_lane.odb flow/route.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
+stage_inputs.final = $(BUILD)/route/mip_lane.odb flow/final.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
+stage_inputs.eco = $(BUILD)/final/mip_lane.odb $(BUILD)/final/mip_lane.spef flow/eco.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
+stage_inputs.views = $(BUILD)/eco/mip_lane.odb flow/views.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
 
-.PHONY: all synth floorplan scan pdn place ci-flow check-floorplan cts route final views signoff clean FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts route final eco views ci-flow check-floorplan signoff clean FORCE
 all: place
 synth: $(BUILD)/synth/mip_lane.v
 floorplan: $(BUILD)/floorplan/mip_lane.odb
 scan: $(BUILD)/scan/mip_lane.odb
 pdn: $(BUILD)/pdn/mip_lane.odb
 place: $(BUILD)/place/mip_lane.odb
+stitch: $(BUILD)/stitch/mip_lane.odb
+cts: $(BUILD)/cts/mip_lane.odb
+route: $(BUILD)/route/mip_lane.odb
+final: $(BUILD)/final/mip_lane.gds
+eco: $(BUILD)/eco/mip_lane.gds
+views: $(BUILD)/views/mip_lane_fast.lib
 
 # content hashes
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/mip_lane.v
 $(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/mip_lane.odb
 $(BUILD)/pdn/inputs.sha256: $(BUILD)/scan/mip_lane.odb
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/mip_lane.odb
+$(BUILD)/stitch/inputs.sha256: $(BUILD)/place/mip_lane.odb
+$(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/mip_lane.odb
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/mip_lane.odb
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/mip_lane.odb
+$(BUILD)/eco/inputs.sha256: $(BUILD)/final/mip_lane.odb
+$(BUILD)/views/inputs.sha256: $(BUILD)/eco/mip_lane.odb
 $(BUILD)/%/inputs.sha256: FORCE
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(stage_inputs.$*); echo "NUM_CORES=$(NUM_CORES) DONT_USE=$(SYNTH_DONT_USE)"; } > $@.new
@@ -69,18 +93,68 @@ $(BUILD)/pdn/mip_lane.odb: $(BUILD)/pdn/inputs.sha256
 $(BUILD)/place/mip_lane.odb: $(BUILD)/place/inputs.sha256
 	$(call RUN_STAGE,place)
 
-# CI gate through global placement
-ci-flow: place
+$(BUILD)/stitch/mip_lane.odb: $(BUILD)/stitch/inputs.sha256
+	$(call RUN_STAGE,stitch)
+
+$(BUILD)/cts/mip_lane.odb: $(BUILD)/cts/inputs.sha256
+	$(call RUN_STAGE,cts)
+
+$(BUILD)/route/mip_lane.odb: $(BUILD)/route/inputs.sha256
+	$(call RUN_STAGE,route)
+
+# GDS
+# The .lyt finds its LEFs relative to the DEF, so it is written beside it.
+# The SRAMs have no layout and stay empty cells.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach m,fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(KIT)/lef/$(m).lef)
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+STREAM_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	--output $(BUILD)/$(1)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD)/$(1) \
+	&& GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mip_lane -rd in_def=$(BUILD)/$(1)/mip_lane.def \
+	-rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/$(1)/mip_lane.gds \
+	-rd tech_file=$(BUILD)/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 \
+	&& test -s $(BUILD)/$(1)/mip_lane.gds || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
+
+$(BUILD)/final/mip_lane.odb: $(BUILD)/final/inputs.sha256
+	$(call RUN_STAGE,final)
+
+$(BUILD)/final/mip_lane.spef: $(BUILD)/final/mip_lane.odb
+
+$(BUILD)/final/mip_lane.gds: $(BUILD)/final/mip_lane.odb
+	$(call STREAM_GDS,final)
+
+$(BUILD)/eco/mip_lane.odb: $(BUILD)/eco/inputs.sha256
+	$(call RUN_STAGE,eco)
+
+$(BUILD)/eco/mip_lane.gds: $(BUILD)/eco/mip_lane.odb
+	$(call STREAM_GDS,eco)
+
+# hand-off views, one session for each corner
+VIEWS := common slow typical fast
+$(BUILD)/views/mip_lane_fast.lib: $(BUILD)/views/inputs.sha256
+	mkdir -p $(BUILD)/views
+	for view in $(VIEWS); do \
+	    VIEW=$$view openroad -no_init -threads $(threads.views) -exit -log $(BUILD)/views/views_$$view.log \
+	        flow/views.tcl > $(BUILD)/views/views_$$view.out 2>&1 \
+	        || { tail -n 20 $(BUILD)/views/views_$$view.out; exit 1; }; \
+	done
+
+# CI gate through placement and scan stitching
+ci-flow: stitch
 	mkdir -p $(BUILD)/ci
 	SDC_MODE=func $(OPENROAD) -log $(BUILD)/ci/ci_func.log flow/ci_checks.tcl >/dev/null
 	SDC_MODE=shift $(OPENROAD) -log $(BUILD)/ci/ci_shift.log flow/ci_checks.tcl >/dev/null
 	$(MAKE) --no-print-directory check-floorplan
 
-check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: stitch
+	CHECK_DB=$(BUILD)/stitch/mip_lane.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-cts route final views signoff:
-	@echo "make $@: this stage is not written yet" >&2; exit 1
+# Full sign-off from a clean checkout: every stage to the ECO'd GDS, the views, the command and the own checks
+signoff: eco views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mip_lane -j $(NUM_CORES)
+	$(MAKE) --no-print-directory checks
 
 # Landing check: function sign-off, the flow through global placement, early sign-off and the floorplan check
 SIGNOFF_CONFIG := signoff/mip_lane.toml
@@ -119,10 +193,10 @@ ci-step-ci-flow:
 	$(MAKE) --no-print-directory ci-flow
 
 ci-step-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/mip_lane.odb --out $(BUILD)/signoff/ci-early -j $(NUM_CORES) | tee $(BUILD)/ci/early.verdict
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/stitch/mip_lane.odb --out $(BUILD)/signoff/ci-early -j $(NUM_CORES) | tee $(BUILD)/ci/early.verdict
 	! grep -q '^FAIL' $(BUILD)/ci/early.verdict
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci/early.verdict
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/ci
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(addprefix $(BUILD)/,$(PD_STAGES)) $(BUILD)/ci
 include scripts/checks/checks.mk

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/synth/mip_lane.v"
-odb = "build/final/mip_lane.odb"
-gds = "build/final/mip_lane.gds"
+odb = "build/eco/mip_lane.odb"
+gds = "build/eco/mip_lane.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,77 @@
+source flow/common.tcl
+source flow/post_place.tcl
+source flow/pictures.tcl
+read_db [stage_db cts]
+set ::clock_tree_built 1
+set corners {slow fast}
+load_corners func $corners
+set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
+set block [ord::get_db_block]
+set reports build/route/reports
+
+# layers
+# Signals stay on M2 to M6, and M1 carries only the cells' own pins. The
+# clock starts at M4, as its wire estimate assumes M5.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# global route
+pin_access
+if {[catch {global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose} message]} {
+    write_db build/route/global_failed.odb
+    save_pictures $reports/global_failed 1
+    error "global route: $message"
+}
+write_db build/route/global.odb
+save_pictures $reports/global 1
+
+# Detailed routing takes hours at this size, so it starts only from a
+# global route that is close to closing (5% of the core period). Repair on
+# global route parasitics is slow and moves little, so it is only tried
+# within 10%.
+estimate_parasitics -global_routing
+report_corners $reports global $corners
+set period [get_property [get_clocks core_clk] period]
+set worst [sta::worst_slack -max]
+if {$worst < -0.10 * $period} {
+    error [format "route: setup WNS %.1f ps at global route, detailed routing not started" $worst]
+}
+
+# repair on global route parasitics
+unset_case_analysis [get_ports scan_en]
+repair_design
+# The worst 5% of the failing endpoints, as after the clock tree.
+repair_timing -setup -setup_margin 0 -repair_tns 5
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+read_sdc constraints/mip_lane_func.sdc
+estimate_parasitics -global_routing
+report_corners $reports global_repaired $corners
+puts [slvt_share]
+write_db build/route/global_repaired.odb
+
+set worst [sta::worst_slack -max]
+if {$worst < -0.05 * $period} {
+    error [format "route: setup WNS %.1f ps after global route, detailed routing not started" $worst]
+}
+
+# antennas
+# The technology LEF has no antenna rules, so this is expected to find nothing.
+check_antennas -report_file $reports/antenna_global.txt
+
+# detailed route
+detailed_route -output_drc $reports/drc.rpt -output_maze build/route/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+write_db build/route/routed.odb
+puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
+check_antennas -report_file $reports/antenna.txt
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db [stage_db route]
+save_pictures $reports/route
+report_design_area

@@ -1,0 +1,28 @@
+source flow/common.tcl
+source flow/post_place.tcl
+read_db [stage_db eco]
+set ::clock_tree_built 1
+set view $::env(VIEW)
+
+if {$view eq "common"} {
+    # abstract, netlist and SDC
+    load_corners func slow
+    write_abstract_lef -bloat_occupied_layers build/views/mip_lane.lef
+    write_verilog -remove_cells $physical_only build/views/mip_lane.v
+    write_sdc build/views/mip_lane.sdc
+} else {
+    # Liberty and SPEF of one corner
+    # The model is read without the input drivers, which the SoC's own
+    # drivers replace. Each corner has a session of its own, since with
+    # several loaded every model takes the slow clock-to-output.
+    set ::port_drivers 0
+    load_corners func $view
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef build/views/mip_lane_$view.spef
+    read_spef build/views/mip_lane_$view.spef
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name mip_lane_$view build/views/mip_lane_$view.lib
+    report_worst_slack -max
+    report_worst_slack -min
+}
