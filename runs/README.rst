@@ -52,3 +52,21 @@ says otherwise. Slack before the clock tree is with ideal clocks.
      - 
      - 
      - 27,079 (cells), 54.00% at floorplan
+   * - 05 second timing pass, third placement
+     - f3abd4b
+     - placement
+     - -234.7
+     - -93,621
+     - +17.3
+     - 
+     - 
+     - 27,698 (cells), 53.99% at floorplan
+   * - 06 clock tree and global route (RTL and placement of run 03)
+     - 1f23a6b
+     - global route
+     - -1243.5 (SS), -764.4 (FF)
+     - -2,916,875
+     - +2.8 (SS), -26.3 (FF)
+     - 0
+     - not run
+     - 
