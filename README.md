@@ -8,38 +8,54 @@ in a row, passing the job stream from west to east.
 
 <img src="doc/images/placement.png" width="220" alt="Placed lane, coloured by unit">
 
-The picture is the placement of run 04 (runs/04_pipelining_pass.rst), coloured by unit, with the SRAMs on the
+The picture is the placement of run 05 (runs/05_second_timing_pass.rst), coloured by unit, with the SRAMs on the
 side edges.
 
 ## Status
 
-The design is **not signed off**, and it is not yet routed. The RTL, the testbench, the reference model, the
-constraints and the flow up to placement exist and run. The lane synthesizes to about three times the planned
-cell count, and its placement still misses the 943 ps clock. Two pipelining passes have taken the placed WNS from
--1108.5 ps to -361.8 ps (run 04), and the second pass is being placed. Scripts for scan stitching, the clock tree,
-routing, the final database and the hand-off views are written but have not yet produced a routed lane. Unless a
-row names another run, the figures come from commit f3abd4b.
+The design is **not signed off**, and the lane is **not routed**. What is closed:
+
+* the specification, interface, algorithm and unit documents, and the design review with its changes review;
+* the bit-exact reference model and its vectors;
+* the RTL, which passes all twelve testbench runs, the four-state reset check, sign-off's coverage and mutant
+  bars, and meets the rate (256 cycles for an 8x8 CU) and the latency (115 of 120 cycles);
+* constraints for both modes, which sign-off's early check passes on the placed database;
+* the flow through synthesis, floorplan, scan, power grid, placement and stitching, with the floorplan check.
+
+What is open:
+
+* Size. The lane synthesizes to 161,544 cells against a planned 52,000 (runs/01, runs/05).
+* Timing. After two pipelining passes the placed WNS at SS is -234.7 ps (run 05), against a goal of about
+  -47 ps at placement and 0 after the clock tree.
+* Clock tree, routing, GDS, ECO, views and the full sign-off run. The stages are written, and on the placement of
+  run 03 they reached global route with no overflow (run 06). Detailed routing waits for timing.
+* The plan's clock trunk and balanced gate tree. The stock tree of run 06 missed insertion and skew.
+* Two review findings of the changes review (doc/design_review.rst, C2 and C5) and the store buffers' margin (C4).
+
+Figures come from commit 1d1c1d8 for the RTL and testbench and from run 05 (commit f3abd4b) for the layout, unless a row
+names another run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles | bench `workload` |
 | candidate latency | at most 120 cycles | 115 cycles | bench `latency` |
-| bench runs | all pass | 11 of 12; `small_masks` misses the two-candidate job rate by one cycle (33 against 32) | runs/04, signoff/pending |
-| mutants | 85% and 70% caught | 93% (28 of 30) and 95% (19 of 20) at commit 1f23a6b | runs/02 |
+| bench runs | all pass | 12 of 12 | sign-off bench check |
+| mutants | 85% and 70% caught | 90% (27 of 30) and 85% (17 of 20), six survivors listed | runs/05 |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.5% branches at commit 1f23a6b | sign-off coverage check |
 | four-state reset simulation | no unknown control output | none unknown (str_out_valid, dec_valid, cfg_ack, scan_out) | scripts/checks/reset_x.sh |
-| cells | about 52,000 planned (the limits say 104,000) | 159,584 after synthesis | runs/04, signoff/pending |
-| core clock at SS, placed | 943 ps | WNS -361.8 ps, TNS -164 ns | runs/04 |
-| starting utilization | 54% | 54.00% | runs/04 |
-| outline | 1:1.6 | die 178.0 x 284.9 um (1:1.60) | runs/04 |
+| cells | about 52,000 planned (the limits say 104,000) | 161,544 after synthesis | runs/05, signoff/pending |
+| core clock at SS, placed | 943 ps | WNS -234.7 ps, TNS -93.6 ns | runs/05 |
+| starting utilization | 54% | 53.99% | runs/05 |
+| outline | 1:1.6 | die 180.0 x 288.1 um (1:1.60) | runs/05 |
 | stream twin pins | every west pin on its east twin's track and layer | 113 of 113 on the floorplan | scripts/checks/twin_pins.tcl |
-| constraints (sign-off early check) | clean | lock, placement, exceptions, constrained and sdc pass | runs/04 |
-| clock insertion, skew | 350 ps, 80 ps | no clock tree yet | |
-| SLVT share | at most 25% | 0% (no repair yet) | scripts/checks/vt_share.tcl |
-| setup and hold in both modes, SS and FF | met | not measured after a clock tree | |
+| constraints (sign-off early check) | clean | lock, placement, exceptions, constrained and sdc pass | run 04 database |
+| clock insertion, skew | at most 350 ps, 80 ps | 201 to 515 ps, 314 ps skew (stock tree) | runs/06, run 03 placement |
+| hold at FF | met | -32.9 ps after the tree | runs/06, run 03 placement |
+| SLVT share | at most 25% | 2.4% after repair | runs/06, run 03 placement |
+| global route overflow | none | 0 | runs/06, run 03 placement |
 | static IR drop | 2% per rail | not measured | |
-| Liberty models against flat timing | within 10 ps | not built yet | |
-| two abutted instances, models against flat | match | not built yet | |
+| Liberty models against flat timing | within 10 ps | not built | |
+| two abutted instances, models against flat | match | not built | |
 
 The open items, with their reasons, are in signoff/pending and runs/.
 
@@ -73,9 +89,11 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-check, sign-off's lock, design and bench checks, the mutant check, the flow through
-placement with its constraint, placement and supply checks and the floorplan check, and sign-off's early check on
-the placed database, then prints a count of passed and failed steps.
+placement and scan stitching with its constraint, placement and supply checks and the floorplan check, and
+sign-off's early check on the stitched database, then prints a count of passed and failed steps. It takes about
+an hour on four cores.
 
-Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place` build the stages into build/, each redone when the
-content of its inputs changes. `make checks` runs the project's own checks on the final database. build/ should be
-a link to a cache folder outside the checkout.
+Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `route`, `final`, `eco` and
+`views` build the stages into build/, each redone when the content of its inputs changes. `make checks` runs the
+project's own checks on the final database, and `make signoff` builds everything to the ECO's GDS and the views,
+then runs the sign-off command and those checks. build/ should be a link to a cache folder outside the checkout.
