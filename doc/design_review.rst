@@ -87,7 +87,7 @@ and the test or run that covers it. The last column says where the coverage stan
        insertion-delay sum shown in the specification.
      - Clock tree run with arrivals at every gate and port register at SS, TT and FF, sign-off's clock checks and
        the project's insertion and skew script.
-     - not yet run
+     - open: the plan's tree is not built, and the stock tree on an early placement missed both limits (runs/06)
    * - R10
      - high
      - cfg_rdata is held in core flip-flops but budgeted on cfg_clk, so every core edge near a cfg_clk edge fails
