@@ -1,6 +1,7 @@
 // Reference substitution and boundary reduction, two cycles.
-// Missing references are replaced as the availability bits give and registered,
-// and in the next cycle each side is reduced to four samples by pair averages.
+// The request is registered as it comes, and in the next cycle missing
+// references are replaced as the availability bits give and each side is
+// reduced to four samples by pair averages.
 // A reduction of two samples per output (bDwn 2) covers every case except the
 // 4-sample side of a 4x8 or 8x4 CU, which is copied.
 
@@ -29,54 +30,61 @@ module boundary_unit
   output logic        clock_enable
 );
 
-  // Substitution
-  logic [79:0] top;
-  logic [79:0] left;
-
-  always_comb begin
-    case ({request_top_available, request_left_available})
-      2'b11: begin
-        top = request_top;
-        left = request_left;
-      end
-      2'b10: begin
-        top = request_top;
-        left = {8{request_top[9:0]}};
-      end
-      2'b01: begin
-        top = {8{request_left[9:0]}};
-        left = request_left;
-      end
-      default: begin
-        top = {8{10'd512}};
-        left = {8{10'd512}};
-      end
-    endcase
-  end
-
-  // Substituted register
+  // Request register
+  // The request is held as it comes, and substitution moves into the second
+  // cycle with the reduction. The slot select in the intake already takes
+  // most of the first cycle.
   // The data flops of both stages load whenever the gate is open, so the valid
   // flops drive only the gate and the next valid. What they hold between
   // requests is never used.
-  logic        substituted_valid;
-  logic [1:0]  substituted_slot;
-  logic [1:0]  substituted_size;
-  logic [79:0] substituted_top;
-  logic [79:0] substituted_left;
+  logic        stored_valid;
+  logic [1:0]  stored_slot;
+  logic [1:0]  stored_size;
+  logic        stored_top_available;
+  logic        stored_left_available;
+  logic [79:0] stored_top;
+  logic [79:0] stored_left;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      substituted_valid <= 1'b0;
+      stored_valid <= 1'b0;
     end else begin
-      substituted_valid <= request_valid;
+      stored_valid <= request_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    substituted_slot <= request_slot;
-    substituted_size <= request_size;
-    substituted_top <= top;
-    substituted_left <= left;
+    stored_slot <= request_slot;
+    stored_size <= request_size;
+    stored_top_available <= request_top_available;
+    stored_left_available <= request_left_available;
+    stored_top <= request_top;
+    stored_left <= request_left;
+  end
+
+  // Substitution
+  logic [79:0] substituted_top;
+  logic [79:0] substituted_left;
+
+  always_comb begin
+    case ({stored_top_available, stored_left_available})
+      2'b11: begin
+        substituted_top = stored_top;
+        substituted_left = stored_left;
+      end
+      2'b10: begin
+        substituted_top = stored_top;
+        substituted_left = {8{stored_top[9:0]}};
+      end
+      2'b01: begin
+        substituted_top = {8{stored_left[9:0]}};
+        substituted_left = stored_left;
+      end
+      default: begin
+        substituted_top = {8{10'd512}};
+        substituted_left = {8{10'd512}};
+      end
+    endcase
   end
 
   // Reduction
@@ -99,18 +107,18 @@ module boundary_unit
     if (rst) begin
       boundary_valid <= 1'b0;
     end else begin
-      boundary_valid <= substituted_valid;
+      boundary_valid <= stored_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    boundary_slot <= substituted_slot;
+    boundary_slot <= stored_slot;
     ref_top <= substituted_top;
     ref_left <= substituted_left;
-    reduced_top <= substituted_size == SIZE_4X8 ? substituted_top[39:0] : top_pairs;
-    reduced_left <= substituted_size == SIZE_8X4 ? substituted_left[39:0] : left_pairs;
+    reduced_top <= stored_size == SIZE_4X8 ? substituted_top[39:0] : top_pairs;
+    reduced_left <= stored_size == SIZE_8X4 ? substituted_left[39:0] : left_pairs;
   end
 
-  assign clock_enable = request_valid || substituted_valid;
+  assign clock_enable = request_valid || stored_valid;
 
 endmodule

@@ -104,8 +104,10 @@ module cost_unit
   // lambda times rate, in four slices of the rate
   // Lambda is written only while no job is held, so a local copy a cycle
   // behind is always settled before a job's rate arrives. It keeps the
-  // control port's register out of the product.
+  // control port's register out of the product. Three times lambda is kept
+  // the same way, so each slice is two picked multiples and one add.
   logic [15:0] lambda_local;
+  logic [17:0] lambda_triple;
   logic [15:0] rate_padded;
   logic [19:0] product [4];
   logic [21:0] rate_cost;
@@ -113,13 +115,23 @@ module cost_unit
 
   always_ff @(posedge clk) begin
     lambda_local <= lambda;
+    lambda_triple <= 18'(lambda) + {1'b0, lambda, 1'b0};
   end
+
+  function automatic logic [17:0] lambda_multiple(input logic [1:0] digit);
+    case (digit)
+      2'd0: return 18'd0;
+      2'd1: return 18'(lambda_local);
+      2'd2: return {1'b0, lambda_local, 1'b0};
+      default: return lambda_triple;
+    endcase
+  endfunction
 
   assign rate_padded = 16'(rate_total);
 
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++)
-      product[i] <= 20'(lambda_local) * 20'(rate_padded[4*i +: 4]);
+      product[i] <= {lambda_multiple(rate_padded[4*i+2 +: 2]), 2'd0} + 20'(lambda_multiple(rate_padded[4*i +: 2]));
   end
 
   always_ff @(posedge clk) begin
@@ -355,18 +367,19 @@ module cost_unit
   assign present_now = (ready_count != 3'd0) & (credit_count != 4'd0);
 
   // aborts
+  // The intake's live flags come late, so they meet the rest of the match at the last gate. The intake never holds
+  // one tag twice, so at most one slot matches and the slot number needs no priority.
+  logic [3:0] abort_near;
   logic [3:0] abort_match;
 
   always_comb begin
-    end_slot = 2'd0;
-    for (int s = 0; s < 4; s++) begin
-      abort_match[s] = abort_pending & slot_held[s] & (slot_tag[8*s +: 8] == abort_tag) & ~ended[s] & ~(present_now & ready_head == 2'(s));
-      if (abort_match[s])
-        end_slot = 2'(s);
-    end
+    for (int s = 0; s < 4; s++)
+      abort_near[s] = abort_pending & (slot_tag[8*s +: 8] == abort_tag) & ~ended[s] & ~(present_now & ready_head == 2'(s));
   end
 
+  assign abort_match = abort_near & slot_held;
   assign end_valid = |abort_match;
+  assign end_slot = {abort_match[3] | abort_match[2], abort_match[3] | abort_match[1]};
 
   // The judged job is queued ahead of an abort made in the same cycle.
   assign abort_ready = end_valid & ~queued[end_slot] & ~(judged_ready & judge_slot == end_slot);
@@ -458,6 +471,7 @@ module cost_unit
       assert (!(present_now && !present_aborted && !has_best[ready_head]));
       assert (!(judged_ready && queued[judge_slot]));
       assert (!(judge_valid && group_valid && group_last));
+      assert ((abort_match & (abort_match - 4'd1)) == 4'd0);
     end
   end
 

@@ -47,17 +47,38 @@ module forward_transform
   localparam int CORE_LATENCY = LINE_CYCLES + 2;
   localparam int END_STAGES = CORE_LATENCY + 2;
 
-  // block register
+  // block registers
+  // We register the matrix unit's block and candidate before the upsampler sees them and
+  // start the feed a cycle later, so the matrix unit's valid drives only these loads. The
+  // request copy may load on arrival because a block's last request goes out no later than
+  // the cycle its successor arrives.
+  logic                  entry_valid;
+  candidate_t            request_candidate;
+  logic [159:0]          request_block;
   logic                  feed_active;
   logic [COUNT_BITS-1:0] feed_count;
   candidate_t            feed_candidate;
-  logic [159:0]          feed_block;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= prediction_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (prediction_valid) begin
+      request_block <= prediction_block;
+      request_candidate <= prediction_candidate;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       feed_active <= 1'b0;
       feed_count <= '0;
-    end else if (prediction_valid) begin
+    end else if (entry_valid) begin
       feed_active <= 1'b1;
       feed_count <= '0;
     end else if (feed_active) begin
@@ -69,24 +90,22 @@ module forward_transform
   end
 
   always_ff @(posedge gated_clk) begin
-    if (prediction_valid) begin
-      feed_block <= prediction_block;
-      feed_candidate <= prediction_candidate;
+    if (entry_valid) begin
+      feed_candidate <= request_candidate;
     end
   end
 
-  // The feed takes exactly 64 / W cycles, so a block may arrive in its last cycle at the earliest
+  // The feed takes exactly 64 / W cycles, so a block may enter in its last cycle at the earliest
   always_ff @(posedge clk) begin
-    if (!rst && prediction_valid) begin
+    if (!rst && entry_valid) begin
       assert (!feed_active || feed_count == COUNT_BITS'(BLOCK_CYCLES - 1));
     end
   end
 
   // upsampler requests
   // A request goes out in the cycle before the feed reaches its count, which hides the
-  // upsampler's second stage. The first group of a block needs the block as it arrives,
-  // and every later one is worked out a cycle ahead and registered, so only a two-way
-  // select sits in front of the upsampler.
+  // upsampler's second stage. Every group after the first is worked out a cycle ahead and
+  // registered, and all of them read the block, candidate and references from registers.
   logic                  next_active;
   logic [COUNT_BITS-1:0] next_count;
   candidate_t            next_candidate;
@@ -135,10 +154,10 @@ module forward_transform
     next_active = feed_active && feed_count != COUNT_BITS'(BLOCK_CYCLES - 1);
     next_count = feed_count + 1'b1;
     next_candidate = feed_candidate;
-    if (prediction_valid) begin
+    if (entry_valid) begin
       next_active = 1'b1;
       next_count = '0;
-      next_candidate = prediction_candidate;
+      next_candidate = request_candidate;
     end
   end
 
@@ -164,12 +183,12 @@ module forward_transform
   end
 
   // Group 0 is requested for every size
-  assign upsample_valid = prediction_valid || ahead_request;
-  assign upsample_candidate = prediction_valid ? prediction_candidate : feed_candidate;
-  assign upsample_block = prediction_valid ? prediction_block : feed_block;
-  assign upsample_ref_top = prediction_valid ? slot_ref_top[80*prediction_candidate.slot +: 80] : held_ref_top;
-  assign upsample_ref_left = prediction_valid ? slot_ref_left[80*prediction_candidate.slot +: 80] : held_ref_left;
-  assign upsample_first_sample = prediction_valid ? 6'd0 : ahead_first_sample;
+  assign upsample_valid = entry_valid || ahead_request;
+  assign upsample_candidate = request_candidate;
+  assign upsample_block = request_block;
+  assign upsample_ref_top = held_ref_top;
+  assign upsample_ref_left = held_ref_left;
+  assign upsample_first_sample = entry_valid ? 6'd0 : ahead_first_sample;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -198,15 +217,16 @@ module forward_transform
   assign feed_phase = int'(feed_count) % LINE_CYCLES;
 
   // original samples
-  // The slot's word is taken when the block arrives and the group a cycle before the
+  // The slot's word is taken as the block enters and the group a cycle before the
   // subtraction, so neither select has to reach across all four slots and groups at once.
+  // The word must not load on arrival, as the block before still reads its last group then.
   logic [63:0][9:0]            original_word;
   logic [64/W-1:0][W*10-1:0]   original_groups;
   logic [W*10-1:0]             original_group;
 
   always_ff @(posedge gated_clk) begin
-    if (prediction_valid) begin
-      original_word <= slot_original[640*prediction_candidate.slot +: 640];
+    if (entry_valid) begin
+      original_word <= slot_original[640*request_candidate.slot +: 640];
     end
   end
 
@@ -363,6 +383,7 @@ module forward_transform
   logic                  read_tall;
   logic                  column_fire;
   logic                  read_end;
+  logic                  read_step;
   logic [7:0][15:0]      column_samples;
 
   transpose_buffer #(
@@ -375,8 +396,7 @@ module forward_transform
     .write_line      (row_result_line),
     .write_data      (row_result),
     .write_block_end (block_end[END_STAGES-1]),
-    .read_line       (read_line),
-    .read_block_end  (read_end),
+    .read_step       (read_step),
     .read_data       (column_samples)
   );
 
@@ -404,8 +424,16 @@ module forward_transform
   assign read_line = 3'(read_count / LINE_CYCLES);
   assign read_tall = size_height(read_candidate.size) == 4'd8;
   assign read_end = read_active && read_count == COUNT_BITS'(BLOCK_CYCLES - 1);
+  assign read_step = read_active && int'(read_count) % LINE_CYCLES == LINE_CYCLES - 1;
   assign column_fire = read_active && int'(read_count) % LINE_CYCLES == 0
                        && (size_width(read_candidate.size) == 4'd8 || !read_line[2]);
+
+  // The buffer's read rings count whole blocks
+  always_ff @(posedge clk) begin
+    if (!rst && block_end[END_STAGES-1]) begin
+      assert (!read_active || read_end);
+    end
+  end
 
   // column transform
   logic             column_busy;
@@ -491,7 +519,7 @@ module forward_transform
     end
   end
 
-  assign clock_enable = prediction_valid | feed_active | subtract_valid | row_ready | row_busy
+  assign clock_enable = prediction_valid | entry_valid | feed_active | subtract_valid | row_ready | row_busy
                         | (|block_end) | read_active | column_busy;
 
 endmodule

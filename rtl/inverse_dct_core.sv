@@ -1,10 +1,11 @@
 // One-dimensional inverse DCT-II of a line of eight or four values, LANES outputs a cycle.
 // The line is held, and each of the 8 / LANES phases forms LANES / 2 mirrored output pairs
 // m and 7 - m as the even sum plus and minus the odd sum. The even and odd trees are
-// registered in carry-save form, the next cycle combines and adds them, and the cycle after
-// that clips into the result register, so the latency is 8 / LANES + 3. A line of four is
-// placed on the even inputs with the odd inputs at zero, so its four results appear as
-// outputs 0 to 3.
+// registered in carry-save form. The next cycle combines them and registers the kept upper
+// bits, still in carry-save form, with the carry out of the bits the rounding drops, and the
+// cycle after that adds and clips into the result register, so the latency is 8 / LANES + 3.
+// A line of four is placed on the even inputs with the odd inputs at zero, so its four
+// results appear as outputs 0 to 3.
 
 module inverse_dct_core #(
   parameter int INPUT_WIDTH = 16,
@@ -121,6 +122,9 @@ module inverse_dct_core #(
   // pairs
   localparam int KEPT_WIDTH = SUM_WIDTH - SHIFT;
 
+  logic [LANES-1:0][KEPT_WIDTH-1:0] pair_sum;
+  logic [LANES-1:0][KEPT_WIDTH-1:0] pair_carry;
+  logic [LANES-1:0]                 pair_round;
   logic [LANES-1:0][KEPT_WIDTH-1:0] pair_result;
   logic                       sum_valid;
   logic [PHASE_BITS-1:0]      sum_phase;
@@ -172,8 +176,8 @@ module inverse_dct_core #(
     logic [SUM_WIDTH-1:0]                upper_carry;
     logic [SUM_WIDTH-1:0]                lower_sum;
     logic [SUM_WIDTH-1:0]                lower_carry;
-    logic [SUM_WIDTH-1:0]                upper;
-    logic [SUM_WIDTH-1:0]                lower;
+    logic [SHIFT:0]                      upper_low;
+    logic [SHIFT:0]                      lower_low;
     logic [1:0][ROWS-1:0][PHASES-1:0]    select;
     logic [ROWS*PHASES-1:0]    even_select;
     logic [ROWS*PHASES-1:0]    odd_select;
@@ -280,15 +284,32 @@ module inverse_dct_core #(
       .carry (lower_carry)
     );
 
-    assign upper = upper_sum + upper_carry;
-    assign lower = lower_sum + lower_carry;
+    // Only the carry out of the bits the rounding shift drops is added here. The kept bits
+    // stay in carry-save form and are added in the next cycle, since one full-width add
+    // after the trees does not fit a cycle.
+    assign upper_low = {1'b0, upper_sum[SHIFT-1:0]} + {1'b0, upper_carry[SHIFT-1:0]};
+    assign lower_low = {1'b0, lower_sum[SHIFT-1:0]} + {1'b0, lower_carry[SHIFT-1:0]};
 
-    // sum register, the rounding shift already applied
+    // sum register
     always_ff @(posedge gated_clk) begin
       if (sum_valid) begin
-        pair_result[2*q] <= KEPT_WIDTH'($signed(upper) >>> SHIFT);
-        pair_result[2*q+1] <= KEPT_WIDTH'($signed(lower) >>> SHIFT);
+        pair_sum[2*q] <= upper_sum[SUM_WIDTH-1:SHIFT];
+        pair_carry[2*q] <= upper_carry[SUM_WIDTH-1:SHIFT];
+        pair_round[2*q] <= upper_low[SHIFT];
+        pair_sum[2*q+1] <= lower_sum[SUM_WIDTH-1:SHIFT];
+        pair_carry[2*q+1] <= lower_carry[SUM_WIDTH-1:SHIFT];
+        pair_round[2*q+1] <= lower_low[SHIFT];
       end
+    end
+  end
+
+  // The round bit goes in below both words, so one adder takes it as its carry in. The kept
+  // bits wrap at KEPT_WIDTH just as the full sum shifted right would.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [KEPT_WIDTH:0] total;
+      total = {pair_sum[i], pair_round[i]} + {pair_carry[i], pair_round[i]};
+      pair_result[i] = total[KEPT_WIDTH:1];
     end
   end
 

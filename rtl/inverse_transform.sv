@@ -363,6 +363,7 @@ module inverse_transform
   logic [2:0]            read_line;
   logic                  read_wide;
   logic                  read_end;
+  logic                  read_step;
   logic                  row_fire;
   logic [7:0][15:0]      read_samples;
 
@@ -376,8 +377,7 @@ module inverse_transform
     .write_line      (column_result_line),
     .write_data      (column_result),
     .write_block_end (block_end[END_STAGES-1]),
-    .read_line       (read_line),
-    .read_block_end  (read_end),
+    .read_step       (read_step),
     .read_data       (read_samples)
   );
 
@@ -405,8 +405,16 @@ module inverse_transform
   assign read_line = 3'(read_count / LINE_CYCLES);
   assign read_wide = size_width(read_candidate.size) == 4'd8;
   assign read_end = read_active && read_count == COUNT_BITS'(BLOCK_CYCLES - 1);
+  assign read_step = read_active && int'(read_count) % LINE_CYCLES == LINE_CYCLES - 1;
   assign row_fire = read_active && int'(read_count) % LINE_CYCLES == 0
                     && (size_height(read_candidate.size) == 4'd8 || !read_line[2]);
+
+  // The buffer's read rings count whole blocks
+  always_ff @(posedge clk) begin
+    if (!rst && block_end[END_STAGES-1]) begin
+      assert (!read_active || read_end);
+    end
+  end
 
   // row register
   logic             row_loaded;

@@ -90,6 +90,7 @@ module job_intake
 
   // Slot state
   logic        held [SLOTS];
+  logic        live [SLOTS];
   logic        ended [SLOTS];
   logic        waiting [SLOTS];
   logic        references_done [SLOTS];
@@ -309,7 +310,9 @@ module job_intake
   logic                    issuing;
   logic [1:0]              issue_slot;
   logic [SPACING_BITS-1:0] spacing;
+  logic                    spacing_done;
   logic                    issue_ended;
+  logic                    issue_aborted;
   logic                    end_issuing;
   logic                    start;
   logic                    fire;
@@ -353,11 +356,14 @@ module job_intake
   endfunction
 
   // The abort from the cost unit arrives late in the cycle, so it meets the
-  // rest of the fire condition only at the last gate.
+  // rest of the fire condition only at the last gate. The spacing count is
+  // read through spacing_done, which is set a cycle ahead, so no compare of
+  // the count stands next to the abort.
   assign issue_ended = ended[issue_slot];
-  assign end_issuing = issue_ended || (end_valid && end_slot == issue_slot);
+  assign issue_aborted = end_valid && end_slot == issue_slot;
+  assign end_issuing = issue_ended || issue_aborted;
   assign start = !issuing && any_ready;
-  assign fire = issuing && spacing == '0 && !issue_ended && !(end_valid && end_slot == issue_slot);
+  assign fire = issuing && spacing_done && !issue_ended && !issue_aborted;
 
   assign issue_valid = fire;
   assign issue_candidate.slot = issue_slot;
@@ -373,6 +379,7 @@ module job_intake
     if (rst) begin
       issuing <= 1'b0;
       spacing <= '0;
+      spacing_done <= 1'b1;
       fired <= 1'b0;
       refresh <= 1'b0;
     end else begin
@@ -386,6 +393,7 @@ module job_intake
       end else if (spacing != '0) begin
         spacing <= spacing - 1'b1;
       end
+      spacing_done <= !fire && (spacing_done || spacing == SPACING_BITS'(1));
       fired <= fire;
       refresh <= start || fired;
     end
@@ -435,6 +443,7 @@ module job_intake
       answered = boundary_valid && boundary_slot == 2'(s);
       if (rst) begin
         held[s] <= 1'b0;
+        live[s] <= 1'b0;
         ended[s] <= 1'b0;
         waiting[s] <= 1'b0;
         references_done[s] <= 1'b0;
@@ -450,6 +459,11 @@ module job_intake
           ended[s] <= 1'b0;
         end else if (end_valid && end_slot == 2'(s)) begin
           ended[s] <= 1'b1;
+        end
+        if (new_job) begin
+          live[s] <= 1'b1;
+        end else if ((free_valid && free_slot == 2'(s)) || (end_valid && end_slot == 2'(s))) begin
+          live[s] <= 1'b0;
         end
         if (set_up) begin
           waiting[s] <= 1'b1;
@@ -540,9 +554,13 @@ module job_intake
   end
 
   // Slot table
+  // The cost unit gets live, a held slot that is not ended, from flops of its
+  // own. It matches aborts against it early in the cycle, and held drives too
+  // many loads to arrive in time. Every check there also drops ended slots, so
+  // the two read the same to it.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_held[s] = held[s];
+      slot_held[s] = live[s];
       slot_tag[8*s +: 8] = tag[s];
       slot_generation[mip_pkg::GENERATION_BITS*s +: mip_pkg::GENERATION_BITS] = generation[s];
       slot_ref_top[80*s +: 80] = ref_top[s];
@@ -564,6 +582,10 @@ module job_intake
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(issuing && current_last != (remaining == 32'd0)));
+      assert (spacing_done == (spacing == '0));
+      for (int s = 0; s < SLOTS; s++) begin
+        assert (live[s] == (held[s] && !ended[s]));
+      end
       assert (!(boundary_valid && references_pending[boundary_slot] == 5'd0));
       assert (!(accepted && references_pending[accepted_slot] == 5'd31));
     end

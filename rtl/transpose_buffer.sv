@@ -15,27 +15,19 @@ module transpose_buffer #(
   input  logic [7:0][WIDTH-1:0] write_data,
   input  logic                  write_block_end,
 
-  input  logic [2:0]            read_line,
-  input  logic                  read_block_end,
+  input  logic                  read_step,
   output logic [7:0][WIDTH-1:0] read_data
 );
 
   logic write_across;
-  logic read_across;
   logic [WIDTH-1:0] entry [8][8];
 
-  // direction flags
+  // write direction
   always_ff @(posedge clk) begin
     if (rst) begin
       write_across <= 1'b0;
-      read_across <= 1'b0;
-    end else begin
-      if (write_block_end) begin
-        write_across <= !write_across;
-      end
-      if (read_block_end) begin
-        read_across <= !read_across;
-      end
+    end else if (write_block_end) begin
+      write_across <= !write_across;
     end
   end
 
@@ -52,9 +44,34 @@ module transpose_buffer #(
     end
   end
 
+  // read selects
+  // Each output element keeps its own one-hot ring over the eight lines read along and then
+  // the eight read across, so no select net reaches more than one element's sixteen entries.
+  // The rings feed back on themselves, which keeps synthesis from merging them. A read step
+  // after line 7 moves on to line 0 of the next block in the other direction, so every
+  // block must be read in full.
+  logic [7:0][15:0] read_select;
+  logic [8*16-1:0]  read_select_bits;
+
+  for (genvar e = 0; e < 8; e++) begin : ring
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_select[e] <= 16'd1;
+      end else if (read_step) begin
+        read_select[e] <= {read_select[e][14:0], read_select[e][15]};
+      end
+    end
+  end
+
+  assign read_select_bits = read_select;
+
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      read_data[e] = read_across ? entry[read_line][e] : entry[e][read_line];
+      read_data[e] = '0;
+      for (int l = 0; l < 8; l++) begin
+        read_data[e] |= read_select_bits[16*e+l] ? entry[e][l] : '0;
+        read_data[e] |= read_select_bits[16*e+8+l] ? entry[l][e] : '0;
+      end
     end
   end
 
