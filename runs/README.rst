@@ -70,3 +70,12 @@ says otherwise. Slack before the clock tree is with ideal clocks.
      - 0
      - not run
      - 
+   * - 07 third timing pass, placement and stitching
+     - 76cf711
+     - stitching
+     - -309.2
+     - -74,448
+     - +17.5
+     - 
+     - 
+     - 27,374 (cells), 54.00% at floorplan
