@@ -8,7 +8,7 @@ in a row, passing the job stream from west to east.
 
 <img src="doc/images/placement.png" width="220" alt="Placed lane, coloured by unit">
 
-The picture is the placement of run 05 (runs/05_second_timing_pass.rst), coloured by unit, with the SRAMs on the
+The picture is the placement of run 07 (runs/07_third_timing_pass.rst), coloured by unit, with the SRAMs on the
 side edges.
 
 ## Status
@@ -18,35 +18,34 @@ The design is **not signed off**, and the lane is **not routed**. What is closed
 * the specification, interface, algorithm and unit documents, and the design review with its changes review;
 * the bit-exact reference model and its vectors;
 * the RTL, which passes all twelve testbench runs, the four-state reset check, sign-off's coverage and mutant
-  bars, and meets the rate (256 cycles for an 8x8 CU) and the latency (115 of 120 cycles);
+  bars, and meets the rate (256 cycles for an 8x8 CU) and the latency (116 of 120 cycles);
 * constraints for both modes, which sign-off's early check passes on the placed database;
 * the flow through synthesis, floorplan, scan, power grid, placement and stitching, with the floorplan check.
 
 What is open:
 
-* Size. The lane synthesizes to 161,544 cells against a planned 52,000 (runs/01, runs/05).
-* Timing. After two pipelining passes the placed WNS at SS is -234.7 ps (run 05), against a goal of about
-  -47 ps at placement and 0 after the clock tree.
+* Size. The lane synthesizes to 158,322 cells against a planned 52,000 (runs/01, runs/07).
+* Timing. After three pipelining passes the placed WNS at SS is -309.2 ps with -74 ns of TNS (run 07; the best
+  WNS so far was -234.7 ps in run 05), against a goal of about -47 ps at placement and 0 after the clock tree.
 * Clock tree, routing, GDS, ECO, views and the full sign-off run. The stages are written, and on the placement of
   run 03 they reached global route with no overflow (run 06). Detailed routing waits for timing.
 * The plan's clock trunk and balanced gate tree. The stock tree of run 06 missed insertion and skew.
 * Two review findings of the changes review (doc/design_review.rst, C2 and C5) and the store buffers' margin (C4).
 
-Figures come from commit 1d1c1d8 for the RTL and testbench and from run 05 (commit f3abd4b) for the layout, unless a row
-names another run.
+Figures come from commit 76cf711 (run 07) unless a row names another run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles | bench `workload` |
-| candidate latency | at most 120 cycles | 115 cycles | bench `latency` |
+| candidate latency | at most 120 cycles | 116 cycles | bench `latency` |
 | bench runs | all pass | 12 of 12 | sign-off bench check |
-| mutants | 85% and 70% caught | 90% (27 of 30) and 85% (17 of 20), six survivors listed | runs/05 |
+| mutants | 85% and 70% caught | 86.7% (26 of 30) and 85% (17 of 20), seven survivors listed | runs/05, runs/07 |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.5% branches at commit 1f23a6b | sign-off coverage check |
 | four-state reset simulation | no unknown control output | none unknown (str_out_valid, dec_valid, cfg_ack, scan_out) | scripts/checks/reset_x.sh |
-| cells | about 52,000 planned (the limits say 104,000) | 161,544 after synthesis | runs/05, signoff/pending |
-| core clock at SS, placed | 943 ps | WNS -234.7 ps, TNS -93.6 ns | runs/05 |
-| starting utilization | 54% | 53.99% | runs/05 |
-| outline | 1:1.6 | die 180.0 x 288.1 um (1:1.60) | runs/05 |
+| cells | about 52,000 planned (the limits say 104,000) | 158,322 after synthesis | runs/07, signoff/pending |
+| core clock at SS, placed | 943 ps | WNS -309.2 ps, TNS -74.4 ns (best WNS -234.7 ps in run 05) | runs/07 |
+| starting utilization | 54% | 54.00% | runs/07 |
+| outline | 1:1.6 | die 179.1 x 286.5 um (1:1.60) | runs/07 |
 | stream twin pins | every west pin on its east twin's track and layer | 113 of 113 on the floorplan | scripts/checks/twin_pins.tcl |
 | constraints (sign-off early check) | clean | lock, placement, exceptions, constrained and sdc pass | run 04 database |
 | clock insertion, skew | at most 350 ps, 80 ps | 201 to 515 ps, 314 ps skew (stock tree) | runs/06, run 03 placement |
