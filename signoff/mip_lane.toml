@@ -69,3 +69,11 @@ name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
+
+# Scan ports in func mode: scan_en is 0, so they only reach the flip-flops' SI pins and the chains' last QN.
+# The SDC gives the core chains the stream's budget on core_clk and chain 8 the control port's on cfg_clk.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
