@@ -54,3 +54,15 @@ request. It fans out through three levels of buffers to the upsampler's request 
 upsampler's first stage between requests, so one net reaches several hundred flip-flop enables (1.2 ns arrival).
 The fix is to let the first stage load every cycle on its gated clock, or to give the request valid a register
 copy per group of loads. It is not done in this session. The placement goal (about -47 ps) stays missed.
+
+Sign-off's early check on the stitched database first failed its sdc item in mode func, because the stitched
+scan ports had input and output delays that no port entry of the configuration covered:
+
+.. code-block:: text
+
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]] gives input_ns
+
+The configuration now gives the scan ports in mode func the stream's budget (they reach only SI pins and the
+chains' last QN while scan_en is 0). The early check then passed lock, placement, exceptions, constrained and
+sdc (21 of 21 items), and the flow's own constraint, placement and supply checks and the floorplan check passed
+on the same database.

@@ -47,7 +47,7 @@ Figures come from commit 76cf711 (run 07) unless a row names another run.
 | starting utilization | 54% | 54.00% | runs/07 |
 | outline | 1:1.6 | die 179.1 x 286.5 um (1:1.60) | runs/07 |
 | stream twin pins | every west pin on its east twin's track and layer | 113 of 113 on the floorplan | scripts/checks/twin_pins.tcl |
-| constraints (sign-off early check) | clean | lock, placement, exceptions, constrained and sdc pass | run 04 database |
+| constraints (sign-off early check) | clean | lock, placement, exceptions, constrained and sdc pass | runs/07, stitched database |
 | clock insertion, skew | at most 350 ps, 80 ps | 201 to 515 ps, 314 ps skew (stock tree) | runs/06, run 03 placement |
 | hold at FF | met | -32.9 ps after the tree | runs/06, run 03 placement |
 | SLVT share | at most 25% | 2.4% after repair | runs/06, run 03 placement |
