@@ -79,3 +79,12 @@ says otherwise. Slack before the clock tree is with ideal clocks.
      - 
      - 
      - 27,374 (cells), 54.00% at floorplan
+   * - 08 clock tree and repair (placement of run 05)
+     - f3abd4b
+     - clock tree
+     - -45.6
+     - -1,532
+     - +8.1
+     - 
+     - 
+     - 175,138 cells after repair
