@@ -27,9 +27,11 @@ What is open:
 * Size. The lane synthesizes to 158,322 cells against a planned 52,000 (runs/01, runs/07).
 * Timing. After three pipelining passes the placed WNS at SS is -309.2 ps with -74 ns of TNS (run 07; the best
   WNS so far was -234.7 ps in run 05), against a goal of about -47 ps at placement and 0 after the clock tree.
-* Clock tree, routing, GDS, ECO, views and the full sign-off run. The stages are written, and on the placement of
-  run 03 they reached global route with no overflow (run 06). Detailed routing waits for timing.
-* The plan's clock trunk and balanced gate tree. The stock tree of run 06 missed insertion and skew.
+  After the clock tree and repair, the placement of run 05 reached -45.6 ps (run 08).
+* Routing, GDS, ECO, views and the full sign-off run. The stages are written, and on the placement of run 03 they
+  reached global route with no overflow (run 06). Detailed routing waits for timing.
+* The plan's clock trunk and balanced gate tree. The stock trees of runs 06 and 08 missed insertion and skew.
+* Tie cells with over a thousand loads inside the quantizer's carry-save trees (runs/08).
 * Two review findings of the changes review (doc/design_review.rst, C2 and C5) and the store buffers' margin (C4).
 
 Figures come from commit 76cf711 (run 07) unless a row names another run.
@@ -48,9 +50,9 @@ Figures come from commit 76cf711 (run 07) unless a row names another run.
 | outline | 1:1.6 | die 179.1 x 286.5 um (1:1.60) | runs/07 |
 | stream twin pins | every west pin on its east twin's track and layer | 113 of 113 on the floorplan | scripts/checks/twin_pins.tcl |
 | constraints (sign-off early check) | clean | lock, placement, exceptions, constrained and sdc pass | runs/07, stitched database |
-| clock insertion, skew | at most 350 ps, 80 ps | 201 to 515 ps, 314 ps skew (stock tree) | runs/06, run 03 placement |
-| hold at FF | met | -32.9 ps after the tree | runs/06, run 03 placement |
-| SLVT share | at most 25% | 2.4% after repair | runs/06, run 03 placement |
+| clock insertion, skew | at most 350 ps, 80 ps | port registers 436.6 to 570.7 ps, spread 134.1 ps (stock tree) | runs/08, run 05 placement |
+| setup and hold after the tree | met | setup -45.6 ps at SS, hold +8.1 ps | runs/08, run 05 placement |
+| SLVT share | at most 25% | 0.8% after repair | runs/08, run 05 placement |
 | global route overflow | none | 0 | runs/06, run 03 placement |
 | static IR drop | 2% per rail | not measured | |
 | Liberty models against flat timing | within 10 ps | not built | |
