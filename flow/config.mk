@@ -22,7 +22,7 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
-# Units keep their hierarchy, but small helpers such as carry_save_tree are
+# Units keep their hierarchy, but small modules such as carry_save_tree are
 # flattened into their parent so that constant rows are optimized away.
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 
