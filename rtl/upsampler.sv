@@ -76,37 +76,40 @@ module upsampler
     end
   end
 
+  // Stage one loads on every edge of its gated clock, so that the request valid
+  // reaches only the clock gate's enable and select_valid, not every register's
+  // enable. On the edge after a request without a following one it loads values
+  // that no one reads: stage two loads only on select_valid, from the request's
+  // values, which stage one still holds until that edge.
   always_ff @(posedge gated_clk) begin
-    if (request_valid) begin
-      select_wide <= wide;
-      for (int q = 0; q < QUADS; q++) begin
-        logic [3:0] index;
-        logic [2:0] y;
-        logic       upper;
-        logic       vertical;
-        logic [1:0] row;
-        logic [1:0] row_above;
-        logic [2:0] left_row;
-        logic [2:0] above_left_row;
-        index = request_first_sample[5:2] + 4'(q);
-        y = wide ? index[3:1] : index[2:0];
-        upper = wide && index[0];
-        vertical = tall && !y[0];
-        row = tall ? y[2:1] : y[1:0];
-        row_above = vertical ? row - 2'd1 : row;
-        left_row = tall ? {row, 1'b1} : {1'b0, row};
-        above_left_row = tall ? {row_above, 1'b1} : {1'b0, row_above};
-        own_row[q] <= {block[row][3], block[row][2], block[row][1], block[row][0]};
-        own_left[q] <= request_ref_left[10*left_row +: 10];
-        if (vertical && row == 2'd0) begin
-          above_row[q] <= upper ? request_ref_top[79:40] : request_ref_top[39:0];
-        end else begin
-          above_row[q] <= {block[row_above][3], block[row_above][2], block[row_above][1], block[row_above][0]};
-        end
-        above_left[q] <= request_ref_left[10*above_left_row +: 10];
-        above_widen[q] <= wide && !(vertical && row == 2'd0);
-        select_upper[q] <= upper;
+    select_wide <= wide;
+    for (int q = 0; q < QUADS; q++) begin
+      logic [3:0] index;
+      logic [2:0] y;
+      logic       upper;
+      logic       vertical;
+      logic [1:0] row;
+      logic [1:0] row_above;
+      logic [2:0] left_row;
+      logic [2:0] above_left_row;
+      index = request_first_sample[5:2] + 4'(q);
+      y = wide ? index[3:1] : index[2:0];
+      upper = wide && index[0];
+      vertical = tall && !y[0];
+      row = tall ? y[2:1] : y[1:0];
+      row_above = vertical ? row - 2'd1 : row;
+      left_row = tall ? {row, 1'b1} : {1'b0, row};
+      above_left_row = tall ? {row_above, 1'b1} : {1'b0, row_above};
+      own_row[q] <= {block[row][3], block[row][2], block[row][1], block[row][0]};
+      own_left[q] <= request_ref_left[10*left_row +: 10];
+      if (vertical && row == 2'd0) begin
+        above_row[q] <= upper ? request_ref_top[79:40] : request_ref_top[39:0];
+      end else begin
+        above_row[q] <= {block[row_above][3], block[row_above][2], block[row_above][1], block[row_above][0]};
       end
+      above_left[q] <= request_ref_left[10*above_left_row +: 10];
+      above_widen[q] <= wide && !(vertical && row == 2'd0);
+      select_upper[q] <= upper;
     end
   end
 
@@ -141,21 +144,23 @@ module upsampler
     end
   end
 
-  // The stage-one registers change only on a request, so the output holds between requests
+  // Stage two loads only on the edge after a request, so the output holds between requests
   if (W >= 4) begin : whole_quads
     always_ff @(posedge gated_clk) begin
-      for (int q = 0; q < QUADS; q++) begin
-        prediction[40*q +: 40] <= quad[q];
+      if (select_valid) begin
+        for (int q = 0; q < QUADS; q++) begin
+          prediction[40*q +: 40] <= quad[q];
+        end
       end
     end
   end else begin : half_quad
     logic select_half;
 
     always_ff @(posedge gated_clk) begin
-      if (request_valid) begin
-        select_half <= request_first_sample[1];
+      select_half <= request_first_sample[1];
+      if (select_valid) begin
+        prediction <= select_half ? quad[0][39:20] : quad[0][19:0];
       end
-      prediction <= select_half ? quad[0][39:20] : quad[0][19:0];
     end
   end
 
