@@ -16,6 +16,13 @@ report_design_area
 # The scan chains are stitched here in a later stage, by location and from
 # the plan in build/scan/chain_plan.tsv, before the electrical repair.
 
+# tie cells
+# Synthesis keeps the carry-save trees as modules, so their constant inputs
+# reach them through ports and one tie cell can drive over a thousand pins.
+# Repair skips constant nets, so each load gets a tie cell of its own here.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
 # electrical repair and legalisation
 estimate_parasitics -placement
 repair_design
