@@ -4,7 +4,9 @@
 // one cycle in a register before it is queued, as the read does in the
 // intake, so at most one entry comes in a cycle. The head entry uses
 // the single-port SRAM: a write in one cycle, a read in one cycle for each
-// four-sample word it needs, top words first, then left words.
+// four-sample word it needs, top words first, then left words. A read whose
+// slot is released while it waits or runs is voided and leaves the head in
+// its next cycle with no SRAM access.
 
 module ctu_memory
   import mip_pkg::*;
@@ -26,6 +28,8 @@ module ctu_memory
   input  logic [11:0]  read_x,
   input  logic [6:0]   read_y,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [3:0]   slot_released,
 
   output logic         sram_chip_enable,
   output logic         sram_write_enable,
@@ -100,6 +104,10 @@ module ctu_memory
   assign full = count == 5'(DEPTH);
   assign empty = count == 5'd0;
   assign push = (ctu_write || read_valid) && !full;
+
+  // Under the SoC's rule for late aborts the queue holds at most 14 entries
+  // (three for each held job's read, one for a read cut short and one pushed
+  // before the head starts), so this never fires.
   assign status_neighbour_overflow = ctu_write && full;
 
   // Entry formation
@@ -134,6 +142,26 @@ module ctu_memory
     end
   end
 
+  // Voided reads
+  // A release pulse marks the queued reads of its slot. The released job's
+  // read is pushed before the pulse and a new job's read of the slot after it,
+  // so the entry pushed in the cycle of the pulse is left unmarked.
+  logic [DEPTH-1:0] voided;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      read_fields_t queued_read;
+      queued_read = read_fields_t'(entries[e].samples[14:0]);
+      if (rst) begin
+        voided[e] <= 1'b0;
+      end else if (push && write_pointer == 4'(e)) begin
+        voided[e] <= 1'b0;
+      end else if (entries[e].read && slot_released[queued_read.slot]) begin
+        voided[e] <= 1'b1;
+      end
+    end
+  end
+
   // Pointers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,6 +189,7 @@ module ctu_memory
   write_entry_t head;
   read_fields_t head_read;
   logic         read_active;
+  logic         head_voided;
   logic [1:0]   part_register;
   logic [1:0]   part;
   logic [1:0]   part_next;
@@ -176,6 +205,8 @@ module ctu_memory
   end
   assign head_read = read_fields_t'(head.samples[14:0]);
 
+  assign head_voided = |(voided & read_select);
+
   // Parts are top word 0, top word 1, left word 0 and left word 1
   always_comb begin
     if (read_active) begin
@@ -188,14 +219,14 @@ module ctu_memory
   assign part_last = part[1] && (part[0] || !head_read.tall);
   assign part_next = part == 2'd0 && head_read.wide ? 2'd1 : part + 2'd1 + {1'b0, part == 2'd0};
   assign word = (part[1] ? head_read.left_word : head_read.top_word) + {4'd0, part[0]};
-  assign pop = !empty && (!head.read || part_last);
+  assign pop = !empty && (!head.read || part_last || head_voided);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_active <= 1'b0;
       part_register <= 2'd0;
     end else if (!empty && head.read) begin
-      read_active <= !part_last;
+      read_active <= !part_last && !head_voided;
       part_register <= part_next;
     end
   end
@@ -204,6 +235,7 @@ module ctu_memory
   // The SRAM inputs are registered, so a read word comes back two cycles
   // after its head cycle and the capture fields follow one stage behind.
   logic       access_read;
+  logic       access_voided;
   logic       access_last;
   logic [1:0] access_part;
   logic [1:0] access_slot;
@@ -212,7 +244,7 @@ module ctu_memory
     if (rst)
       sram_chip_enable <= 1'b0;
     else
-      sram_chip_enable <= !empty;
+      sram_chip_enable <= !empty && !head_voided;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -222,7 +254,11 @@ module ctu_memory
   end
 
   // Read capture
+  // A voided read still gives a result with its slot number, and no samples
+  // are loaded. The intake counts it as an answer to its slot's read and never
+  // uses it, because the slot's job has ended or a newer read is outstanding.
   logic       capture_valid;
+  logic       capture_voided;
   logic       capture_last;
   logic [1:0] capture_part;
   logic [1:0] capture_slot;
@@ -241,11 +277,13 @@ module ctu_memory
 
   always_ff @(posedge gated_clk) begin
     if (!empty && head.read) begin
-      access_last <= part_last;
+      access_voided <= head_voided;
+      access_last <= part_last || head_voided;
       access_part <= part;
       access_slot <= head_read.slot;
     end
     if (access_read) begin
+      capture_voided <= access_voided;
       capture_last <= access_last;
       capture_part <= access_part;
       capture_slot <= access_slot;
@@ -253,24 +291,24 @@ module ctu_memory
   end
 
   always_ff @(posedge gated_clk) begin
-    if (capture_valid) begin
+    if (capture_valid && !capture_voided) begin
       case (capture_part)
         2'd0: ctu_result_top[39:0] <= sram_read_data[39:0];
         2'd1: ctu_result_top[79:40] <= sram_read_data[39:0];
         2'd2: ctu_result_left[39:0] <= sram_read_data[39:0];
         default: ctu_result_left[79:40] <= sram_read_data[39:0];
       endcase
-      if (capture_last) begin
-        ctu_result_slot <= capture_slot;
-      end
+    end
+    if (capture_valid && capture_last) begin
+      ctu_result_slot <= capture_slot;
     end
   end
 
   assign clock_enable = beat_ctu || ctu_write || read_valid || !empty || access_read || capture_valid;
 
   // A read that found the queue full would be lost and leave its job waiting
-  // until it is aborted. Only a stream that ends and replaces jobs within a few
-  // cycles among back-to-back CTU beats can get there.
+  // until it is aborted. Only a stream that breaks the SoC's rule for late
+  // aborts can get there.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(read_valid && full));

@@ -75,6 +75,8 @@ module job_intake
   input  logic          end_valid,
   input  logic [1:0]    end_slot,
 
+  output logic [3:0]    slot_released,
+
   output logic          status_slots_full,
   output logic          status_tag_in_use,
   output logic          status_empty_mask,
@@ -483,6 +485,17 @@ module job_intake
         end else if (answered && !set_up) begin
           references_pending[s] <= references_pending[s] - 5'd1;
         end
+      end
+    end
+  end
+
+  // Released slots, for the CTU queue
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        slot_released[s] <= 1'b0;
+      end else begin
+        slot_released[s] <= (end_valid && end_slot == 2'(s)) || (free_valid && free_slot == 2'(s));
       end
     end
   end

@@ -143,6 +143,7 @@ module mip_lane
   logic [1:0] present_slot;
   logic end_valid;
   logic [1:0] end_slot;
+  logic [3:0] slot_released;
   logic status_slots_full;
   logic status_tag_in_use;
   logic status_empty_mask;
@@ -206,6 +207,7 @@ module mip_lane
     .free_slot                      (present_slot),
     .end_valid                      (end_valid),
     .end_slot                       (end_slot),
+    .slot_released                  (slot_released),
     .status_slots_full              (status_slots_full),
     .status_tag_in_use              (status_tag_in_use),
     .status_empty_mask              (status_empty_mask),
@@ -310,6 +312,7 @@ module mip_lane
     .read_size                 (read_size),
     .read_x                    (read_x),
     .read_y                    (read_y),
+    .slot_released             (slot_released),
     .sram_chip_enable          (ctu_chip_enable),
     .sram_write_enable         (ctu_write_enable),
     .sram_address              (ctu_address),
