@@ -167,11 +167,13 @@ were reviewed in the same way, from the requirements and the specification docum
        read leaves three cycles of backlog, and after about nine jobs a CTU write finds the queue full and is
        dropped, so later jobs use a wrong neighbour sample. The claim that four slots never fill the queue is
        false.
-     - Proposed: mark the queued read of an ended job void and pop it without an SRAM cycle, which bounds the queue
-       at 12 entries. Not done. The overflow is flagged in STATUS.neighbour_overflow, and doc/interface.rst now
-       states the case.
-     - None yet. The bench never provokes the overflow.
-     - open
+     - The intake pulses a released slot to the CTU memory, which marks that slot's queued reads void. A void read
+       leaves the head in one cycle without an SRAM access and still answers its slot, so the intake's count of
+       outstanding reads stays exact. The bound of 12 entries did not hold: a job aborted after its read was
+       performed keeps the read's backlog, and four held jobs alone can reach 13. doc/interface.rst now gives the SoC
+       a rule for late aborts and derives a bound of 14 entries under it. STATUS.neighbour_overflow is kept.
+     - Abort-storm case in bench run ``abort`` (added separately).
+     - fixed, test pending
    * - C3
      - high
      - A 4x4 candidate that follows an 8x8 candidate with no gap writes the in-place transpose rows where the 8x8

@@ -214,11 +214,22 @@ available every ``refL[j]`` equals ``refT[0]``, and with only the left available
 
 The references of a job are read from the stores when its JOB beat is accepted. A job sees every LINE and CTU
 write that is on the stream before its JOB beat and none that follows it, whatever the spacing. The lane keeps
-the stores in stream order with an operation queue of 16 entries for the CTU store. A CTU write that finds the
-queue full is dropped and sets ``STATUS.neighbour_overflow``. Without aborts at most four reads wait, and the queue stays within 12 entries. A stream that
-aborts jobs as soon as they are accepted, frees their slots with credits and sends three CTU beats after every
-JOB beat can fill the queue after about nine jobs, so the SoC must not abort jobs at that rate while it writes the
-CTU store.
+the stores in stream order. The CTU store has an operation queue of 16 entries, and every CTU write and every
+reference read takes one entry. At the head of the queue a write takes one cycle and a read one cycle for each
+four-sample word it needs, so the read of an 8x8 CU with y not 0 takes four cycles.
+
+When a job is aborted while its read still waits or runs, the rest of the read is dropped without a store access
+and the read leaves the queue in one cycle. The dropped read still returns an answer for the slot, which has no effect. An abort in the
+cycle after the JOB beat drops the read before it starts, or after its first word when the read found the queue
+empty, so a stream that aborts every job at once leaves almost no backlog. A job aborted later may have had its
+read performed in full, and that backlog stays. The SoC must therefore keep one rule: a job that is aborted later
+than the cycle after its JOB beat must have, between its JOB beat and its abort, at least three stream cycles that
+carry no JOB or CTU beat. ORIG beats of any job count.
+
+Under this rule the queue never holds more than 14 entries. Each of the four held jobs can leave three cycles of
+backlog with its read, a read that started on an empty queue before its abort took effect adds one more, and one
+entry is pushed before the head can start. A CTU write that finds the queue full is dropped and sets
+``STATUS.neighbour_overflow``, so the bit is set only by a stream that breaks the rule.
 
 Jobs and candidates
 -------------------

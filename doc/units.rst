@@ -184,6 +184,9 @@ before the next job starts. One candidate is issued every 64 / W cycles at most.
    * - ``end_valid``, ``end_slot[1:0]``
      - in
      - the slot's job was aborted and issues no further candidate
+   * - ``slot_released[3:0]``
+     - out
+     - one-cycle pulse per slot, the cycle after an abort or a free of the slot, to the CTU memory
    * - ``status_slots_full``, ``status_tag_in_use``, ``status_empty_mask``, ``status_orig_unmatched``,
        ``status_orig_repeated``
      - out
@@ -207,6 +210,22 @@ ordered queue of 16 operations, so that a read sees exactly the writes before it
 cycle for each four-sample word it needs (top words only when y is not 0). The result
 (``ctu_result_*``) follows ``read_valid`` by three cycles or more. A write that finds the queue full is dropped and
 pulses ``status_neighbour_overflow``.
+
+A read whose job has ended costs the queue time for nothing, and a stream of jobs aborted at once would otherwise
+fill the queue with them. The intake therefore pulses ``slot_released`` for a slot in the cycle after the slot's
+job is aborted or its slot is freed, and every read of that slot then in the queue is marked void by a flag of its
+entry. A void read at the head leaves in one cycle with the SRAM chip enable low, and a read that has already
+started leaves instead of reading its next word. We mark only the entries already queued, which is safe because the released job's
+read is pushed at least one cycle before the pulse and a new job of the slot is pushed at least one cycle after
+it. A void read still sends ``ctu_result_valid`` with its slot and loads no samples. The intake's count of
+outstanding reads for the slot (see the line memory above) then stays exact, and the answer is never used, because
+the slot's job has ended or a newer read of the slot is outstanding.
+
+For example, job A in slot 0 is aborted with its read third in the queue. One cycle later its entry is marked. A
+is presented and job B takes slot 0 and pushes its read behind A's. A's read reaches the head, leaves in one cycle
+and answers slot 0 with a count of two outstanding, so the intake drops it and keeps B's answer.
+
+The queue bound of 14 entries under the SoC's abort rule is derived in doc/interface.rst.
 
 Boundary unit
 -------------
