@@ -26,6 +26,11 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 # electrical repair and legalisation
 estimate_parasitics -placement
 repair_design
+
+# setup repair with ideal clocks
+# Synthesis leaves weak drivers on wide fanouts (a scan flip-flop's QN, INVx1
+# and BUFx2 trees), which the electrical repair does not resize.
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
