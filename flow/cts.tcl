@@ -19,11 +19,18 @@ foreach inst [find_srams] {
     $iterm disconnect
 }
 
-# tree, stock builder with BUFx12 LVT throughout
-set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -balance_levels -distance_between_buffers 60 -dont_use_dummy_load \
-    -repair_clock_nets
+# tree
+# SLVT buffers and clusters of up to 30 sinks. On the stitched placement of
+# commit 45dcf3f this took the port registers from 421-517 ps to 355-408 ps
+# at SS, against 341-520 ps for all sinks with BUFx12 LVT and the default
+# clusters. The SLVT buffers are about 1% of the cells.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use $clock_buffers
+unset_dont_use BUFx24_ASAP7_75t_SL
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -balance_levels -distance_between_buffers 80 -dont_use_dummy_load -repair_clock_nets
+set_dont_use $dont_use_cells
 report_cts -out_file $reports/cts.txt
 
 # SRAM clock pins onto the register tree
@@ -57,7 +64,7 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$driver eq "" || $others || [[$driver getMaster] getName] ne $clock_buffer} continue
+    if {$driver eq "" || $others || [[$driver getMaster] getName] ni $clock_buffers} continue
     set box [$driver getBBox]
     lappend leaves [list $net [[tree_root $net] getName] \
         [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
