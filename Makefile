@@ -19,6 +19,8 @@ RUN_STAGE = mkdir -p $(BUILD)/$(1)/reports && /usr/bin/time -v -o $(BUILD)/$(1)/
 # Stages after placement run on 8 threads, and draw their pictures off screen.
 PD_STAGES := stitch cts route final eco views
 $(foreach stage,$(PD_STAGES),$(eval threads.$(stage) := 8))
+# Detailed routing is most of the run at this size.
+threads.route := 12
 export QT_QPA_PLATFORM := offscreen
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.

@@ -58,7 +58,10 @@ if {$worst < -0.05 * $period} {
 }
 
 # antennas
-# The technology LEF has no antenna rules, so this is expected to find nothing.
+# The technology LEF has no antenna rules and the kit no diode cell, so
+# repair only warns (GRT-0246) and the check finds nothing. Both run so that
+# a kit with rules is repaired and checked here.
+repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/antenna_global.txt
 
 # detailed route
