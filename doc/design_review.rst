@@ -170,8 +170,9 @@ were reviewed in the same way, from the requirements and the specification docum
      - Proposed: mark the queued read of an ended job void and pop it without an SRAM cycle, which bounds the queue
        at 12 entries. Not done. The overflow is flagged in STATUS.neighbour_overflow, and doc/interface.rst now
        states the case.
-     - None yet. The bench never provokes the overflow.
-     - open
+     - Bench run ``abort``, last case: 32 such jobs, then a 16-candidate job that reads the CTU words written
+       in the last rounds, with STATUS.neighbour_overflow read after the storm and after the job.
+     - open, the case fails on the current RTL
    * - C3
      - high
      - A 4x4 candidate that follows an 8x8 candidate with no gap writes the in-place transpose rows where the 8x8

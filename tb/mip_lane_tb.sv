@@ -788,6 +788,67 @@ module mip_lane_tb;
     wait_idle();
   endtask
 
+  // JOB beats aborted at once with three CTU beats behind each, then a job that reads the words written last
+  task automatic abort_storm(int rounds);
+    lane_job job;
+    lane_job model;
+    longint base;
+    logic [31:0] status;
+    int word[4];
+    int written;
+    auto_credit = 0;
+    wait_idle();
+    wait_stream();
+    step(6);
+    cfg_read(ADDR_STATUS, status);
+    if (status & NEIGHBOUR_OVERFLOW) scoreboard.fail("STATUS.neighbour_overflow set before the abort storm");
+
+    // The CTU writes walk over every word of both sides and then over words 0 to 15 again, so the final
+    // rounds rewrite the words that the job after the storm reads.
+    base = cycle + 4;
+    written = 0;
+    for (int n = 0; n < rounds; n++) begin
+      longint job_cycle;
+      job = scoreboard.make_job(160 + n, 3, 1);
+      job.y = 4 + 4 * $urandom_range(29);
+      job_cycle = base + 4 * n;
+      stream_at[job_cycle] = '{modelled: 1'b1, data: scoreboard.job_beat(job)};
+      abort_at[job_cycle + 1] = job.tag;
+      credit_at[job_cycle] = 1;
+      for (int beat = 1; beat <= 3; beat++) begin
+        for (int i = 0; i < 4; i++) word[i] = scoreboard.smooth_sample(512, 400);
+        stream_at[job_cycle + beat] = '{modelled: 1'b1, data: scoreboard.ctu_beat(written % 2, (written / 2) % 32, word)};
+        written++;
+      end
+    end
+    wait_stream();
+    step(8);
+    for (int n = 0; n < rounds; n++) begin
+      model = scoreboard.accepted(160 + n);
+      if (model == null || model.job_cycle < base) scoreboard.fail($sformatf("storm job %0d was not accepted", n));
+    end
+    cfg_read(ADDR_STATUS, status);
+    if (status & NEIGHBOUR_OVERFLOW)
+      scoreboard.fail($sformatf("STATUS.neighbour_overflow set by %0d aborted jobs with three CTU writes each", rounds));
+
+    // top words 12 and 13 and left words 12 and 13, last written in the final rounds
+    job = scoreboard.make_job(220, 3, 16);
+    job.mask = 32'hffff;
+    job.x = 128 * $urandom_range(29) + 48;
+    job.y = 48;
+    job.top_available = 1;
+    job.left_available = 1;
+    send_job(job);
+    give_credits(1);
+    step(4);
+    model = scoreboard.accepted(220);
+    if (model != null) wait_presented(model, 1000);
+    if (model == null || !model.presented) scoreboard.fail("the job after the abort storm gave no result within 1000 cycles");
+    cfg_read(ADDR_STATUS, status);
+    if (status & NEIGHBOUR_OVERFLOW) scoreboard.fail("STATUS.neighbour_overflow set after the abort storm");
+    $display("abort storm of %0d jobs done in cycle %0d", rounds, cycle);
+  endtask
+
   task automatic test_abort();
     longint life;
     longint last;
@@ -840,6 +901,8 @@ module mip_lane_tb;
     auto_credit = 1;
     abort_at[cycle + 3] = 77;
     step(6);
+
+    abort_storm(32);
     drain();
   endtask
 

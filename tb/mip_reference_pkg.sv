@@ -27,6 +27,7 @@ package mip_reference_pkg;
   localparam bit [31:0] ORIG_UNMATCHED = 32'h08;
   localparam bit [31:0] ORIG_REPEATED = 32'h10;
   localparam bit [31:0] CREDIT_OVERFLOW = 32'h20;
+  localparam bit [31:0] NEIGHBOUR_OVERFLOW = 32'h40;
 
   localparam int DCT4 [4][4] = '{
     '{64,  64,  64,  64},
