@@ -88,3 +88,12 @@ says otherwise. Slack before the clock tree is with ideal clocks.
      - 
      - 
      - 175,138 cells after repair
+   * - 09 abort storm and mutants
+     - a59fa16
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -17,8 +17,9 @@ The design is **not signed off**, and the lane is **not routed**. What is closed
 
 * the specification, interface, algorithm and unit documents, and the design review with its changes review;
 * the bit-exact reference model and its vectors;
-* the RTL, which passes all twelve testbench runs, the four-state reset check, sign-off's coverage and mutant
-  bars, and meets the rate (256 cycles for an 8x8 CU) and the latency (116 of 120 cycles);
+* the RTL, which passes eleven of the twelve testbench runs, the four-state reset check, sign-off's coverage bar
+  and, with the abort storm left out, its mutant bars, and meets the rate (256 cycles for an 8x8 CU) and the
+  latency (116 of 120 cycles);
 * constraints for both modes, which sign-off's early check passes on the placed database;
 * the flow through synthesis, floorplan, scan, power grid, placement and stitching, with the floorplan check.
 
@@ -33,6 +34,7 @@ What is open:
 * The plan's clock trunk and balanced gate tree. The stock trees of runs 06 and 08 missed insertion and skew.
 * Tie cells with over a thousand loads inside the quantizer's carry-save trees (runs/08).
 * Two review findings of the changes review (doc/design_review.rst, C2 and C5) and the store buffers' margin (C4).
+  Run `abort` ends with the abort storm of C2, which overflows the CTU queue and fails (runs/09).
 
 Figures come from commit 76cf711 (run 07) unless a row names another run.
 
@@ -40,8 +42,8 @@ Figures come from commit 76cf711 (run 07) unless a row names another run.
 | --- | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles | bench `workload` |
 | candidate latency | at most 120 cycles | 116 cycles | bench `latency` |
-| bench runs | all pass | 12 of 12 | sign-off bench check |
-| mutants | 85% and 70% caught | 86.7% (26 of 30) and 85% (17 of 20), seven survivors listed | runs/05, runs/07 |
+| bench runs | all pass | 11 of 12, `abort` fails on the C2 storm | sign-off bench check, runs/09 |
+| mutants | 85% and 70% caught | 86.7% (26 of 30) and 85% (17 of 20), seven survivors listed | runs/05, runs/07, runs/09 |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.5% branches at commit 1f23a6b | sign-off coverage check |
 | four-state reset simulation | no unknown control output | none unknown (str_out_valid, dec_valid, cfg_ack, scan_out) | scripts/checks/reset_x.sh |
 | cells | about 52,000 planned (the limits say 104,000) | 158,322 after synthesis | runs/07, signoff/pending |
