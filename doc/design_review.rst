@@ -172,8 +172,10 @@ were reviewed in the same way, from the requirements and the specification docum
        outstanding reads stays exact. The bound of 12 entries did not hold: a job aborted after its read was
        performed keeps the read's backlog, and four held jobs alone can reach 13. doc/interface.rst now gives the SoC
        a rule for late aborts and derives a bound of 14 entries under it. STATUS.neighbour_overflow is kept.
-     - Abort-storm case in bench run ``abort`` (added separately).
-     - fixed, test pending
+     - Bench run ``abort``, last case: 32 jobs aborted at once with three CTU beats each, then a 16-candidate job
+       that reads the CTU words written in the last rounds, with STATUS.neighbour_overflow read after the storm and
+       after the job.
+     - fixed
    * - C3
      - high
      - A 4x4 candidate that follows an 8x8 candidate with no gap writes the in-place transpose rows where the 8x8
