@@ -97,3 +97,12 @@ says otherwise. Slack before the clock tree is with ideal clocks.
      - 
      - 
      - 
+   * - 11 SLVT clock tree and repair (RTL of run 07)
+     - 45dcf3f
+     - clock tree
+     - -29.5 (SS), +71.9 (FF)
+     - -238
+     - +31.2 (SS), +5.5 (FF)
+     - 
+     - 
+     - 171,424 cells after repair
