@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/post_place.tcl
 read_db [stage_db pdn]
 load_timing func
 set_dont_use $dont_use_cells
@@ -30,8 +31,10 @@ repair_design
 # setup repair with ideal clocks
 # Synthesis leaves weak drivers on wide fanouts (a scan flip-flop's QN, INVx1
 # and BUFx2 trees), which the electrical repair does not resize.
+# Repair may resize a port buffer that the floorplan fixed at its pin, so
+# legalize frees those buffers and fixes them again.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 # buffers from the placer and from repair join the supply nets
