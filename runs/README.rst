@@ -97,6 +97,15 @@ says otherwise. Slack before the clock tree is with ideal clocks.
      - 
      - 
      - 
+   * - 10 upsampler enable, tie cells, setup repair at placement
+     - dd0b3d1
+     - placement
+     - -5.0
+     - -70.5
+     - +17.2
+     - 
+     - 
+     - 27,741 (cells), 54.00% at floorplan
    * - 11 SLVT clock tree and repair (RTL of run 07)
      - 45dcf3f
      - clock tree
