@@ -55,6 +55,9 @@ proc load_parasitics {spef} {
         return "SPEF [file tail $spef]"
     }
     source $::kit/setRC.tcl
+    # The kit's clock wire estimate is 51 ohm/um, but the flow plans and
+    # estimates the tree on M5 at about 19 ohm/um, so the check does too.
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     return "estimated from placement"
 }
