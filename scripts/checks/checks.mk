@@ -1,31 +1,45 @@
-# Project checks that sign-off does not make, run on the final database
+# Project checks that sign-off does not make, on the hand-off database
+# These targets build nothing, so a missing input fails its check. An empty
+# CHECK_SPEF has the clock check estimate parasitics from placement.
+
+CHECK_DB ?= $(BUILD)/eco/mip_lane.odb
+CHECK_NETLIST ?= $(BUILD)/views/mip_lane.v
+CHAIN_PLAN ?= $(BUILD)/scan/chain_plan.tsv
+CHECK_LIBERTY_DIR ?= $(BUILD)/checks/liberty
+
+# The ECO writes a SPEF of its own only when it has repaired something, so the
+# default is the views' extraction of the ECO database. The kit has one set
+# of extraction rules, so every corner reads this one file.
+CHECK_SPEF ?= $(BUILD)/views/mip_lane_typical.spef
+
 .PHONY: checks check-reset check-scan check-pins check-vt check-clock liberty check-models check-pair
 checks: check-reset check-scan check-pins check-vt check-clock check-models check-pair
 
 check-reset:
 	scripts/checks/reset_x.sh
 
-check-scan: final
-	python3 scripts/checks/scan_shift.py build/final/mip_lane.v
+check-scan:
+	python3 scripts/checks/scan_shift.py $(CHECK_NETLIST) --plan $(CHAIN_PLAN)
 
-check-pins: final
-	CHECK_DB=build/final/mip_lane.odb $(OPENROAD) scripts/checks/twin_pins.tcl
+check-pins:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/checks/twin_pins.tcl
 
-check-vt: final
-	CHECK_DB=build/final/mip_lane.odb $(OPENROAD) scripts/checks/vt_share.tcl
+check-vt:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/checks/vt_share.tcl
 
-check-clock: final
+check-clock:
 	status=0; for corner in SS TT FF; do \
-	  CHECK_DB=build/final/mip_lane.odb SPEF=build/final/mip_lane.spef CORNER=$$corner \
+	  CHECK_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) CORNER=$$corner \
 	  $(OPENROAD) scripts/checks/clock_tree.tcl || status=1; done; exit $$status
 
-liberty: final
-	mkdir -p build/views
-	for corner in SS TT FF; do CORNER=$$corner LIBERTY_OUT=build/views/mip_lane_$$corner.lib \
-	  $(OPENROAD) scripts/checks/write_liberty.tcl; done
+liberty:
+	mkdir -p $(CHECK_LIBERTY_DIR)
+	for corner in SS TT FF; do CHECK_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) CORNER=$$corner \
+	  LIBERTY_OUT=$(CHECK_LIBERTY_DIR)/mip_lane_$$corner.lib $(OPENROAD) scripts/checks/write_liberty.tcl; done
 
 check-models: liberty
-	python3 scripts/checks/model_vs_flat.py --liberty-dir build/views
+	python3 scripts/checks/model_vs_flat.py --db $(CHECK_DB) --spef $(CHECK_SPEF) --liberty-dir $(CHECK_LIBERTY_DIR)
 
 check-pair: liberty
-	python3 scripts/checks/pair_timing.py --model build/views/mip_lane_SS.lib
+	python3 scripts/checks/pair_timing.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
+	  --model $(CHECK_LIBERTY_DIR)/mip_lane_SS.lib

@@ -1,5 +1,5 @@
 # Stream twin pins and pin edges of a mip_lane database.
-# Usage: CHECK_DB=build/final/mip_lane.odb openroad -no_init -exit scripts/checks/twin_pins.tcl
+# Usage: CHECK_DB=build/eco/mip_lane.odb openroad -no_init -exit scripts/checks/twin_pins.tcl
 
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     puts "twin_pins: no database (set CHECK_DB)"

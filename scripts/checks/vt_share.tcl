@@ -1,5 +1,5 @@
 # SLVT share of the standard cells and utilization of a mip_lane database.
-# Usage: CHECK_DB=build/final/mip_lane.odb openroad -no_init -exit scripts/checks/vt_share.tcl
+# Usage: CHECK_DB=build/eco/mip_lane.odb openroad -no_init -exit scripts/checks/vt_share.tcl
 
 set slvt_limit 25.0
 

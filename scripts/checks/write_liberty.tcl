@@ -1,14 +1,14 @@
-# Liberty timing model of mip_lane at one corner, from the final database.
-# Usage: CORNER=SS [CHECK_DB=build/final/mip_lane.odb] [SPEF=build/final/mip_lane.spef] \
+# Liberty timing model of mip_lane at one corner, from the hand-off database.
+# Usage: CORNER=SS [CHECK_DB=build/eco/mip_lane.odb] [SPEF=build/views/mip_lane_typical.spef] \
 #        [LIBERTY_OUT=build/checks-dev/liberty/mip_lane_SS.lib] \
 #        openroad -no_init -exit scripts/checks/write_liberty.tcl
 
 source [file join [file dirname [info script]] corner.tcl]
 
 set corner [check_env CORNER write_liberty]
-set db_path build/final/mip_lane.odb
+set db_path build/eco/mip_lane.odb
 if {[info exists ::env(CHECK_DB)]} { set db_path $::env(CHECK_DB) }
-set spef build/final/mip_lane.spef
+set spef build/views/mip_lane_typical.spef
 if {[info exists ::env(SPEF)]} { set spef $::env(SPEF) }
 set out build/checks-dev/liberty/mip_lane_$corner.lib
 if {[info exists ::env(LIBERTY_OUT)]} { set out $::env(LIBERTY_OUT) }

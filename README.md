@@ -96,5 +96,11 @@ an hour on four cores.
 
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `route`, `final`, `eco` and
 `views` build the stages into build/, each redone when the content of its inputs changes. `make checks` runs the
-project's own checks on the final database, and `make signoff` builds everything to the ECO's GDS and the views,
-then runs the sign-off command and those checks. build/ should be a link to a cache folder outside the checkout.
+project's own checks on the hand-off database (build/eco/mip_lane.odb), the views' netlist and the views' SPEF,
+and builds nothing first. `make signoff` builds everything to the ECO's GDS and the views, then runs the sign-off
+command and those checks. build/ should be a link to a cache folder outside the checkout.
+
+A check can be run on another stage by naming its inputs (`CHECK_DB`, `CHECK_NETLIST`, `CHECK_SPEF`, `CHAIN_PLAN`),
+for example the clock check on the clock tree stage with parasitics estimated from placement:
+
+    make check-clock CHECK_DB=build/cts/mip_lane.odb CHECK_SPEF=
