@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CHAINS = 9
@@ -86,15 +87,18 @@ def cell_model(name, cell):
         lines.append(f"  {cell['pins'][pin]['direction']} {pin};")
 
     # The kit's clock gates are statetables: the enable is latched while
-    # CLK is low and gates the clock while it is high.
+    # CLK is low and gates the clock while it is high. The model leaves ENA
+    # out, because the functional enables are an OR of flops that random
+    # scan data almost always sets, and a gate whose SE misses scan_en would
+    # then still shift.
     if cell["statetable"]:
         if not name.startswith("ICG"):
             raise CheckError(f"{name}: statetable cell without a model")
         lines += [
             "  reg enable_latched;",
-            "  always @(CLK or ENA or SE)",
+            "  always @(CLK or SE)",
             "    if (!CLK)",
-            "      enable_latched <= ENA | SE;",
+            "      enable_latched <= SE;",
             "  assign GCLK = CLK & enable_latched;",
             "endmodule",
         ]
@@ -339,12 +343,51 @@ def testbench(top, ports, cycles):
     return "\n".join(lines)
 
 
+def compare_plan(path, members):
+    planned = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if "chain" not in header or "instance" not in header:
+            raise CheckError(f"{path} has no chain and instance columns")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header) or not fields[header.index("chain")].isdigit():
+                raise CheckError(f"{path} line {number} unparsed: {line.strip()}")
+            row = dict(zip(header, fields))
+            # The database escapes brackets in names that the netlist writes plainly.
+            planned.setdefault(int(row["chain"]), set()).add(row["instance"].replace("\\", ""))
+    if sorted(planned) != list(range(CHAINS)):
+        raise CheckError(f"{path} plans chains {sorted(planned)}, expected 0 to {CHAINS - 1}")
+    for index in range(CHAINS):
+        absent = sorted(planned[index] - members[index])
+        foreign = sorted(members[index] - planned[index])
+        if absent or foreign:
+            raise CheckError(f"chain {index} differs from {os.path.basename(path)}: {len(absent)} planned flops absent "
+                             f"({', '.join(absent[:2]) or 'none'}), {len(foreign)} unplanned "
+                             f"({', '.join(foreign[:2]) or 'none'})")
+    print(f"scan_shift: every chain holds exactly the flops of {os.path.basename(path)}")
+
+
+# Compilation and simulation share one time budget, and running out of it
+# fails the check.
+def run_tool(command, work, log_path, deadline, budget):
+    remaining = deadline - time.monotonic()
+    try:
+        if remaining <= 0:
+            raise subprocess.TimeoutExpired(command, budget)
+        with open(log_path, "w") as log:
+            return subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT, timeout=remaining).returncode
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{command[0]} ran past the budget of {budget} s, see {log_path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", nargs="?", default=os.path.join(ROOT, "build/final/mip_lane.v"))
+    parser.add_argument("netlist", nargs="?", default=os.path.join(ROOT, "build/views/mip_lane.v"))
     parser.add_argument("--top", default="mip_lane")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks-dev/scan_shift"))
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--plan", help="chain plan (chain_plan.tsv) that every chain must hold exactly")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for compilation and simulation together")
     arguments = parser.parse_args()
 
     try:
@@ -362,6 +405,8 @@ def run(arguments):
             raise CheckError(f"{tool} not found")
     if not os.path.isfile(arguments.netlist):
         raise CheckError(f"no netlist {arguments.netlist}")
+    if arguments.plan and not os.path.isfile(arguments.plan):
+        raise CheckError(f"no chain plan {arguments.plan}")
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise CheckError("FLOW_HOME is not set")
@@ -405,11 +450,24 @@ def run(arguments):
 
     # chains traced through the netlist
     chains = []
+    members = []
     for index in range(CHAINS):
         flops, inversions = trace_chain(index, find, loads, drivers, instances, cells)
         if not flops:
             raise CheckError(f"chain {index} holds no flop")
         chains.append((len(flops), inversions))
+        members.append(set(flops))
+
+    # A chain can be stitched past a flop and still shift cleanly, so every
+    # flop of the netlist must be found on a chain.
+    flops = {name for name, (master, _) in instances.items() if master in cells and cells[master]["ff"]}
+    stitched = set().union(*members)
+    missing = sorted(flops - stitched)
+    print(f"scan_shift: {len(stitched)} of {len(flops)} flops on a chain")
+    if missing:
+        raise CheckError(f"{len(missing)} flops on no chain, such as {', '.join(missing[:3])}")
+    if arguments.plan:
+        compare_plan(arguments.plan, members)
     used = {master for master, _ in instances.values()}
     with open(os.path.join(work, "cells.v"), "w") as handle:
         for master in sorted(used - macros):
@@ -420,20 +478,17 @@ def run(arguments):
         handle.write(testbench(arguments.top, ports, cycles) + "\n")
 
     # compile and run
+    deadline = time.monotonic() + arguments.timeout
     compile_log = os.path.join(work, "compile.log")
     command = ["iverilog", "-g2012", "-o", "shift.vvp", "-s", "scan_shift_tb", "scan_shift_tb.v", "cells.v",
                *sram_models, os.path.abspath(arguments.netlist)]
-    with open(compile_log, "w") as log:
-        if subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode:
-            raise CheckError(f"Icarus cannot compile the netlist, see {compile_log}")
-    try:
-        with open(os.path.join(work, "sim.log"), "w") as log:
-            status = subprocess.run(["vvp", "-n", "shift.vvp"], cwd=work, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout).returncode
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"simulation ran past {arguments.timeout} s")
+    if run_tool(command, work, compile_log, deadline, arguments.timeout):
+        raise CheckError(f"Icarus cannot compile the netlist, see {compile_log}")
+    started = time.monotonic()
+    status = run_tool(["vvp", "-n", "shift.vvp"], work, os.path.join(work, "sim.log"), deadline, arguments.timeout)
     if status:
         raise CheckError(f"simulation ended with status {status}, see {work}/sim.log")
+    print(f"scan_shift: simulation took {time.monotonic() - started:.0f} s")
 
     inputs, outputs = [], []
     with open(os.path.join(work, "shift.txt")) as handle:
