@@ -23,24 +23,29 @@ set parasitics [load_parasitics $spef]
 
 # sinks
 # Registers and SRAM clock pins are sinks. The unit clock gates are not,
-# because the tree runs on through them.
+# because the tree runs on through them. OpenSTA already lists the SRAMs
+# among the registers, so sinks are kept by name to count each pin once.
 set sinks {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
     if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend sinks $pin
+        dict set sinks [get_full_name $pin] $pin
     }
 }
 set sram_sinks 0
+set gate_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
         set pin [get_pins -quiet "[$inst getName]/clk"]
         if {[llength $pin] == 1} {
-            lappend sinks $pin
+            dict set sinks [get_full_name $pin] $pin
             incr sram_sinks
         }
+    } elseif {[string match ICG* [$master getName]]} {
+        lappend gate_pins {*}[get_pins -quiet "[$inst getName]/CLK"]
     }
 }
-if {[llength $sinks] == 0} {
+if {[dict size $sinks] == 0} {
     puts "clock_tree: no register is clocked by core_clk"
     puts "clock_tree: FAIL"
     exit 1
@@ -49,7 +54,7 @@ if {[llength $sinks] == 0} {
 # A clock port that drives a sink or a clock gate directly means that no
 # tree has been built yet.
 set on_port 0
-foreach pin [concat $sinks [get_pins -quiet -of_objects [get_cells -quiet ICG*] -filter "name == CLK"]] {
+foreach pin [concat [dict values $sinks] $gate_pins] {
     if {[llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]]} {
         incr on_port
     }
@@ -65,7 +70,7 @@ if {$on_port} {
 # the OCV derates of the constraints cancel out.
 set latencies {}
 set unreached {}
-foreach pin $sinks {
+foreach pin [dict values $sinks] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
@@ -89,7 +94,7 @@ foreach entry $latencies {
 set mean [expr {$total / [llength $latencies]}]
 set skew [expr {$latest - $earliest}]
 
-puts "clock_tree: $corner core_clk, [llength $sinks] sinks ($sram_sinks SRAM), parasitics $parasitics"
+puts "clock_tree: $corner core_clk, [dict size $sinks] sinks ($sram_sinks SRAM), parasitics $parasitics"
 puts [format "clock_tree: insertion max %.1f ps at %s, mean %.1f ps (limit %.0f ps)" $latest $latest_pin $mean $insertion_limit]
 puts [format "clock_tree: skew %.1f ps, earliest %.1f ps at %s (limit %.0f ps)" $skew $earliest $earliest_pin $skew_limit]
 if {$latest <= 0.0} {
