@@ -33,61 +33,135 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
 set_dont_use $dont_use_cells
 report_cts -out_file $reports/cts.txt
 
-# SRAM clock pins onto the register tree
-# A leaf qualifies when it reaches the SRAM's old clock net through clock
-# buffers alone, so never from behind a unit clock gate.
-proc tree_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# SRAM clock pins onto the tree
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# free-running net whose arrival at FF lands the SRAM about 30 ps ahead of
+# the earliest core_clk register that drives its inputs. Hung on the nearest
+# leaf of the free-running register tree instead, an SRAM was clocked up to
+# 90 ps after the gated registers that write it at FF, and hold repair put a
+# dozen buffers on each of its inputs (run 12). Arrivals are in ps, as
+# get_property gives them, and the estimate allows 0.25 ps/um of wire and
+# 12 ps for the buffer at FF.
+set ::clock_tree_built 1
+read_sdc constraints/mip_lane_func.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# root net, through clock buffers and, with gates 1, through clock gates
+proc tree_root {net gates} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return $net }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            if {!$gates} { return $net }
+            set input [$inst findITerm CLK]
         }
-        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} { return $net }
-        set input [$driver findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
         set net [$input getNet]
     }
     return $net
 }
 
-set leaves {}
-foreach net [$block getNets] {
-    set driver ""
-    set others 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } else {
-            set master [[$iterm getInst] getMaster]
-            if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential] || [string match ICG* [$master getName]]} {
-                incr others
+# registers within a few logic levels ahead of an instance's inputs
+proc launch_registers {inst} {
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+    set seen {}
+    set registers {}
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND}} continue
+            dict set seen $net 1
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            set master [$source getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                lappend registers $source
+                continue
+            }
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
             }
         }
+        set frontier $next
     }
-    if {$driver eq "" || $others || [[$driver getMaster] getName] ni $clock_buffers} continue
-    set box [$driver getBBox]
-    lappend leaves [list $net [[tree_root $net] getName] \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return $registers
 }
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set tree_buffers [concat $clock_buffers BUFx24_ASAP7_75t_SL]
+set candidates {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} continue
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_min_rise]
+    if {![string is double -strict $arrival]} continue
+    lappend candidates [list $net [[tree_root $net 0] getName] $arrival {*}[centre [[$driver getInst] getBBox]]]
+}
+
 dict for {name root} $sram_clock {
-    set iterm [[$block findInst $name] findITerm clk]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inst [$block findInst $name]
+    set launch inf
+    foreach register [launch_registers $inst] {
+        set clock_iterm [$register findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        if {[[tree_root [$clock_iterm getNet] 1] getName] ne $root} continue
+        set arrival [get_property [get_pins [$register getName]/CLK] arrival_min_rise]
+        if {[string is double -strict $arrival] && $arrival < $launch} { set launch $arrival }
+    }
+    if {$launch == inf} { error "no core_clk register drives $name" }
+    set target [expr {$launch - 30.0}]
+
+    lassign [centre [[$inst findITerm clk] getBBox]] x y
     set best ""
-    set best_distance inf
-    foreach leaf $leaves {
-        lassign $leaf net leaf_root leaf_x leaf_y
-        if {$leaf_root ne $root} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    set best_score inf
+    foreach candidate $candidates {
+        lassign $candidate net net_root arrival net_x net_y
+        if {$net_root ne $root} continue
+        set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        set estimate [expr {$arrival + 0.25 * $distance + 12.0}]
+        set score [expr {abs($estimate - $target)}]
+        if {$score < $best_score} {
+            set best $candidate
+            set best_score $score
         }
     }
-    if {$best eq ""} { error "no register leaf of $root for $name" }
-    $iterm connect $best
-    puts [format "%s/clk on %s, %.1f um from its driver" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+    if {$best eq ""} { error "no free-running clock net of $root for $name" }
+    lassign $best net net_root arrival net_x net_y
+    # The buffer stands 3 um from the pin, towards the core, and is legalized
+    # with the repair buffers.
+    set wrapper [sram_wrapper $inst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ${wrapper}_clock_buffer]
+    set branch [odb::dbNet_create $block ${wrapper}_clock]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    [$inst findITerm clk] connect $branch
+    set offset [expr {[$inst getOrient] eq "MY" ? 3 : -3}]
+    $buffer setLocation [expr {$x + [ord::microns_to_dbu $offset]}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/clk from %s through %s_clock_buffer, driver arrival %.1f ps at FF for a target of %.1f ps, %.1f um away" \
+        $name [$net getName] $wrapper $arrival $target \
+        [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]]
 }
 
 # constraints with the tree
