@@ -115,3 +115,21 @@ says otherwise. Slack before the clock tree is with ideal clocks.
      - 
      - 
      - 171,424 cells after repair
+   * - 12 global route of run 11, stopped at the setup gate
+     - 45dcf3f
+     - global route
+     - -216.7 (SS), +83.5 (FF)
+     - -2,987
+     - +23.4 (SS), -17.8 (FF)
+     - 0
+     - not run
+     - 
+   * - 13 the project's checks on runs 11 and its stitched database
+     - 45dcf3f
+     - checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
