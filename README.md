@@ -13,47 +13,50 @@ side edges.
 
 ## Status
 
-The design is **not signed off**, and the lane is **not routed**. What is closed:
+The design is **not signed off**. What is closed:
 
 * the specification, interface, algorithm and unit documents, and the design review with its changes review;
+  finding C2 (CTU queue overflow under an abort storm) is fixed and tested;
 * the bit-exact reference model and its vectors;
-* the RTL, which passes all twelve testbench runs, the four-state reset check, sign-off's coverage and mutant
-  bars, and meets the rate (256 cycles for an 8x8 CU) and the latency (116 of 120 cycles);
+* the RTL, which passes all twelve testbench runs and the four-state reset check, and meets the rate (256 cycles
+  for an 8x8 CU) and the latency (116 of 120 cycles);
 * constraints for both modes, which sign-off's early check passes on the placed database;
-* the flow through synthesis, floorplan, scan, power grid, placement and stitching, with the floorplan check.
+* the flow through synthesis, floorplan, scan, power grid, placement, stitching and the clock tree. Placed setup
+  at SS is -5.0 ps (run 10), within the goal of about 5% of the period;
+* the project's scan shift, twin-pin and SLVT checks, which pass on the stitched and clock-tree databases (run 13).
 
 What is open:
 
-* Size. The lane synthesizes to 158,322 cells against a planned 52,000 (runs/01, runs/07).
-* Timing. After three pipelining passes the placed WNS at SS is -309.2 ps with -74 ns of TNS (run 07; the best
-  WNS so far was -234.7 ps in run 05), against a goal of about -47 ps at placement and 0 after the clock tree.
-  After the clock tree and repair, the placement of run 05 reached -45.6 ps (run 08).
-* Routing, GDS, ECO, views and the full sign-off run. The stages are written, and on the placement of run 03 they
-  reached global route with no overflow (run 06). Detailed routing waits for timing.
-* The plan's clock trunk and balanced gate tree. The stock trees of runs 06 and 08 missed insertion and skew.
-* Tie cells with over a thousand loads inside the quantizer's carry-save trees (runs/08).
-* Two review findings of the changes review (doc/design_review.rst, C2 and C5) and the store buffers' margin (C4).
+* Size. The lane synthesizes to 158,993 cells against a planned 52,000 (runs/01, runs/10).
+* Routing, GDS, ECO, views and the full sign-off run on the current RTL (run 14 is under way at this commit).
+* Clock insertion and skew. The SLVT tree reaches the port registers at 337 to 401 ps at SS, within sign-off's
+  window around their mean, but all sinks span 175 to 409 ps, against the specification's 350 ps of insertion and
+  80 ps of skew (runs 11 and 13). The plan's trunk and balanced gate tree are not built.
+* Review findings C4 (store buffers without margin) and C5 (store reads against a refilling slot), and the SoC
+  rule for late aborts that C2's fix leaves (doc/interface.rst).
+* Seven mutants survive (runs/09). None of them is visible at the ports in the specification's terms.
 
-Figures come from commit 76cf711 (run 07) unless a row names another run.
+Figures come from commit dd0b3d1 (runs 10) unless a row names another run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles | bench `workload` |
 | candidate latency | at most 120 cycles | 116 cycles | bench `latency` |
 | bench runs | all pass | 12 of 12 | sign-off bench check |
-| mutants | 85% and 70% caught | 86.7% (26 of 30) and 85% (17 of 20), seven survivors listed | runs/05, runs/07 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20, seven survivors listed | runs/09 |
 | RTL coverage | 90% lines and branches | 99.5% lines, 99.5% branches at commit 1f23a6b | sign-off coverage check |
 | four-state reset simulation | no unknown control output | none unknown (str_out_valid, dec_valid, cfg_ack, scan_out) | scripts/checks/reset_x.sh |
-| cells | about 52,000 planned (the limits say 104,000) | 158,322 after synthesis | runs/07, signoff/pending |
-| core clock at SS, placed | 943 ps | WNS -309.2 ps, TNS -74.4 ns (best WNS -234.7 ps in run 05) | runs/07 |
-| starting utilization | 54% | 54.00% | runs/07 |
-| outline | 1:1.6 | die 179.1 x 286.5 um (1:1.60) | runs/07 |
-| stream twin pins | every west pin on its east twin's track and layer | 113 of 113 on the floorplan | scripts/checks/twin_pins.tcl |
-| constraints (sign-off early check) | clean | lock, placement, exceptions, constrained and sdc pass | runs/07, stitched database |
-| clock insertion, skew | at most 350 ps, 80 ps | port registers 436.6 to 570.7 ps, spread 134.1 ps (stock tree) | runs/08, run 05 placement |
-| setup and hold after the tree | met | setup -45.6 ps at SS, hold +8.1 ps | runs/08, run 05 placement |
-| SLVT share | at most 25% | 0.8% after repair | runs/08, run 05 placement |
-| global route overflow | none | 0 | runs/06, run 03 placement |
+| cells | about 52,000 planned (the limits say 104,000) | 158,993 after synthesis | runs/10, signoff/pending |
+| core clock at SS, placed | 943 ps | WNS -5.0 ps, TNS -70.5 ps | runs/10 |
+| setup and hold after the tree | met | setup -27.0 ps at SS, hold +5.0 ps at FF | run 14, clock-tree stage |
+| starting utilization | 54% | 54.00% | runs/10 |
+| outline | 1:1.6 | die 179.4 x 287.0 um (1:1.60) | runs/10 |
+| stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | runs/13 |
+| scan shift through every chain | passes | 9 chains, 18,704 flip-flops | runs/13 |
+| clock insertion, skew | at most 350 ps, 80 ps | 402.7 ps, 96.7 ps at SS (run 11 tree) | runs/13 |
+| core_clk port registers | within sign-off's window | 337.4 to 401.1 ps at SS | run 14, clock-tree stage |
+| SLVT share | at most 25% | 0.7% | run 14, clock-tree stage |
+| global route overflow | none | 0 (run 11 database) | runs/12 |
 | static IR drop | 2% per rail | not measured | |
 | Liberty models against flat timing | within 10 ps | not built | |
 | two abutted instances, models against flat | match | not built | |
