@@ -112,8 +112,8 @@ order unchanged, so only the two transposes and the final row drain add a whole 
 travels as the 4x4 reduced block (160 bits) and is interpolated again at reconstruction by a second upsampler,
 which costs an upsampler but saves a 64-sample delay line for every candidate in flight.
 
-The latency limit is 40 + 320 / W = 120 cycles for a one-candidate 8x8 job (doc/interface.rst gives the exact
-count). The plan splits it as follows.
+The latency limit is 40 + 320 / W = 120 cycles for a one-candidate 8x8 job (doc/interface.rst defines how it
+is counted). The plan splits it as follows.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ count). The plan splits it as follows.
      - 88
 
 The measured figure is the bench's ``candidate_latency``, 114 cycles after the pipelining pass for 943 ps
-(runs/04). The matrix took 15 cycles instead of 12 and the residual path 81 cycles from the reduced block to the
+(runs/04) and 116 cycles after the third timing pass (runs/07). The matrix took 15 cycles instead of 12 and the residual path 81 cycles from the reduced block to the
 last reconstructed group instead of the 56 that the table allows, because each DCT lane and the upsampler needed
 extra register stages at 943 ps. The next job's first candidate follows the previous
 job's last one with no gap while the slots hold enough work. With S slots, k candidates a job and T cycles from a
