@@ -60,7 +60,7 @@ cts: $(BUILD)/cts/mip_lane.odb
 route: $(BUILD)/route/mip_lane.odb
 final: $(BUILD)/final/mip_lane.gds
 eco: $(BUILD)/eco/mip_lane.gds
-views: $(BUILD)/views/mip_lane_fast.lib
+views: $(BUILD)/views/mip_lane_FF.lib
 
 # content hashes
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/mip_lane.v
@@ -135,7 +135,7 @@ $(BUILD)/eco/mip_lane.gds: $(BUILD)/eco/mip_lane.odb
 
 # hand-off views, one session for each corner
 VIEWS := common slow typical fast
-$(BUILD)/views/mip_lane_fast.lib: $(BUILD)/views/inputs.sha256
+$(BUILD)/views/mip_lane_FF.lib: $(BUILD)/views/inputs.sha256
 	mkdir -p $(BUILD)/views
 	for view in $(VIEWS); do \
 	    VIEW=$$view openroad -no_init -threads $(threads.views) -exit -log $(BUILD)/views/views_$$view.log \

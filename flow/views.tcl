@@ -16,13 +16,14 @@ if {$view eq "common"} {
     # drivers replace. Each corner has a session of its own, since with
     # several loaded every model takes the slow clock-to-output.
     set ::port_drivers 0
+    set code [dict get {slow SS typical TT fast FF} $view]
     load_corners func $view
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef build/views/mip_lane_$view.spef
-    read_spef build/views/mip_lane_$view.spef
+    write_spef build/views/mip_lane_$code.spef
+    read_spef build/views/mip_lane_$code.spef
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name mip_lane_$view build/views/mip_lane_$view.lib
+    write_timing_model -library_name mip_lane_$code build/views/mip_lane_$code.lib
     report_worst_slack -max
     report_worst_slack -min
 }

@@ -5,14 +5,14 @@
 CHECK_DB ?= $(BUILD)/eco/mip_lane.odb
 CHECK_NETLIST ?= $(BUILD)/views/mip_lane.v
 CHAIN_PLAN ?= $(BUILD)/scan/chain_plan.tsv
-CHECK_LIBERTY_DIR ?= $(BUILD)/checks/liberty
+CHECK_LIBERTY_DIR ?= $(BUILD)/views
 
 # The ECO writes a SPEF of its own only when it has repaired something, so the
 # default is the views' extraction of the ECO database. The kit has one set
 # of extraction rules, so every corner reads this one file.
-CHECK_SPEF ?= $(BUILD)/views/mip_lane_typical.spef
+CHECK_SPEF ?= $(BUILD)/views/mip_lane_TT.spef
 
-.PHONY: checks check-reset check-scan check-pins check-vt check-clock liberty check-models check-pair
+.PHONY: checks check-reset check-scan check-pins check-vt check-clock check-models check-pair
 checks: check-reset check-scan check-pins check-vt check-clock check-models check-pair
 
 check-reset:
@@ -32,14 +32,9 @@ check-clock:
 	  CHECK_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) CORNER=$$corner \
 	  $(OPENROAD) scripts/checks/clock_tree.tcl || status=1; done; exit $$status
 
-liberty:
-	mkdir -p $(CHECK_LIBERTY_DIR)
-	for corner in SS TT FF; do CHECK_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) CORNER=$$corner \
-	  LIBERTY_OUT=$(CHECK_LIBERTY_DIR)/mip_lane_$$corner.lib $(OPENROAD) scripts/checks/write_liberty.tcl; done
-
-check-models: liberty
+check-models:
 	python3 scripts/checks/model_vs_flat.py --db $(CHECK_DB) --spef $(CHECK_SPEF) --liberty-dir $(CHECK_LIBERTY_DIR)
 
-check-pair: liberty
+check-pair:
 	python3 scripts/checks/pair_timing.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
 	  --model $(CHECK_LIBERTY_DIR)/mip_lane_SS.lib

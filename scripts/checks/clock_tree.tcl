@@ -1,5 +1,5 @@
 # Insertion delay and skew of core_clk at one corner.
-# Usage: CHECK_DB=build/eco/mip_lane.odb CORNER=SS [SPEF=build/views/mip_lane_typical.spef] \
+# Usage: CHECK_DB=build/eco/mip_lane.odb CORNER=SS [SPEF=build/views/mip_lane_TT.spef] \
 #        openroad -no_init -exit scripts/checks/clock_tree.tcl
 
 source [file join [file dirname [info script]] corner.tcl]

@@ -108,8 +108,8 @@ def session(role, corner, environment, work, log_name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", default="build/eco/mip_lane.odb")
-    parser.add_argument("--spef", default="build/views/mip_lane_typical.spef")
-    parser.add_argument("--liberty-dir", default="build/checks-dev/liberty")
+    parser.add_argument("--spef", default="build/views/mip_lane_TT.spef")
+    parser.add_argument("--liberty-dir", default="build/views")
     parser.add_argument("--corners", default="SS,TT,FF")
     parser.add_argument("--work", default="build/checks-dev/model_vs_flat")
     arguments = parser.parse_args()

@@ -206,8 +206,8 @@ def session(role, environment, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/views/mip_lane.v")
-    parser.add_argument("--spef", default="build/views/mip_lane_typical.spef")
-    parser.add_argument("--model", default="build/checks-dev/liberty/mip_lane_SS.lib")
+    parser.add_argument("--spef", default="build/views/mip_lane_TT.spef")
+    parser.add_argument("--model", default="build/views/mip_lane_SS.lib")
     parser.add_argument("--work", default="build/checks-dev/pair_timing")
     arguments = parser.parse_args()
     os.chdir(ROOT)
