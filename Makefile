@@ -160,7 +160,7 @@ signoff: eco views
 
 # Landing check: function sign-off, the flow through global placement, early sign-off and the floorplan check
 SIGNOFF_CONFIG := signoff/mip_lane.toml
-CI_STEPS := model lock-bench mutants ci-flow early
+CI_STEPS := model lock-bench coverage mutants ci-flow early
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
 ci:
@@ -186,6 +186,12 @@ ci-step-lock-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-bench -j $(NUM_CORES) | tee $(BUILD)/ci/lock-bench.verdict
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci/lock-bench.verdict
 	! grep -q '^FAIL' $(BUILD)/ci/lock-bench.verdict
+
+# RTL coverage runs in CI from the RTL freeze on.
+ci-step-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/ci-coverage -j $(NUM_CORES) | tee $(BUILD)/ci/coverage.verdict
+	! grep -q '^FAIL' $(BUILD)/ci/coverage.verdict
+	grep -q '^PASS  coverage' $(BUILD)/ci/coverage.verdict
 
 ci-step-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/ci-mutants -j $(NUM_CORES) | tee $(BUILD)/ci/mutants.verdict

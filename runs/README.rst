@@ -4,6 +4,21 @@ Runs
 Each run that decided something has a record beside this table. Figures are at SS in mode func unless a column
 says otherwise. Slack before the clock tree is with ideal clocks.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2856d71, the last change to rtl/ (the CTU queue fix of review finding C2), on the
+evidence of run 10's placement and run 14's clock tree and global route. On that RTL sign-off's coverage check
+gives 99.6% of lines and 99.6% of branches, and its mutant check 26 of 30 and 17 of 20 (runs/09 lists the seven
+survivors). From here on the coverage check runs in CI, and a change to rtl/ needs a reason from a report, a
+review finding or a failing test.
+
+The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
+counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
+
+Run table
+---------
+
 .. list-table::
    :header-rows: 1
 
