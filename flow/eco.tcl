@@ -31,6 +31,15 @@ if {!$misses} {
     }
 
     # repair on the extracted parasitics
+    # Port buffers fixed at their pins are released for repair (ODB-0359
+    # otherwise), and only those that repair resized stay free for the
+    # legalizer.
+    set port_buffers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "FIRM"} continue
+        $inst setPlacementStatus PLACED
+        lappend port_buffers [$inst getName]
+    }
     remove_fillers
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
@@ -68,6 +77,10 @@ if {!$misses} {
     }
     foreach inst $released {
         $inst setPlacementStatus FIRM
+    }
+    foreach name $port_buffers {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus FIRM }
     }
 
     # wires of every net on a new, resized or moved cell

@@ -38,6 +38,15 @@ if {$worst < -0.10 * $period} {
 }
 
 # repair on global route parasitics
+# Repair may move or resize a port buffer that the floorplan fixed at its
+# pin (ODB-0359 on a FIRM instance), so the port buffers are released for
+# repair and legalization and fixed again after.
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "FIRM"} continue
+    $inst setPlacementStatus PLACED
+    lappend port_buffers [$inst getName]
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 # The worst 5% of the failing endpoints, as after the clock tree.
@@ -45,6 +54,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 5
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 legalize
+foreach name $port_buffers {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus FIRM }
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 read_sdc constraints/mip_lane_func.sdc
 estimate_parasitics -global_routing
