@@ -1,0 +1,52 @@
+Run 14: clock tree, global and detailed route of the frozen RTL
+================================================================
+
+Input: the placement of run 10 (RTL of 2856d71), stitched, then the clock-tree stage of commit 08661b8 and the
+routing stage of commit 692d772. Stitching and the tree on 8 threads, routing on 12.
+
+Clock tree
+----------
+
+Each SRAM now has its own clock buffer (runs/12). The stage picked feeds 87 to 205 um away, whose arrival put the
+SRAMs about 30 ps ahead of their launching registers at FF:
+
+.. code-block:: text
+
+   u_cand/u_macro/clk from delaynet_18_core_clk through u_cand_clock_buffer, driver arrival 123.7 ps at FF for a target of 175.2 ps, 169.4 um away
+   u_line0/u_macro/clk from delaynet_3_core_clk through u_line0_clock_buffer, driver arrival 135.9 ps at FF for a target of 171.6 ps, 86.6 um away
+   pre_repair slow: WNS -148.4 ps, TNS -18366.6 ps, hold WNS -71.3 ps
+   pre_repair fast: WNS 62.8 ps, TNS 0.0 ps, hold WNS -57.3 ps
+   [INFO RSZ-0032] Inserted 5823 hold buffers.
+   cts slow: WNS -27.0 ps, TNS -130.8 ps, hold WNS 24.7 ps
+   cts fast: WNS 84.7 ps, TNS 0.0 ps, hold WNS 5.0 ps
+   port registers on core_clk at SS: 151, insertion 337.4 to 401.1 ps, spread 63.7 ps
+
+Hold repair needed 5,823 buffers against 9,033 in run 11, and its worst miss before repair fell from -133.5 to
+-57.3 ps at FF. Most of the remaining hold buffers sit on shift paths between the chains' neighbours, which are
+repaired with scan_en free.
+
+Global route
+------------
+
+The first try stopped in the repair at global route, because repair tried to move a port buffer that the
+floorplan had fixed at its pin:
+
+.. code-block:: text
+
+   [ERROR ODB-0359] Attempt to change the origin of FIRM instance output280
+
+The routing and ECO stages now release the port buffers for repair and fix them again after legalization. The
+second try:
+
+.. code-block:: text
+
+   Total          5995564       1896129           31.63%             0 /  0 /  0
+   global slow: WNS -57.2 ps, TNS -1601.4 ps, hold WNS 7.5 ps
+   global fast: WNS 89.2 ps, TNS 0.0 ps, hold WNS -15.4 ps
+   global_repaired slow: WNS -20.1 ps, TNS -169.3 ps, hold WNS 29.7 ps
+   global_repaired fast: WNS 86.7 ps, TNS 0.0 ps, hold WNS 2.3 ps
+   SLVT 1381 of 167613 cells (0.8%)
+
+Without the SRAM hold chains of run 12, global routing needed 21 extra iterations instead of about 60 and ended
+with no overflow, and setup at global route was -57.2 ps instead of -216.7 ps. The worst path after repair is the
+output scan_out[5] in mode func, whose chain ends far from its pin.
