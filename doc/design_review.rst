@@ -87,7 +87,9 @@ and the test or run that covers it. The last column says where the coverage stan
        insertion-delay sum shown in the specification.
      - Clock tree run with arrivals at every gate and port register at SS, TT and FF, sign-off's clock checks and
        the project's insertion and skew script.
-     - open: the plan's tree is not built, and the stock tree on an early placement missed both limits (runs/06)
+     - open: the plan's trunk is not built. The stock builder with SLVT buffers puts the core_clk port registers
+       within 64 ps of each other at SS, inside sign-off's window around their mean, but all sinks span 175 to
+       409 ps against 350 ps of insertion and 80 ps of skew (runs/11, runs/13, runs/14)
    * - R10
      - high
      - cfg_rdata is held in core flip-flops but budgeted on cfg_clk, so every core edge near a cfg_clk edge fails
