@@ -17,10 +17,12 @@ RUN_STAGE = mkdir -p $(BUILD)/$(1)/reports && /usr/bin/time -v -o $(BUILD)/$(1)/
 	|| { tail -n 20 $(BUILD)/$(1)/$(1).out; exit 1; }
 
 # Stages after placement run on 8 threads, and draw their pictures off screen.
-PD_STAGES := stitch cts route final eco views
+PD_STAGES := stitch cts groute route final eco views
 $(foreach stage,$(PD_STAGES),$(eval threads.$(stage) := 8))
-# Detailed routing is most of the run at this size.
-threads.route := 12
+# Global routing and its repair take 12 threads. Detailed routing is most of
+# the run, and at 12 threads it reached 49 GB and was killed, so it takes 8.
+threads.groute := 12
+threads.route := 8
 export QT_QPA_PLATFORM := offscreen
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
@@ -43,12 +45,13 @@ stage_inputs.pdn = $(BUILD)/scan/mip_lane.odb flow/pdn.tcl flow/common.tcl
 stage_inputs.place = $(BUILD)/pdn/mip_lane.odb flow/place.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
 stage_inputs.stitch = $(BUILD)/place/mip_lane.odb $(BUILD)/scan/chain_plan.tsv flow/stitch.tcl flow/common.tcl $(sdc_files)
 stage_inputs.cts = $(BUILD)/stitch/mip_lane.odb flow/cts.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
-stage_inputs.route = $(BUILD)/cts/mip_lane.odb flow/route.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
+stage_inputs.groute = $(BUILD)/cts/mip_lane.odb flow/groute.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
+stage_inputs.route = $(BUILD)/groute/mip_lane.odb flow/route.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
 stage_inputs.final = $(BUILD)/route/mip_lane.odb flow/final.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
 stage_inputs.eco = $(BUILD)/final/mip_lane.odb $(BUILD)/final/mip_lane.spef flow/eco.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
 stage_inputs.views = $(BUILD)/eco/mip_lane.odb flow/views.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
 
-.PHONY: all synth floorplan scan pdn place stitch cts route final eco views ci-flow check-floorplan signoff clean FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute route final eco views ci-flow check-floorplan signoff clean FORCE
 all: place
 synth: $(BUILD)/synth/mip_lane.v
 floorplan: $(BUILD)/floorplan/mip_lane.odb
@@ -57,6 +60,7 @@ pdn: $(BUILD)/pdn/mip_lane.odb
 place: $(BUILD)/place/mip_lane.odb
 stitch: $(BUILD)/stitch/mip_lane.odb
 cts: $(BUILD)/cts/mip_lane.odb
+groute: $(BUILD)/groute/mip_lane.odb
 route: $(BUILD)/route/mip_lane.odb
 final: $(BUILD)/final/mip_lane.gds
 eco: $(BUILD)/eco/mip_lane.gds
@@ -69,7 +73,8 @@ $(BUILD)/pdn/inputs.sha256: $(BUILD)/scan/mip_lane.odb
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/mip_lane.odb
 $(BUILD)/stitch/inputs.sha256: $(BUILD)/place/mip_lane.odb
 $(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/mip_lane.odb
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/mip_lane.odb
+$(BUILD)/groute/inputs.sha256: $(BUILD)/cts/mip_lane.odb
+$(BUILD)/route/inputs.sha256: $(BUILD)/groute/mip_lane.odb
 $(BUILD)/final/inputs.sha256: $(BUILD)/route/mip_lane.odb
 $(BUILD)/eco/inputs.sha256: $(BUILD)/final/mip_lane.odb
 $(BUILD)/views/inputs.sha256: $(BUILD)/eco/mip_lane.odb
@@ -100,6 +105,9 @@ $(BUILD)/stitch/mip_lane.odb: $(BUILD)/stitch/inputs.sha256
 
 $(BUILD)/cts/mip_lane.odb: $(BUILD)/cts/inputs.sha256
 	$(call RUN_STAGE,cts)
+
+$(BUILD)/groute/mip_lane.odb: $(BUILD)/groute/inputs.sha256
+	$(call RUN_STAGE,groute)
 
 $(BUILD)/route/mip_lane.odb: $(BUILD)/route/inputs.sha256
 	$(call RUN_STAGE,route)

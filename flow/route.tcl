@@ -1,74 +1,13 @@
 source flow/common.tcl
 source flow/post_place.tcl
 source flow/pictures.tcl
-read_db [stage_db cts]
+read_db [stage_db groute]
 set ::clock_tree_built 1
 set corners {slow fast}
 load_corners func $corners
-set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
 set block [ord::get_db_block]
 set reports build/route/reports
-
-# layers
-# Signals stay on M2 to M6, and M1 carries only the cells' own pins. The
-# clock starts at M4, as its wire estimate assumes M5.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
-
-# global route
-pin_access
-if {[catch {global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose} message]} {
-    write_db build/route/global_failed.odb
-    save_pictures $reports/global_failed 1
-    error "global route: $message"
-}
-write_db build/route/global.odb
-save_pictures $reports/global 1
-
-# Detailed routing takes hours at this size, so it starts only from a
-# global route that is close to closing (5% of the core period). Repair on
-# global route parasitics is slow and moves little, so it is only tried
-# within 10%.
-estimate_parasitics -global_routing
-report_corners $reports global $corners
-set period [get_property [get_clocks core_clk] period]
-set worst [sta::worst_slack -max]
-if {$worst < -0.10 * $period} {
-    error [format "route: setup WNS %.1f ps at global route, detailed routing not started" $worst]
-}
-
-# repair on global route parasitics
-# Repair may move or resize a port buffer that the floorplan fixed at its
-# pin (ODB-0359 on a FIRM instance), so the port buffers are released for
-# repair and legalization and fixed again after.
-set port_buffers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "FIRM"} continue
-    $inst setPlacementStatus PLACED
-    lappend port_buffers [$inst getName]
-}
-unset_case_analysis [get_ports scan_en]
-repair_design
-# The worst 5% of the failing endpoints, as after the clock tree.
-repair_timing -setup -setup_margin 0 -repair_tns 5
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-legalize
-foreach name $port_buffers {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus FIRM }
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-read_sdc constraints/mip_lane_func.sdc
-estimate_parasitics -global_routing
-report_corners $reports global_repaired $corners
-puts [slvt_share]
-write_db build/route/global_repaired.odb
-
-set worst [sta::worst_slack -max]
-if {$worst < -0.05 * $period} {
-    error [format "route: setup WNS %.1f ps after global route, detailed routing not started" $worst]
-}
 
 # antennas
 # The technology LEF has no antenna rules and the kit no diode cell, so
