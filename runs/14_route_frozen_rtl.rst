@@ -50,3 +50,20 @@ second try:
 Without the SRAM hold chains of run 12, global routing needed 21 extra iterations instead of about 60 and ended
 with no overflow, and setup at global route was -57.2 ps instead of -216.7 ps. The worst path after repair is the
 output scan_out[5] in mode func, whose chain ends far from its pin.
+
+Detailed route
+--------------
+
+Detailed routing on 12 threads was killed by the kernel's OOM killer in its first iteration, 25 minutes in, with
+17,775 violations left at 70% of the design:
+
+.. code-block:: text
+
+   Completing 70% with 17775 violations.
+   elapsed time = 00:23:41, memory = 42808.42 (MB).
+   Out of memory: Killed process 11645 (openroad.bin) total-vm:51633096kB, anon-rss:49001512kB
+
+The machine has 47 GB. Routing is now two stages: global routing with its repair and gate on 12 threads, and
+detailed routing on 8. The database that the killed run had written after its repair at global route came from
+exactly the commands of the new global-route stage, so it stands as that stage's output, and detailed routing
+restarted from it.
