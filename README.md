@@ -13,50 +13,64 @@ side edges.
 
 ## Status
 
-The design is **not signed off**. What is closed:
+The design is **not signed off**, and the lane is **not yet routed**: detailed routing of the frozen RTL is the
+run in progress (runs/14). The RTL is **frozen** at commit 2856d71 (runs/README.rst gives the outline and the
+rules from freeze on).
+
+What is closed:
 
 * the specification, interface, algorithm and unit documents, and the design review with its changes review;
   finding C2 (CTU queue overflow under an abort storm) is fixed and tested;
 * the bit-exact reference model and its vectors;
 * the RTL, which passes all twelve testbench runs and the four-state reset check, and meets the rate (256 cycles
-  for an 8x8 CU) and the latency (116 of 120 cycles);
+  for an 8x8 CU) and the latency (116 of 120 cycles), with sign-off's coverage and mutant bars;
 * constraints for both modes, which sign-off's early check passes on the placed database;
-* the flow through synthesis, floorplan, scan, power grid, placement, stitching and the clock tree. Placed setup
-  at SS is -5.0 ps (run 10), within the goal of about 5% of the period;
-* the project's scan shift, twin-pin and SLVT checks, which pass on the stitched and clock-tree databases (run 13).
+* the flow through synthesis, floorplan, scan, power grid, placement, stitching, the clock tree and global
+  routing. Placed setup at SS is -5.0 ps (run 10), within the goal of about 5% of the period, and global routing
+  ends with no overflow and -20.1 ps of setup at SS after repair (run 14);
+* the project's scan shift, twin-pin and SLVT checks, which pass on the stitched and clock-tree databases and were
+  each seen to fail on a bad input (run 13).
 
 What is open:
 
-* Size. The lane synthesizes to 158,993 cells against a planned 52,000 (runs/01, runs/10).
-* Routing, GDS, ECO, views and the full sign-off run on the current RTL (run 14 is under way at this commit).
-* Clock insertion and skew. The SLVT tree reaches the port registers at 337 to 401 ps at SS, within sign-off's
-  window around their mean, but all sinks span 175 to 409 ps, against the specification's 350 ps of insertion and
-  80 ps of skew (runs 11 and 13). The plan's trunk and balanced gate tree are not built.
+* Detailed routing, the GDS, the ECO, the views and the full sign-off run. Detailed routing on 12 threads ran out
+  of the machine's 47 GB and was killed (runs/14); it now runs on 8. The Liberty model and pair checks have not
+  run, since they need the views.
+* Clock insertion and skew. The SLVT tree reaches the core_clk port registers at 337 to 401 ps at SS, inside
+  sign-off's window around their mean, but all sinks span 175 to 409 ps against the specification's 350 ps of
+  insertion and 80 ps of skew (runs 11, 13 and 14). The plan's trunk and balanced gate tree are not built.
+* Size. The lane synthesizes to 158,993 cells (147,093 without buffers and ties) against a planned 52,000.
+  Sign-off's size check passes under the limits file's 104,000 planned cells, which signoff/pending lists as a
+  misstatement of the 52,000 estimate.
 * Review findings C4 (store buffers without margin) and C5 (store reads against a refilling slot), and the SoC
   rule for late aborts that C2's fix leaves (doc/interface.rst).
 * Seven mutants survive (runs/09). None of them is visible at the ports in the specification's terms.
+* The output scan_out[5] in mode func is the worst setup path after repair (-18.7 ps at global route), because
+  core chain 5 ends far from its pin.
 
-Figures come from commit dd0b3d1 (runs 10) unless a row names another run.
+Figures come from commit dd0b3d1 (run 10) for placement and from the routing stages of commit 692d772 (run 14)
+unless a row names another run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles | bench `workload` |
 | candidate latency | at most 120 cycles | 116 cycles | bench `latency` |
 | bench runs | all pass | 12 of 12 | sign-off bench check |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20, seven survivors listed | runs/09 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.5% branches at commit 1f23a6b | sign-off coverage check |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20, seven survivors listed | runs/09, runs/README.rst |
+| RTL coverage | 90% lines and branches | 99.6% lines, 99.6% branches | runs/README.rst (freeze) |
 | four-state reset simulation | no unknown control output | none unknown (str_out_valid, dec_valid, cfg_ack, scan_out) | scripts/checks/reset_x.sh |
-| cells | about 52,000 planned (the limits say 104,000) | 158,993 after synthesis | runs/10, signoff/pending |
+| cells | about 52,000 planned (the limits say 104,000) | 158,993 after synthesis, 147,093 without buffers and ties | runs/10, signoff/pending |
 | core clock at SS, placed | 943 ps | WNS -5.0 ps, TNS -70.5 ps | runs/10 |
-| setup and hold after the tree | met | setup -27.0 ps at SS, hold +5.0 ps at FF | run 14, clock-tree stage |
+| setup and hold after the tree | met | setup -27.0 ps at SS, hold +5.0 ps at FF | runs/14 |
+| setup and hold at global route | met | setup -20.1 ps at SS, hold +2.3 ps at FF, after repair | runs/14 |
+| global route overflow | none | 0 | runs/14 |
 | starting utilization | 54% | 54.00% | runs/10 |
-| outline | 1:1.6 | die 179.4 x 287.0 um (1:1.60) | runs/10 |
+| outline | 1:1.6 | die 179.388 x 287.010 um (51,486 um2, 1:1.60) | runs/10 |
 | stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | runs/13 |
 | scan shift through every chain | passes | 9 chains, 18,704 flip-flops | runs/13 |
-| clock insertion, skew | at most 350 ps, 80 ps | 402.7 ps, 96.7 ps at SS (run 11 tree) | runs/13 |
-| core_clk port registers | within sign-off's window | 337.4 to 401.1 ps at SS | run 14, clock-tree stage |
-| SLVT share | at most 25% | 0.7% | run 14, clock-tree stage |
-| global route overflow | none | 0 (run 11 database) | runs/12 |
+| clock insertion, skew | at most 350 ps, 80 ps | 402.7 ps, 96.7 ps at SS (run 11's tree) | runs/13 |
+| core_clk port registers | within sign-off's window | 337.4 to 401.1 ps at SS | runs/14 |
+| SLVT share | at most 25% | 0.8% after repair at global route | runs/14 |
 | static IR drop | 2% per rail | not measured | |
 | Liberty models against flat timing | within 10 ps | not built | |
 | two abutted instances, models against flat | match | not built | |
@@ -92,13 +106,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-check, sign-off's lock, design and bench checks, the mutant check, the flow through
-placement and scan stitching with its constraint, placement and supply checks and the floorplan check, and
-sign-off's early check on the stitched database, then prints a count of passed and failed steps. It takes about
-an hour on four cores.
+It runs the model's self-check, sign-off's lock, design and bench checks, the coverage check (from the RTL
+freeze on), the mutant check, the flow through placement and scan stitching with its constraint, placement and
+supply checks and the floorplan check, and sign-off's early check on the stitched database, then prints a count
+of passed and failed steps. It takes about an hour on four cores, most of it in synthesis, scan insertion and the
+mutant check (about 13 minutes).
 
-Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `route`, `final`, `eco` and
-`views` build the stages into build/, each redone when the content of its inputs changes. `make checks` runs the
+Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `route`, `final`,
+`eco` and `views` build the stages into build/, each redone when the content of its inputs changes. `make checks` runs the
 project's own checks on the hand-off database (build/eco/mip_lane.odb), the views' netlist and the views' SPEF,
 and builds nothing first. `make signoff` builds everything to the ECO's GDS and the views, then runs the sign-off
 command and those checks. build/ should be a link to a cache folder outside the checkout.
