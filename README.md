@@ -8,8 +8,8 @@ in a row, passing the job stream from west to east.
 
 <img src="doc/images/placement.png" width="220" alt="Placed lane, coloured by unit">
 
-The picture is the placement of run 07 (runs/07_third_timing_pass.rst), coloured by unit, with the SRAMs on the
-side edges.
+The picture is the placement of the frozen RTL after the clock tree and global routing (runs/14), coloured by
+unit, with the SRAMs on the side edges. It is written by scripts/layout_picture.tcl.
 
 ## Status
 
