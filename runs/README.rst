@@ -148,3 +148,12 @@ Run table
      - 
      - 
      - 
+   * - 14 frozen RTL: clock tree, global route, detailed route
+     - 2856d71
+     - global route (detailed route killed at 49 GB, restarted)
+     - -20.1 (SS), +86.7 (FF)
+     - -169
+     - +29.7 (SS), +2.3 (FF)
+     - 0
+     - 
+     - 167,613 cells
