@@ -268,7 +268,7 @@ Upsampler
 (size and transposition), ``request_block[159:0]``, ``request_ref_top[79:0]``, ``request_ref_left[79:0]`` and
 ``request_first_sample[5:0]``, the raster index of the group's first sample. Its output ``prediction[W*10-1:0]``
 holds the predicted samples ``first_sample`` to ``first_sample + W - 1`` from the second edge after the request
-until the edge after the next request. Its ``clock_enable`` is ``request_valid`` or the selection stage's valid.
+until the second edge after the next request. Its ``clock_enable`` is ``request_valid`` or the selection stage's valid.
 The selection stage loads on every edge of the gated clock, so ``request_valid`` reaches only the clock gate and
 one register. The means stage loads only when the selection stage holds a request, which keeps the output between
 requests.
