@@ -41,7 +41,7 @@ proc first_stage {inst} {
 # so that a shift path crosses between gated subtrees only a few times per
 # chain. Within a group the order is nearest neighbour, from the scan input
 # pin onwards.
-proc order_by_location {flops start} {
+proc order_by_location {flops start end} {
     set groups {}
     foreach inst $flops {
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[centre $inst]]
@@ -79,14 +79,28 @@ proc order_by_location {flops start} {
             set points [lreplace $points $best_index $best_index]
         }
     }
-    set last [expr {[llength $ordered] - 1}]
-    for {set index $last} {$index >= 0 && [first_stage [lindex $ordered $index]]} {incr index -1} {}
-    if {$index < 0} { error "chain holds only synchronizer first stages" }
-    if {$index != $last} {
-        set tail [lindex $ordered $index]
-        set ordered [linsert [lreplace $ordered $index $index] end $tail]
+    # The flip-flop nearest the scan output pin, never a synchronizer's first
+    # stage, ends the chain. Left where the walk ends, the last flip-flop of
+    # core chain 5 was far from its pin and scan_out[5] missed its func-mode
+    # budget (runs/14).
+    lassign $end x y
+    set tail_index -1
+    set best_distance inf
+    set index 0
+    foreach inst $ordered {
+        if {![first_stage $inst]} {
+            lassign [centre $inst] inst_x inst_y
+            set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set tail_index $index
+            }
+        }
+        incr index
     }
-    return $ordered
+    if {$tail_index < 0} { error "chain holds only synchronizer first stages" }
+    set tail [lindex $ordered $tail_index]
+    return [linsert [lreplace $ordered $tail_index $tail_index] end $tail]
 }
 
 # port buffer near a pin, legalized later
@@ -108,7 +122,7 @@ set ties {}
 dict for {chain flops} $members {
     set in_bterm [$block findBTerm "scan_in\[$chain\]"]
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-    set flops [order_by_location $flops [pin_centre $in_bterm]]
+    set flops [order_by_location $flops [pin_centre $in_bterm] [pin_centre $out_bterm]]
 
     # scan_in[i] has no load in the RTL, so its buffer is added here
     set in_net [$in_bterm getNet]
