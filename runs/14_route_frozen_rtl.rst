@@ -67,3 +67,8 @@ The machine has 47 GB. Routing is now two stages: global routing with its repair
 detailed routing on 8. The database that the killed run had written after its repair at global route came from
 exactly the commands of the new global-route stage, so it stands as that stage's output, and detailed routing
 restarted from it.
+
+On 8 threads the memory grew just as fast, to 39 GB at half of the first iteration, so the size of the design
+and not the thread count sets it. A 40 GB swap file was added to the machine (outside the repository) before the
+run could reach the limit again. Detailed routing of this design needs more memory than the 47 GB that the
+machine has.
