@@ -33,9 +33,10 @@ What is closed:
 
 What is open:
 
-* Detailed routing, the GDS, the ECO, the views and the full sign-off run. Detailed routing on 12 threads ran out
-  of the machine's 47 GB and was killed (runs/14); it now runs on 8. The Liberty model and pair checks have not
-  run, since they need the views.
+* Detailed routing, the GDS, the ECO, the views and the full sign-off run. Detailed routing ran out of the
+  machine's 47 GB and was killed (runs/14). Its memory grows with the design, not the thread count, so it now
+  runs on 8 threads with a swap file on the machine. The Liberty model and pair checks have not run, since they
+  need the views.
 * Clock insertion and skew. The SLVT tree reaches the core_clk port registers at 337 to 401 ps at SS, inside
   sign-off's window around their mean, but all sinks span 175 to 409 ps against the specification's 350 ps of
   insertion and 80 ps of skew (runs 11, 13 and 14). The plan's trunk and balanced gate tree are not built.
@@ -46,7 +47,8 @@ What is open:
   rule for late aborts that C2's fix leaves (doc/interface.rst).
 * Seven mutants survive (runs/09). None of them is visible at the ports in the specification's terms.
 * The output scan_out[5] in mode func is the worst setup path after repair (-18.7 ps at global route), because
-  core chain 5 ends far from its pin.
+  core chain 5 ends far from its pin. Stitching now ends every chain on the flip-flop nearest its scan output
+  (commit after run 14), which is not in run 14's database.
 
 Figures come from commit dd0b3d1 (run 10) for placement and from the routing stages of commit 692d772 (run 14)
 unless a row names another run.
@@ -58,6 +60,7 @@ unless a row names another run.
 | bench runs | all pass | 12 of 12 | sign-off bench check |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20, seven survivors listed | runs/09, runs/README.rst |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.6% branches | runs/README.rst (freeze) |
+| bench on the synthesized netlist | all runs pass | 12 of 12 from three random starts and all ones | sign-off gatesim check, files.synth of run 14 |
 | four-state reset simulation | no unknown control output | none unknown (str_out_valid, dec_valid, cfg_ack, scan_out) | scripts/checks/reset_x.sh |
 | cells | about 52,000 planned (the limits say 104,000) | 158,993 after synthesis, 147,093 without buffers and ties | runs/10, signoff/pending |
 | core clock at SS, placed | 943 ps | WNS -5.0 ps, TNS -70.5 ps | runs/10 |
