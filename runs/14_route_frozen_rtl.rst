@@ -72,3 +72,20 @@ On 8 threads the memory grew just as fast, to 39 GB at half of the first iterati
 and not the thread count sets it. A 40 GB swap file was added to the machine (outside the repository) before the
 run could reach the limit again. Detailed routing of this design needs more memory than the 47 GB that the
 machine has.
+
+Sign-off checks on the frozen RTL and its netlist
+--------------------------------------------------
+
+These ran beside the routing, from the same build:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 150 s
+   PASS  mutants      2 of 2 items passed, 802 s
+   PASS  size         2 of 2 items passed, 68 s      1.4709e+05 cells (at most 1.56e+05), buffers and ties aside
+   PASS  exceptions, constrained, sdc, placement     early run on the stitched database
+   gatesim: synth/test=workload ... synth/test=vectors pass from seed1, seed2, seed3, ones (12 runs, 352 s)
+   gatesim: final/build error files.odb: there is no file build/eco/mip_lane.odb
+
+Coverage is 99.6% of lines and 99.6% of branches, and the mutant check catches 26 of 30 and 17 of 20 (86.7% and
+85%). The gate-level half of gatesim waits for the routed netlist.
