@@ -89,3 +89,15 @@ These ran beside the routing, from the same build:
 
 Coverage is 99.6% of lines and 99.6% of branches, and the mutant check catches 26 of 30 and 17 of 20 (86.7% and
 85%). The gate-level half of gatesim waits for the routed netlist.
+
+The restarted run finished its first iteration after 61 minutes with 43,715 violations and 48 GB of memory, and
+began to use the swap file in the second:
+
+.. code-block:: text
+
+   Completing 100% with 31589 violations.
+   [INFO DRT-0199]   Number of violations = 43715.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+Detailed routing had not finished when this record was written, so the run has no DRC count, GDS, ECO, views
+or sign-off run yet.
