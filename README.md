@@ -13,8 +13,9 @@ unit, with the SRAMs on the side edges. It is written by scripts/layout_picture.
 
 ## Status
 
-The design is **not signed off**, and the lane is **not yet routed**: detailed routing of the frozen RTL is the
-run in progress (runs/14). The RTL is **frozen** at commit 2856d71 (runs/README.rst gives the outline and the
+The design is **not signed off**, and the lane is **not yet routed**: detailed routing of the frozen RTL was
+started and had not finished when this commit landed. Its first iteration left 43,715 violations and took 48 GB
+(runs/14). The RTL is **frozen** at commit 2856d71 (runs/README.rst gives the outline and the
 rules from freeze on).
 
 What is closed:
@@ -34,9 +35,10 @@ What is closed:
 What is open:
 
 * Detailed routing, the GDS, the ECO, the views and the full sign-off run. Detailed routing ran out of the
-  machine's 47 GB and was killed (runs/14). Its memory grows with the design, not the thread count, so it now
-  runs on 8 threads with a swap file on the machine. The Liberty model and pair checks have not run, since they
-  need the views.
+  machine's 47 GB and was killed (runs/14). Its memory grows with the design, not the thread count, so it was
+  restarted on 8 threads with a swap file on the machine. The 43,715 violations of its first iteration point to
+  a routability problem that the DRC report of the next pass must locate. The Liberty model and pair checks have
+  not run, since they need the views.
 * Clock insertion and skew. The SLVT tree reaches the core_clk port registers at 337 to 401 ps at SS, inside
   sign-off's window around their mean, but all sinks span 175 to 409 ps against the specification's 350 ps of
   insertion and 80 ps of skew (runs 11, 13 and 14). The plan's trunk and balanced gate tree are not built.
