@@ -20,9 +20,12 @@ RUN_STAGE = mkdir -p $(BUILD)/$(1)/reports && /usr/bin/time -v -o $(BUILD)/$(1)/
 PD_STAGES := stitch cts groute route final eco views
 $(foreach stage,$(PD_STAGES),$(eval threads.$(stage) := 8))
 # Global routing and its repair take 12 threads. Detailed routing is most of
-# the run, and at 12 threads it reached 49 GB and was killed, so it takes 8.
+# the run and needs about 48 GB whatever the thread count (runs/14), more than
+# the 47 GB of the machine it ran on without a swap file; it takes 12 threads,
+# as does the ECO stage, which routes again.
 threads.groute := 12
-threads.route := 8
+threads.route := 12
+threads.eco := 12
 export QT_QPA_PLATFORM := offscreen
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.

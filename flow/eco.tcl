@@ -102,7 +102,9 @@ if {!$misses} {
     puts "eco: [dict size $touched] nets rerouted"
 
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    # One iteration routes the changed nets; the routing stage's iterations
+    # are bounded for the same reason (flow/route.tcl).
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 1 -verbose 1
     puts "eco: [drt::detailed_route_num_drvs] violations after detailed route"
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
     check_placement -verbose
