@@ -1,8 +1,8 @@
 // Control port of the lane.
 // The cfg_clk side captures the port, forwards one request at a time to the core through a four-phase link and
 // returns the core's read data on cfg_ack. The core side samples the held access once the request arrives,
-// performs it (waiting for an idle lane where the access needs one) and holds its read data and acknowledge until
-// the request falls. A configuration reset cancels an access that the core hasn't performed yet.
+// performs it, or refuses it when it needs an idle lane and a job is held, and holds its read data and acknowledge
+// until the request falls. A configuration reset cancels an access that the core hasn't performed yet.
 
 module control_port (
   // cfg_clk side
@@ -69,7 +69,9 @@ module control_port (
   // link to the core
   logic link_request;
   logic link_ack;
+  logic link_stale;
   logic request_seen;
+  logic request_stale;
   logic core_ack;
   logic [31:0] read_data;
 
@@ -85,15 +87,23 @@ module control_port (
     .data_out (link_ack)
   );
 
+  sync_cell u_stale_sync (
+    .clk      (cfg_clk),
+    .data_in  (request_stale),
+    .data_out (link_stale)
+  );
+
   // A new request is forwarded only while the core's acknowledge reads low, so that an acknowledge left over
   // from before a configuration reset can't answer it.
+  // A forwarded request is withdrawn while the core reads it as stale after a reset. It goes up again only
+  // while cfg_ack is low, so an access that was acknowledged is never repeated.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst)
       link_request <= 1'b0;
     else if (link_request)
-      link_request <= ~link_ack;
+      link_request <= ~link_ack & ~link_stale;
     else
-      link_request <= request_captured & ~cfg_ack & ~link_ack;
+      link_request <= request_captured & ~cfg_ack & ~link_ack & ~link_stale;
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -123,17 +133,17 @@ module control_port (
   logic access_write;
   logic [11:0] access_address;
   logic [31:0] access_data;
-  logic request_stale;
   logic start;
 
   assign access_reset = rst | cfg_reset_core;
   assign start = request_seen & ~core_ack & ~decode & ~pending & ~request_stale;
 
-  // After a configuration reset the synchronized request can still show the cancelled access for a few cycles.
-  // We take no request until it has been seen low, so that the cancelled access is never sampled again.
+  // A request that is high at the end of a core or configuration reset may be one that was cancelled or
+  // already performed, and its held access may have changed since. We take no request until it has been seen
+  // low, and the cfg_clk side withdraws its request while request_stale reads high.
   always_ff @(posedge clk) begin
-    if (cfg_reset_core)
-      request_stale <= 1'b1;
+    if (access_reset)
+      request_stale <= request_seen;
     else if (!request_seen)
       request_stale <= 1'b0;
   end
@@ -183,17 +193,21 @@ module control_port (
     end
   end
 
-  // perform
+  // perform or refuse
   logic ready;
+  logic refuse;
+  logic perform;
   logic finish;
   logic perform_write;
 
-  assign ready = pending & ~(needs_idle & jobs_held) & ~weight_go & ~weight_reading & ~store_read_valid;
+  assign ready = pending & ~weight_go & ~weight_reading & ~store_read_valid;
+  assign refuse = ready & needs_idle & jobs_held;
+  assign perform = ready & ~refuse;
   assign weight_access = weight_go;
   assign weight_write = access_write;
-  assign perform_write = ready & access_write;
-  assign finish = (ready & ~weight_operation & ~store_operation) | (weight_go & access_write) | weight_reading
-                | (store_read_valid & store_read_done);
+  assign perform_write = perform & access_write;
+  assign finish = (ready & (refuse | (~weight_operation & ~store_operation))) | (weight_go & access_write)
+                | weight_reading | (store_read_valid & store_read_done);
 
   always_ff @(posedge clk) begin
     if (access_reset) begin
@@ -209,9 +223,9 @@ module control_port (
         pending <= 1'b1;
       else if (finish)
         pending <= 1'b0;
-      weight_go <= ready & weight_operation;
+      weight_go <= perform & weight_operation;
       weight_reading <= weight_go & ~access_write;
-      if (ready && store_operation)
+      if (perform && store_operation)
         store_read_valid <= 1'b1;
       else if (store_read_done)
         store_read_valid <= 1'b0;
@@ -223,7 +237,7 @@ module control_port (
   end
 
   // register file
-  logic [6:0] status;
+  logic [7:0] status;
   logic [7:0] rate [16];
   logic [31:0] weight_staging;
 
@@ -250,11 +264,11 @@ module control_port (
   // A set pulse in the cycle of a clearing write wins.
   always_ff @(posedge clk) begin
     if (rst)
-      status <= 7'd0;
+      status <= 8'd0;
     else if (perform_write && is_status)
-      status <= (status & ~access_data[6:0]) | status_set;
+      status <= (status & ~access_data[7:0]) | {refuse, status_set};
     else
-      status <= status | status_set;
+      status <= status | {refuse, status_set};
   end
 
   always_ff @(posedge gated_clk) begin
@@ -278,7 +292,7 @@ module control_port (
     if (is_ctrl)
       register_value = {25'd0, ctrl_lane, 3'd0, ctrl_enable};
     if (is_status)
-      register_value = {25'd0, status};
+      register_value = {23'd0, jobs_held, status};
     if (is_lambda)
       register_value = {16'd0, lambda};
     if (is_rate)
