@@ -298,8 +298,13 @@ Control port
 The control port is a four-phase handshake on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid
 from the cycle in which ``cfg_ack`` is high until ``cfg_req`` falls. The master then lowers ``cfg_req``, the lane
-lowers ``cfg_ack``, and only then may the next request start. Every control input is captured and every control
-output is driven by ``cfg_clk`` flip-flops.
+lowers ``cfg_ack``, and only then may the next request start. Once ``cfg_ack`` is high, the master may change
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at once. Every control input is captured and every control output is
+driven by ``cfg_clk`` flip-flops.
+
+Every access is acknowledged within 16 ``cfg_clk`` cycles, counted from the edge that samples ``cfg_req`` high to
+the edge at which ``cfg_ack`` rises, with ``core_clk`` at 0.943 ns and ``cfg_clk`` at 4 ns, whatever the stream
+does.
 
 Addresses are in 32-bit words. Writes to unused addresses are acknowledged and ignored, and reads return 0.
 
@@ -312,7 +317,7 @@ Addresses are in 32-bit words. Writes to unused addresses are acknowledged and i
      - contents
    * - 0x000 to 0x1FF
      - WEIGHT
-     - read and write when idle
+     - idle-only read and write
      - bit 8 is the matrix lane, bits 7:1 the word, bit 0 the half; low half (bits 31:0) first, high half (bits 63:32, of which 55:32 are used) second; the write of the high half stores the word
    * - 0x200
      - CTRL
@@ -321,14 +326,14 @@ Addresses are in 32-bit words. Writes to unused addresses are acknowledged and i
    * - 0x201
      - STATUS
      - read, write 1 to clear
-     - sticky error bits, see below; reset 0
+     - sticky error bits and the busy flag, see below; reset 0
    * - 0x202
      - LAMBDA
-     - read, write when idle
+     - read, idle-only write
      - bits 15:0 lambda; reset 0
    * - 0x210 to 0x21F
      - RATE[0..15]
-     - read, write when idle
+     - read, idle-only write
      - bits 7:0 rate of a level magnitude of 0 to 15 (15 stands for 15 and more); reset 0
    * - 0x220 to 0x223
      - SLOT_RESULT[0..3]
@@ -344,7 +349,7 @@ Addresses are in 32-bit words. Writes to unused addresses are acknowledged and i
 
    * - bit
      - name
-     - set when
+     - meaning
    * - 0
      - slots_full
      - a JOB beat for this lane is dropped because four jobs are held
@@ -366,14 +371,22 @@ Addresses are in 32-bit words. Writes to unused addresses are acknowledged and i
    * - 6
      - neighbour_overflow
      - a CTU write is dropped because the operation queue is full
+   * - 7
+     - refused
+     - an idle-only access is refused because the lane holds a job
+   * - 8
+     - busy
+     - reads 1 while the lane holds a job, is not sticky, and ignores writes
 
-A JOB beat dropped while CTRL.enable is clear, or for another lane, sets no bit.
+Bits 0 to 7 are sticky and are cleared by writing 1. A JOB beat dropped while CTRL.enable is clear, or for another
+lane, sets no bit.
 
-"Write when idle" means that the write is performed, and acknowledged, only in a cycle in which the lane holds no
-job. To be sure that such a write completes, the SoC clears ``CTRL.enable`` and lets the held jobs report. A job
-accepted after the write is performed uses the new value. Reads and writes of CTRL and STATUS and all reads are
-performed at once, except reads of WEIGHT, which also wait for idle because the matrix unit owns the weight
-memories while jobs are held.
+WEIGHT reads and writes and LAMBDA and RATE writes are idle-only, because the matrix unit owns the weight memories
+and the cost unit reads lambda and the rates while jobs are held. The lane decides in the cycle in which the core
+takes the request. If no job is held in that cycle the access is performed, and a job accepted afterwards uses the
+new value. If a job is held, the access is acknowledged without effect, a read returns 0 and ``STATUS.refused`` is
+set. Software that changes lambda, the rates or the weights therefore clears ``CTRL.enable``, polls STATUS until
+``busy`` reads 0, and then writes. All other accesses are performed at once.
 
 Weights
 ~~~~~~~
@@ -426,16 +439,19 @@ edge of the domain's clock after its reset input rises.
 While ``core_rst_n`` is low, and from the third ``core_clk`` edge after it falls, ``str_out_valid`` and
 ``dec_valid`` are low and the lane takes nothing from the stream. A core reset drops every held job and every
 credit, empties the neighbour queue, and sets CTRL, STATUS, LAMBDA, RATE and SLOT_RESULT to 0, so the lane is
-disabled afterwards. The weight, neighbour and candidate memories keep their contents. A control request that is
-pending when the core reset starts is performed after it ends. A request whose acknowledge had not yet reached the
-``cfg_clk`` side may be performed again, which is harmless because every access is idempotent.
+disabled afterwards. The weight, neighbour and candidate memories keep their contents.
+
+A control request that the master still holds, and whose ``cfg_ack`` has not yet risen, is performed once after
+the core reset ends, even if the core had performed it just before the reset. A request whose ``cfg_ack`` has
+risen is never performed again, whatever the master does with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` after
+that. To get this, the core takes no request after a reset until it has seen the forwarded request low, and the
+``cfg_clk`` side withdraws a forwarded request while the core shows it as stale.
 
 A configuration reset alone returns ``cfg_ack`` to low and the handshake to idle within three ``cfg_clk`` edges
 after ``cfg_rst_n`` falls. The reset also reaches the core domain through its own synchronizer, where it cancels an
-access that has not been performed (a write waiting for idle is dropped) and clears the core's acknowledge. An
-access that was already performed stays done. After the reset the port takes a new request, raised in any cycle
-from edge 1 on, but forwards it to the core only once the core's handshake reads idle, so a stale acknowledge can
-never answer it.
+access that has not been performed and clears the core's acknowledge. An access that was already performed stays
+done. After the reset the port takes a new request, raised in any cycle from edge 1 on, but forwards it to the core
+only once the core's handshake reads idle, so a stale acknowledge can never answer it.
 
 Scan
 ----

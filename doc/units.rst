@@ -177,7 +177,7 @@ before the next job starts. One candidate is issued every 64 / W cycles at most.
      - the slots' originals (raster order, sample n at ``[10n+9:10n]`` of the slot's 640 bits) and references
    * - ``jobs_held``
      - out
-     - any slot held, for the control port's write-when-idle
+     - any slot held, for the control port's idle-only accesses and ``STATUS.busy``
    * - ``free_valid``, ``free_slot[1:0]``
      - in
      - the slot's result was presented, the slot is free from the next cycle
@@ -365,3 +365,69 @@ core side (register file and accesses, reset by ``rst`` and by ``cfg_reset_core`
 ``weight_access``, ``weight_write``, ``weight_lane``, ``weight_address[6:0]`` and ``weight_write_data[63:0]`` and
 reads ``weight_read_data0`` and ``weight_read_data1`` a cycle later. For the store it drives ``store_read_valid``
 and ``store_read_address`` and waits for ``store_read_done``.
+
+The cfg_clk side captures the port in ``request_captured``, ``write_captured``, ``address_captured`` and
+``data_captured`` and forwards one request at a time as ``link_request``. The core samples the captured access when
+the synchronized request rises, decodes it in the next cycle and then performs it. It raises ``core_ack`` when the
+access is finished and holds it, with ``read_data``, until it sees the request low. The cfg_clk side loads
+``cfg_rdata`` and raises ``cfg_ack`` when the acknowledge arrives.
+
+.. list-table:: Control port crossings
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - synchronizer
+   * - ``link_request``
+     - cfg_clk
+     - core_clk
+     - ``u_request_sync`` (``request_seen``)
+   * - ``core_ack``
+     - core_clk
+     - cfg_clk
+     - ``u_ack_sync`` (``link_ack``)
+   * - ``request_stale``
+     - core_clk
+     - cfg_clk
+     - ``u_stale_sync`` (``link_stale``)
+   * - ``write_captured``, ``address_captured``, ``data_captured``
+     - cfg_clk
+     - core_clk
+     - none, held while ``link_request`` is high and sampled in the cycle in which ``request_seen`` rises
+   * - ``read_data``
+     - core_clk
+     - cfg_clk
+     - none, held while ``core_ack`` is high and loaded into ``cfg_rdata`` when ``link_ack`` reads high
+
+An idle-only access (WEIGHT, and LAMBDA and RATE writes) is decided in the first cycle in which it is ready, with
+``pending`` high and no weight or store read in flight. If ``jobs_held`` is high in that cycle the access finishes
+at once with no register write and no memory access, and the refusal pulse sets STATUS bit 7 in the next cycle.
+Note that the refused WEIGHT read returns 0 only because ``register_value`` has no term for WEIGHT addresses.
+STATUS bit 8 is ``jobs_held`` itself and has no flip-flop.
+
+After a core or configuration reset the core takes no request until it has seen ``request_seen`` low. The flag
+``request_stale`` is loaded with ``request_seen`` in every reset cycle and cleared after the reset when
+``request_seen`` reads low. A request that is still high at the end of a reset may have been performed, or
+cancelled, and its captured access may have changed since, so it must not be sampled. The cfg_clk side lowers
+``link_request`` while ``link_stale`` reads high and raises it again only while ``cfg_ack`` is low, which gives
+exactly one new request for an access that has not been acknowledged. The races we considered are these:
+
+* A core reset while ``core_ack`` is on its way to cfg_clk. The reset clears ``core_ack`` and sets
+  ``request_stale`` in the same cycle. If ``link_ack`` arrives while the request is still forwarded, ``cfg_ack``
+  rises and the access is not repeated. If the pulse is too short to be sampled, or arrives after the request was
+  withdrawn, ``cfg_ack`` stays low and the access is performed once more after the reset. The request is raised
+  again only when both ``link_ack`` and ``link_stale`` read low, and the stale flag clears several cycles after
+  ``core_ack``, so the old pulse can't answer the new request.
+* A request that reaches the core just after a short reset. If ``request_seen`` is still low in the last reset
+  cycle, ``request_stale`` stays low and the core takes the request normally. An unconditional stale flag would
+  let the cfg_clk side see it after the core had already taken the request, so the access could be performed twice.
+* A configuration reset. ``cfg_reset_core`` cancels the core's access and clears ``core_ack``, and
+  ``request_stale`` holds off a request that the synchronizer still shows. The cfg_clk side is reset within three
+  cfg_clk edges of ``cfg_rst_n`` falling, sooner than it could withdraw and raise the request again on
+  ``link_stale``, so a cancelled access is not forwarded again.
+* Back-to-back requests. A new request is forwarded only while ``cfg_ack``, ``link_ack`` and ``link_stale`` read
+  low. The core clears ``core_ack`` and ``request_stale`` in the cycle after it sees the old request low, which is
+  within four core_clk cycles of ``link_request`` falling. The next request can't be forwarded sooner than four
+  cfg_clk cycles after that fall, because ``cfg_ack`` has to rise and fall and ``cfg_req`` has to fall and rise.
+  This margin rests on the clock ratio rather than on the handshake.
