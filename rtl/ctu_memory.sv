@@ -148,15 +148,25 @@ module ctu_memory
   // so the entry pushed in the cycle of the pulse is left unmarked.
   logic [DEPTH-1:0] voided;
 
+  logic [DEPTH-1:0] released_reads;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      write_entry_t queued;
+      read_fields_t fields;
+      queued = entries[e];
+      fields = read_fields_t'(queued.samples[14:0]);
+      released_reads[e] = queued.read && slot_released[fields.slot];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      read_fields_t queued_read;
-      queued_read = read_fields_t'(entries[e].samples[14:0]);
       if (rst) begin
         voided[e] <= 1'b0;
       end else if (push && write_pointer == 4'(e)) begin
         voided[e] <= 1'b0;
-      end else if (entries[e].read && slot_released[queued_read.slot]) begin
+      end else if (released_reads[e]) begin
         voided[e] <= 1'b1;
       end
     end
