@@ -1609,6 +1609,122 @@ module mip_lane_tb;
     run_vector_case("extremes");
   endtask
 
+  // 13. a slot freed by an abort and taken twice while the aborted candidates are in flight
+  // Both references unavailable put every prediction of the first job at 512, so originals of 512 make each of
+  // its candidates cost only lambda times the rate of 64 zero levels.
+  task automatic reuse_trial(int tag, int abort_offset, int gap, int orig_delay);
+    lane_job first;
+    lane_job middle;
+    lane_job last;
+    lane_job first_model;
+    lane_job middle_model;
+    lane_job last_model;
+    longint job_cycle;
+    longint first_highest;
+
+    first = scoreboard.make_job(tag, 3, 16);
+    first.mask = 32'hffff;
+    first.top_available = 0;
+    first.left_available = 0;
+    foreach (first.orig[n]) first.orig[n] = 512;
+    job_cycle = cycle + 3;
+    send_job_at(first, job_cycle);
+    abort_at[job_cycle + abort_offset] = first.tag;
+    step(4);
+    first_model = scoreboard.accepted(first.tag);
+    if (first_model == null || first_model.job_cycle != job_cycle) begin
+      scoreboard.fail($sformatf("reuse trial: tag %0d not accepted in the planned cycle", first.tag));
+      return;
+    end
+    wait_presented(first_model, 400);
+    if (!first_model.presented) begin
+      scoreboard.fail($sformatf("reuse trial: aborted tag %0d gave no result", first.tag));
+      return;
+    end
+
+    // second job, aborted without originals
+    middle = scoreboard.make_job((tag + 1) % 240, $urandom_range(3), 0);
+    job_cycle = cycle + gap;
+    stream_at[job_cycle] = '{modelled: 1'b1, data: scoreboard.job_beat(middle)};
+    // The abort comes at once or after three free stream cycles, as the neighbour queue's rule asks.
+    abort_at[job_cycle + (($urandom_range(1) == 0) ? 1 : 4 + $urandom_range(3))] = middle.tag;
+    while (cycle < job_cycle + 2) step();
+    middle_model = scoreboard.accepted(middle.tag);
+    if (middle_model == null || middle_model.job_cycle != job_cycle) begin
+      scoreboard.fail($sformatf("reuse trial: tag %0d not accepted in the planned cycle", middle.tag));
+      return;
+    end
+    wait_presented(middle_model, 400);
+    if (!middle_model.presented) begin
+      scoreboard.fail($sformatf("reuse trial: aborted tag %0d gave no result", middle.tag));
+      return;
+    end
+
+    // third job, noisy originals
+    last = scoreboard.make_job((tag + 2) % 240, 3, 3);
+    last.qp = 40 + $urandom_range(23);
+    foreach (last.orig[n]) last.orig[n] = $urandom_range(1023);
+    job_cycle = cycle + gap;
+    stream_at[job_cycle] = '{modelled: 1'b1, data: scoreboard.job_beat(last)};
+    for (int b = 0; b < last.beat_count; b++)
+      stream_at[job_cycle + 1 + orig_delay + b] = '{modelled: 1'b1, data: scoreboard.orig_beat(last, b)};
+    while (cycle < job_cycle + 2) step();
+    last_model = scoreboard.accepted(last.tag);
+    if (last_model == null || last_model.job_cycle != job_cycle) begin
+      scoreboard.fail($sformatf("reuse trial: tag %0d not accepted in the planned cycle", last.tag));
+      return;
+    end
+    wait_presented(last_model, 1500);
+
+    // The monitor compares the third result with the reference.
+    if (!last_model.presented) scoreboard.fail($sformatf("reuse trial: tag %0d gave no result", last.tag));
+    if (first_model.abort_cycle < 0 || first_model.result_cost != COST_ABORTED)
+      scoreboard.fail($sformatf("reuse trial: tag %0d was not reported aborted", first.tag));
+    if (middle_model.abort_cycle < 0 || middle_model.result_cost != COST_ABORTED)
+      scoreboard.fail($sformatf("reuse trial: tag %0d was not reported aborted", middle.tag));
+    first_model.compute();
+    last_model.compute();
+    first_highest = 0;
+    for (int c = 0; c < 16; c++) if (first_model.costs[c] > first_highest) first_highest = first_model.costs[c];
+    if (first_highest >= last_model.best_cost)
+      scoreboard.fail($sformatf("bench: first job's cost %0d is not below the third job's best %0d", first_highest, last_model.best_cost));
+  endtask
+
+  task automatic test_abort_reuse();
+    lane_job blocker[3];
+    int gaps[2] = '{1, 4};
+    int delays[3] = '{0, 60, 120};
+    int trials;
+    bring_up(3, 400);
+
+    // Held jobs without originals keep three slots, so every job of a trial takes the fourth. They
+    // never start, so later jobs report ahead of them.
+    scoreboard.order_check_off = 1;
+    for (int n = 0; n < 3; n++) begin
+      blocker[n] = scoreboard.make_job(250 + n, 3, 4);
+      send_job_beat(blocker[n]);
+    end
+    wait_stream();
+    step(4);
+    auto_credit = 1;
+    auto_credit_limit = 2;
+
+    // The first candidate issues about 22 cycles after the JOB beat, so the aborts fall before it and up to
+    // the third.
+    trials = 0;
+    for (int offset = 16; offset <= 56; offset += 2)
+      foreach (gaps[g])
+        foreach (delays[d]) begin
+          reuse_trial((3 * trials) % 240, offset, gaps[g], delays[d]);
+          trials++;
+        end
+    $display("%0d reuse trials, aborts 16 to 56 cycles after the JOB beat", trials);
+
+    foreach (blocker[n]) send_origs(blocker[n]);
+    wait_idle();
+    drain();
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1636,6 +1752,7 @@ module mip_lane_tb;
       "cfg_reset": test_cfg_reset();
       "extremes": test_extremes();
       "vectors": test_vectors();
+      "abort_reuse": test_abort_reuse();
       default: scoreboard.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
