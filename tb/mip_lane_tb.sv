@@ -1725,6 +1725,87 @@ module mip_lane_tb;
     drain();
   endtask
 
+  // 14. JOB beats that request no candidate of their size
+  task automatic test_empty_masks();
+    lane_job job;
+    lane_job model;
+    lane_job good[4];
+    logic [31:0] status;
+    int sizes[4] = '{3, 3, 1, 2};
+    logic [31:0] masks[4] = '{32'h0, 32'hffff0000, 32'hffff0000, 32'hffff0000};
+    longint took;
+    bring_up(1, 700);
+
+    // one beat at a time
+    foreach (sizes[i]) begin
+      job = scoreboard.make_job(20 + i, sizes[i], 1);
+      job.mask = masks[i];
+      send_job_beat(job);
+      wait_stream();
+      step(16);
+      cfg_read(ADDR_STATUS, status);
+      if (status !== EMPTY_MASK)
+        scoreboard.fail($sformatf("STATUS %h after a size %0d JOB beat with mask %h, expected %h", status, sizes[i], masks[i], EMPTY_MASK));
+      clear_status();
+    end
+
+    // Four jobs go in before any credit, so a slot kept by a dropped beat would leave one of them out.
+    for (int n = 0; n < 4; n++) begin
+      good[n] = scoreboard.make_job(30 + n, n, 0);
+      send_job(good[n]);
+    end
+    wait_stream();
+    step(16);
+    check_status();
+    for (int n = 0; n < 4; n++)
+      if (scoreboard.accepted(30 + n) == null) scoreboard.fail($sformatf("bench: tag %0d not modelled as accepted", 30 + n));
+    give_credits(4);
+    wait_idle();
+    for (int n = 0; n < 4; n++) begin
+      model = scoreboard.accepted(30 + n);
+      if (model == null || !model.presented) scoreboard.fail($sformatf("tag %0d gave no result after the dropped beats", 30 + n));
+    end
+
+    // 8x8 with bits 15 to 31
+    give_credits(1);
+    step(8);
+    job = scoreboard.make_job(40, 3, 1);
+    job.mask = 32'hffff8000;
+    send_job(job);
+    step(2);
+    model = scoreboard.accepted(40);
+    if (model != null) wait_presented(model, 1000);
+    if (model == null || !model.presented) begin
+      scoreboard.fail("8x8 job with mask ffff8000 gave no result");
+    end else begin
+      took = model.presented_cycle - model.job_cycle;
+      if (model.result_mode != 15) scoreboard.fail($sformatf("8x8 job with mask ffff8000 reported candidate %0d", model.result_mode));
+      if (took > 120) scoreboard.fail($sformatf("8x8 job with mask ffff8000 took %0d cycles, one candidate takes at most 120", took));
+    end
+    wait_idle();
+
+    // 4x4 with bits 16 to 31
+    give_credits(1);
+    step(8);
+    job = scoreboard.make_job(41, 0, 1);
+    job.mask = 32'hffff0000;
+    send_job(job);
+    step(2);
+    model = scoreboard.accepted(41);
+    if (model != null) wait_presented(model, 1000);
+    if (model == null || !model.presented) begin
+      scoreboard.fail("4x4 job with mask ffff0000 gave no result");
+    end else begin
+      took = model.presented_cycle - model.job_cycle;
+      if (model.result_mode < 16) scoreboard.fail($sformatf("4x4 job with mask ffff0000 reported candidate %0d", model.result_mode));
+      if (took < 16 * 15 || took > 120 + 16 * 15)
+        scoreboard.fail($sformatf("4x4 job with mask ffff0000 took %0d cycles, sixteen candidates take %0d to %0d", took, 16 * 15, 120 + 16 * 15));
+    end
+    wait_idle();
+    check_status();
+    drain();
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1753,6 +1834,7 @@ module mip_lane_tb;
       "extremes": test_extremes();
       "vectors": test_vectors();
       "abort_reuse": test_abort_reuse();
+      "empty_masks": test_empty_masks();
       default: scoreboard.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
