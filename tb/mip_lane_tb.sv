@@ -1806,6 +1806,181 @@ module mip_lane_tb;
     drain();
   endtask
 
+  // 15. store window of a presented result while other jobs run
+  // Jobs of 16 candidates are sent whenever one of slots 0 to 2 is free, so the lane keeps judging candidates
+  // and allocating buffers. Slot 3 is never the lowest free slot then, and its result stays in place.
+  bit runners_on;
+  int runner_tag;
+  int runners_sent;
+
+  always @(tick) begin : runner_feed
+    lane_job runner;
+    if (runners_on && stream_fifo.size() == 0 && stream_at.size() == 0 && scoreboard.held.size() <= 2) begin
+      runner = scoreboard.make_job(runner_tag, 3, 16);
+      runner.mask = 32'hffff;
+      send_job(runner);
+      runner_tag = (runner_tag == 199) ? 150 : runner_tag + 1;
+      runners_sent++;
+    end
+  end
+
+  function automatic int store_mismatches(lane_job job, int w, logic [255:0] word);
+    int count;
+    count = 0;
+    for (int n = 0; n < job.width * job.height; n++) begin
+      if (w < 4 && n / 16 == w && word[16 * (n % 16) +: 16] !== 16'(job.best_levels[n])) count++;
+      if (w >= 4 && n / 24 == w - 4 && word[10 * (n % 24) +: 10] !== 10'(job.best_recon[n])) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_slot_result(logic [31:0] data, lane_job job, string when);
+    if (data[31] !== 1'b1 || data[30] !== 1'b0 || int'(data[7:0]) != job.tag || int'(data[20:16]) != job.best_c)
+      scoreboard.fail($sformatf("SLOT_RESULT[3] %h %s, expected valid tag %0d candidate %0d", data, when, job.tag, job.best_c));
+  endtask
+
+  // slot result, buffer words, slot result again
+  task automatic store_pass(lane_job job, int words, output logic [31:0] first_read, output logic [31:0] second_read, output int mismatches);
+    cfg_op ops[$];
+    logic [255:0] word;
+    int buffer;
+    cfg_read(ADDR_SLOT_RESULT + 3, first_read);
+    buffer = int'(first_read[26:24]);
+    for (int w = 0; w < words; w++)
+      for (int part = 0; part < 8; part++) ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (w << 3) | part, 0));
+    cfg_read(ADDR_SLOT_RESULT + 3, second_read);
+    mismatches = 0;
+    for (int w = 0; w < words; w++) begin
+      for (int part = 0; part < 8; part++) word[32 * part +: 32] = ops[8 * w + part].rdata;
+      mismatches += store_mismatches(job, w, word);
+    end
+  endtask
+
+  task automatic test_store_window();
+    lane_job hold[3];
+    lane_job kept;
+    lane_job running;
+    lane_job next;
+    lane_job kept_model;
+    lane_job running_model;
+    lane_job next_model;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    int mismatches;
+    int passes;
+    bit named;
+    longint start;
+    bring_up(4, 900);
+    scoreboard.order_check_off = 1;
+    auto_credit = 1;
+    auto_credit_limit = 2;
+    runner_tag = 150;
+
+    // kept job in slot 3, running job in slot 0
+    for (int n = 0; n < 3; n++) begin
+      hold[n] = scoreboard.make_job(100 + n, $urandom_range(3), 0);
+      send_job_beat(hold[n]);
+    end
+    kept = scoreboard.make_job(110, 3, 3);
+    send_job(kept);
+    wait_stream();
+    abort_at[cycle + 1] = hold[0].tag;
+    step(2);
+    wait_presented(scoreboard.accepted(hold[0].tag), 200);
+    running = scoreboard.make_job(111, 3, 16);
+    running.mask = 32'hffff;
+    send_job(running);
+    step(2);
+    kept_model = scoreboard.accepted(kept.tag);
+    running_model = scoreboard.accepted(running.tag);
+    if (kept_model == null || running_model == null) begin
+      scoreboard.fail("store window jobs not accepted");
+      drain();
+      return;
+    end
+    wait_presented(kept_model, 1000);
+    if (!kept_model.presented || running_model.presented) begin
+      scoreboard.fail("tag 110 not presented while tag 111 runs");
+      drain();
+      return;
+    end
+    kept_model.compute();
+    start = cycle;
+
+    // refill slots 0 to 2
+    abort_at[cycle + 1] = hold[1].tag;
+    abort_at[cycle + 2] = hold[2].tag;
+    runners_sent = 0;
+    runners_on = 1;
+
+    // passes over all seven words
+    cfg_read(ADDR_SLOT_RESULT + 3, first_read);
+    check_slot_result(first_read, kept_model, "after its result");
+    check_store(kept_model);
+    cfg_read(ADDR_SLOT_RESULT + 3, second_read);
+    if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h while slot 3 was free", first_read, second_read));
+    $display("first store pass from cycle %0d to %0d, tag 111 presented in cycle %0d", start, cycle, running_model.presented_cycle);
+    for (int n = 0; n < 3; n++) begin
+      store_pass(kept_model, 7, first_read, second_read, mismatches);
+      check_slot_result(first_read, kept_model, "while slot 3 is free");
+      if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h while slot 3 was free", first_read, second_read));
+      if (mismatches > 0) scoreboard.fail($sformatf("%0d samples of tag 110 in the store changed while slot 3 was free", mismatches));
+    end
+    runners_on = 0;
+    $display("store passes until cycle %0d, %0d jobs of 16 candidates sent meanwhile", cycle, runners_sent);
+
+    // next job in slot 3
+    // Its originals are held back at first, so it can have no best yet.
+    wait_idle();
+    for (int n = 0; n < 3; n++) begin
+      hold[n] = scoreboard.make_job(120 + n, $urandom_range(3), 0);
+      send_job_beat(hold[n]);
+    end
+    wait_stream();
+    step(4);
+    next = scoreboard.make_job(130, 3, 16);
+    next.mask = 32'hffff;
+    send_job_beat(next);
+    step(2);
+    next_model = scoreboard.accepted(next.tag);
+    for (int n = 0; n < 2; n++) begin
+      store_pass(kept_model, 7, first_read, second_read, mismatches);
+      check_slot_result(first_read, kept_model, "while the next job waits for originals");
+      if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h before the next job ran", first_read, second_read));
+      if (mismatches > 0) scoreboard.fail($sformatf("%0d samples of tag 110 in the store changed before the next job ran", mismatches));
+    end
+    send_origs(next);
+
+    // Data counts only while both slot result reads name the kept buffer, as the interface asks of software.
+    passes = 0;
+    do begin
+      store_pass(kept_model, 1, first_read, second_read, mismatches);
+      named = second_read === first_read && first_read[31] && int'(first_read[7:0]) == kept.tag;
+      if (named) begin
+        passes++;
+        if (mismatches > 0) scoreboard.fail($sformatf("%0d levels of tag 110 changed while SLOT_RESULT[3] still named them", mismatches));
+      end
+    end while (named && passes < 100);
+    if (named) scoreboard.fail($sformatf("SLOT_RESULT[3] still names tag 110 after %0d passes", passes));
+    if (second_read[31] && int'(second_read[7:0]) != next.tag) scoreboard.fail($sformatf("SLOT_RESULT[3] %h after the next job's first best", second_read));
+    $display("%0d passes kept after the next job's originals, then SLOT_RESULT[3] went from %h to %h in cycle %0d", passes, first_read, second_read, cycle);
+
+    // next job's own result
+    if (next_model != null) wait_presented(next_model, 1000);
+    if (next_model == null || !next_model.presented) begin
+      scoreboard.fail("tag 130 gave no result");
+    end else begin
+      next_model.compute();
+      step(8);
+      cfg_read(ADDR_SLOT_RESULT + 3, second_read);
+      check_slot_result(second_read, next_model, "after the next result");
+      check_store(next_model);
+    end
+    foreach (hold[n]) send_origs(hold[n]);
+    wait_idle();
+    drain();
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1835,6 +2010,7 @@ module mip_lane_tb;
       "vectors": test_vectors();
       "abort_reuse": test_abort_reuse();
       "empty_masks": test_empty_masks();
+      "store_window": test_store_window();
       default: scoreboard.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
