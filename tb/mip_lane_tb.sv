@@ -1824,12 +1824,13 @@ module mip_lane_tb;
     end
   end
 
-  function automatic int store_mismatches(lane_job job, int w, logic [255:0] word);
+  // levels and samples that lie wholly in the first parts of a store word
+  function automatic int store_mismatches(lane_job job, int w, int parts, logic [255:0] word);
     int count;
     count = 0;
     for (int n = 0; n < job.width * job.height; n++) begin
-      if (w < 4 && n / 16 == w && word[16 * (n % 16) +: 16] !== 16'(job.best_levels[n])) count++;
-      if (w >= 4 && n / 24 == w - 4 && word[10 * (n % 24) +: 10] !== 10'(job.best_recon[n])) count++;
+      if (w < 4 && n / 16 == w && 16 * (n % 16) + 16 <= 32 * parts && word[16 * (n % 16) +: 16] !== 16'(job.best_levels[n])) count++;
+      if (w >= 4 && n / 24 == w - 4 && 10 * (n % 24) + 10 <= 32 * parts && word[10 * (n % 24) +: 10] !== 10'(job.best_recon[n])) count++;
     end
     return count;
   endfunction
@@ -1840,19 +1841,20 @@ module mip_lane_tb;
   endtask
 
   // slot result, buffer words, slot result again
-  task automatic store_pass(lane_job job, int words, output logic [31:0] first_read, output logic [31:0] second_read, output int mismatches);
+  task automatic store_pass(lane_job job, int words, int parts, output logic [31:0] first_read, output logic [31:0] second_read, output int mismatches);
     cfg_op ops[$];
     logic [255:0] word;
     int buffer;
     cfg_read(ADDR_SLOT_RESULT + 3, first_read);
     buffer = int'(first_read[26:24]);
     for (int w = 0; w < words; w++)
-      for (int part = 0; part < 8; part++) ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (w << 3) | part, 0));
+      for (int part = 0; part < parts; part++) ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (w << 3) | part, 0));
     cfg_read(ADDR_SLOT_RESULT + 3, second_read);
     mismatches = 0;
     for (int w = 0; w < words; w++) begin
-      for (int part = 0; part < 8; part++) word[32 * part +: 32] = ops[8 * w + part].rdata;
-      mismatches += store_mismatches(job, w, word);
+      word = '0;
+      for (int part = 0; part < parts; part++) word[32 * part +: 32] = ops[parts * w + part].rdata;
+      mismatches += store_mismatches(job, w, parts, word);
     end
   endtask
 
@@ -1921,7 +1923,7 @@ module mip_lane_tb;
     if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h while slot 3 was free", first_read, second_read));
     $display("first store pass from cycle %0d to %0d, tag 111 presented in cycle %0d", start, cycle, running_model.presented_cycle);
     for (int n = 0; n < 3; n++) begin
-      store_pass(kept_model, 7, first_read, second_read, mismatches);
+      store_pass(kept_model, 7, 8, first_read, second_read, mismatches);
       check_slot_result(first_read, kept_model, "while slot 3 is free");
       if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h while slot 3 was free", first_read, second_read));
       if (mismatches > 0) scoreboard.fail($sformatf("%0d samples of tag 110 in the store changed while slot 3 was free", mismatches));
@@ -1944,7 +1946,7 @@ module mip_lane_tb;
     step(2);
     next_model = scoreboard.accepted(next.tag);
     for (int n = 0; n < 2; n++) begin
-      store_pass(kept_model, 7, first_read, second_read, mismatches);
+      store_pass(kept_model, 7, 8, first_read, second_read, mismatches);
       check_slot_result(first_read, kept_model, "while the next job waits for originals");
       if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h before the next job ran", first_read, second_read));
       if (mismatches > 0) scoreboard.fail($sformatf("%0d samples of tag 110 in the store changed before the next job ran", mismatches));
@@ -1954,16 +1956,22 @@ module mip_lane_tb;
     // Data counts only while both slot result reads name the kept buffer, as the interface asks of software.
     passes = 0;
     do begin
-      store_pass(kept_model, 1, first_read, second_read, mismatches);
+      store_pass(kept_model, 1, 1, first_read, second_read, mismatches);
       named = second_read === first_read && first_read[31] && int'(first_read[7:0]) == kept.tag;
       if (named) begin
         passes++;
-        if (mismatches > 0) scoreboard.fail($sformatf("%0d levels of tag 110 changed while SLOT_RESULT[3] still named them", mismatches));
+        if (mismatches > 0) scoreboard.fail($sformatf("%0d store fields of tag 110 changed while SLOT_RESULT[3] still named them", mismatches));
       end
     end while (named && passes < 100);
     if (named) scoreboard.fail($sformatf("SLOT_RESULT[3] still names tag 110 after %0d passes", passes));
     if (second_read[31] && int'(second_read[7:0]) != next.tag) scoreboard.fail($sformatf("SLOT_RESULT[3] %h after the next job's first best", second_read));
-    $display("%0d passes kept after the next job's originals, then SLOT_RESULT[3] went from %h to %h in cycle %0d", passes, first_read, second_read, cycle);
+    $display("%0d kept passes after the next job's originals, then SLOT_RESULT[3] read %h and %h by cycle %0d", passes, first_read, second_read, cycle);
+    while (next_model != null && !next_model.presented) begin
+      cfg_read(ADDR_SLOT_RESULT + 3, second_read);
+      if (second_read[31] && int'(second_read[7:0]) != next.tag) scoreboard.fail($sformatf("SLOT_RESULT[3] %h before the next result", second_read));
+      if (second_read !== first_read) $display("SLOT_RESULT[3] %h in cycle %0d", second_read, cycle);
+      first_read = second_read;
+    end
 
     // next job's own result
     if (next_model != null) wait_presented(next_model, 1000);
