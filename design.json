@@ -76,7 +76,10 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=extremes",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=abort_reuse",
+      "+test=empty_masks",
+      "+test=store_window"
     ]
   },
   "spec": "doc/specification.rst",
