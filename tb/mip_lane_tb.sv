@@ -1609,6 +1609,386 @@ module mip_lane_tb;
     run_vector_case("extremes");
   endtask
 
+  // 13. a slot freed by an abort and taken twice while the aborted candidates are in flight
+  // Both references unavailable put every prediction of the first job at 512, so originals of 512 make each of
+  // its candidates cost only lambda times the rate of 64 zero levels.
+  task automatic reuse_trial(int tag, int abort_offset, int gap, int orig_delay);
+    lane_job first;
+    lane_job middle;
+    lane_job last;
+    lane_job first_model;
+    lane_job middle_model;
+    lane_job last_model;
+    longint job_cycle;
+    longint first_highest;
+
+    first = scoreboard.make_job(tag, 3, 16);
+    first.mask = 32'hffff;
+    first.top_available = 0;
+    first.left_available = 0;
+    foreach (first.orig[n]) first.orig[n] = 512;
+    job_cycle = cycle + 3;
+    send_job_at(first, job_cycle);
+    abort_at[job_cycle + abort_offset] = first.tag;
+    step(4);
+    first_model = scoreboard.accepted(first.tag);
+    if (first_model == null || first_model.job_cycle != job_cycle) begin
+      scoreboard.fail($sformatf("reuse trial: tag %0d not accepted in the planned cycle", first.tag));
+      return;
+    end
+    wait_presented(first_model, 400);
+    if (!first_model.presented) begin
+      scoreboard.fail($sformatf("reuse trial: aborted tag %0d gave no result", first.tag));
+      return;
+    end
+
+    // second job, aborted without originals
+    middle = scoreboard.make_job((tag + 1) % 240, $urandom_range(3), 0);
+    job_cycle = cycle + gap;
+    stream_at[job_cycle] = '{modelled: 1'b1, data: scoreboard.job_beat(middle)};
+    // The abort comes at once or after three free stream cycles, as the neighbour queue's rule asks.
+    abort_at[job_cycle + (($urandom_range(1) == 0) ? 1 : 4 + $urandom_range(3))] = middle.tag;
+    while (cycle < job_cycle + 2) step();
+    middle_model = scoreboard.accepted(middle.tag);
+    if (middle_model == null || middle_model.job_cycle != job_cycle) begin
+      scoreboard.fail($sformatf("reuse trial: tag %0d not accepted in the planned cycle", middle.tag));
+      return;
+    end
+    wait_presented(middle_model, 400);
+    if (!middle_model.presented) begin
+      scoreboard.fail($sformatf("reuse trial: aborted tag %0d gave no result", middle.tag));
+      return;
+    end
+
+    // third job, noisy originals
+    last = scoreboard.make_job((tag + 2) % 240, 3, 3);
+    last.qp = 40 + $urandom_range(23);
+    foreach (last.orig[n]) last.orig[n] = $urandom_range(1023);
+    job_cycle = cycle + gap;
+    stream_at[job_cycle] = '{modelled: 1'b1, data: scoreboard.job_beat(last)};
+    for (int b = 0; b < last.beat_count; b++)
+      stream_at[job_cycle + 1 + orig_delay + b] = '{modelled: 1'b1, data: scoreboard.orig_beat(last, b)};
+    while (cycle < job_cycle + 2) step();
+    last_model = scoreboard.accepted(last.tag);
+    if (last_model == null || last_model.job_cycle != job_cycle) begin
+      scoreboard.fail($sformatf("reuse trial: tag %0d not accepted in the planned cycle", last.tag));
+      return;
+    end
+    wait_presented(last_model, 1500);
+
+    // The monitor compares the third result with the reference.
+    if (!last_model.presented) scoreboard.fail($sformatf("reuse trial: tag %0d gave no result", last.tag));
+    if (first_model.abort_cycle < 0 || first_model.result_cost != COST_ABORTED)
+      scoreboard.fail($sformatf("reuse trial: tag %0d was not reported aborted", first.tag));
+    if (middle_model.abort_cycle < 0 || middle_model.result_cost != COST_ABORTED)
+      scoreboard.fail($sformatf("reuse trial: tag %0d was not reported aborted", middle.tag));
+    first_model.compute();
+    last_model.compute();
+    first_highest = 0;
+    for (int c = 0; c < 16; c++) if (first_model.costs[c] > first_highest) first_highest = first_model.costs[c];
+    if (first_highest >= last_model.best_cost)
+      scoreboard.fail($sformatf("bench: first job's cost %0d is not below the third job's best %0d", first_highest, last_model.best_cost));
+  endtask
+
+  task automatic test_abort_reuse();
+    lane_job blocker[3];
+    int gaps[2] = '{1, 4};
+    int delays[3] = '{0, 60, 120};
+    int trials;
+    bring_up(3, 400);
+
+    // Held jobs without originals keep three slots, so every job of a trial takes the fourth. They
+    // never start, so later jobs report ahead of them.
+    scoreboard.order_check_off = 1;
+    for (int n = 0; n < 3; n++) begin
+      blocker[n] = scoreboard.make_job(250 + n, 3, 4);
+      send_job_beat(blocker[n]);
+    end
+    wait_stream();
+    step(4);
+    auto_credit = 1;
+    auto_credit_limit = 2;
+
+    // The first candidate issues about 22 cycles after the JOB beat, so the aborts fall before it and up to
+    // the third.
+    trials = 0;
+    for (int offset = 16; offset <= 56; offset += 2)
+      foreach (gaps[g])
+        foreach (delays[d]) begin
+          reuse_trial((3 * trials) % 240, offset, gaps[g], delays[d]);
+          trials++;
+        end
+    $display("%0d reuse trials, aborts 16 to 56 cycles after the JOB beat", trials);
+
+    foreach (blocker[n]) send_origs(blocker[n]);
+    wait_idle();
+    drain();
+  endtask
+
+  // 14. JOB beats that request no candidate of their size
+  task automatic test_empty_masks();
+    lane_job job;
+    lane_job model;
+    lane_job good[4];
+    logic [31:0] status;
+    int sizes[4] = '{3, 3, 1, 2};
+    logic [31:0] masks[4] = '{32'h0, 32'hffff0000, 32'hffff0000, 32'hffff0000};
+    longint took;
+    bring_up(1, 700);
+
+    // one beat at a time
+    foreach (sizes[i]) begin
+      job = scoreboard.make_job(20 + i, sizes[i], 1);
+      job.mask = masks[i];
+      send_job_beat(job);
+      wait_stream();
+      step(16);
+      cfg_read(ADDR_STATUS, status);
+      if (status !== EMPTY_MASK)
+        scoreboard.fail($sformatf("STATUS %h after a size %0d JOB beat with mask %h, expected %h", status, sizes[i], masks[i], EMPTY_MASK));
+      clear_status();
+    end
+
+    // Four jobs go in before any credit, so a slot kept by a dropped beat would leave one of them out.
+    for (int n = 0; n < 4; n++) begin
+      good[n] = scoreboard.make_job(30 + n, n, 0);
+      send_job(good[n]);
+    end
+    wait_stream();
+    step(16);
+    check_status();
+    for (int n = 0; n < 4; n++)
+      if (scoreboard.accepted(30 + n) == null) scoreboard.fail($sformatf("bench: tag %0d not modelled as accepted", 30 + n));
+    give_credits(4);
+    wait_idle();
+    for (int n = 0; n < 4; n++) begin
+      model = scoreboard.accepted(30 + n);
+      if (model == null || !model.presented) scoreboard.fail($sformatf("tag %0d gave no result after the dropped beats", 30 + n));
+    end
+
+    // 8x8 with bits 15 to 31
+    give_credits(1);
+    step(8);
+    job = scoreboard.make_job(40, 3, 1);
+    job.mask = 32'hffff8000;
+    send_job(job);
+    step(2);
+    model = scoreboard.accepted(40);
+    if (model != null) wait_presented(model, 1000);
+    if (model == null || !model.presented) begin
+      scoreboard.fail("8x8 job with mask ffff8000 gave no result");
+    end else begin
+      took = model.presented_cycle - model.job_cycle;
+      if (model.result_mode != 15) scoreboard.fail($sformatf("8x8 job with mask ffff8000 reported candidate %0d", model.result_mode));
+      if (took > 120) scoreboard.fail($sformatf("8x8 job with mask ffff8000 took %0d cycles, one candidate takes at most 120", took));
+    end
+    wait_idle();
+
+    // 4x4 with bits 16 to 31
+    give_credits(1);
+    step(8);
+    job = scoreboard.make_job(41, 0, 1);
+    job.mask = 32'hffff0000;
+    send_job(job);
+    step(2);
+    model = scoreboard.accepted(41);
+    if (model != null) wait_presented(model, 1000);
+    if (model == null || !model.presented) begin
+      scoreboard.fail("4x4 job with mask ffff0000 gave no result");
+    end else begin
+      took = model.presented_cycle - model.job_cycle;
+      if (model.result_mode < 16) scoreboard.fail($sformatf("4x4 job with mask ffff0000 reported candidate %0d", model.result_mode));
+      if (took < 16 * 15 || took > 120 + 16 * 15)
+        scoreboard.fail($sformatf("4x4 job with mask ffff0000 took %0d cycles, sixteen candidates take %0d to %0d", took, 16 * 15, 120 + 16 * 15));
+    end
+    wait_idle();
+    check_status();
+    drain();
+  endtask
+
+  // 15. store window of a presented result while other jobs run
+  // Jobs of 16 candidates are sent whenever one of slots 0 to 2 is free, so the lane keeps judging candidates
+  // and allocating buffers. Slot 3 is never the lowest free slot then, and its result stays in place.
+  bit runners_on;
+  int runner_tag;
+  int runners_sent;
+
+  always @(tick) begin : runner_feed
+    lane_job runner;
+    if (runners_on && stream_fifo.size() == 0 && stream_at.size() == 0 && scoreboard.held.size() <= 2) begin
+      runner = scoreboard.make_job(runner_tag, 3, 16);
+      runner.mask = 32'hffff;
+      send_job(runner);
+      runner_tag = (runner_tag == 199) ? 150 : runner_tag + 1;
+      runners_sent++;
+    end
+  end
+
+  // levels and samples that lie wholly in the first parts of a store word
+  function automatic int store_mismatches(lane_job job, int w, int parts, logic [255:0] word);
+    int count;
+    count = 0;
+    for (int n = 0; n < job.width * job.height; n++) begin
+      if (w < 4 && n / 16 == w && 16 * (n % 16) + 16 <= 32 * parts && word[16 * (n % 16) +: 16] !== 16'(job.best_levels[n])) count++;
+      if (w >= 4 && n / 24 == w - 4 && 10 * (n % 24) + 10 <= 32 * parts && word[10 * (n % 24) +: 10] !== 10'(job.best_recon[n])) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_slot_result(logic [31:0] data, lane_job job, string when);
+    if (data[31] !== 1'b1 || data[30] !== 1'b0 || int'(data[7:0]) != job.tag || int'(data[20:16]) != job.best_c)
+      scoreboard.fail($sformatf("SLOT_RESULT[3] %h %s, expected valid tag %0d candidate %0d", data, when, job.tag, job.best_c));
+  endtask
+
+  // slot result, buffer words, slot result again
+  task automatic store_pass(lane_job job, int words, int parts, output logic [31:0] first_read, output logic [31:0] second_read, output int mismatches);
+    cfg_op ops[$];
+    logic [255:0] word;
+    int buffer;
+    cfg_read(ADDR_SLOT_RESULT + 3, first_read);
+    buffer = int'(first_read[26:24]);
+    for (int w = 0; w < words; w++)
+      for (int part = 0; part < parts; part++) ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (w << 3) | part, 0));
+    cfg_read(ADDR_SLOT_RESULT + 3, second_read);
+    mismatches = 0;
+    for (int w = 0; w < words; w++) begin
+      word = '0;
+      for (int part = 0; part < parts; part++) word[32 * part +: 32] = ops[parts * w + part].rdata;
+      mismatches += store_mismatches(job, w, parts, word);
+    end
+  endtask
+
+  task automatic test_store_window();
+    lane_job hold[3];
+    lane_job kept;
+    lane_job running;
+    lane_job next;
+    lane_job kept_model;
+    lane_job running_model;
+    lane_job next_model;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    int mismatches;
+    int passes;
+    bit named;
+    longint start;
+    bring_up(4, 900);
+    scoreboard.order_check_off = 1;
+    auto_credit = 1;
+    auto_credit_limit = 2;
+    runner_tag = 150;
+
+    // kept job in slot 3, running job in slot 0
+    for (int n = 0; n < 3; n++) begin
+      hold[n] = scoreboard.make_job(100 + n, $urandom_range(3), 0);
+      send_job_beat(hold[n]);
+    end
+    kept = scoreboard.make_job(110, 3, 3);
+    send_job(kept);
+    wait_stream();
+    abort_at[cycle + 1] = hold[0].tag;
+    step(2);
+    wait_presented(scoreboard.accepted(hold[0].tag), 200);
+    running = scoreboard.make_job(111, 3, 16);
+    running.mask = 32'hffff;
+    send_job(running);
+    step(2);
+    kept_model = scoreboard.accepted(kept.tag);
+    running_model = scoreboard.accepted(running.tag);
+    if (kept_model == null || running_model == null) begin
+      scoreboard.fail("store window jobs not accepted");
+      drain();
+      return;
+    end
+    wait_presented(kept_model, 1000);
+    if (!kept_model.presented || running_model.presented) begin
+      scoreboard.fail("tag 110 not presented while tag 111 runs");
+      drain();
+      return;
+    end
+    kept_model.compute();
+    start = cycle;
+
+    // refill slots 0 to 2
+    abort_at[cycle + 1] = hold[1].tag;
+    abort_at[cycle + 2] = hold[2].tag;
+    runners_sent = 0;
+    runners_on = 1;
+
+    // passes over all seven words
+    cfg_read(ADDR_SLOT_RESULT + 3, first_read);
+    check_slot_result(first_read, kept_model, "after its result");
+    check_store(kept_model);
+    cfg_read(ADDR_SLOT_RESULT + 3, second_read);
+    if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h while slot 3 was free", first_read, second_read));
+    $display("first store pass from cycle %0d to %0d, tag 111 presented in cycle %0d", start, cycle, running_model.presented_cycle);
+    for (int n = 0; n < 3; n++) begin
+      store_pass(kept_model, 7, 8, first_read, second_read, mismatches);
+      check_slot_result(first_read, kept_model, "while slot 3 is free");
+      if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h while slot 3 was free", first_read, second_read));
+      if (mismatches > 0) scoreboard.fail($sformatf("%0d samples of tag 110 in the store changed while slot 3 was free", mismatches));
+    end
+    runners_on = 0;
+    $display("store passes until cycle %0d, %0d jobs of 16 candidates sent meanwhile", cycle, runners_sent);
+
+    // next job in slot 3
+    // Its originals are held back at first, so it can have no best yet.
+    wait_idle();
+    for (int n = 0; n < 3; n++) begin
+      hold[n] = scoreboard.make_job(120 + n, $urandom_range(3), 0);
+      send_job_beat(hold[n]);
+    end
+    wait_stream();
+    step(4);
+    next = scoreboard.make_job(130, 3, 16);
+    next.mask = 32'hffff;
+    send_job_beat(next);
+    step(2);
+    next_model = scoreboard.accepted(next.tag);
+    for (int n = 0; n < 2; n++) begin
+      store_pass(kept_model, 7, 8, first_read, second_read, mismatches);
+      check_slot_result(first_read, kept_model, "while the next job waits for originals");
+      if (second_read !== first_read) scoreboard.fail($sformatf("SLOT_RESULT[3] went from %h to %h before the next job ran", first_read, second_read));
+      if (mismatches > 0) scoreboard.fail($sformatf("%0d samples of tag 110 in the store changed before the next job ran", mismatches));
+    end
+    send_origs(next);
+
+    // Data counts only while both slot result reads name the kept buffer, as the interface asks of software.
+    passes = 0;
+    do begin
+      store_pass(kept_model, 1, 1, first_read, second_read, mismatches);
+      named = second_read === first_read && first_read[31] && int'(first_read[7:0]) == kept.tag;
+      if (named) begin
+        passes++;
+        if (mismatches > 0) scoreboard.fail($sformatf("%0d store fields of tag 110 changed while SLOT_RESULT[3] still named them", mismatches));
+      end
+    end while (named && passes < 100);
+    if (named) scoreboard.fail($sformatf("SLOT_RESULT[3] still names tag 110 after %0d passes", passes));
+    if (second_read[31] && int'(second_read[7:0]) != next.tag) scoreboard.fail($sformatf("SLOT_RESULT[3] %h after the next job's first best", second_read));
+    $display("%0d kept passes after the next job's originals, then SLOT_RESULT[3] read %h and %h by cycle %0d", passes, first_read, second_read, cycle);
+    while (next_model != null && !next_model.presented) begin
+      cfg_read(ADDR_SLOT_RESULT + 3, second_read);
+      if (second_read[31] && int'(second_read[7:0]) != next.tag) scoreboard.fail($sformatf("SLOT_RESULT[3] %h before the next result", second_read));
+      if (second_read !== first_read) $display("SLOT_RESULT[3] %h in cycle %0d", second_read, cycle);
+      first_read = second_read;
+    end
+
+    // next job's own result
+    if (next_model != null) wait_presented(next_model, 1000);
+    if (next_model == null || !next_model.presented) begin
+      scoreboard.fail("tag 130 gave no result");
+    end else begin
+      next_model.compute();
+      step(8);
+      cfg_read(ADDR_SLOT_RESULT + 3, second_read);
+      check_slot_result(second_read, next_model, "after the next result");
+      check_store(next_model);
+    end
+    foreach (hold[n]) send_origs(hold[n]);
+    wait_idle();
+    drain();
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1636,6 +2016,9 @@ module mip_lane_tb;
       "cfg_reset": test_cfg_reset();
       "extremes": test_extremes();
       "vectors": test_vectors();
+      "abort_reuse": test_abort_reuse();
+      "empty_masks": test_empty_masks();
+      "store_window": test_store_window();
       default: scoreboard.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
