@@ -86,6 +86,7 @@ module mip_lane_tb;
   int auto_credit_percent;
   longint core_fall_cycle;
   longint core_release_cycle;
+  realtime core_fall_time;
   int drive_take;
   bit drive_settled;
 
@@ -97,6 +98,7 @@ module mip_lane_tb;
   longint cfg_fall_cycle;
   bit cfg_checks_on;
   bit cfg_hold;
+  realtime cfg_ack_rise_time;
 
   // clocks
   real core_period;
@@ -163,6 +165,7 @@ module mip_lane_tb;
       if (!core_level_at[k] && core_rst_n !== 1'b0) begin
         core_rst_n = 0;
         core_fall_cycle = k;
+        core_fall_time = $realtime;
         scoreboard.model_core_reset(k);
       end else if (core_level_at[k] && core_rst_n !== 1'b1) begin
         core_rst_n = 1;
@@ -299,7 +302,10 @@ module mip_lane_tb;
     cfg_fall_cycle = 1;
     cfg_checks_on = 0;
     cfg_hold = 0;
+    cfg_ack_rise_time = 0;
   end
+
+  always @(posedge cfg_ack) cfg_ack_rise_time = $realtime;
 
   always @(posedge cfg_clk) begin : cfg_monitor
     cfg_cycle++;
@@ -310,6 +316,7 @@ module mip_lane_tb;
       cfg_current.rdata = cfg_rdata;
       cfg_current.done = 1;
       cfg_current.ack_cycle = cycle;
+      cfg_current.ack_cfg_cycle = cfg_cycle;
       scoreboard.cfg_performed(cfg_current);
       cfg_state = 2;
     end else if (cfg_state == 2 && cfg_ack === 1'b0) begin
@@ -342,11 +349,15 @@ module mip_lane_tb;
       if (cfg_state == 0 && cfg_queue.size() > 0) begin
         cfg_current = cfg_queue.pop_front();
         cfg_current.start_cycle = cycle;
+        cfg_current.start_cfg_cycle = k;
         cfg_req = 1;
         cfg_we = cfg_current.write;
         cfg_addr = 12'(cfg_current.addr);
         cfg_wdata = cfg_current.wdata;
         cfg_state = 1;
+      end else if (cfg_state == 1 && cfg_ack === 1'b1 && cfg_current.swap_on_ack) begin
+        cfg_addr = 12'(cfg_current.swap_addr);
+        cfg_wdata = cfg_current.swap_wdata;
       end else if (cfg_state == 2 && !cfg_hold) begin
         cfg_req = 0;
       end
@@ -393,11 +404,22 @@ module mip_lane_tb;
 
   // value a read must return, from the model; returns 0 where the map leaves it to the test
   task automatic check_read(int addr);
+    cfg_op op;
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] care;
-    cfg_read(addr, data);
+    op = cfg_post(0, addr, 0);
+    cfg_wait(op);
+    data = op.rdata;
     if (!scoreboard.expected_read(addr, value, care)) return;
+    if (op.refused) begin
+      value = 0;
+      care = 32'hffffffff;
+    end
+    if (addr == ADDR_STATUS && op.busy_known) begin
+      value[8] = op.busy;
+      care[8] = 1;
+    end
     if (((data ^ value) & care) != 0 || $isunknown(data))
       scoreboard.fail($sformatf("read of 0x%03h gave %h, expected %h (mask %h)", addr, data, value, care));
   endtask
@@ -1117,7 +1139,7 @@ module mip_lane_tb;
     end
   endtask
 
-  // 8. registers, waits for idle, store window
+  // 8. registers, refused accesses, store window
   task automatic test_control();
     logic [31:0] data;
     lane_job job;
@@ -1149,7 +1171,7 @@ module mip_lane_tb;
     for (int a = 0; a < 'h200; a += 37) check_read(a);
     check_read(ADDR_STATUS);
 
-    // a LAMBDA write and a WEIGHT read wait for the held job, a CTRL read does not
+    // with a job held, a LAMBDA write and a WEIGHT read are refused and a CTRL read is performed, all at once
     job = scoreboard.make_job(7, 3, 4);
     send_job(job);
     wait_stream();
@@ -1162,42 +1184,53 @@ module mip_lane_tb;
     if (op.ack_cycle - op.start_cycle > 100)
       scoreboard.fail($sformatf("STATUS write during a job took %0d cycles", op.ack_cycle - op.start_cycle));
     op = cfg_post(1, ADDR_LAMBDA, 32'd4321);
-    step(300);
-    if (op.done) scoreboard.fail("LAMBDA write performed while a job was held");
-    give_credits(1);
     cfg_wait(op);
-    model = scoreboard.accepted(7);
-    if (model == null || !model.presented) scoreboard.fail("job 7 not presented before the LAMBDA write");
-    else if (op.ack_cycle < model.presented_cycle) scoreboard.fail("LAMBDA write acknowledged before the lane was idle");
-    if (model != null) check_store(model);
+    if (op.ack_cycle - op.start_cycle > 100)
+      scoreboard.fail($sformatf("LAMBDA write during a job took %0d cycles", op.ack_cycle - op.start_cycle));
+    if (!op.refused) scoreboard.fail("bench: job 7 not held at the LAMBDA write");
     check_read(ADDR_LAMBDA);
+    check_status();
+    cfg_write(ADDR_STATUS, REFUSED);
+    give_credits(1);
+    model = scoreboard.accepted(7);
+    if (model != null) wait_presented(model);
+    if (model == null || !model.presented) scoreboard.fail("job 7 gave no result");
+    else check_store(model);
+    cfg_write(ADDR_LAMBDA, 32'd4321);
+    check_read(ADDR_LAMBDA);
+    check_status();
 
     job = scoreboard.make_job(8, 0, 5);
     send_job(job);
     wait_stream();
     op = cfg_post(0, 64, 0);
-    step(200);
-    if (op.done) scoreboard.fail("WEIGHT read performed while a job was held");
-    give_credits(1);
     cfg_wait(op);
-    begin
-      logic [31:0] value;
-      logic [31:0] care;
-      void'(scoreboard.expected_read(64, value, care));
-      if (((op.rdata ^ value) & care) != 0 || $isunknown(op.rdata)) scoreboard.fail($sformatf("WEIGHT read gave %h, expected %h", op.rdata, value));
-    end
-    check_store(scoreboard.accepted(8));
+    if (op.ack_cycle - op.start_cycle > 100)
+      scoreboard.fail($sformatf("WEIGHT read during a job took %0d cycles", op.ack_cycle - op.start_cycle));
+    if (!op.refused) scoreboard.fail("bench: job 8 not held at the WEIGHT read");
+    if (op.rdata !== 0) scoreboard.fail($sformatf("refused WEIGHT read gave %h", op.rdata));
+    check_status();
+    cfg_write(ADDR_STATUS, REFUSED);
+    give_credits(1);
+    model = scoreboard.accepted(8);
+    if (model != null) wait_presented(model);
+    check_read(64);
+    check_store(model);
 
-    // a RATE write during a job waits, and the next job uses the new table
+    // a RATE write during a job is refused, and the next job uses the old table
     job = scoreboard.make_job(9, 1, 3);
     send_job(job);
     wait_stream();
     op = cfg_post(1, ADDR_RATE + 1, 32'd77);
-    step(150);
-    if (op.done) scoreboard.fail("RATE write performed while a job was held");
-    give_credits(1);
     cfg_wait(op);
-    check_store(scoreboard.accepted(9));
+    if (!op.refused) scoreboard.fail("bench: job 9 not held at the RATE write");
+    check_read(ADDR_RATE + 1);
+    check_status();
+    cfg_write(ADDR_STATUS, REFUSED);
+    give_credits(1);
+    model = scoreboard.accepted(9);
+    if (model != null) wait_presented(model);
+    check_store(model);
     job = scoreboard.make_job(10, 2, 6);
     send_job(job);
     give_credits(1);
@@ -1254,12 +1287,13 @@ module mip_lane_tb;
     int new_line[8];
     bring_up(7, 700);
 
-    // mid traffic, with results waiting, a job running and a LAMBDA write waiting for idle
+    // mid traffic, with results waiting, a job running and a LAMBDA write refused just before
     for (int n = 0; n < 3; n++) send_job(scoreboard.make_job(60 + n, $urandom_range(3), 0));
     wait_stream();
     step(130);
     op = cfg_post(1, ADDR_LAMBDA, 32'd2222);
-    step(20);
+    cfg_wait(op);
+    if (!op.refused) scoreboard.fail("bench: no job held at the LAMBDA write");
     for (int n = 0; n < 6; n++) begin
       lane_job foreign;
       foreign = scoreboard.make_job(n, 3, 1);
@@ -1268,9 +1302,8 @@ module mip_lane_tb;
     end
     core_reset_pulse(5);
     step(10);
-    cfg_wait(op);
 
-    // the waiting write is performed after the reset, everything else is at reset values
+    // everything is at reset values
     check_read(ADDR_LAMBDA);
     check_read(ADDR_CTRL);
     check_read(ADDR_STATUS);
@@ -1389,16 +1422,19 @@ module mip_lane_tb;
     step(16);
     check_status();
 
-    // a LAMBDA write waits for a held job when cfg_rst_n falls
+    // cfg_rst_n falls while a LAMBDA write is on its way to the core with a job held
+    // Refused or cancelled, the write has no effect, but only a refusal sets STATUS.refused.
     job = scoreboard.make_job(3, 3, 3);
     send_job(job);
     wait_stream();
+    step(20);
     op = cfg_post(1, ADDR_LAMBDA, 32'd9);
-    step(120);
-    if (op.done) scoreboard.fail("LAMBDA write performed while a job was held");
-    cfg_level_at[cfg_cycle + 2] = 0;
-    cfg_level_at[cfg_cycle + 6] = 1;
+    while (op.start_cfg_cycle < 0) step();
+    cfg_level_at[op.start_cfg_cycle + 2] = 0;
+    cfg_level_at[op.start_cfg_cycle + 6] = 1;
+    scoreboard.status_may |= REFUSED;
     while (cfg_rst_n !== 1'b0) step();
+    if (op.done) scoreboard.fail("bench: LAMBDA write acknowledged before cfg_rst_n fell");
 
     // a STATUS read queued during the reset is raised with the release, so edge 1 samples it
     op = cfg_post(0, ADDR_STATUS, 0);
@@ -1609,6 +1645,392 @@ module mip_lane_tb;
     run_vector_case("extremes");
   endtask
 
+  // 13. neighbour store positions
+  int decoy_top[128];
+  int decoy_left[128];
+  int decoy_line[3840];
+
+  task automatic write_ctu_words(int side, int first_word, int count, int values[128]);
+    int word[4];
+    for (int w = first_word; w < first_word + count; w++) begin
+      for (int i = 0; i < 4; i++) word[i] = values[4 * w + i];
+      send(scoreboard.ctu_beat(side, w, word));
+    end
+  endtask
+
+  task automatic write_line_group(int group, int values[3840]);
+    int line[8];
+    for (int i = 0; i < 8; i++) line[i] = values[8 * group + i];
+    send(scoreboard.line_beat(group, line));
+  endtask
+
+  // The reference that a wrong store position would give must differ from the right one, or the trial proves nothing.
+  task automatic expect_distinct(lane_job model, int top[8], int left[8], string reading);
+    lane_job wrong;
+    wrong = model.clone();
+    wrong.ref_top = top;
+    wrong.ref_left = left;
+    model.compute();
+    wrong.compute();
+    $display("tag %0d: mode %0d cost %0d, reading %s would give mode %0d cost %0d",
+             model.tag, model.best_c, model.best_cost, reading, wrong.best_c, wrong.best_cost);
+    if (wrong.best_c == model.best_c && wrong.best_cost == model.best_cost)
+      scoreboard.fail($sformatf("tag %0d: reading %s gives the same result, so the trial can't tell it apart", model.tag, reading));
+  endtask
+
+  // One 8x8 job with both sides available. Every CTU word and the line groups at both x and x mod 128 hold decoys
+  // (values 40 to 290), and the words the interface names for the job hold their own values (600 to 990).
+  task automatic neighbour_trial(int tag, int x, int y);
+    int wanted_top[8];
+    int wanted_left[8];
+    int top[128];
+    int left[128];
+    int line[3840];
+    int wrong_top[8];
+    int wrong_left[8];
+    lane_job job;
+    lane_job model;
+
+    top = decoy_top;
+    left = decoy_left;
+    line = decoy_line;
+    for (int i = 0; i < 8; i++) begin
+      wanted_top[i] = 600 + 47 * i + $urandom_range(6);
+      wanted_left[i] = 990 - 41 * i - $urandom_range(6);
+      if (y == 0) line[x + i] = wanted_top[i];
+      else top[x % 128 + i] = wanted_top[i];
+      left[y + i] = wanted_left[i];
+    end
+    write_ctu_words(0, 0, 32, top);
+    write_ctu_words(1, 0, 32, left);
+    write_line_group((x % 128) / 8, line);
+    write_line_group(x / 8, line);
+
+    job = scoreboard.make_job(tag, 3, 16);
+    job.mask = 32'hffff;
+    job.x = x;
+    job.y = y;
+    job.top_available = 1;
+    job.left_available = 1;
+    for (int n = 0; n < 64; n++) job.orig[n] = scoreboard.smooth_sample(800, 60);
+    send_job(job);
+    give_credits(1);
+    wait_stream();
+    model = scoreboard.accepted(tag);
+    if (model == null) begin
+      scoreboard.fail($sformatf("neighbour trial x %0d y %0d: job not accepted", x, y));
+      return;
+    end
+    for (int i = 0; i < 8; i++)
+      if (model.ref_top[i] != wanted_top[i] || model.ref_left[i] != wanted_left[i])
+        scoreboard.fail($sformatf("bench: model references of x %0d y %0d differ from the store positions of the interface", x, y));
+
+    // positions 0 to 7 of both sides
+    for (int i = 0; i < 8; i++) begin
+      wrong_top[i] = (y == 0) ? line[i] : top[i];
+      wrong_left[i] = left[i];
+    end
+    if (x % 128 != 0 || y != 0) expect_distinct(model, wrong_top, wrong_left, "positions 0 to 7");
+
+    // the other store for the top row
+    for (int i = 0; i < 8; i++) wrong_top[i] = (y == 0) ? top[x % 128 + i] : line[x + i];
+    expect_distinct(model, wrong_top, wanted_left, (y == 0) ? "the CTU store's top row" : "the line store");
+
+    // x and y swapped
+    if (x % 128 != y) begin
+      for (int i = 0; i < 8; i++) begin
+        wrong_top[i] = (y == 0) ? line[x + i] : top[y + i];
+        wrong_left[i] = left[x % 128 + i];
+      end
+      expect_distinct(model, wrong_top, wrong_left, "x and y swapped");
+    end
+
+    // the line store at the column inside the CTU
+    if (y == 0 && x >= 128) begin
+      for (int i = 0; i < 8; i++) wrong_top[i] = line[x % 128 + i];
+      expect_distinct(model, wrong_top, wanted_left, "the line store at x mod 128");
+    end
+
+    wait_presented(model, 1000);
+    if (!model.presented) scoreboard.fail($sformatf("neighbour trial x %0d y %0d gave no result", x, y));
+  endtask
+
+  task automatic test_neighbours();
+    bring_up(1, 700);
+    for (int p = 0; p < 128; p++) begin
+      decoy_top[p] = 40 + $urandom_range(250);
+      decoy_left[p] = 40 + $urandom_range(250);
+    end
+    for (int c = 0; c < 3840; c++) decoy_line[c] = 40 + $urandom_range(250);
+
+    neighbour_trial(1, 16, 16);
+    neighbour_trial(2, 5 * 128 + 16, 0);
+    neighbour_trial(3, 16, 0);
+    neighbour_trial(4, 120, 64);
+    neighbour_trial(5, 29 * 128 + 120, 64);
+    wait_idle();
+  endtask
+
+  // 14. idle-only accesses while jobs are held
+  bit keep_busy;
+
+  // 8x8 jobs of 16 candidates, topped up to three held, so the lane never runs dry while keep_busy is set
+  task automatic keep_jobs_held(int first_tag);
+    int tag;
+    tag = first_tag;
+    while (keep_busy) begin
+      if (scoreboard.held.size() < 3 && stream_fifo.size() == 0) begin
+        lane_job job;
+        job = scoreboard.make_job(tag, 3, 16);
+        job.mask = 32'hffff;
+        send_job(job);
+        tag = (tag + 1) % 256;
+      end
+      step();
+    end
+  endtask
+
+  // cfg_ack must rise within 16 cfg_clk edges of the edge that samples cfg_req high. The monitor sees it high one
+  // edge after it rose. Past the bound we wait on with a plain timeout, so that a lane that waits for idle still
+  // reports the miss rather than stalling the run.
+  task automatic bounded_access(cfg_op op, string what, output bit in_time);
+    longint deadline;
+    longint edges;
+    deadline = cycle + 600;
+    while (!op.done && cycle < deadline) step();
+    edges = op.ack_cfg_cycle - 1 - op.start_cfg_cycle;
+    in_time = op.done && edges <= 16;
+    if (!op.done) begin
+      scoreboard.fail($sformatf("%s with jobs held: no cfg_ack within 600 core cycles", what));
+      keep_busy = 0;
+    end
+    else if (!in_time)
+      scoreboard.fail($sformatf("%s with jobs held: cfg_ack after %0d cfg_clk cycles, the bound is 16", what, edges));
+    else $display("%s acknowledged after %0d cfg_clk cycles", what, edges);
+    cfg_wait(op);
+  endtask
+
+  task automatic refused_access(bit write, int addr, logic [31:0] wdata, string what, output bit in_time);
+    cfg_op op;
+    logic [31:0] data;
+    op = cfg_post(write, addr, wdata);
+    bounded_access(op, what, in_time);
+    if (!in_time) return;
+    if (!op.refused) scoreboard.fail($sformatf("%s: the lane held no job when the access was taken", what));
+    if (!write && op.rdata !== 0) scoreboard.fail($sformatf("%s refused but returned %h", what, op.rdata));
+    cfg_read(ADDR_STATUS, data);
+    if (data[8] !== 1'b1 || data[7] !== 1'b1)
+      scoreboard.fail($sformatf("%s: STATUS %h, expected refused and busy", what, data));
+    check_status();
+    cfg_write(ADDR_STATUS, REFUSED);
+    check_status();
+  endtask
+
+  task automatic test_refusal();
+    lane_job job;
+    lane_job model;
+    lane_job old_lambda_result;
+    logic [31:0] data;
+    logic [55:0] word_before;
+    int old_lambda;
+    int new_lambda;
+    bit in_time;
+    bit all_in_time;
+
+    bring_up(6, 150);
+    old_lambda = scoreboard.lambda_value;
+    new_lambda = 3000;
+    word_before = weight_word[1][70];
+    auto_credit = 1;
+    auto_credit_limit = 4;
+    keep_busy = 1;
+    fork
+      keep_jobs_held(100);
+    join_none
+    while (scoreboard.held.size() < 3) step();
+    step(40);
+
+    all_in_time = 1;
+    refused_access(1, ADDR_LAMBDA, new_lambda, "LAMBDA write", in_time);
+    all_in_time &= in_time;
+    if (in_time) refused_access(1, ADDR_RATE + 2, 32'd201, "RATE[2] write", in_time);
+    all_in_time &= in_time;
+    if (in_time) refused_access(1, (1 << 8) | (70 << 1) | 1, 32'h00abcdef, "WEIGHT high half write", in_time);
+    all_in_time &= in_time;
+    if (in_time) refused_access(1, (1 << 8) | (70 << 1), 32'h12345678, "WEIGHT low half write", in_time);
+    all_in_time &= in_time;
+    if (in_time) refused_access(0, (1 << 8) | (70 << 1), 0, "WEIGHT read", in_time);
+    all_in_time &= in_time;
+    if (scoreboard.held.size() == 0) scoreboard.fail("bench: the lane ran out of jobs during the refused accesses");
+    check_read(ADDR_LAMBDA);
+    check_read(ADDR_RATE + 2);
+
+    // the way to write lambda: disable, wait for busy to fall, write
+    keep_busy = 0;
+    wait_stream();
+    cfg_write(ADDR_CTRL, scoreboard.own_lane << 4);
+    for (int poll = 0; poll < 400; poll++) begin
+      cfg_read(ADDR_STATUS, data);
+      if (data[8] === 1'b0) break;
+    end
+    if (data[8] !== 1'b0) scoreboard.fail("STATUS.busy still set 400 reads after CTRL.enable was cleared");
+    if (scoreboard.held.size() != 0)
+      scoreboard.fail($sformatf("STATUS.busy read 0 with %0d jobs held", scoreboard.held.size()));
+    wait_idle();
+    if (all_in_time) begin
+      cfg_op op;
+      op = cfg_post(1, ADDR_LAMBDA, new_lambda);
+      bounded_access(op, "LAMBDA write at an idle lane", in_time);
+      if (op.refused) scoreboard.fail("LAMBDA write refused at an idle lane");
+      check_read(ADDR_LAMBDA);
+      check_read((1 << 8) | (70 << 1));
+      check_read((1 << 8) | (70 << 1) | 1);
+
+      // a high half now stores the staging register, which the refused low half must have left alone
+      cfg_write((1 << 8) | (71 << 1) | 1, 32'h0055aa55);
+      check_read((1 << 8) | (71 << 1));
+      check_read((1 << 8) | (71 << 1) | 1);
+      if (weight_word[1][70] !== word_before) scoreboard.fail("bench: refused weight writes changed the model's word");
+      check_status();
+    end
+    if (scoreboard.lambda_value != new_lambda) scoreboard.fail("LAMBDA write at an idle lane not performed");
+
+    // the next job uses the new lambda
+    cfg_write(ADDR_CTRL, 1 | (scoreboard.own_lane << 4));
+    job = scoreboard.make_job(20, 3, 16);
+    job.mask = 32'hffff;
+    send_job(job);
+    give_credits(1);
+    wait_stream();
+    model = scoreboard.accepted(20);
+    if (model == null) scoreboard.fail("job after the LAMBDA write not accepted");
+    else begin
+      if (model.lambda != new_lambda) scoreboard.fail($sformatf("bench: job after the write modelled with lambda %0d", model.lambda));
+      old_lambda_result = model.clone();
+      old_lambda_result.lambda = old_lambda;
+      old_lambda_result.compute();
+      model.compute();
+      $display("job 20: cost %0d at lambda %0d, %0d at lambda %0d", model.best_cost, new_lambda, old_lambda_result.best_cost, old_lambda);
+      if (old_lambda_result.best_cost == model.best_cost && old_lambda_result.best_c == model.best_c)
+        scoreboard.fail("bench: the old lambda gives the same result for job 20");
+      wait_presented(model, 1000);
+      if (!model.presented) scoreboard.fail("job after the LAMBDA write gave no result");
+    end
+    drain();
+  endtask
+
+  // 15. core reset around the acknowledge of a CTRL write
+  realtime core_release_time;
+
+  always @(posedge core_rst_n) core_release_time = $realtime;
+
+  // Counts of trials by what the CTRL write left behind
+  int handshake_lost;
+  int handshake_after;
+
+  // An access taken by the core up to the second edge after core_rst_n falls can still raise cfg_ack about
+  // 15 ns later, so in that window either outcome is allowed. An acknowledge later than 20 ns after the fall
+  // can only come from the request performed after the reset.
+  task automatic handshake_trial(int delay, int low_cycles);
+    cfg_op op;
+    logic [31:0] ctrl;
+    realtime ack_time;
+    realtime taken_time;
+    longint release_cycle;
+    longint deadline;
+    int lane;
+    bit lost_allowed;
+    bit after_allowed;
+    bit performed_after;
+    lane_job job;
+    lane_job other;
+
+    lane = 5;
+    wait_cfg_idle();
+    wait_idle();
+    step(10);
+    op = cfg_post(1, ADDR_CTRL, 1 | (lane << 4));
+    op.swap_on_ack = 1;
+    op.swap_addr = ADDR_LAMBDA;
+    op.swap_wdata = 32'h4000 + delay;
+    while (op.start_cycle < 0) step();
+    release_cycle = op.start_cycle + delay + low_cycles;
+    if (op.start_cycle + delay <= cycle) scoreboard.fail($sformatf("bench: reset %0d cycles after cfg_req rose is already past", delay));
+    core_level_at[op.start_cycle + delay] = 0;
+    core_level_at[release_cycle] = 1;
+
+    deadline = cycle + 2000;
+    while (!op.finished && cycle < deadline) step();
+    if (!op.finished) begin
+      scoreboard.fail($sformatf("reset %0d cycles after cfg_req rose: CTRL write not acknowledged within 2000 cycles", delay));
+      return;
+    end
+    ack_time = cfg_ack_rise_time;
+    while (cycle < release_cycle + 4) step();
+
+    // the CTRL write either happened before the reset, which cleared it, or once after it
+    taken_time = core_release_time + 3.5 * core_period;
+    lost_allowed = ack_time < core_fall_time + 20.0 || ack_time < taken_time;
+    after_allowed = ack_time > core_fall_time && ack_time > taken_time;
+    cfg_read(ADDR_CTRL, ctrl);
+    performed_after = ctrl == (1 | (lane << 4));
+    if (ctrl != 0 && !performed_after)
+      scoreboard.fail($sformatf("reset %0d cycles after cfg_req rose: CTRL reads %h", delay, ctrl));
+    else if (performed_after && !after_allowed)
+      scoreboard.fail($sformatf("reset %0d cycles after cfg_req rose, cfg_ack %0.1f ns after core_rst_n fell: CTRL write performed again after the reset",
+                                delay, ack_time - core_fall_time));
+    else if (!performed_after && !lost_allowed)
+      scoreboard.fail($sformatf("reset %0d cycles after cfg_req rose, cfg_ack %0.1f ns after core_rst_n fell: CTRL write not performed after the reset",
+                                delay, ack_time - core_fall_time));
+    $display("reset %0d cycles after cfg_req rose, cfg_ack %0.1f ns after core_rst_n fell: CTRL %h",
+             delay, ack_time - core_fall_time, ctrl);
+    if (performed_after) handshake_after++;
+    else handshake_lost++;
+    scoreboard.enabled = performed_after;
+    scoreboard.own_lane = performed_after ? lane : 0;
+    check_read(ADDR_CTRL);
+    check_read(ADDR_LAMBDA);
+    check_status();
+
+    // a disabled lane takes no job, on lane 0 or on the lane of the write
+    job = scoreboard.make_job(1, 0, 2);
+    job.lane = lane;
+    send_job(job);
+    other = scoreboard.make_job(2, 0, 2);
+    other.lane = 0;
+    send_job(other);
+    give_credits(2);
+    wait_stream();
+    step(200);
+    if (performed_after && (scoreboard.accepted(1) == null || !scoreboard.accepted(1).presented))
+      scoreboard.fail($sformatf("reset %0d cycles after cfg_req rose: job on the enabled lane gave no result", delay));
+    wait_idle();
+
+    // back to a disabled lane for the next trial
+    core_reset_pulse(low_cycles);
+    while (cycle < core_release_cycle + 4) step();
+  endtask
+
+  task automatic test_reset_handshake();
+    fill_neighbours(512, 200);
+    load_weights(0, 127);
+    wait_cfg_idle();
+    wait_stream();
+    handshake_lost = 0;
+    handshake_after = 0;
+    for (int delay = 2; delay <= 60; delay++) handshake_trial(delay, 2);
+    for (int delay = 20; delay <= 40; delay += 2) handshake_trial(delay, 8);
+    $display("CTRL write cleared by the reset in %0d trials, performed after it in %0d", handshake_lost, handshake_after);
+
+    // a request held by the master when core_rst_n falls, before the core can have taken it
+    for (int delay = 2; delay <= 4; delay++) begin
+      int performed;
+      performed = handshake_after;
+      handshake_trial(delay, 4);
+      if (handshake_after == performed) scoreboard.fail($sformatf("CTRL write pending at a reset %0d cycles after cfg_req rose was not performed after it", delay));
+    end
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1636,6 +2058,9 @@ module mip_lane_tb;
       "cfg_reset": test_cfg_reset();
       "extremes": test_extremes();
       "vectors": test_vectors();
+      "neighbours": test_neighbours();
+      "refusal": test_refusal();
+      "reset_handshake": test_reset_handshake();
       default: scoreboard.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -28,6 +28,8 @@ package mip_reference_pkg;
   localparam bit [31:0] ORIG_REPEATED = 32'h10;
   localparam bit [31:0] CREDIT_OVERFLOW = 32'h20;
   localparam bit [31:0] NEIGHBOUR_OVERFLOW = 32'h40;
+  localparam bit [31:0] REFUSED = 32'h80;
+  localparam bit [31:0] BUSY = 32'h100;
 
   localparam int DCT4 [4][4] = '{
     '{64,  64,  64,  64},
@@ -432,6 +434,25 @@ package mip_reference_pkg;
     bit cancelled;
     longint start_cycle;
     longint ack_cycle;
+    longint start_cfg_cycle;
+    longint ack_cfg_cycle;
+
+    // the master moves to these when cfg_ack rises, before it lowers cfg_req
+    bit swap_on_ack;
+    int swap_addr;
+    logic [31:0] swap_wdata;
+
+    // outcome as the model sees it at the acknowledge
+    bit refused;
+    bit busy_known;
+    bit busy;
+
+    function new();
+      start_cycle = -1;
+      ack_cycle = -1;
+      start_cfg_cycle = -1;
+      ack_cfg_cycle = -1;
+    endfunction
   endclass
 
   // Lane-level model of intake, ORIG matching, neighbour stores, credits and registers
@@ -458,6 +479,8 @@ package mip_reference_pkg;
     bit order_check_off;
     int idle_writes_pending;
     int ctrl_writes_pending;
+    // last cycle in which held went from empty to not empty or back
+    longint hold_change_cycle;
     int errors;
     string first_error;
     longint now;
@@ -469,6 +492,7 @@ package mip_reference_pkg;
       foreach (rate_table[i]) rate_table[i] = 0;
       foreach (line_store[i]) line_store[i] = 0;
       foreach (ctu_store[side, i]) ctu_store[side][i] = 0;
+      hold_change_cycle = 0;
     endfunction
 
     function void fail(string message);
@@ -545,7 +569,7 @@ package mip_reference_pkg;
       lane = int'(beat[109:107]);
       if (ctrl_writes_pending > 0) fail("bench sequence: JOB beat while a CTRL write is pending");
       if (lane != own_lane || !enabled) return;
-      if (idle_writes_pending > 0) fail("bench sequence: JOB beat while a write-when-idle is pending");
+      if (idle_writes_pending > 0 && held.size() == 0) fail("bench sequence: JOB beat at an idle lane while an idle-only write is pending");
 
       job = new();
       job.lane = lane;
@@ -585,6 +609,7 @@ package mip_reference_pkg;
       substitute(job.top_available, job.left_available, job.ref_top, job.ref_left);
       job.lambda = lambda_value;
       job.rate = rate_table;
+      if (held.size() == 0) hold_change_cycle = k;
       held.push_back(job);
       jobs.push_back(job);
       if (trace) $display("%0d: accept tag %0d size %0d mask %h", k, job.tag, job.size, job.mask);
@@ -663,6 +688,7 @@ package mip_reference_pkg;
     endfunction
 
     function void model_core_reset(longint k);
+      if (held.size() > 0) hold_change_cycle = k;
       foreach (held[i]) held[i].dropped = 1;
       held.delete();
       credit_count = 0;
@@ -705,6 +731,7 @@ package mip_reference_pkg;
       job.result_mode = int'(dec_mode);
       job.result_cost = longint'(dec_cost);
       held.delete(index);
+      if (held.size() == 0) hold_change_cycle = k;
       results.push_back(job);
 
       if (aborted) begin
@@ -738,8 +765,25 @@ package mip_reference_pkg;
       if (op.addr == ADDR_CTRL) ctrl_writes_pending--;
     endfunction
 
+    function bit idle_only(cfg_op op);
+      return op.write ? idle_write_address(op.addr) : op.addr < 'h200;
+    endfunction
+
+    // The lane takes a request some cycles after cfg_req rises and acknowledges it before the bench sees cfg_ack,
+    // so whether it held a job at the take is known only when held neither filled nor emptied in between.
     function void cfg_performed(cfg_op op);
       cfg_release(op);
+      op.busy_known = hold_change_cycle <= op.start_cycle;
+      op.busy = held.size() > 0;
+      if (idle_only(op)) begin
+        if (!op.busy_known)
+          fail($sformatf("bench sequence: idle-only access to 0x%03h while the lane started or stopped holding jobs", op.addr));
+        if (op.busy) begin
+          op.refused = 1;
+          status_must |= REFUSED;
+          return;
+        end
+      end
       if (!op.write) return;
       if (op.addr < 'h200) begin
         if (op.addr % 2 == 0) weight_low = op.wdata;
@@ -767,8 +811,9 @@ package mip_reference_pkg;
       end else if (addr == ADDR_CTRL) begin
         value = {25'h0, 3'(own_lane), 3'h0, enabled};
       end else if (addr == ADDR_STATUS) begin
+        // busy follows the held jobs, and check_read judges it
         value = status_must;
-        care = ~status_may;
+        care = ~(status_may | BUSY);
       end else if (addr == ADDR_LAMBDA) begin
         value = 32'(lambda_value);
       end else if (addr >= ADDR_RATE && addr < ADDR_RATE + 16) begin
