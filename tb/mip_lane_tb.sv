@@ -1929,8 +1929,9 @@ module mip_lane_tb;
   int handshake_after;
 
   // An access taken by the core up to the second edge after core_rst_n falls can still raise cfg_ack about
-  // 15 ns later, so in that window either outcome is allowed. An acknowledge later than 20 ns after the fall
-  // can only come from the request performed after the reset.
+  // 15 ns later, so within 20 ns of the fall a lost write is allowed. A write performed after the reset is taken
+  // from the fourth edge after the release on, and its acknowledge needs at least two cfg_clk edges to cross
+  // back, so an earlier cfg_ack means the write was performed again.
   task automatic handshake_trial(int delay, int low_cycles);
     cfg_op op;
     logic [31:0] ctrl;
@@ -1971,7 +1972,7 @@ module mip_lane_tb;
     // the CTRL write either happened before the reset, which cleared it, or once after it
     taken_time = core_release_time + 3.5 * core_period;
     lost_allowed = ack_time < core_fall_time + 20.0 || ack_time < taken_time;
-    after_allowed = ack_time > core_fall_time && ack_time > taken_time;
+    after_allowed = ack_time > taken_time + 8.0;
     cfg_read(ADDR_CTRL, ctrl);
     performed_after = ctrl == (1 | (lane << 4));
     if (ctrl != 0 && !performed_after)
