@@ -101,6 +101,9 @@ module mip_lane_tb;
   realtime cfg_ack_rise_time;
 
   // clocks
+  // Both stop between the tests of a run and restart as at power-up, so every test sees the same phases of
+  // cfg_clk against core_clk as it does alone.
+  bit clocks_on = 1;
   real core_period;
   int core_low_ps;
   int core_high_ps;
@@ -111,10 +114,13 @@ module mip_lane_tb;
     core_low_ps = $rtoi(core_period * 1000.0 + 0.5) / 2;
     core_high_ps = $rtoi(core_period * 1000.0 + 0.5) - core_low_ps;
     forever begin
-      #(core_low_ps / 1000.0);
-      core_clk = 1;
-      #(core_high_ps / 1000.0);
-      core_clk = 0;
+      wait (clocks_on);
+      while (clocks_on) begin
+        #(core_low_ps / 1000.0);
+        core_clk = 1;
+        #(core_high_ps / 1000.0);
+        core_clk = 0;
+      end
     end
   end
 
@@ -125,12 +131,15 @@ module mip_lane_tb;
     cfg_clk = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     offset_ps = 137 + (seed * 389) % 1700;
-    #(offset_ps / 1000.0);
     forever begin
-      #2.0;
-      cfg_clk = 1;
-      #2.0;
-      cfg_clk = 0;
+      wait (clocks_on);
+      #(offset_ps / 1000.0);
+      while (clocks_on) begin
+        #2.0;
+        cfg_clk = 1;
+        #2.0;
+        cfg_clk = 0;
+      end
     end
   end
 
@@ -533,11 +542,6 @@ module mip_lane_tb;
   endtask
 
   task automatic finish_run();
-    wait_cfg_idle();
-    step(20);
-    check_status();
-    foreach (scoreboard.jobs[i])
-      if (!scoreboard.jobs[i].presented && !scoreboard.jobs[i].dropped) scoreboard.fail($sformatf("tag %0d never gave a result", scoreboard.jobs[i].tag));
     if (scoreboard.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2412,21 +2416,11 @@ module mip_lane_tb;
     end
   endtask
 
-  // main
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
-    scoreboard.trace = $test$plusargs("trace");
-    watchdog_cycles = 250000;
+  // tests of one run
+  string test_names[$];
 
-    // both domains in reset from the start
-    core_level_at[8] = 1;
-    cfg_level_at[3] = 1;
-    step(12);
-    cfg_checks_on = 1;
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "random": test_random();
@@ -2445,8 +2439,126 @@ module mip_lane_tb;
       "neighbours": test_neighbours();
       "refusal": test_refusal();
       "reset_handshake": test_reset_handshake();
-      default: scoreboard.fail($sformatf("unknown test %s", test_name));
+      default: scoreboard.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // both domains in reset from the start
+  task automatic power_up();
+    void'($urandom(seed));
+    watchdog_cycles = 250000;
+    core_level_at[8] = 1;
+    cfg_level_at[3] = 1;
+    step(12);
+    cfg_checks_on = 1;
+  endtask
+
+  task automatic end_test(int errors_before);
+    wait_cfg_idle();
+    step(20);
+    check_status();
+    foreach (scoreboard.jobs[i])
+      if (!scoreboard.jobs[i].presented && !scoreboard.jobs[i].dropped) scoreboard.fail($sformatf("tag %0d never gave a result", scoreboard.jobs[i].tag));
+    $display("test %s: %0d errors", test_name, scoreboard.errors - errors_before);
+  endtask
+
+  // Both resets are pulsed with the clocks running, so that every flip-flop with a reset takes it. The clocks
+  // then stop, and the bench and its model go back to their power-up state, errors aside.
+  task automatic restart_lane();
+    stream_fifo.delete();
+    stream_at.delete();
+    abort_at.delete();
+    credit_at.delete();
+    cfg_queue.delete();
+    credit_requests = 0;
+    auto_credit = 0;
+    runners_on = 0;
+    keep_busy = 0;
+    cfg_hold = 0;
+    core_level_at.delete();
+    cfg_level_at.delete();
+    core_level_at[cycle + 2] = 0;
+    cfg_level_at[cfg_cycle + 2] = 0;
+    step(40);
+    if (core_rst_n !== 1'b0 || cfg_rst_n !== 1'b0) scoreboard.fail("bench: resets not low between tests");
+
+    // clocks stopped low
+    clocks_on = 0;
+    #10;
+
+    // stimulus
+    str_in_valid = 0;
+    str_in_data = '0;
+    dec_abort = 0;
+    dec_abort_tag = 0;
+    dec_credit = 0;
+    auto_credit_limit = 4;
+    auto_credit_percent = 100;
+    core_fall_cycle = 1;
+    core_release_cycle = 1 << 40;
+    core_fall_time = 0;
+    core_release_time = 0;
+    drive_take = TAKE_RESET;
+    drive_settled = 0;
+    core_level_at.delete();
+
+    // monitor
+    cycle = 0;
+    previous_take = TAKE_RESET;
+    previous_settled = 0;
+    previous_valid = 0;
+    previous_data = '0;
+
+    // control port master
+    cfg_req = 0;
+    cfg_we = 0;
+    cfg_addr = 0;
+    cfg_wdata = 0;
+    cfg_cycle = 0;
+    cfg_state = 0;
+    cfg_current = null;
+    cfg_level_at.delete();
+    cfg_fall_cycle = 1;
+    cfg_checks_on = 0;
+    cfg_ack_rise_time = 0;
+
+    // test state
+    runner_tag = 0;
+    runners_sent = 0;
+    handshake_lost = 0;
+    handshake_after = 0;
+    scoreboard.start_test();
+
+    clocks_on = 1;
+  endtask
+
+  // main
+  initial begin
+    string list;
+    int errors_before;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    scoreboard.trace = $test$plusargs("trace");
+    split_tests(list);
+
+    foreach (test_names[n]) begin
+      test_name = test_names[n];
+      if (n > 0) restart_lane();
+      power_up();
+      errors_before = scoreboard.errors;
+      run_test(test_name);
+      end_test(errors_before);
+    end
     finish_run();
   end
 

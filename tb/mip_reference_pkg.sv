@@ -703,6 +703,20 @@ package mip_reference_pkg;
       status_may = 0;
     endfunction
 
+    // Between two tests of a run. The errors carry over, and so do the memories and the weight staging register,
+    // which no reset clears in the lane either.
+    function void start_test();
+      model_core_reset(0);
+      jobs.delete();
+      results.delete();
+      credit_check_off = 0;
+      order_check_off = 0;
+      idle_writes_pending = 0;
+      ctrl_writes_pending = 0;
+      hold_change_cycle = 0;
+      now = 0;
+    endfunction
+
     function void check_result(longint k, logic [7:0] dec_tag, logic [4:0] dec_mode, logic [26:0] dec_cost);
       lane_job job;
       int index;
