@@ -68,18 +68,15 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=small_masks",
-      "+test=abort",
+      "+test=small_masks,empty_masks",
+      "+test=abort,abort_reuse",
       "+test=orig_errors",
       "+test=credits",
-      "+test=control",
-      "+test=core_reset",
+      "+test=control,refusal,store_window",
+      "+test=core_reset,reset_handshake",
       "+test=cfg_reset",
       "+test=extremes",
-      "+test=vectors",
-      "+test=abort_reuse",
-      "+test=empty_masks",
-      "+test=store_window"
+      "+test=vectors,neighbours"
     ]
   },
   "spec": "doc/specification.rst",
