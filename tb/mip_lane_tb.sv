@@ -98,6 +98,7 @@ module mip_lane_tb;
   longint cfg_fall_cycle;
   bit cfg_checks_on;
   bit cfg_hold;
+  bit cfg_keep_request;
   realtime cfg_ack_rise_time;
 
   // clocks
@@ -311,6 +312,7 @@ module mip_lane_tb;
     cfg_fall_cycle = 1;
     cfg_checks_on = 0;
     cfg_hold = 0;
+    cfg_keep_request = 0;
     cfg_ack_rise_time = 0;
   end
 
@@ -348,12 +350,14 @@ module mip_lane_tb;
           scoreboard.cfg_release(cfg_current);
         end
         cfg_state = 0;
-        cfg_req = 0;
       end else if (cfg_level_at[k]) begin
         cfg_rst_n = 1;
       end
       cfg_level_at.delete(k);
     end
+
+    // The master lowers its request with the reset unless a test keeps it up.
+    if (cfg_rst_n === 1'b0 && !cfg_keep_request) cfg_req = 0;
     if (cfg_rst_n === 1'b1) begin
       if (cfg_state == 0 && cfg_queue.size() > 0) begin
         cfg_current = cfg_queue.pop_front();
@@ -1472,6 +1476,42 @@ module mip_lane_tb;
     while (cfg_rst_n !== 1'b1) step();
     check_read(ADDR_CTRL);
     check_read(ADDR_STATUS);
+
+    // the same with cfg_req still high through the fall
+    cfg_hold = 1;
+    op = cfg_post(0, ADDR_CTRL, 0);
+    while (!op.done) step();
+    cfg_keep_request = 1;
+    cfg_level_at[cfg_cycle + 2] = 0;
+    cfg_level_at[cfg_cycle + 8] = 1;
+    wait (cfg_rst_n === 1'b0);
+    repeat (3) @(posedge cfg_clk);
+    #1;
+    if (cfg_req !== 1'b1) scoreboard.fail("bench: cfg_req fell with cfg_rst_n");
+    if (cfg_ack !== 1'b0) scoreboard.fail("cfg_ack still high three cfg_clk edges after cfg_rst_n fell, with cfg_req high");
+    cfg_keep_request = 0;
+    cfg_hold = 0;
+    while (cfg_rst_n !== 1'b1) step();
+    check_read(ADDR_CTRL);
+    check_read(ADDR_STATUS);
+
+    // a CTRL write held at the core by a core reset is cancelled by cfg_rst_n
+    // No request follows until the core reset has ended, so a write left on the link would still find its
+    // address and data on the port and be performed.
+    core_level_at[cycle + 1] = 0;
+    step(8);
+    op = cfg_post(1, ADDR_CTRL, 32'h21);
+    while (op.start_cfg_cycle < 0) step();
+    cfg_level_at[op.start_cfg_cycle + 8] = 0;
+    cfg_level_at[op.start_cfg_cycle + 12] = 1;
+    while (cfg_rst_n !== 1'b0) step();
+    if (op.done) scoreboard.fail("CTRL write acknowledged while the core was in reset");
+    while (cfg_rst_n !== 1'b1) step();
+    step(40);
+    core_level_at[cycle + 1] = 1;
+    step(60);
+    check_read(ADDR_CTRL);
+    check_read(ADDR_STATUS);
     drain();
   endtask
 
@@ -2485,6 +2525,7 @@ module mip_lane_tb;
     runners_on = 0;
     keep_busy = 0;
     cfg_hold = 0;
+    cfg_keep_request = 0;
     core_level_at.delete();
     cfg_level_at.delete();
     core_level_at[cycle + 2] = 0;
