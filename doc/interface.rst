@@ -299,12 +299,14 @@ The control port is a four-phase handshake on ``cfg_clk``. The master raises ``c
 ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid
 from the cycle in which ``cfg_ack`` is high until ``cfg_req`` falls. The master then lowers ``cfg_req``, the lane
 lowers ``cfg_ack``, and only then may the next request start. Once ``cfg_ack`` is high, the master may change
-``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at once. Every control input is captured and every control output is
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at once. ``cfg_ack`` stays high until an edge samples ``cfg_req`` low,
+whatever the core domain does, and read data stays on ``cfg_rdata`` until the next access is acknowledged. Every control input is captured and every control output is
 driven by ``cfg_clk`` flip-flops.
 
-Every access is acknowledged within 16 ``cfg_clk`` cycles, counted from the edge that samples ``cfg_req`` high to
-the edge at which ``cfg_ack`` rises, with ``core_clk`` at 0.943 ns and ``cfg_clk`` at 4 ns, whatever the stream
-does.
+Outside resets, every access is acknowledged within 16 ``cfg_clk`` cycles, counted from the edge that samples
+``cfg_req`` high to the edge at which ``cfg_ack`` rises, with ``core_clk`` at 0.943 ns and ``cfg_clk`` at 4 ns,
+whatever the stream does. The bench measures 4 to 5 cycles. An access that meets a core reset is covered under
+Resets.
 
 Addresses are in 32-bit words. Writes to unused addresses are acknowledged and ignored, and reads return 0.
 
@@ -378,14 +380,19 @@ Addresses are in 32-bit words. Writes to unused addresses are acknowledged and i
      - busy
      - reads 1 while the lane holds a job, is not sticky, and ignores writes
 
-Bits 0 to 7 are sticky and are cleared by writing 1. A JOB beat dropped while CTRL.enable is clear, or for another
+Bits 0 to 7 are sticky and are cleared by writing 1. A bit that is set in the cycle of the clearing write stays
+set. Bits 31 to 9 read 0. A JOB beat dropped while CTRL.enable is clear, or for another
 lane, sets no bit.
 
 WEIGHT reads and writes and LAMBDA and RATE writes are idle-only, because the matrix unit owns the weight memories
-and the cost unit reads lambda and the rates while jobs are held. The lane decides in the cycle in which the core
-takes the request. If no job is held in that cycle the access is performed, and a job accepted afterwards uses the
-new value. If a job is held, the access is acknowledged without effect, a read returns 0 and ``STATUS.refused`` is
-set. Software that changes lambda, the rates or the weights therefore clears ``CTRL.enable``, polls STATUS until
+and the cost unit reads lambda and the rates while jobs are held. The core decides in one cycle between the edge
+that samples ``cfg_req`` high and the rise of ``cfg_ack``. The access is performed if no job is held during that
+whole interval, and refused if a job is held during all of it. Otherwise either can happen, and a job accepted
+after a performed write uses the new value. A refused access is acknowledged without effect, a read returns 0 and
+``STATUS.refused`` is set.
+
+Software that changes lambda, the rates or the weights therefore writes CTRL with its lane unchanged and enable
+0, keeps returning credits, sends the held jobs' remaining ORIG beats or aborts those jobs, polls STATUS until
 ``busy`` reads 0, and then writes. All other accesses are performed at once.
 
 Weights
@@ -430,7 +437,7 @@ edge of the domain's clock after its reset input rises.
    * - edge
      - stream beats, credits, aborts, control accesses
    * - 1 and 2
-     - ignored
+     - ignored (a held control request waits, see below)
    * - 3
      - either ignored or taken, depending on when the synchronizer resolves, so the SoC must send nothing
    * - 4 and later
@@ -442,10 +449,15 @@ credit, empties the neighbour queue, and sets CTRL, STATUS, LAMBDA, RATE and SLO
 disabled afterwards. The weight, neighbour and candidate memories keep their contents.
 
 A control request that the master still holds, and whose ``cfg_ack`` has not yet risen, is performed once after
-the core reset ends, even if the core had performed it just before the reset. A request whose ``cfg_ack`` has
-risen is never performed again, whatever the master does with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` after
+the core reset ends. The exception is a request that the core performed just before ``core_rst_n`` fell, whose
+acknowledge was already on its way. Its ``cfg_ack`` can rise while the reset is under way, up to five ``cfg_clk``
+cycles (20 ns) after ``core_rst_n`` falls, and the reset then clears what it wrote. A request whose ``cfg_ack``
+has risen is never performed again, whatever the master does with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` after
 that. To get this, the core takes no request after a reset until it has seen the forwarded request low, and the
-``cfg_clk`` side withdraws a forwarded request while the core shows it as stale.
+``cfg_clk`` side withdraws a forwarded request while the core shows it as stale. The read data of an access
+acknowledged across a reset is the data that the core read before it. Because a core reset returns CTRL, LAMBDA
+and RATE to 0, software writes them again after every core reset, and an access that straddles the reset is not
+bound by the 16-cycle figure.
 
 A configuration reset alone returns ``cfg_ack`` to low and the handshake to idle within three ``cfg_clk`` edges
 after ``cfg_rst_n`` falls. The reset also reaches the core domain through its own synchronizer, where it cancels an

@@ -398,7 +398,7 @@ access is finished and holds it, with ``read_data``, until it sees the request l
    * - ``read_data``
      - core_clk
      - cfg_clk
-     - none, held while ``core_ack`` is high and loaded into ``cfg_rdata`` when ``link_ack`` reads high
+     - none, has no reset and changes only when an access finishes, so it is held from the rise of ``core_ack`` until the next access, and loaded into ``cfg_rdata`` when ``link_ack`` reads high
 
 An idle-only access (WEIGHT, and LAMBDA and RATE writes) is decided in the first cycle in which it is ready, with
 ``pending`` high and no weight or store read in flight. If ``jobs_held`` is high in that cycle the access finishes
