@@ -197,9 +197,15 @@ Neighbour samples
 
 The lane keeps two neighbour stores, which the SoC writes through the stream with final reconstructed samples.
 The line store holds the bottom row of the CTU row above, for the whole 3840-wide picture (LINE beats). The CTU
-store holds, for the CTU being coded, the row of reconstructed samples directly above the current position at each
-of the 128 columns of the CTU (side 0) and the column directly to its left at each of the 128 rows (side 1) (CTU
-beats). Position p of side 0 is column ``x mod 128`` of the CTU, and position p of side 1 is row y.
+store (CTU beats) is a rolling store for the CTU being coded. Position p of side 0 belongs to CTU column p and
+holds the latest final reconstructed sample of that column, which is the bottom row of the last CU coded above the
+current position. Position p of side 1 belongs to CTU row p and holds the latest final sample of that row, the
+right column of the last CU coded to the left, which for a CU at the CTU's left edge is the previous CTU's right
+column. The SoC updates both sides after each final CU and before the JOB beat of a CU that reads them.
+
+The JOB beat's x is a picture column, and its y is a row inside the CTU, so y = 0 is the CTU's top row. For the
+picture's first CTU row the SoC clears ``top_available`` at y = 0. For example, an 8x8 CU at x = 16, y = 16 reads
+side 0 positions 16 to 23 (row 15) and side 1 positions 16 to 23 (column 15).
 
 For a job of width w and height h, the reference samples are taken as follows:
 
