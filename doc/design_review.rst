@@ -209,3 +209,156 @@ were reviewed in the same way, from the requirements and the specification docum
      - open
 
 No finding eased a requirement.
+
+Second review of the plan
+-------------------------
+
+A second review read the plan and the requirements and gave six cases, with nothing run. Each case now has a
+directed bench run, which was run on the RTL of the freeze (2856d71) and on the RTL with the control-port change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - S1
+     - high
+     - With a one-bit generation, job A is aborted with a candidate in flight, B takes the slot and is aborted, and
+       C takes it with A's generation. A's candidate then updates C's best.
+     - None needed. The generation is the 8-bit number of the job among accepted jobs (R15), so A, B and C differ,
+       and it can't repeat within a candidate's flight of about 100 cycles.
+     - Bench run ``abort_reuse``: three slots held, then A, B and C in the fourth, with A's abort swept over 16 to
+       56 cycles and C's originals delayed by 0, 60 or 120 cycles (126 trials). It fails on a copy of the RTL that
+       matches candidates on the slot alone.
+     - already handled
+   * - S2
+     - high
+     - The CTU store held "the top row and left column" of the CTU, so a CU at x = 16, y = 16 would read row 0 and
+       column 0 instead of row 15 and column 15.
+     - The interface already defined the store by position, and the lane reads position (x mod 128) + i and y + j.
+       Its wording is now settled as a rolling store of the latest final row and column, kept by the SoC after
+       each CU, with y counted inside the CTU and an example.
+     - Bench run ``neighbours``: five 8x8 CUs, among them x = 16, y = 16 and x = 120, y = 64, with decoys in every
+       other word. Each wrong reading (positions 0 to 7, the other store, x and y swapped) gives another result,
+       and a copy of the RTL that reads words 0 to 3 fails.
+     - already handled, wording fixed
+   * - S3
+     - high
+     - A LAMBDA, RATE or WEIGHT write waited for an idle lane. Under continuous traffic it was never acknowledged,
+       and the port could no longer clear CTRL.enable or read STATUS.
+     - An idle-only access is decided at once. With a job held it is acknowledged without effect and sets the
+       sticky STATUS.refused, and STATUS.busy shows held jobs. Software disables the lane and waits for busy to
+       clear before writing.
+     - Bench run ``refusal``: three jobs held throughout, four idle-only accesses each acknowledged in 4 to 5
+       cfg_clk cycles, then the drain and a write that the next job uses. It fails on the frozen RTL (no
+       acknowledge within 600 core cycles).
+     - fixed in the RTL after the freeze, not yet through layout
+   * - S4
+     - high
+     - A core reset after the core had acknowledged a CTRL write, but before the request fell, made the core take
+       the request again, so the lane was enabled after a reset that should disable it.
+     - After a reset the core takes no request until it has seen the request low, and the cfg_clk side withdraws
+       and raises it again only while cfg_ack is low, so an acknowledged access is never repeated.
+     - Bench run ``reset_handshake``: a CTRL write whose master switches to LAMBDA at cfg_ack, with core resets of
+       2, 4 and 8 cycles swept from 2 to 60 cycles after the request. It fails on the frozen RTL at 8 offsets,
+       where CTRL read 0x51 after the reset.
+     - fixed in the RTL after the freeze, not yet through layout
+   * - S5
+     - medium
+     - A JOB with mask 0, or an 8x8 JOB with only bits 16 to 31 set, has no candidate and so no result, and its
+       slot is never freed.
+     - None needed. Such a beat is dropped with STATUS.empty_mask, and mask bits above the size's last candidate
+       are ignored.
+     - Bench run ``empty_masks``: four such beats each dropped with only empty_mask set, four good jobs all
+       accepted afterwards, bit 15 with bits 16 to 31 running candidate 15, and a 4x4 with bits 16 to 31 running.
+     - already handled
+   * - S6
+     - medium
+     - The winning levels and reconstruction of a presented job can be overwritten while software reads them
+       through the STORE window, and no register names the area.
+     - None needed beyond C5. SLOT_RESULT names the buffer and tag, the buffer is kept until the slot's next job
+       has its first best, and the SoC reads SLOT_RESULT again after the data.
+     - Bench run ``store_window``: job A's buffer read in full four times while 42 jobs run in the other slots, then
+       after the next job in A's slot, with SLOT_RESULT read around each pass.
+     - already handled
+
+Control port change review
+--------------------------
+
+The control-port change of S3 and S4 was reviewed from the requirements and the changed interface and unit
+documents alone. Findings 1 to 4 and the first points of 5 and 8 are answered in the documents. The RTL already
+behaved as they now say, which was read in the RTL and not tested separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - K1
+     - medium
+     - A read acknowledged across a core reset could return reset or torn data if ``read_data`` were reset.
+     - ``read_data`` has no reset and changes only when an access finishes. The interface says so.
+     - Read in the RTL. No bench run reads across a reset.
+     - documented
+   * - K2
+     - medium
+     - The 16-cycle bound and the reset table ("control accesses ignored") contradicted the rule that a held
+       request is performed after a core reset.
+     - The bound holds outside resets. The table points to the rule, which now gives the 20 ns window in which an
+       acknowledged write can be cleared by the reset, and software rewrites the registers after a core reset.
+     - Bench run ``reset_handshake`` judges each pulse by the time of cfg_ack against that window.
+     - documented, tested
+   * - K3
+     - medium
+     - Whether an idle-only access is refused or performed was decided in a cycle that the SoC can't observe.
+     - The interface now gives the outcome in port terms: performed if no job is held from the sampling of cfg_req
+       to cfg_ack, refused if one is held throughout, either otherwise.
+     - Bench run ``refusal`` covers the two settled outcomes. The "either" window is not tested.
+     - documented
+   * - K4
+     - medium
+     - Writing CTRL = 0 to stop new jobs changes the lane number, so held jobs' ORIG beats no longer match and
+       busy never clears.
+     - The drain procedure now writes CTRL with its lane unchanged, keeps returning credits and sends or aborts the
+       held jobs' remaining ORIG beats.
+     - Bench run ``refusal`` drains this way.
+     - documented
+   * - K5
+     - medium
+     - If cfg_ack could fall while cfg_req is high, a withdrawn request could be raised again with a changed
+       address.
+     - cfg_ack stays high until cfg_req is sampled low, and the request is raised again only while cfg_ack is low.
+     - Read in the RTL. Bench run ``reset_handshake`` changes the address at cfg_ack.
+     - documented
+   * - K6
+     - low
+     - One sticky refused bit doesn't say which access was refused, a refused WEIGHT read looks like a zero word,
+       and a refused low half leaves the staging register old for the following high half.
+     - Proposed: return the refusal with the acknowledge, and make low-half WEIGHT writes not idle-only.
+     - None.
+     - open
+   * - K7
+     - low
+     - A configuration reset pulse shorter than a clock period may reach one domain only, and a master that keeps
+       cfg_req high through a configuration reset has its cancelled access performed.
+     - Proposed: a minimum low time of three periods of the slower clock, and a master that drops cfg_req during
+       the reset.
+     - None.
+     - open
+   * - K8
+     - low
+     - The stale flag between the domains is cleared on the clock ratio, not by a closed handshake, and the
+       16-cycle bound is measured, not derived.
+     - STATUS's set-over-clear and unused bits are now stated. A closed handshake for the stale flag is proposed.
+     - None.
+     - open
