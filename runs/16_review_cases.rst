@@ -1,5 +1,5 @@
 Run 16: the second review's cases on the bench, and the control-port change
-=========================================================================
+===========================================================================
 
 Input: the frozen RTL of 2856d71 and the RTL after the control-port change (branch commits 7c3209c and b407851),
 with the bench extended by six directed tests, one for each case of the second review (doc/design_review.rst,
