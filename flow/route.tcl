@@ -18,11 +18,11 @@ check_antennas -report_file $reports/antenna_global.txt
 
 # detailed route
 # The lane's 167,000 cells take about 48 GB and an hour for each of the
-# router's iterations (runs/14), so the router stops after its first three
+# router's iterations (runs/14), so the router stops after its first two
 # iterations and the violations left are counted and listed; a report is
 # written after each iteration, so that they can be located.
 detailed_route -output_drc $reports/drc.rpt -output_maze build/route/maze.log \
-    -drc_report_iter_step 1 -droute_end_iter 3 -verbose 1
+    -drc_report_iter_step 1 -droute_end_iter 2 -verbose 1
 write_db build/route/routed.odb
 puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
 check_antennas -report_file $reports/antenna.txt
