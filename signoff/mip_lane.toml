@@ -44,6 +44,22 @@ from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous configuration reset, synchronized in the cfg_clk domain by u_cfg_reset and in the core domain by u_cfg_reset_core"
 
+# Control port handshake between cfg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.link_request", "u_control.core_ack"]
+reason = "four-phase request into the core domain and acknowledge back to cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.write_captured", "u_control.address_captured", "u_control.data_captured"]
+reason = "the access is held on the cfg_clk side from before the request rises until the acknowledge returns, and the core samples it only once its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.read_data"]
+reason = "the core holds the read data from before its acknowledge rises until the request falls, and the cfg_clk side loads cfg_rdata only once its synchronized acknowledge is high"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
