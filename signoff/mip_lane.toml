@@ -47,8 +47,8 @@ reason = "asynchronous configuration reset, synchronized in the cfg_clk domain b
 # Control port handshake between cfg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.link_request", "u_control.core_ack"]
-reason = "four-phase request into the core domain and acknowledge back to cfg_clk, each through a two-flop synchronizer"
+from = ["u_control.link_request", "u_control.core_ack", "u_control.request_stale"]
+reason = "four-phase request into the core domain, and the acknowledge and the stale flag after a reset back to cfg_clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
