@@ -44,10 +44,11 @@ foreach inst [$block getInsts] {
 puts [format "cells %.1f um2 with %d flops as %s, macros %.1f um2" $cell_area $flop_count $scan_flop $macro_area]
 
 # outline
-# The die is 1:1.6 and the core keeps a margin of four rows on every side.
-# A first pass counts the taps, and the outline is sized again with them.
-set target_utilization 0.54
-set aspect 1.6
+# The outline was sized at the RTL freeze for 54% utilization at 1:1.6, with
+# a core margin of four rows, and stays fixed from then on so that every later
+# netlist keeps the abutment and the pin positions.
+set die_width 179.388
+set die_height 287.010
 set margin 1.08
 set site_width 0.054
 set row_height 0.27
@@ -55,19 +56,6 @@ set halo 4.0
 set band 14.0
 set tap_master [$db findMaster $tap_cell]
 set tap_area [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
-
-proc size_outline {used_area} {
-    global target_utilization aspect margin site_width row_height
-    set core_area [expr {$used_area / $target_utilization}]
-    set a $aspect
-    set m $margin
-    set die_width [expr {((2 * $m * (1 + $a)) + sqrt(pow(2 * $m * (1 + $a), 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-    set sites [expr {round(($die_width - 2 * $m) / $site_width)}]
-    set core_width [expr {$sites * $site_width}]
-    set rows [expr {round($core_area / $core_width / $row_height)}]
-    set core_height [expr {$rows * $row_height}]
-    return [list [expr {$core_width + 2 * $m}] [expr {$core_height + 2 * $m}]]
-}
 
 # SRAM columns
 # West macros are mirrored (MY) so that their pins, on the left edge of the
@@ -128,23 +116,6 @@ proc place_srams {} {
     return $placed
 }
 
-# first pass
-lassign [size_outline [expr {$cell_area + $macro_area}]] die_width die_height
-set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area $core
-place_srams
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo -halo_width_y $halo
-set taps 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_cell} { incr taps }
-}
-set taps_area [expr {$taps * $tap_area}]
-
-# second pass with the taps counted
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_cell} { odb::dbInst_destroy $inst }
-}
-lassign [size_outline [expr {$cell_area + $macro_area + $taps_area}]] die_width die_height
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area $core
 source $kit/openRoad/make_tracks.tcl
