@@ -106,7 +106,7 @@ if {!$misses} {
     # are bounded for the same reason (flow/route.tcl).
     detailed_route -output_drc $reports/drc.rpt -droute_end_iter 1 -verbose 1
     puts "eco: [drt::detailed_route_num_drvs] violations after detailed route"
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     check_placement -verbose
     global_connect
     write_db [stage_db eco]

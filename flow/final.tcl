@@ -12,6 +12,7 @@ set reports build/final/reports
 global_connect
 write_db [stage_db final]
 write_def build/final/mip_lane.def
+lappend physical_only FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 write_verilog -remove_cells $physical_only build/final/mip_lane.v
 write_verilog -include_pwr_gnd build/final/mip_lane_power.v
 save_pictures $reports/final

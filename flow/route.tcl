@@ -18,9 +18,9 @@ check_antennas -report_file $reports/antenna_global.txt
 
 # detailed route
 # The lane's 167,000 cells take about 48 GB and an hour for each of the
-# router's iterations (runs/14), so the router stops after its first two
-# iterations and the violations left are counted and listed; a report is
-# written after each iteration, so that they can be located.
+# router's first iterations (runs/14), so the router stops after its
+# iteration 2, the third, and the violations left are counted and listed. A
+# report is written after each iteration, so that they can be located.
 detailed_route -output_drc $reports/drc.rpt -output_maze build/route/maze.log \
     -drc_report_iter_step 1 -droute_end_iter 2 -verbose 1
 write_db build/route/routed.odb
@@ -28,7 +28,9 @@ puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
 check_antennas -report_file $reports/antenna.txt
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# SLVT cells have their own implant, so each Vt gets its own fillers
+# (DPL-0050 otherwise).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 write_db [stage_db route]

@@ -8,6 +8,7 @@ if {$view eq "common"} {
     # abstract, netlist and SDC
     load_corners func slow
     write_abstract_lef -bloat_occupied_layers build/views/mip_lane.lef
+    lappend physical_only FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     write_verilog -remove_cells $physical_only build/views/mip_lane.v
     write_sdc build/views/mip_lane.sdc
 } else {
