@@ -1,6 +1,12 @@
 source flow/common.tcl
 source flow/post_place.tcl
-read_db [stage_db eco]
+# The views are of the ECO's database. VIEW_STAGE=final writes them from
+# the routed database before the ECO.
+set source_stage eco
+if {[info exists ::env(VIEW_STAGE)]} {
+    set source_stage $::env(VIEW_STAGE)
+}
+read_db [stage_db $source_stage]
 set ::clock_tree_built 1
 set view $::env(VIEW)
 

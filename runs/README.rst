@@ -157,3 +157,21 @@ Run table
      - 0
      - 
      - 167,613 cells
+   * - 15 first routed database, three router iterations
+     - 2856d71
+     - detailed route, final, sign-off on the final database (ECO paused)
+     - -37.9 (SS), +83.8 (FF)
+     - -1,025
+     - +24.8 (SS), -8.8 (FF)
+     - 0
+     - 4,055 (router)
+     - 28,600 cells, 57%
+   * - 16 the second review's cases, control-port change
+     - b407851 (after freeze)
+     - RTL and bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -3,10 +3,15 @@ include = "signoff/mip_lane.limits.toml"
 design = "design.json"
 patience = 4
 
+# The hand-off database is the ECO's. "-D stage=final" signs off the routed
+# database before the ECO.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/synth/mip_lane.v"
-odb = "build/eco/mip_lane.odb"
-gds = "build/eco/mip_lane.gds"
+odb = "build/$stage/mip_lane.odb"
+gds = "build/$stage/mip_lane.gds"
 
 [[mode]]
 name = "func"
