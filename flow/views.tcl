@@ -1,6 +1,12 @@
 source flow/common.tcl
 source flow/post_place.tcl
-read_db [stage_db eco]
+# The views are of the ECO's database. VIEW_STAGE=final writes them from
+# the routed database before the ECO.
+set source_stage eco
+if {[info exists ::env(VIEW_STAGE)]} {
+    set source_stage $::env(VIEW_STAGE)
+}
+read_db [stage_db $source_stage]
 set ::clock_tree_built 1
 set view $::env(VIEW)
 
@@ -8,6 +14,7 @@ if {$view eq "common"} {
     # abstract, netlist and SDC
     load_corners func slow
     write_abstract_lef -bloat_occupied_layers build/views/mip_lane.lef
+    lappend physical_only FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     write_verilog -remove_cells $physical_only build/views/mip_lane.v
     write_sdc build/views/mip_lane.sdc
 } else {
