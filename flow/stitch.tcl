@@ -34,7 +34,8 @@ proc pin_centre {bterm} {
 # The first stage of a synchronizer (sync_cell's meta flop) never drives a
 # scan output, so that the crossing check sees no port on a metastable node.
 proc first_stage {inst} {
-    return [regexp {(^|/)u_[^/]*sync[^/]*/meta\$} [$inst getName]]
+    # Flattened names join levels with '/' or '.', as synthesis left them.
+    return [regexp {(^|[/.])u_[^/.]*sync[^/.]*[/.]meta\$} [$inst getName]]
 }
 
 # Flops on one clock net (one unit gate, or the free clock) stay together,
