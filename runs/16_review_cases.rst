@@ -77,8 +77,35 @@ handshake. The ``cfg_reset`` test now keeps cfg_req high through a configuration
 three cfg_clk edges after the fall, which catches it. Mutant 25 is now caught by ``control,refusal,store_window``.
 Six survivors remain from run 09's list: 17, 24, 30, 97, 101 and 103.
 
+Flow through stitching
+----------------------
+
+The changed RTL went through synthesis, floorplan, scan, grid, placement and stitching. The floorplan had sized
+the die from the cell area, so the new netlist moved it to 179.226 x 286.740 um. The outline is now held at the
+freeze's 179.388 x 287.010 um, which gives 53.89% at the floorplan. Stitching had ended chain 8 on
+``u_cfg_reset.u_sync.meta``, because the stage's match for a synchronizer's first stage knew only '/' between
+levels, and the crossings check failed:
+
+.. code-block:: text
+
+   fail reset/cfg_rst_n: cfg_rst_n to u_cfg_reset.u_sync.meta: stage 1 of 2 (u_cfg_reset.u_sync.meta) must feed
+   one flip-flop of its own clock and nothing else, and feeds scan_out[8], u_cfg_reset.u_sync.data_out
+
+With '.' matched too, chain 8 ends on ``u_cfg_reset.u_sync.data_out`` and the check passes with the stale flag
+listed as a third synchronized crossing.
+
+.. code-block:: text
+
+   place: WNS -28.3 ps, TNS -136.3 ps, hold WNS 17.3 ps
+   stitch: WNS -99.7 ps, TNS -848.4 ps
+   check_floorplan: all passed
+   ci checks (func): passed
+   ci checks (shift): passed
+   PASS  crossings    7 of 7 items passed
+   PASS  placement, exceptions, constrained, sdc      early run on the stitched database
+
 What did not run
 ----------------
 
-The new RTL has not been through synthesis and layout in this run. The routed database of run 15 is of the
-frozen RTL. The crossings check has not seen the new synchronizer of ``request_stale`` in a netlist.
+The new RTL has not been through the clock tree or routing. The routed database of run 15 is of the frozen RTL,
+and its figures in the README are of that RTL.
