@@ -73,3 +73,59 @@ should also thin the grid's M2-to-M5 via stacks.
 
 The fill after routing stopped the first time with DPL-0050 (no fillers for the SLVT implant). The stage now
 places SLVT fillers too, and its tail ran again from the database written after detailed routing.
+
+ECO
+---
+
+The ECO stage read the final database with its SPEF (setup -37.9 ps at SS, hold -8.8 ps at FF), inserted 27
+buffers on 25 slew misses and 10 hold buffers, could not repair all setup misses (RSZ-0062), and destroyed the
+wires of 227 nets for routing. Its detailed routing grew to 45 GB and needed swap, and at 20% of its one iteration
+after 14 minutes it was paused (SIGSTOP) to give the machine to the sign-off run. It had not finished when this
+record was written, so the sign-off run, the views and the project's checks below are of the final database,
+before the ECO.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/mip_lane.toml -D stage=final --record``, on the final database and its GDS:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, coverage, equiv, placement, gatesim (24 of 24), mutants, grid,
+         parasitics, corners
+   N/A   antenna      the kit has no antenna rules
+   FAIL  lvs          fail shorts: 193 shorts
+   FAIL  rtl          fail registers: 1162 of 18975 registers' next states differ from the RTL
+                      fail macros: 1 of 766 macro inputs differ from the RTL: u_cand.u_macro/addr_in[2]
+   FAIL  drc          45 markers in 7 rules that stock blocks don't break, in 105 of 522 windows
+   FAIL  electrical   slew/func/SS: 101 pins over; worst u_forward/_20735_/A 0.387 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.037931 ns; 88 of 38070 endpoints miss
+                      output_setup/func/SS: -0.018807 ns at str_out_data[63]; 7 of 196 endpoints miss
+
+Hold passes at every corner in both modes. The LVS shorts and the DRC markers are the router's leftovers. The rtl
+check pairs the registers of unpacked arrays wrongly, because synthesis names them differently from the RTL
+(the netlist has ``u_transpose.entry[0][0]`` to ``entry[0][511]``); equiv against the synthesized netlist passes,
+and so does gatesim on both netlists, so this is a naming fault of the flow and not a functional difference, as
+far as those checks reach. The fix for the next pass is to keep the arrays' names through synthesis.
+
+The project's checks on the same database
+-----------------------------------------
+
+The views were written from the final database, one session a corner (``VIEW_STAGE=final``), and ``make checks``
+ran with ``CHECK_DB=build/final/mip_lane.odb``:
+
+.. code-block:: text
+
+   reset_x: Icarus cannot compile the RTL (constructs above)            FAIL (frozen RTL, fixed in run 16)
+   scan_shift: 9 chains, 18726 flops, 2396 shift cycles at 10 ns         PASS
+   twin_pins: 113 of 113 stream pins with an east twin on the same layer and track   PASS
+   vt_share: 1365 SLVT = 0.79% (limit 25%), utilization 56.65%          PASS
+   clock_tree: SS insertion max 369.8 ps, skew 129.0 ps                  FAIL at SS, TT and FF
+   model_vs_flat: SS output hold: worst difference +25.7 ps at str_out_data[35]   FAIL at SS, TT and FF
+   pair_timing: largest model - flat difference +6.9 ps at u_a/str_out_data[36] (limit 10 ps)   PASS
+
+Before the final views existed, the model and pair scripts were run once on views written from the clock-tree
+database with parasitics estimated from placement, to prove their plumbing. That run gave the same pattern: inputs
+and output setup agree, output hold is up to 32 ps optimistic in the model, and the pair agrees within 2.7 ps.
+
+Not done in this run: the ECO's routing, its GDS and views, and a sign-off run on the ECO's database.
