@@ -88,7 +88,7 @@ Sign-off on the routed database
 -------------------------------
 
 ``signoff run signoff/mip_lane.toml -D stage=final --record``, on the final database and its GDS, started at
-16:38 and had reported these checks after 81 minutes, when this record was written. Crossings, macros, routing,
+16:38 and had reported these checks after 90 minutes, when this record was written. Crossings, macros, routing,
 power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported, so the run
 has no verdict and wrote no runs/signoff.csv. The crossings check had passed on the stitched database (7 of 7).
 
