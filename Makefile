@@ -17,7 +17,7 @@ RUN_STAGE = mkdir -p $(BUILD)/$(1)/reports && /usr/bin/time -v -o $(BUILD)/$(1)/
 	|| { tail -n 20 $(BUILD)/$(1)/$(1).out; exit 1; }
 
 # Stages after placement run on 8 threads, and draw their pictures off screen.
-PD_STAGES := stitch cts groute route final eco views
+PD_STAGES := stitch cts groute route final eco eco_apply views
 $(foreach stage,$(PD_STAGES),$(eval threads.$(stage) := 8))
 # Global routing and its repair take 12 threads. Detailed routing is most of
 # the run and needs about 48 GB whatever the thread count (runs/14), more than
@@ -26,6 +26,7 @@ $(foreach stage,$(PD_STAGES),$(eval threads.$(stage) := 8))
 threads.groute := 12
 threads.route := 12
 threads.eco := 12
+threads.eco_apply := 4
 export QT_QPA_PLATFORM := offscreen
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
@@ -51,7 +52,7 @@ stage_inputs.cts = $(BUILD)/stitch/mip_lane.odb flow/cts.tcl flow/post_place.tcl
 stage_inputs.groute = $(BUILD)/cts/mip_lane.odb flow/groute.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
 stage_inputs.route = $(BUILD)/groute/mip_lane.odb flow/route.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
 stage_inputs.final = $(BUILD)/route/mip_lane.odb flow/final.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
-stage_inputs.eco = $(BUILD)/final/mip_lane.odb $(BUILD)/final/mip_lane.spef flow/eco.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
+stage_inputs.eco = $(BUILD)/final/mip_lane.odb $(BUILD)/final/mip_lane.spef $(BUILD)/final/mip_lane.def flow/eco.tcl flow/eco_apply.tcl scripts/checks/def_swap_only.py flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
 stage_inputs.views = $(BUILD)/eco/mip_lane.odb flow/views.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
 
 .PHONY: all synth floorplan scan pdn place stitch cts groute route final eco views ci-flow check-floorplan signoff clean FORCE
@@ -133,13 +134,19 @@ STREAM_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT
 $(BUILD)/final/mip_lane.odb: $(BUILD)/final/inputs.sha256
 	$(call RUN_STAGE,final)
 
-$(BUILD)/final/mip_lane.spef: $(BUILD)/final/mip_lane.odb
+$(BUILD)/final/mip_lane.spef $(BUILD)/final/mip_lane.def: $(BUILD)/final/mip_lane.odb
 
 $(BUILD)/final/mip_lane.gds: $(BUILD)/final/mip_lane.odb
 	$(call STREAM_GDS,final)
 
+# The ECO chooses its swaps in one session (flow/eco.tcl) and makes them on a
+# fresh copy of the routed database in another (flow/eco_apply.tcl), whose
+# DEF must then differ from the routed DEF by the listed swaps alone.
 $(BUILD)/eco/mip_lane.odb: $(BUILD)/eco/inputs.sha256
 	$(call RUN_STAGE,eco)
+	$(call RUN_STAGE,eco_apply)
+	python3 scripts/checks/def_swap_only.py $(BUILD)/final/mip_lane.def $(BUILD)/eco/mip_lane.def $(BUILD)/eco/swaps.tsv \
+	    || { rm -f $@; exit 1; }
 
 $(BUILD)/eco/mip_lane.gds: $(BUILD)/eco/mip_lane.odb
 	$(call STREAM_GDS,eco)
@@ -190,6 +197,7 @@ ci:
 
 ci-step-model:
 	python3 -m unittest model.test_model
+	python3 -m unittest discover -s tests -p 'test_*.py'
 	python3 -m model.make_cases --check
 
 ci-step-lock-bench:

@@ -1,4 +1,5 @@
-# ECO on the routed database: LVT to SLVT swaps, with no new wire
+# ECO on the routed database, first half: choose LVT to SLVT swaps, with no
+# new wire. flow/eco_apply.tcl makes them.
 
 source flow/common.tcl
 source flow/post_place.tcl
@@ -11,20 +12,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports build/eco/reports
 file mkdir $reports
+file delete -force build/eco/swaps.tsv
 
 foreach corner $corners {
     read_spef -corner $corner build/final/mip_lane.spef
 }
 report_corners $reports before $corners
 
-# cells and routed nets as they stand
+# cells as they stand
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set routed {}
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { lappend routed $net }
 }
 
 # pin shapes and wiring obstructions of a master, to compare twins
@@ -128,20 +126,8 @@ proc swap_round {tag} {
         puts "eco: $tag slew round $round: [dict size $drivers] drivers, $swapped swapped"
         if {$swapped == 0} break
     }
-    # Closing the router's incremental mode destroys the wires of every net
-    # on a swapped cell (392 nets in run 17), and repair_timing does the same
-    # while the mode is open (399 nets), so the check below stops the stage.
-}
-
-# extraction of the database as it stands, read at both corners
-proc extract {} {
-    global corners kit
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef build/eco/mip_lane.spef
-    foreach corner $corners {
-        read_spef -corner $corner build/eco/mip_lane.spef
-    }
+    # The router's incremental mode is never closed: this session's database
+    # is not written (see the end of this script).
 }
 
 # We swap LVT cells for their SLVT twins, which have the same size and pin
@@ -162,10 +148,17 @@ if {![misses]} {
     incr rounds
 }
 
-# Nothing but twin swaps: the same cells in the same places, and every
-# changed master the SLVT twin of the one before.
+# The swaps are written as a list and the session ends here. Every way of
+# swapping inside the resizer's session lost wires: closing the router's
+# incremental mode destroyed the wires of every net on a swapped cell (392
+# nets in run 17), and repair_timing did the same while the mode was open
+# (399 nets). flow/eco_apply.tcl makes the same swaps on a fresh copy of the
+# routed database, with no router or resizer attached, and
+# scripts/checks/def_swap_only.py compares its DEF with the routed one.
 set swaps 0
 set faults {}
+set fh [open build/eco/swaps.tsv w]
+puts $fh "# cell\tmaster before\tmaster after (written by flow/eco.tcl)"
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -184,31 +177,15 @@ foreach inst [$block getInsts] {
         lappend faults "$name changed from [lindex $was 0] to [lindex $now 0]"
         continue
     }
+    puts $fh "$name\t[lindex $was 0]\t[lindex $now 0]"
     incr swaps
 }
-foreach net $routed {
-    if {[$net getWire] eq "NULL"} { lappend faults "[$net getName] lost its wires" }
-}
+close $fh
 if {[llength [$block getInsts]] != [dict size $before]} {
     lappend faults "[expr {[dict size $before] - [llength [$block getInsts]]}] cells removed"
 }
 if {[llength $faults]} {
-    error "eco: not a metal-free swap: [llength $faults] faults, first: [lrange $faults 0 4]"
+    error "eco: the resizer did more than twin swaps: [llength $faults] faults, first: [lrange $faults 0 4]"
 }
-puts "eco: $swaps LVT cells swapped for their SLVT twins, no cell added, moved or removed, [llength $routed] routed nets kept"
-
-global_connect
-write_db [stage_db eco]
-write_def build/eco/mip_lane.def
-lappend physical_only FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-write_verilog -remove_cells $physical_only build/eco/mip_lane.v
-save_pictures $reports/eco
-
-# timing after the swaps, on the same wires
-# The database is written first, since extraction drops the router's
-# patches (flow/final.tcl).
-extract
-report_corners $reports after $corners
-report_check_types -max_slew -violators > $reports/slew_after.txt
-puts "eco: $rounds round(s), [sta::max_slew_violation_count] pins over the slew limit after the swaps"
-puts [slvt_share]
+report_corners $reports decided $corners
+puts "eco: $rounds round(s), $swaps LVT cells to swap for their SLVT twins, listed in build/eco/swaps.tsv"
