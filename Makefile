@@ -52,8 +52,8 @@ stage_inputs.cts = $(BUILD)/stitch/mip_lane.odb flow/cts.tcl flow/post_place.tcl
 stage_inputs.groute = $(BUILD)/cts/mip_lane.odb flow/groute.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
 stage_inputs.route = $(BUILD)/groute/mip_lane.odb flow/route.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
 stage_inputs.final = $(BUILD)/route/mip_lane.odb flow/final.tcl flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
-stage_inputs.eco = $(BUILD)/final/mip_lane.odb $(BUILD)/final/mip_lane.spef $(BUILD)/final/mip_lane.def flow/eco.tcl flow/eco_apply.tcl scripts/checks/def_swap_only.py flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
-stage_inputs.views = $(BUILD)/eco/mip_lane.odb flow/views.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
+stage_inputs.eco = $(BUILD)/final/mip_lane.odb $(BUILD)/final/mip_lane.spef $(BUILD)/final/mip_lane.def flow/eco.tcl flow/eco_apply.tcl flow/vt_libs.tcl scripts/checks/def_swap_only.py flow/post_place.tcl flow/pictures.tcl flow/common.tcl $(sdc_files)
+stage_inputs.views = $(BUILD)/eco/mip_lane.odb flow/views.tcl flow/vt_libs.tcl flow/post_place.tcl flow/common.tcl $(sdc_files)
 
 .PHONY: all synth floorplan scan pdn place stitch cts groute route final eco views ci-flow check-floorplan signoff clean FORCE
 all: place
@@ -121,9 +121,10 @@ $(BUILD)/route/mip_lane.odb: $(BUILD)/route/inputs.sha256
 # The SRAMs have no layout and stay empty cells.
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(foreach m,fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(KIT)/lef/$(m).lef)
-KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
 STREAM_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	--output $(BUILD)/$(1)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD)/$(1) \
 	&& GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mip_lane -rd in_def=$(BUILD)/$(1)/mip_lane.def \
@@ -153,8 +154,11 @@ $(BUILD)/eco/mip_lane.gds: $(BUILD)/eco/mip_lane.odb
 
 # hand-off views, one session for each corner
 VIEWS := common slow typical fast
+# Views of an older database are removed first, so that a failed session
+# leaves none of them for the checks to read.
 $(BUILD)/views/mip_lane_FF.lib: $(BUILD)/views/inputs.sha256
 	mkdir -p $(BUILD)/views
+	rm -f $(BUILD)/views/mip_lane.* $(BUILD)/views/mip_lane_*
 	for view in $(VIEWS); do \
 	    VIEW=$$view openroad -no_init -threads $(threads.views) -exit -log $(BUILD)/views/views_$$view.log \
 	        flow/views.tcl > $(BUILD)/views/views_$$view.out 2>&1 \

@@ -7,6 +7,7 @@
 source flow/common.tcl
 source flow/post_place.tcl
 source flow/pictures.tcl
+source flow/vt_libs.tcl
 read_db [stage_db final]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,9 +19,22 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { incr routed }
 }
 
-set swaps 0
 set fh [open build/eco/swaps.tsv]
-foreach line [split [read $fh] \n] {
+set lines [split [read $fh] \n]
+close $fh
+
+# RVT twins (flow/eco.tcl's hold swaps, off by default) need their LEF, which
+# the routed database lacks.
+set rvt 0
+foreach line $lines {
+    if {[regexp {_ASAP7_75t_R$} $line]} { set rvt 1 }
+}
+if {$rvt} {
+    read_rvt_lef
+}
+
+set swaps 0
+foreach line $lines {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     lassign [split $line \t] name was now
     set inst [$block findInst $name]
@@ -28,15 +42,15 @@ foreach line [split [read $fh] \n] {
     if {[[$inst getMaster] getName] ne $was} {
         error "eco_apply: $name is [[$inst getMaster] getName], the list says $was"
     }
-    if {![regexp {_ASAP7_75t_L$} $was] || [regsub {_ASAP7_75t_L$} $was {_ASAP7_75t_SL}] ne $now} {
-        error "eco_apply: $name: $was to $now is not an LVT to SLVT twin swap"
+    if {![regexp {_ASAP7_75t_L$} $was] || $now ni [list [regsub {_ASAP7_75t_L$} $was {_ASAP7_75t_SL}] \
+                                                          [regsub {_ASAP7_75t_L$} $was {_ASAP7_75t_R}]]} {
+        error "eco_apply: $name: $was to $now is not an LVT to SLVT or RVT twin swap"
     }
     set master [$db findMaster $now]
     if {$master eq "NULL"} { error "eco_apply: master $now not found" }
     if {![$inst swapMaster $master]} { error "eco_apply: swapMaster refused $name to $now" }
     incr swaps
 }
-close $fh
 
 set after 0
 foreach net [$block getNets] {
@@ -60,6 +74,9 @@ save_pictures $reports/eco
 set ::clock_tree_built 1
 set corners {slow fast}
 load_corners func $corners
+if {$rvt} {
+    read_rvt_libs $corners
+}
 foreach corner $corners {
     read_spef -corner $corner build/final/mip_lane.spef
 }

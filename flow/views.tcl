@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/post_place.tcl
+source flow/vt_libs.tcl
 # The views are of the ECO's database. VIEW_STAGE=final writes them from
 # the routed database before the ECO.
 set source_stage eco
@@ -13,6 +14,7 @@ set view $::env(VIEW)
 if {$view eq "common"} {
     # abstract, netlist and SDC
     load_corners func slow
+    read_rvt_libs slow
     write_abstract_lef -bloat_occupied_layers build/views/mip_lane.lef
     lappend physical_only FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     write_verilog -remove_cells $physical_only build/views/mip_lane.v
@@ -25,6 +27,7 @@ if {$view eq "common"} {
     set ::port_drivers 0
     set code [dict get {slow SS typical TT fast FF} $view]
     load_corners func $view
+    read_rvt_libs $view
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     write_spef build/views/mip_lane_$code.spef

@@ -30,6 +30,15 @@ class DefSwapOnly(unittest.TestCase):
         result = run("eco_good.def", "swaps_escaped.tsv")
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
+    def test_rvt_swap_passes(self):
+        result = run("eco_rvt.def", "swaps_rvt.tsv")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_list_of_other_than_twins_fails(self):
+        result = run("eco_rvt.def", "swaps_not_twin.tsv")
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("is not a twin swap", result.stdout + result.stderr)
+
     def test_bad_inputs_fail(self):
         for eco, message in [("eco_wire_lost.def", "differs outside the components"),
                              ("eco_unlisted.def", "changed other than by a listed swap"),

@@ -25,6 +25,7 @@ proc read_lefs {} {
     read_lef $::kit/lef/asap7_tech_1x_201209.lef
     read_lef $::kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
     read_lef $::kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $::kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
     foreach sram $::srams {
         read_lef $::kit/lef/$sram.lef
     }
@@ -36,7 +37,8 @@ proc read_corner_libs {corner} {
     if {$corner ni {SS TT FF}} {
         error "unknown corner '$corner', expected SS, TT or FF"
     }
-    foreach vt {LVT SLVT} {
+    # RVT: the ECO's hold swaps
+    foreach vt {LVT SLVT RVT} {
         read_liberty $::kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
         read_liberty $::kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
         read_liberty $::kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz

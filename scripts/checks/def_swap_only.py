@@ -5,7 +5,7 @@ Usage: def_swap_only.py ROUTED.def ECO.def SWAPS.tsv
 
 Every line of the two DEFs must be equal, except component lines of cells in
 the swap list, whose master must change from the listed LVT master to its
-SLVT twin and nothing else. Wires, vias, pins, rows, blockages and placement
+SLVT or RVT twin and nothing else. Wires, vias, pins, rows, blockages and placement
 are compared line by line, so a lost or changed wire fails the check.
 Exit status 0 only when the whole of both files was compared.
 """
@@ -23,7 +23,7 @@ def read_swaps(path):
             if len(fields) != 3:
                 raise SystemExit(f"def_swap_only: FAIL unparsed swap line: {line.rstrip()}")
             name, was, now = fields
-            if not was.endswith("_ASAP7_75t_L") or now != was[: -len("_L")] + "_SL":
+            if not was.endswith("_ASAP7_75t_L") or now not in (was[: -len("_L")] + "_SL", was[: -len("_L")] + "_R"):
                 raise SystemExit(f"def_swap_only: FAIL {name}: {was} to {now} is not a twin swap")
             # The database may keep escaped brackets in a name, as DEF does.
             swaps[unescape(name)] = (was, now)
@@ -74,7 +74,7 @@ def main():
     missing = set(swaps) - seen
     if missing:
         raise SystemExit(f"def_swap_only: FAIL {len(missing)} listed swaps not in the ECO's DEF, first {sorted(missing)[:3]}")
-    print(f"def_swap_only: PASS {lines} lines compared, {len(seen)} cells differ, each by its listed LVT to SLVT swap, nothing else")
+    print(f"def_swap_only: PASS {lines} lines compared, {len(seen)} cells differ, each by its listed swap to an SLVT or RVT twin, nothing else")
 
 
 if __name__ == "__main__":

@@ -418,10 +418,11 @@ def run(arguments):
     os.makedirs(work)
     liberty = []
     for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
-        for vt in ("LVT", "SLVT"):
+        # RVT: the ECO's hold swaps
+        for vt in ("LVT", "SLVT", "RVT"):
             liberty += glob.glob(os.path.join(kit, f"lib/NLDM/asap7sc7p5t_{group}_{vt}_TT_nldm_2*.lib*"))
-    if len(liberty) != 10:
-        raise CheckError(f"expected 10 LVT and SLVT Liberty files, found {len(liberty)}")
+    if len(liberty) != 15:
+        raise CheckError(f"expected 15 LVT, SLVT and RVT Liberty files, found {len(liberty)}")
     cells = read_liberty(liberty)
 
     sram_models = []

@@ -17,6 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 # one TAPCELL master here, so both are counted as taps.
 set cells 0
 set slvt 0
+set rvt 0
 set other_vt {}
 set cell_area 0.0
 set tap_area 0.0
@@ -38,6 +39,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
         if {[string match *_SL $name]} {
             incr slvt
+        } elseif {[string match *_R $name]} {
+            incr rvt
         } elseif {![string match *_L $name]} {
             dict incr other_vt $name
         }
@@ -48,7 +51,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 if {[dict size $other_vt]} {
-    puts "vt_share: masters of neither LVT nor SLVT: [dict keys $other_vt]"
+    puts "vt_share: masters of neither LVT, SLVT nor RVT: [dict keys $other_vt]"
 }
 if {$cells == 0 || $core_area <= 0} {
     puts "vt_share: $cells standard cells, core area $core_area um2, nothing to measure"
@@ -57,8 +60,8 @@ if {$cells == 0 || $core_area <= 0} {
 }
 set share [expr {100.0 * $slvt / $cells}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-puts [format "vt_share: %d standard cells (%d fill left out), %d SLVT = %.2f%% (limit %.0f%%)" \
-    $cells $fill $slvt $share $slvt_limit]
+puts [format "vt_share: %d standard cells (%d fill left out), %d SLVT = %.2f%% (limit %.0f%%), %d RVT" \
+    $cells $fill $slvt $share $slvt_limit $rvt]
 puts [format "vt_share: utilization %.2f%% = (cells %.1f + taps %.1f + macros %.1f um2) / core %.1f um2" \
     $utilization $cell_area $tap_area $macro_area $core_area]
 if {$share > $slvt_limit || [dict size $other_vt]} {
