@@ -362,3 +362,82 @@ behaved as they now say, which was read in the RTL and not tested separately.
      - STATUS's set-over-clear and unused bits are now stated. A closed handshake for the stale flag is proposed.
      - None.
      - open
+
+Vt change review
+----------------
+
+Run 18 tried a third threshold flavor in the ECO, RVT twins on the paths that miss hold at FF, because the
+swaps to SLVT only make cells faster. The change was reviewed from the requirements and the plan alone. The
+review judged it outside the agreed Vt set (LVT, and SLVT up to 25% of cells) and asked for the cause to be
+repaired before routing. The flow therefore keeps RVT swaps off, and the hand-off database has LVT and SLVT only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - V1
+     - blocking
+     - Eighteen RVT cells in each of the eight instances bring a flavor that neither the requirements nor the plan
+       name, and that the SoC's sign-off would have to carry.
+     - RVT swaps are off in flow/eco.tcl (``rvt_hold_swaps``). They can be turned on once the customer accepts the
+       flavor, with the plan's Vt line amended to allow RVT twins for hold after routing.
+     - Run 18 with RVT off reproduced the hand-off's 210 SLVT swaps exactly.
+     - followed, customer's decision open
+   * - V2
+     - blocking
+     - The +0.4 ps of hold left by the RVT trial is the flow's figure for one mode, against an SRAM model that has
+       a typical view only, so a small difference in extraction or derate turns it into a miss that corrupts the
+       line memory's writes.
+     - Quote sign-off's figures for both modes and mark them as estimates. Give the SRAM inputs a stated hold
+       margin.
+     - Sign-off's timing of the trial database gave +0.44 ps of hold at FF in func. The trial's run was stopped
+       before it timed the shift mode.
+     - hand-off keeps the miss, listed
+   * - V3
+     - recommended
+     - All seven misses are a register, one gate and the SRAM's 50 ps hold time. The SRAM clock reaches the pin
+       after the launching registers' clock (at FF 236 ps against 219 ps for u_line0), so the tree, not the cells,
+       is the cause.
+     - Place the SRAM clock pins' arrival against their launching registers in the plan, and give the hold repair
+       before routing a margin at the SRAM inputs.
+     - None yet. It needs the clock tree and routing again.
+     - open
+   * - V4
+     - blocking for RVT
+     - Every view and check that reads the cells needs the RVT models, and a timing run that lacks them could
+       drop the paths as unconstrained instead of failing them.
+     - The ECO's second session, the views and the checks read the RVT LEF and Liberty, and the GDS streams the
+       RVT layouts. No check yet proves that every instance links to a Liberty cell.
+     - Sign-off on the trial database: gatesim 24 of 24 on both netlists, lvs with no open, and the same rtl
+       and equiv results as the hand-off. The project's scan check reads the RVT models too.
+     - partly followed
+   * - V5
+     - medium
+     - A single RVT cell among LVT and SLVT neighbours may leave implant regions that break the deck's width or
+       spacing rules, which a metal-free ECO can't repair.
+     - Run sign-off's DRC on the trial's GDS.
+     - Sign-off's DRC found the same 36 markers in 4 rules on the trial as on the hand-off, in the 105 windows
+       that the deck sampled. Whether those windows hold any of the 18 RVT cells was not checked.
+     - open
+   * - V6
+     - medium
+     - A rule of 30 ps of setup slack for each cell doesn't protect a path on which several cells are swapped, and
+       an RVT register slows every path that it launches.
+     - The ECO times the design again after each round, never swaps a cell twice, and undoes the hold swaps whose
+       cells miss setup at the end. The cells are found by query in each run.
+     - The trial ended at +3.0 ps of setup at SS by the flow's extraction.
+     - followed
+   * - V7
+     - low
+     - The Vt share doesn't say which cells count, and a share script that knows two flavors would count or refuse
+       RVT wrongly.
+     - scripts/checks/vt_share.tcl counts SLVT and RVT separately over the standard cells without fill and fails on
+       any other flavor. The README gives the counts.
+     - vt_share on the hand-off database.
+     - followed

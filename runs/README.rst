@@ -13,11 +13,15 @@ gives 99.6% of lines and 99.6% of branches, and its mutant check 26 of 30 and 17
 survivors). From here on the coverage check runs in CI, and a change to rtl/ needs a reason from a report, a
 review finding or a failing test.
 
+One change followed the freeze. The second review's cases S3 and S4 became the bench tests ``refusal`` and
+``reset_handshake``, which failed on the frozen RTL, and the control-port change of b407851 made them pass
+(runs/16). b407851 is the RTL of runs 17 and 18 and of the hand-off database, and the freeze now stands at that
+commit, on the same terms.
+
 The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
-runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 15's full sign-off run
-(runs/17).
+runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 18's first full sign-off run (runs/18).
 
 Run table
 ---------
@@ -188,3 +192,12 @@ Run table
      - 0
      - 4,179 (router)
      - 28,531 um2 cells, 57%
+   * - 18 swap ECO without lost wires, RVT hold trial, full sign-off
+     - b407851 (after freeze)
+     - ECO, GDS, views, checks and full sign-off of the ECO's database (run 17's routing)
+     - +3.0 (SS), -1.0 at str_out_data[34] (SS, sign-off)
+     - -1.0 (sign-off)
+     - +20.4 (SS), -6.0 (FF)
+     - 0
+     - 4,179 (router), 36 DRC markers
+     - 28,531 um2 cells, 56.52%

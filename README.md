@@ -8,57 +8,55 @@ in a row, passing the job stream from west to east.
 
 <img src="doc/images/routed.png" width="220" alt="Routed lane">
 
-The picture is the routed lane of run 17 before the ECO, with the SRAMs on the side edges. The final stage draws it.
+The picture is the routed lane of run 17, with the SRAMs on the side edges. The final stage draws it.
 scripts/layout_picture.tcl draws the placement coloured by unit (doc/images/placement.png, run 14).
 
 ## Status
 
-The design is **not signed off**. Two routed databases exist:
+The design is **not signed off**. The hand-off database is run 18: run 17's routed database of the current RTL
+(b407851) after the ECO, which swapped 210 LVT cells for their SLVT twins and changed no wire (the stage compares
+its DEF with the routed DEF line by line). Views, GDS and the checks below are of that database.
 
-* Run 15, the frozen RTL (2856d71), routed and streamed to GDS. The sign-off command ran on it in full, in both
-  modes and at SS, TT and FF, before the ECO (`-D stage=final --record`). Its verdict was SIGNOFF FAIL: 21
-  checks passed, lvs, drc, rtl, electrical and slack failed on rows of signoff/pending, and routing and clocks
-  failed with no row when the run started. Both now have rows with their figures (runs/17).
-* Run 17, the current RTL (b407851, the control-port change of run 16), routed with the same bounded detailed
-  routing and streamed to GDS. The ECO stage, now a swap of LVT cells for their SLVT twins, left 392 nets without
-  wires in this run, because the router's incremental mode destroys the wires of the swapped cells' nets
-  (runs/17). The stage now checks for that and stops, so run 17's sign-off, views and checks are of the routed
-  database before the ECO. Its sign-off run, with every check but routing, had passed 13 checks and failed lvs (204 shorts), drc (36
-  markers) and rtl on listed rows when this commit landed, and had not reported timing, clocks, electrical or IR
-  (runs/17).
-
-Both databases keep the router's leftovers (4,055 and 4,179 violations after three iterations), which are the
-routing check's rules, the LVS shorts and the DRC markers. One pass of the router takes about 47 GB and two to
-three hours on this design, so its iterations are bounded to fit a working session.
+The sign-off command ran in full on that database, in both modes at SS, TT and FF (runs/18). Its verdict was
+SIGNOFF FAIL: 21 checks passed, rtl, routing, drc, lvs, clocks and electrical failed on rows of signoff/pending,
+and slack failed on output setup at SS (-1.0 ps at str_out_data[34]), for which no row stood because the flow had
+read +6.3 ps on that path. The row was added, and a second full run with it was started (runs/18).
 
 What is closed:
 
 * the specification, interface, algorithm and unit documents, and the design review with its changes review,
-  second review and control-port review;
+  second review, control-port review and Vt change review;
 * the bit-exact reference model and its vectors;
 * the RTL, which passes all twelve bench runs (eighteen tests) and the four-state reset check, and meets the rate
   (256 cycles for an 8x8 CU) and the latency (116 of 120 cycles), with sign-off's coverage and mutant bars;
 * constraints for both modes, and the control port's crossings listed for sign-off;
-* the flow from synthesis to a routed GDS, the ECO stage as a script, and the views (late and early Liberty at SS,
-  TT and FF, each corner in its own session, LEF, netlist, SPEF and SDC);
-* a full sign-off run with a verdict (run 15), and the project's checks on run 17 as listed below.
+* the flow from synthesis to a routed GDS, the ECO stage as a script that keeps every wire, and the views (late and
+  early Liberty at SS, TT and FF, each corner in its own session, LEF, netlist, SPEF and SDC);
+* setup at SS inside the lane, which the ECO took from -59.3 ps to +3.0 ps (sign-off's figure on run 18);
+* full sign-off runs with a verdict, and the project's checks on run 18 as listed below.
 
 What is open, each in signoff/pending with its figure:
 
-* the router's leftovers: the routing check's rules and shorts, LVS shorts and DRC markers;
+* the router's leftovers of run 17: the routing check's rules and shorts, 204 LVS shorts and 36 DRC markers;
 * the rtl check, which pairs the registers of unpacked arrays wrongly because synthesis names each half of an
   array as one vector (runs/17 gives the fix, which changes the RTL);
-* clock slew at TT (63 pins over 60 ps in run 15), and the clock insertion and skew of the project's check. The
-  plan's trunk and balanced gate tree are not built;
-* setup and slew, which the ECO was to repair, and the ECO stage itself, which loses the wires of the swapped
-  cells' nets and now stops on its own check (runs/17);
+* hold at FF, -6.0 ps at seven inputs of the line SRAMs in both modes, whose clock arrives after their launching
+  registers'. An RVT swap repaired it in a trial (+0.44 ps), but RVT is outside the agreed Vt set (runs/18, Vt
+  change review);
+* output setup at SS, -1.0 ps at str_out_data[34], whose port register is clocked 28 ps after sign-off's reference
+  register. All cells on the path are already SLVT;
+* eight pins over the slew limit at SS, on scan-register outputs in the control unit that no twin can speed up;
+* clock slew at TT (60 pins over 60 ps), and the clock insertion and skew of the project's check. The plan's trunk
+  and balanced gate tree are not built;
 * size: the lane synthesizes to 158,993 cells (147,093 without buffers and ties) against a planned 52,000, and
   signoff/pending lists the limits file's 104,000 as a misstatement of that estimate;
-* review findings C4 and C5, and K6 to K8 of the control-port review, and six surviving mutants (run 16);
+* review findings C4 and C5, K6 to K8 of the control-port review, V3 and V5 of the Vt change review, and six
+  surviving mutants (run 16);
 * CI takes about an hour against the 20-minute aim.
 
-Figures come from run 15 (frozen RTL, flow of commit 0b342de, full sign-off from a checkout of e5dcaa2) and run 17
-(RTL b407851, flow of commit 7555a71), as the last column says.
+Figures come from run 15 (frozen RTL, flow of commit 0b342de, full sign-off from a checkout of e5dcaa2), run 17
+(RTL b407851, flow of commit 7555a71) and run 18 (run 17's routed database, ECO of commit 5cf100d, sign-off and
+checks from commits 5cf100d and 3bf70c7), as the last column says.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -67,30 +65,33 @@ Figures come from run 15 (frozen RTL, flow of commit 0b342de, full sign-off from
 | bench runs | all pass | 12 of 12 on the frozen RTL (run 15), 12 of 12 holding 18 tests on the current RTL (run 16) | sign-off bench check |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20 on the frozen RTL, 27 of 30 and 17 of 20 after the change, six survivors listed | runs 15 and 16 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.6% branches | runs 15 and 16 |
-| bench on the synthesized and final netlists | all runs pass | 24 of 24 (both netlists, three random starts and all ones) | sign-off gatesim, run 15 |
+| bench on the synthesized and final netlists | all runs pass | 24 of 24 (both netlists, three random starts and all ones) | sign-off gatesim, runs 15 and 18 |
 | four-state reset simulation | no unknown control output | none unknown on the current RTL; Icarus 13 cannot compile the frozen RTL | scripts/checks/reset_x.sh, run 17 |
 | cells | about 52,000 planned (the limits say 104,000) | 158,993 after synthesis, 147,093 without buffers and ties | runs/10, signoff/pending |
 | core clock at SS, placed | 943 ps | WNS -5.0 ps, TNS -70.5 ps | runs 10 and 15 |
 | global route overflow | none | 0 | runs 15 and 17 |
 | setup and hold at global route, after repair | met | setup -38.8 ps at SS, hold -1.8 ps at FF | run 17 |
 | setup and hold, routed and extracted, before the ECO | met | setup -59.3 ps (TNS -753 ps) at SS, hold -6.0 ps at FF | run 17, flow's report |
+| setup and hold after the ECO | met | setup +3.0 ps at SS, hold -6.0 ps at FF (210 SLVT swaps, no wire changed) | run 18, flow's report |
 | router violations | none | 4,055 (run 15), 4,179 (run 17) after three bounded iterations | runs 15 and 17 |
-| routing check | clean | 3,656 violations in 26 rules and 347 shorts | sign-off routing, run 15 |
-| LVS | clean | 193 shorts (run 15), 204 shorts and no open (run 17) | sign-off lvs, runs 15 and 17 |
-| DRC | no class beyond a stock block's | 45 markers in 7 such rules (run 15), 36 in 4 (run 17), M4, M5, V3 and V4, in 105 sampled windows | sign-off drc, runs 15 and 17 |
-| setup at SS, sign-off | met | -37.9 ps inside, -18.8 ps at str_out_data[63] (before the ECO) | sign-off slack, run 15 |
-| hold, sign-off | met | +0.6 ps, every corner and mode | sign-off slack, run 15 |
-| static IR drop | 2% per rail | passes (static, ideal supplies on the M9 pins) | sign-off ir, run 15 |
-| power | | 39.6 mW | sign-off power, run 15 |
+| routing check | clean | 3,656 violations in 26 rules and 347 shorts (run 15), 3,678 in 29 rules and 328 shorts (run 18) | sign-off routing, runs 15 and 18 |
+| LVS | clean | 193 shorts (run 15), 204 shorts and no open (runs 17 and 18) | sign-off lvs, runs 15, 17 and 18 |
+| DRC | no class beyond a stock block's | 45 markers in 7 such rules (run 15), 36 in 4 (runs 17 and 18), M4, M5, V3 and V4, in 105 sampled windows | sign-off drc, runs 15, 17 and 18 |
+| setup at SS, sign-off | met | +3.0 ps inside, -1.0 ps at str_out_data[34] (1 of 196 outputs) | sign-off slack, run 18 |
+| hold, sign-off | met | -6.0 ps at FF in both modes (7 line SRAM inputs), +10.8 ps at TT, +20.4 ps at SS | sign-off slack, run 18 |
+| slew, sign-off | at most 0.32 ns | 8 pins over at SS (worst 0.354 ns), none at TT or FF | sign-off electrical, run 18 |
+| clock slew, sign-off | at most 60 ps at TT | 60 of 18,729 clock pins over (worst 93.8 ps) | sign-off clocks, run 18 |
+| static IR drop | 2% per rail | 1.59% on VDD, 1.56% on VSS (static, ideal supplies on the M9 pins) | sign-off ir, run 18 |
+| power | | 39.7 mW, of which 29.9 mW is the SRAMs' stated figures (an estimate) | sign-off power, run 18 |
 | starting utilization | 54% | 54.00% | runs/10 |
-| utilization after routing | | 56.52% (cells, taps and macros over the core) | scripts/checks/vt_share.tcl, run 17 |
+| utilization after routing | | 56.52% (cells, taps and macros over the core) | scripts/checks/vt_share.tcl, run 18 |
 | outline | 1:1.6 | die 179.388 x 287.010 um (51,486 um2, 1:1.60), kept fixed from the freeze | runs/10 |
-| stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | run 17 |
-| scan shift through every chain | passes | 9 chains, 18,729 flip-flops, 2,396 shift cycles | run 17 (views netlist) |
-| clock insertion, skew | at most 350 ps, 80 ps | 389.3 ps, 144.4 ps at SS (325.8 and 122.7 ps at TT, 293.4 and 115.6 ps at FF) | run 17 |
-| SLVT share | at most 25% | 0.81% | run 17 |
-| Liberty models against flat timing | within 10 ps | 750 port checks at each of SS, TT and FF, none apart by more than 10 ps, with the early models for hold | scripts/checks/model_vs_flat.py, run 17 |
-| two abutted instances, models against flat | within 10 ps | 113 crossing bits, largest difference +6.5 ps; flat slack 359.1 ps, 301.7 ps with 5% OCV | scripts/checks/pair_timing.py, run 17 |
+| stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | run 18 |
+| scan shift through every chain | passes | 9 chains, 18,729 flip-flops, 2,396 shift cycles | run 18 (views netlist) |
+| clock insertion, skew | at most 350 ps, 80 ps | 389.3 ps, 144.4 ps at SS (325.8 and 122.7 ps at TT, 293.4 and 115.6 ps at FF) | scripts/checks/clock_tree.tcl, run 18 |
+| SLVT share | at most 25% | 0.93% (1,597 of 172,103 cells, fill left out), no RVT | scripts/checks/vt_share.tcl, run 18 |
+| Liberty models against flat timing | within 10 ps | 750 port checks at each of SS, TT and FF, none apart by more than 10 ps, with the early models for hold | scripts/checks/model_vs_flat.py, run 18 (worst 0.8 ps) |
+| two abutted instances, models against flat | within 10 ps | 113 crossing bits, largest difference +6.0 ps; flat slack 398.2 ps, 342.7 ps with 5% OCV | scripts/checks/pair_timing.py, run 18 |
 
 The open items, with their reasons, are in signoff/pending and runs/.
 
@@ -133,10 +134,14 @@ Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts
 `eco` and `views` build the stages into build/, each redone when the content of its inputs changes. `make checks` runs the
 project's own checks on the hand-off database (build/eco/mip_lane.odb), the views' netlist and the views' SPEF,
 and builds nothing first. `make signoff` builds everything to the ECO's GDS and the views, then runs the sign-off
-command and those checks. build/ should be a link to a cache folder outside the checkout. As it stands the ECO
-stage stops on its wire check, and so does `make signoff`. Run 17's views and checks were taken from the final
-database instead (`VIEW_STAGE=final` for flow/views.tcl, `CHECK_DB=build/final/mip_lane.odb` for the checks, and
-`-D stage=final` for the sign-off command).
+command and those checks. build/ should be a link to a cache folder outside the checkout. `make signoff` has not
+been run from a clean checkout. Run 18 ran its parts one by one from run 17's routed database.
+
+The ECO runs in two openroad sessions. flow/eco.tcl chooses LVT cells to swap for their SLVT twins (setup at SS,
+then the drivers of nets over the slew limit, with a hold guard) and lists them in build/eco/swaps.tsv.
+flow/eco_apply.tcl makes the swaps on a fresh copy of the routed database, and scripts/checks/def_swap_only.py
+fails the stage unless the new DEF differs from the routed DEF by those swaps alone. Swaps to RVT twins for hold
+are written but switched off (`rvt_hold_swaps` in flow/eco.tcl), because RVT is outside the agreed Vt set.
 
 A check can be run on another stage by naming its inputs (`CHECK_DB`, `CHECK_NETLIST`, `CHECK_SPEF`, `CHAIN_PLAN`),
 for example the clock check on the clock tree stage with parasitics estimated from placement:
