@@ -110,7 +110,8 @@ set from sign-off's timing of run 17's final database and the flow's figures aft
 The listed failures were the router's leftovers (routing check 3,678 violations in 29 rules and 328 shorts, lvs 204
 shorts and no open, drc 36 markers in 4 rules), the rtl check's register pairing, clock slew at TT (60 of 18,729
 pins over 60 ps, worst 93.8 ps), slew at SS (8 pins, worst 0.354 ns) and hold at FF (-6.0 ps). IR drop was 1.59%
-on VDD and 1.56% on VSS, and power 39.7 mW, most of it in the SRAMs' stated figures. Every failure but one was on a listed row. Output setup at SS failed by 1.0 ps with no row:
+on VDD and 1.56% on VSS, and power 39.7 mW, most of it in the SRAMs' stated figures. Every failure but one was on
+a listed row. Output setup at SS failed by 1.0 ps with no row:
 
 .. code-block:: text
 
@@ -127,9 +128,11 @@ flow to the tenth of a picosecond (setup at SS +3.0 ps, hold at FF -5.96 ps).
 
 The second run took the RVT trial database (flow of 998062b) with the hold row removed. It was stopped after about
 75 minutes, to free the machine for the third, once it had shown what the Vt change review asked: sign-off's timing
-reports of the trial, written before its slack check reported, gave hold at FF in func +0.44 ps and the same output setup miss, gatesim passed 24 of 24 with the
-RVT cells, lvs found the same 204 shorts and no open, and the deck's sampled windows held the same 36 markers.
-The shift mode had not been timed when it stopped.
+reports of the trial, written before its slack check reported, gave hold at FF in func +0.44 ps and the same
+output setup miss, gatesim passed 24 of 24 with the RVT cells, lvs found the same 204 shorts and no open, and
+the deck's sampled windows held the same 36 markers. The shift mode had not been timed when it stopped.
+
+Its verdict lines, put together:
 
 .. code-block:: text
 
@@ -150,19 +153,31 @@ ran on that database with ``make -k checks``:
 
 .. code-block:: text
 
+   reset_x: X or Z samples: str_out_valid 0, dec_valid 0, cfg_ack 0, scan_out 0
    reset_x: PASS
-   scan_shift: 9 chains, 18729 flops, 2396 shift cycles at 10 ns (simulation 824 s): PASS
-   twin_pins: PASS       113 of 113 stream pins
+   scan_shift: simulation took 824 s
+   scan_shift: 9 chains, 18729 flops, 2396 shift cycles at 10 ns
+   scan_shift: PASS
+   twin_pins: 113 of 113 stream pins with an east twin on the same layer and track
+   twin_pins: PASS
    vt_share: 172103 standard cells (707217 fill left out), 1597 SLVT = 0.93% (limit 25%)
    vt_share: utilization 56.52% = (cells 22593.3 + taps 148.4 + macros 5789.6 um2) / core 50483.4 um2
-   clock_tree: insertion max 389.3 ps, skew 144.4 ps at SS (325.8 and 122.7 at TT, 293.4 and 115.6 at FF): FAIL
-   model_vs_flat: SS, TT and FF: 750 port checks each, 0 differ by more than 10 ps (worst 0.8 ps): PASS
-   pair_timing: largest model - flat difference +6.0 ps at u_a/str_out_data[52] (limit 10 ps): PASS
-   pair_timing: flat worst setup slack 398.2 ps, 342.7 ps with 5% OCV, through u_a/str_out_data[63]
+   vt_share: PASS
+   clock_tree: insertion max 389.3 ps at u_ctu_memory/ctu_result_top[69]$_DFFE_PP_/CLK, mean 318.4 ps (limit 350 ps)
+   clock_tree: skew 144.4 ps, earliest 244.9 ps at u_weights1/u_macro/clk (limit 80 ps)
+   clock_tree: FAIL                      (SS; TT 325.8 and 122.7 ps, FF 293.4 and 115.6 ps, both FAIL)
+   model_vs_flat: SS: 750 port checks, 0 differ by more than 10 ps
+   model_vs_flat: TT: 750 port checks, 0 differ by more than 10 ps
+   model_vs_flat: FF: 750 port checks, 0 differ by more than 10 ps
+   model_vs_flat: PASS
+   pair_timing: largest model - flat difference +6.0 ps at u_a/str_out_data[52] (limit 10 ps)
+   pair_timing: flat worst setup slack with 5% OCV 342.7 ps through u_a/str_out_data[63]
+   pair_timing: PASS
 
 The checks' scripts then learned the RVT models (commit f7bdf49). With them, vt_share reads 0 RVT cells on the
 hand-off and 18 on the trial, and passes both. scan_shift ran out of its 900 s budget while three sign-off runs
-shared the machine (the first run had needed 824 s), and so failed. It was not run again before this record was written.
+shared the machine (the first run had needed 824 s), and so failed. Run again once the first sign-off run
+had ended, it passed (simulation 715 s, 9 chains, 18,729 flip-flops).
 
 The views were written again by the flow of f7bdf49, to check that reading the RVT Liberty changes nothing
 without RVT cells. The Liberty models, late and early, came out identical at SS, TT and FF, and the SPEF and SDC
