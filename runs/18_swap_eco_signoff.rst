@@ -192,3 +192,8 @@ Not run or not done
 * The clock tree is still the stock builder's, not the plan's trunk, and the clock checks fail as in run 17.
 * The hold misses at the line SRAMs need the SRAM clock moved against its launching registers, which means the
   tree and routing again.
+* The ECO times setup with SS and FF in one session, so its port budgets count from another reference register
+  than sign-off's at SS, up to 7 ps apart (str_out_data[34]). Choosing setup swaps in a session with SS alone
+  would match sign-off. It was not done in this run.
+* scan_shift's simulation took 715 to 824 s of its 900 s budget, so a loaded machine fails it.
+* The second run's shift mode, and DRC around the 18 RVT cells of the trial, were not checked.
