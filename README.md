@@ -52,6 +52,8 @@ What is open, each in signoff/pending with its figure:
   signoff/pending lists the limits file's 104,000 as a misstatement of that estimate;
 * review findings C4 and C5, K6 to K8 of the control-port review, V3 and V5 of the Vt change review, and six
   surviving mutants (run 16);
+* `make signoff` has not been run from a clean checkout, and the flow's ECO reads port budgets up to 7 ps apart
+  from sign-off's, because it times SS and FF in one session (runs/18);
 * CI takes about an hour against the 20-minute aim.
 
 Figures come from run 15 (frozen RTL, flow of commit 0b342de, full sign-off from a checkout of e5dcaa2), run 17
