@@ -143,7 +143,14 @@ The third run took the hand-off database again with the output setup row (commit
 
 .. code-block:: text
 
-   (running when this record was written)
+   SIGNOFF OPEN mip_lane (not signed off): 21 passed; open: rtl, routing, drc, lvs, slack, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 3:07:29
+
+Every check that failed did so on a row of the pending list, so this is the lane's first OPEN verdict. Its items
+and figures are those of the first run, with output setup at SS now listed. Its pending list named every clocks item
+(``mip_lane:clocks:*``), since port skew had not been measured when the runs started. Only clock slew at TT failed,
+so the committed row is now ``mip_lane:clocks:slew/*``, and the other rows carry run 18's figures.
 
 The project's checks
 --------------------

@@ -21,7 +21,7 @@ commit, on the same terms.
 The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
-runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 18's first full sign-off run (runs/18).
+runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 18's second full sign-off run (runs/18).
 
 Run table
 ---------
@@ -194,7 +194,8 @@ Run table
      - 28,531 um2 cells, 57%
    * - 18 swap ECO without lost wires, RVT hold trial, full sign-off
      - b407851 (after freeze)
-     - ECO, GDS, views, checks and full sign-off of the ECO's database (run 17's routing)
+     - ECO, GDS, views, checks and two full sign-off runs of the ECO's database (run 17's routing): SIGNOFF
+       FAIL on an unlisted output setup miss, then SIGNOFF OPEN with it listed
      - +3.0 (SS), -1.0 at str_out_data[34] (SS, sign-off)
      - -1.0 (sign-off)
      - +20.4 (SS), -6.0 (FF)

@@ -20,7 +20,8 @@ its DEF with the routed DEF line by line). Views, GDS and the checks below are o
 The sign-off command ran in full on that database, in both modes at SS, TT and FF (runs/18). Its verdict was
 SIGNOFF FAIL: 21 checks passed, rtl, routing, drc, lvs, clocks and electrical failed on rows of signoff/pending,
 and slack failed on output setup at SS (-1.0 ps at str_out_data[34]), for which no row stood because the flow had
-read +6.3 ps on that path. The row was added, and a second full run with it was started (runs/18).
+read +6.3 ps on that path. With that row added, a second full run on the same database ended SIGNOFF OPEN:
+every failure is listed in signoff/pending. runs/signoff.csv is of that run.
 
 What is closed:
 
@@ -33,7 +34,8 @@ What is closed:
 * the flow from synthesis to a routed GDS, the ECO stage as a script that keeps every wire, and the views (late and
   early Liberty at SS, TT and FF, each corner in its own session, LEF, netlist, SPEF and SDC);
 * setup at SS inside the lane, which the ECO took from -59.3 ps to +3.0 ps (sign-off's figure on run 18);
-* full sign-off runs with a verdict, and the project's checks on run 18 as listed below.
+* a full sign-off run ending SIGNOFF OPEN, every failure listed (run 18), and the project's checks on run 18 as
+  listed below.
 
 What is open, each in signoff/pending with its figure:
 
