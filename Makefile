@@ -175,10 +175,15 @@ ci-flow: stitch
 check-floorplan: stitch
 	CHECK_DB=$(BUILD)/stitch/mip_lane.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Full sign-off from a clean checkout: every stage to the ECO'd GDS, the views, the command and the own checks
+# Full sign-off from a clean checkout: every stage to the ECO'd GDS, the views, the command and the own checks.
+# The command's checks run 8 at a time; its routing check alone takes about three hours. The project's checks
+# run after it, all of them (-k) whatever the command's verdict, and the target fails if either did.
+SIGNOFF_JOBS := 8
 signoff: eco views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mip_lane -j $(NUM_CORES)
-	$(MAKE) --no-print-directory checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mip_lane -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # Landing check: function sign-off, the flow through global placement, early sign-off and the floorplan check
 SIGNOFF_CONFIG := signoff/mip_lane.toml
