@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/post_place.tcl
 source flow/sram_hold.tcl
+source flow/clock_leaves.tcl
 source flow/pictures.tcl
 read_db [stage_db cts]
 set ::clock_tree_built 1
@@ -37,6 +38,19 @@ set period [get_property [get_clocks core_clk] period]
 set worst [sta::worst_slack -max]
 if {$worst < -0.10 * $period} {
     error [format "route: setup WNS %.1f ps at global route, detailed routing not started" $worst]
+}
+
+# clock leaves
+# Two rounds at 45 ps on run 19's global route took the clock pins over
+# sign-off's 60 ps at TT from 69 (worst 107.8 ps) to none (45.4 ps), and
+# left the latest register where it was.
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    set split [split_slow_clock_leaves 45 $round]
+    legalize
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$split == 0} break
 }
 
 # repair on global route parasitics

@@ -1,0 +1,120 @@
+# Clock leaves split by placement
+# A leaf whose registers spread over tens of microns meets its slew on the
+# placement estimate and misses it once routed on M2 and M3 (run 19: five
+# leaves, 58 pins over 60 ps at TT, worst 99.9 ps against 33.6 ps estimated
+# at placement and 107.8 ps at global route). Such a leaf gets a second
+# driver of its own master, fed from the same net and placed at the centre
+# of its far sinks, so that no level is added and both halves keep about
+# the old arrival.
+
+proc clock_leaf_driver {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string toupper [[$iterm getMTerm] getName]] ne "CLK"} {
+            return ""
+        }
+    }
+    if {[$net getBTerms] ne {}} { return "" }
+    return $driver
+}
+
+proc iterm_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# two-means on the sinks, seeded with the sinks nearest and farthest from the driver
+proc far_sinks {driver sinks} {
+    lassign [iterm_location $driver] dx dy
+    set near_seed ""
+    set far_seed ""
+    foreach sink $sinks {
+        lassign [iterm_location $sink] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$near_seed eq "" || $distance < $near_distance} { set near_seed $sink; set near_distance $distance }
+        if {$far_seed eq "" || $distance > $far_distance} { set far_seed $sink; set far_distance $distance }
+    }
+    lassign [iterm_location $near_seed] nx ny
+    lassign [iterm_location $far_seed] fx fy
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set far {}
+        set near {}
+        foreach sink $sinks {
+            lassign [iterm_location $sink] x y
+            if {abs($x - $fx) + abs($y - $fy) < abs($x - $nx) + abs($y - $ny)} {
+                lappend far $sink
+            } else {
+                lappend near $sink
+            }
+        }
+        if {$far eq {} || $near eq {}} break
+        lassign [centroid $near] nx ny
+        lassign [centroid $far] fx fy
+    }
+    return $far
+}
+
+proc centroid {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [iterm_location $iterm] x y
+        incr sx $x
+        incr sy $y
+    }
+    set count [llength $iterms]
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+proc split_clock_leaf {net name} {
+    set block [ord::get_db_block]
+    set driver [clock_leaf_driver $net]
+    if {$driver eq ""} { return 0 }
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {[llength $sinks] < 2} { return 0 }
+    set far [far_sinks $driver $sinks]
+    if {$far eq {} || [llength $far] == [llength $sinks]} { return 0 }
+
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set input ""
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+    }
+    if {$input eq ""} { error "clock leaves: no input net on [$driver_inst getName]" }
+
+    set copy [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $branch
+    foreach sink $far {
+        $sink disconnect
+        $sink connect $branch
+    }
+    lassign [centroid $far] x y
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
+# Leaves with a register over the limit are split, one round a call, and
+# the caller legalizes and routes the new nets. Returns the number of new
+# drivers.
+proc split_slow_clock_leaves {limit_ps tag} {
+    set block [ord::get_db_block]
+    set slow {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit_ps} continue
+        dict set slow [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set count 0
+    foreach net_name [dict keys $slow] {
+        incr count [split_clock_leaf [$block findNet $net_name] clock_leaf_${tag}_$count]
+    }
+    puts [format "clock leaves %s: %d leaves over %.0f ps, %d split" $tag [dict size $slow] $limit_ps $count]
+    return $count
+}
