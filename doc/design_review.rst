@@ -445,3 +445,131 @@ repaired before routing. The flow therefore keeps RVT swaps off, and the hand-of
        any other flavor. The README gives the counts.
      - vt_share on the hand-off database.
      - followed
+
+Clock structure change review
+-----------------------------
+
+Run 19 kept the clock tree builder run from the north pin, with padded early leaves and one clock buffer for each
+SRAM, in place of the planned trunk. The change was reviewed from the requirements and the plan alone, with the
+figures of the trunk trial and of the routed run 19 given to the review. Nothing was run for the review itself.
+The review found that the change eases no limit, but that keeping it as the final structure would leave the
+insertion 27.5 ps and the skew 37.3 ps over the specification, and that one routed structure and four settings of
+the same builder are not three different attempts at the target. The figures that the review asked for were then
+measured on run 19's ECO database with its extraction (scripts/reports/clock_window.tcl, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers (ps)
+     - register window (ps)
+     - SRAM clock lead over the earliest launching register (ps)
+     - mean port-register arrival (ps, sign-off)
+   * - SS
+     - 306.2 to 377.5
+     - 71.3
+     - 23.9 (u_line0) to 65.3 (u_cand)
+     - 327.8
+   * - TT
+     - 247.1 to 309.2
+     - 62.0
+     - 14.0 (u_line0) to 50.4 (u_cand)
+     - 265.4
+   * - FF
+     - 216.0 to 275.0
+     - 59.0
+     - 10.3 (u_line0) to 43.6 (u_cand)
+     - 233.9
+
+The SRAM lead was meant to be about 30 ps at FF, and it comes out between 10 and 44 ps there, because the clock
+buffer's source is chosen on placement parasitics. The figures at the SRAM pins rest on typical-only SRAM views and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - C1
+     - blocking
+     - Insertion is 377.5 ps at SS against 350 ps. Padding only delays early leaves, and about 140 ps of the
+       free-running branch is the builder's delay buffers that wait for the gated subtrees, so neither can bring the
+       latest register in. The eight abutted instances are balanced to the block's insertion, so the excess comes
+       out of the port budgets.
+     - The planned trunk with C3 and C4. The miss stays in signoff/pending meanwhile.
+     - A routed run with the insertion and skew script at SS, TT and FF, and the mean port-register arrival.
+     - open, listed
+   * - C2
+     - blocking
+     - Skew is 117.3 ps at SS against 80 ps. The register window alone is 71.3 ps at SS, and the SRAM pins, 24 to
+       65 ps ahead of their launching registers, widen it further. The 60 ps padding threshold was set on placement
+       parasitics and doesn't follow from a skew budget.
+     - Budget skew at SS as the SRAM lead plus the register window, at most 80 ps, and derive the padding
+       threshold from it. Keep the SRAM pins in the measure, since leaving them out would ease the limit.
+     - The table above for every routed run, and the insertion and skew script.
+     - open, figures measured
+   * - C3
+     - high
+     - With the trunk the unit gates were reached within 27 ps of each other (211 to 238 ps), as planned. The late
+       registers come from one subtree, the job intake's 4,009 registers behind one gate, which need four levels
+       and 169 ps against the planned 120 ps. Only the builder's structure was routed.
+     - Split the intake clock into one gate for each job slot, or clone its gate by placement, and cap the
+       registers under one gate at about 1,000. Feed the free-running registers from the centre as a branch of
+       their own, balanced like a gated subtree, instead of the builder's delay buffers. Route the result.
+     - A routed trunk run that reports each subtree's delay, the spread at the gate pins, and insertion and skew at
+       the three corners.
+     - open, next clock attempt
+   * - C4
+     - high
+     - On the trunk trial the centre is reached at 112.7 ps and the last gate pin at 238.1 ps, so a 120 ps subtree
+       below it ends at 358 ps before any routing effect. The specification's stage estimates (60 ps of trunk, 60 ps
+       of distribution) are about half of what was measured.
+     - Give the specification's clock table a measured column, and try fewer, larger trunk stages on wide M5 and
+       M6 wire and a centre net that carries only the gate pins and the free-running branch.
+     - Scratch and then routed runs that report each stage at SS.
+     - measured column added to the specification, rest open
+   * - C5
+     - blocking
+     - At TT 58 clock pins are over 60 ps on five leaves whose sinks lie 33 to 80 um from their driver.
+     - The cause is the leaf wiring on M2 and M3 with a via stack at every sink: the placement estimate of the worst
+       leaf is 33.6 ps, the global-route estimate 107.8 ps and the routed figure 99.9 ps. The global route stage
+       now splits every leaf with a register over 45 ps, with a second driver of the same master on the same
+       input net at the centre of the far sinks (flow/clock_leaves.tcl), so no level is added.
+     - On run 19's global route two rounds took the pins over 60 ps at TT from 69 (worst 107.8 ps) to none (worst
+       45.4 ps), with the latest register unchanged. Sign-off's clocks check on the next routed run.
+     - fixed in the flow, routed run pending
+   * - C6
+     - blocking
+     - Hold is -6.1 ps at FF on 16 SI inputs whose capture flip-flop is a far sink on one of those leaves.
+     - C5, ahead of the hold repair at global route, which then sees the capture clock that routing gives.
+     - Sign-off's slack check in both modes at SS and FF on the next routed run.
+     - open until that run
+   * - C7
+     - high
+     - The SRAM lead is held at no corner after routing (10 to 44 ps at FF above), and the SRAM figures come from
+       typical-only views. The 20 ps of hold uncertainty on the SRAM pins during repair needs a written reason and
+       must stay out of the hand-off constraints. Part of the 7,400 hold buffers of the first attempt may have gone
+       to SRAM data bits that carry nothing (the line banks use 80 of 128 bits, the CTU memory 40 of 64).
+     - The reason for the 20 ps stands in flow/sram_hold.tcl, the stage removes it after repair, and the
+       constraints in constraints/ keep 8 ps. A lead target for each SRAM, checked after routing, and tying the
+       unused SRAM data bits in the wrappers are open.
+     - scripts/reports/clock_window.tcl on each routed run, and sign-off's hold at the SRAM inputs at FF, marked as
+       estimates.
+     - partly followed
+   * - C8
+     - recommended
+     - Every clock cell is SLVT, which the plan allows only where repair needs it.
+     - Allow SLVT clock cells in the plan, since LVT would add latency against C1, and report the share.
+     - vt_share on run 19: 0.90% SLVT of the cells, against 25%.
+     - share measured, plan wording open
+   * - C9
+     - recommended
+     - Without the trunk the clock layers are not stated, and M7 must stay free over the row of instances.
+     - The flow routes signals on M2 to M6 and the clock on M4 to M6.
+     - The landing check's floorplan script fails on any routing layer limit above M6.
+     - followed

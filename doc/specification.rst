@@ -230,6 +230,14 @@ The port registers on the west, east and south edges hang on leaves within sign-
 the mean arrival. The SRAM clock pins join the register tree after it is built. The configuration clock serves
 only the north band. The measured figures come from the clock tree run in runs/.
 
+The estimates above have not been met. On run 19's stitched placement, with placement parasitics, a trunk of three
+SLVT BUFx24 reached the centre at 112.7 ps and the unit gates' clock pins at 211.1 to 238.1 ps, so the trunk and
+the distribution took about twice their estimates. Below its gate the job intake's 4,009 registers needed four
+buffer levels and 169 ps, and the registers spanned 255.2 to 427.2 ps. The flow therefore still builds the tree
+from the north pin with the tool's builder and pads the early leaves (runs/19). On the routed lane of run 19 that
+gives 377.5 ps of insertion and 117.3 ps of skew at SS, so both limits are missed and listed as open. The
+next attempt keeps the trunk and splits the intake's clock gate by job slot (doc/design_review.rst, C3 and C4).
+
 Floorplan
 ---------
 
