@@ -70,6 +70,13 @@ repair_timing -setup -setup_margin 0 -repair_tns 5
 set_clock_uncertainty -hold 20 [sram_clock_pins]
 repair_timing -hold -hold_margin 10
 unset_clock_uncertainty -hold [sram_clock_pins]
+
+# slew after hold repair
+# Hold buffers load the scan chains' QN nets, and routing adds up to a
+# quarter to the slew that global route estimates (run 19: 22 pins over at
+# the end of this stage, 14 at SS after routing, worst 0.406 ns), so slew is
+# repaired once more with 20% margin.
+repair_design -slew_margin 20
 global_route -start_incremental
 legalize
 foreach name $port_buffers {
