@@ -68,41 +68,44 @@ proc centroid {iterms} {
     return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
 
+# Inserts the copy after the driver and returns it with the net that the
+# copy's input must move to, or an empty list.
 proc split_clock_leaf {net name} {
-    set block [ord::get_db_block]
     set driver [clock_leaf_driver $net]
-    if {$driver eq ""} { return 0 }
+    if {$driver eq ""} { return {} }
     set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
-    if {[llength $sinks] < 2} { return 0 }
+    if {[llength $sinks] < 2} { return {} }
     set far [far_sinks $driver $sinks]
-    if {$far eq {} || [llength $far] == [llength $sinks]} { return 0 }
+    if {$far eq {} || [llength $far] == [llength $sinks]} { return {} }
 
     set driver_inst [$driver getInst]
-    set master [$driver_inst getMaster]
     set input ""
     foreach iterm [$driver_inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
     }
     if {$input eq ""} { error "clock leaves: no input net on [$driver_inst getName]" }
 
-    set copy [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    [$copy findITerm [[$driver getMTerm] getName]] connect $branch
-    foreach sink $far {
-        $sink disconnect
-        $sink connect $branch
-    }
     lassign [centroid $far] x y
-    $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $copy setPlacementStatus PLACED
-    return 1
+    set pins {}
+    foreach sink $far {
+        lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    }
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell [[$driver_inst getMaster] getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+    set branch [[lindex $far 0] getNet]
+    set copy_output [clock_leaf_driver $branch]
+    if {$branch eq $net || $copy_output eq ""} { error "clock leaves: no copy inserted on [$net getName]" }
+    $branch setSigType CLOCK
+    return [list [$copy_output getInst] [[$input getMTerm] getName] [$input getNet]]
 }
 
-# Leaves with a register over the limit are split, one round a call, and
-# the caller legalizes and routes the new nets. Returns the number of new
-# drivers.
+# One round: every leaf with a register over the limit is split. The copy
+# comes from insert_buffer, one level below the driver, and its input then
+# moves to the driver's own input net. insert_buffer also ends the
+# estimator's tracking of edits, which repair would otherwise refuse
+# (EST-0104), so the rewiring and legalization are routed incrementally
+# here. Returns the number of new drivers.
 proc split_slow_clock_leaves {limit_ps tag} {
     set block [ord::get_db_block]
     set slow {}
@@ -111,10 +114,23 @@ proc split_slow_clock_leaves {limit_ps tag} {
         if {![string is double -strict $slew] || $slew <= $limit_ps} continue
         dict set slow [get_full_name [get_nets -of_objects $pin]] 1
     }
-    set count 0
+    set copies {}
     foreach net_name [dict keys $slow] {
-        incr count [split_clock_leaf [$block findNet $net_name] clock_leaf_${tag}_$count]
+        set copy [split_clock_leaf [$block findNet $net_name] clock_leaf_${tag}_[llength $copies]]
+        if {$copy ne {}} { lappend copies $copy }
     }
-    puts [format "clock leaves %s: %d leaves over %.0f ps, %d split" $tag [dict size $slow] $limit_ps $count]
-    return $count
+    puts [format "clock leaves %s: %d leaves over %.0f ps, %d split" $tag [dict size $slow] $limit_ps [llength $copies]]
+    if {$copies eq {}} { return 0 }
+
+    global_route -start_incremental
+    foreach copy $copies {
+        lassign $copy inst pin parent
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $parent
+    }
+    legalize
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    return [llength $copies]
 }

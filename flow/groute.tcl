@@ -11,6 +11,11 @@ set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
 set block [ord::get_db_block]
 set reports build/groute/reports
 
+# The legalizer is set up once here, on the legal placement of the clock
+# tree stage, because insert_buffer asks it for a legal site and crashes
+# (SIGFPE in dpl) when nothing has started it in the session.
+legalize
+
 # layers
 # Signals stay on M2 to M6, and M1 carries only the cells' own pins. The
 # clock starts at M4, as its wire estimate assumes M5.
@@ -45,12 +50,7 @@ if {$worst < -0.10 * $period} {
 # sign-off's 60 ps at TT from 69 (worst 107.8 ps) to none (45.4 ps), and
 # left the latest register where it was.
 for {set round 1} {$round <= 2} {incr round} {
-    global_route -start_incremental
-    set split [split_slow_clock_leaves 45 $round]
-    legalize
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    if {$split == 0} break
+    if {[split_slow_clock_leaves 45 $round] == 0} break
 }
 
 # repair on global route parasitics
