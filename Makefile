@@ -176,12 +176,13 @@ check-floorplan: stitch
 	CHECK_DB=$(BUILD)/stitch/mip_lane.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Full sign-off from a clean checkout: every stage to the ECO'd GDS, the views, the command and the own checks.
-# The command's checks run 8 at a time; its routing check alone takes about three hours. The project's checks
-# run after it, all of them (-k) whatever the command's verdict, and the target fails if either did.
+# The command's checks run 8 at a time, and its routing check alone took 2 h 14 min on run 19. The command
+# writes runs/signoff.csv. The project's checks run after it, all of them (-k) whatever the command's verdict,
+# and the target fails if either did.
 SIGNOFF_JOBS := 8
 signoff: eco views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mip_lane -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/mip_lane -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

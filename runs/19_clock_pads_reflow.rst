@@ -383,10 +383,74 @@ placement 13:57, stitching 2:42, clock tree 20:56, global route 29:46, detailed 
 6:58 and 6:35, views 18 minutes. That is about four and a half hours to the views, not counting the runs that were
 stopped.
 
+Full sign-off by make signoff
+-----------------------------
+
+``make signoff`` ran in a fresh clone of commit 43fb6ff, whose flow files are those of run 19, with its build
+folder linked to run 19's. make compared every stage's input digests, found all of them current and rebuilt
+nothing, so the command and the project's checks ran on run 19's ECO database, GDS and views. Those stages had been
+built from an empty folder by ``make`` earlier in this run (above). The target took 2:54:24 and exited with an
+error, as it must while items are open:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 1411 s
+           fail shorts: 189 shorts: _0611_ to net92 to str_in_data[17], net12043 to str_in_data[9], ...
+   OPEN  rtl          4 of 6 items passed, 2056 s
+   OPEN  drc          3 of 7 items passed, 2770 s
+   OPEN  electrical   9 of 13 items passed, 4806 s
+   OPEN  slack        34 of 36 items passed, 4817 s
+   OPEN  clocks       14 of 16 items passed, 6378 s
+   OPEN  routing      4 of 25 items passed, 8048 s
+   SIGNOFF OPEN mip_lane (not signed off): 22 passed; open: rtl, routing, drc, lvs, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+   make[1]: *** [scripts/checks/checks.mk:31: check-clock] Error 1
+   make: *** [Makefile:183: signoff] Error 1
+
+Every failure lies under a row of signoff/pending, so run 19 is now the hand-off database. The routing, LVS and
+DRC rows carry its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 18 (hand-off until now)
+     - run 19
+   * - routing check
+     - 3,678 violations in 29 rules, 328 shorts
+     - 3,632 in 20 rules, 323 shorts
+   * - LVS
+     - 204 shorts, no open
+     - 189 shorts, no open
+   * - DRC, rules that stock blocks don't break, 105 sampled windows
+     - 36 markers in 4 rules
+     - 35 markers in the same 4 rules
+   * - setup at SS, outputs included
+     - -1.0 ps at str_out_data[34]
+     - met
+   * - hold at FF, both modes
+     - -6.0 ps, 7 line SRAM inputs
+     - -6.1 ps, 16 scan shift inputs
+   * - slew, SS / FF
+     - 8 / 0 pins
+     - 14 / 9 pins
+   * - clock slew at TT
+     - 60 pins, 93.8 ps
+     - 58 pins, 99.9 ps
+   * - static IR drop, VDD / VSS
+     - 1.59% / 1.56%
+     - 1.59% / 1.56%
+   * - power at TT
+     - 39.7 mW
+     - 39.7 mW
+
+The project's checks, run by the same target after the command, gave the figures listed above: reset_x,
+scan_shift (703 s), twin_pins, vt_share, model_vs_flat and pair_timing pass, and clock_tree fails at every
+corner. The target ran without ``--record``, so runs/signoff.csv is still run 18's; the Makefile now passes it.
+
 Not run or not finished
 -----------------------
 
-* No full sign-off run of run 19: its routing, drc, lvs, rtl, gatesim and the other checks have not run on it,
-  so the hand-off stays run 18.
-* ``make signoff`` end to end: the build from an empty folder to the views takes about five hours here and
-  sign-off about three more, so it does not fit one working session on a new machine.
+* ``make signoff`` has not rebuilt the stages itself in one go from an empty folder. The build from an empty
+  folder (about four and a half hours) and the command with the checks (about three) ran as two steps of this
+  run, on the same flow.

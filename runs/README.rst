@@ -22,6 +22,7 @@ The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so tha
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
 runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 18's second full sign-off run (runs/18).
+Run 19's full run, by ``make signoff``, was started without ``--record``, which the Makefile now passes.
 
 Run table
 ---------
@@ -204,10 +205,11 @@ Run table
      - 28,531 um2 cells, 56.52%
    * - 19 clean rebuild, clock pads, trunk trial
      - b407851 (after freeze)
-     - ECO, GDS, views, project checks, sign-off's slack, clocks and electrical checks (no full run)
+     - ECO, GDS, views, project checks, and the full sign-off by make signoff: SIGNOFF OPEN, every failure
+       listed; the hand-off database
      - -26.3 routed, met after the ECO (sign-off)
      - -282.1 routed
      - +22.5 (SS), -6.1 (FF, sign-off)
      - 0
-     - 4,074 (router)
+     - 4,074 (router), 35 DRC markers
      - 28,526 um2 cells, 56.51%
