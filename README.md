@@ -13,65 +13,58 @@ scripts/layout_picture.tcl draws the placement coloured by unit (doc/images/plac
 
 ## Status
 
-The design is **not signed off**. The hand-off database is run 18: run 17's routed database of the current RTL
-(b407851) after the ECO, which swapped 210 LVT cells for their SLVT twins and changed no wire (the stage compares
-its DEF with the routed DEF line by line). Views, GDS and the checks below are of that database, which the flow of
-commit 4a3346a builds.
+The design is **not signed off**. The hand-off database is run 19: the current RTL (b407851) built by `make` from
+an empty build folder with the flow of commit 3232c6d, whose routed database the ECO improved by swapping 155 LVT
+cells for their SLVT twins without changing a wire. Views, GDS and the checks below are of that database.
 
-The sign-off command ran in full on that database, in both modes at SS, TT and FF (runs/18). Its verdict was
-SIGNOFF FAIL: 21 checks passed, rtl, routing, drc, lvs, clocks and electrical failed on rows of signoff/pending,
-and slack failed on output setup at SS (-1.0 ps at str_out_data[34]), for which no row stood because the flow had
-read +6.3 ps on that path. With that row added, a second full run on the same database ended SIGNOFF OPEN:
-every failure is listed in signoff/pending. runs/signoff.csv is of that run.
+`make signoff` ran on it from a clean clone of commit 43fb6ff (the same flow files), with the build folder of
+run 19, whose stages make found current by their input digests (runs/19). The sign-off command ran in full, in both
+modes at SS, TT and FF, and its verdict was SIGNOFF OPEN: 22 checks passed, and rtl, routing, drc, lvs, slack,
+clocks and electrical failed only on rows of signoff/pending. The project's checks then passed, except the clock
+insertion and skew check. runs/signoff.csv is still of run 18's full run, since run 19's was started without
+`--record`.
 
-The flow has changed since (run 19). The clock tree stage pads the leaves whose registers see the clock more than
-60 ps before the latest, and repair gives the SRAM inputs 12 ps more hold margin. Run 19 rebuilt the lane with
-that flow from an empty build folder, by `make`, on a new machine: placement and stitching repeated run 16's
-figures exactly, the router left 4,074 violations (run 17: 4,179), and the ECO swapped 155 cells. On its ECO
-database sign-off's slack and electrical checks (run alone, not the full command) find setup met at SS, the
-output ports included, hold at FF at -6.1 ps on 16 scan shift inputs instead of the SRAM inputs, and 14 pins over
-the slew limit at SS and 9 at FF. The project's clock check reads 377.5 ps and 117.3 ps at SS (run 18: 389.3 and
-144.4 ps), and its other checks pass. Run 19 has had no full sign-off run, so the hand-off stays run 18. The
-plan's trunk, tried in run 19, made the insertion worse (runs/19).
-
-signoff/pending follows the flow at HEAD. Its routing, LVS and DRC rows carry run 18's figures, since those checks
-have not run on run 19, and the output setup row of run 18 is gone because nothing fails under it in run 19.
+The global route stage has changed since (run 20, commits de7e03c to 570493b). It splits clock leaves whose
+registers are over 45 ps of slew, the cause of run 19's clock slew and hold misses, and repairs slew once more
+after hold repair. Run 20 runs that stage and the rest of the flow on run 19's clock tree. Its figures are in
+runs/20 and not yet in the table below.
 
 What is closed:
 
 * the specification, interface, algorithm and unit documents, and the design review with its changes review,
-  second review, control-port review and Vt change review;
+  second review, control-port review, Vt change review and clock structure change review;
 * the bit-exact reference model and its vectors;
 * the RTL, which passes all twelve bench runs (eighteen tests) and the four-state reset check, and meets the rate
   (256 cycles for an 8x8 CU) and the latency (116 of 120 cycles), with sign-off's coverage and mutant bars;
 * constraints for both modes, and the control port's crossings listed for sign-off;
 * the flow from synthesis to a routed GDS, the ECO stage as a script that keeps every wire, and the views (late and
-  early Liberty at SS, TT and FF, each corner in its own session, LEF, netlist, SPEF and SDC);
-* setup at SS inside the lane, which the ECO took from -59.3 ps to +3.0 ps (sign-off's figure on run 18);
-* a full sign-off run ending SIGNOFF OPEN, every failure listed (run 18), and the project's checks on run 18 as
-  listed below.
+  early Liberty at SS, TT and FF, each corner in its own session, LEF, netlist, SPEF and SDC), all by `make`;
+* setup at SS in sign-off, output ports included, after the ECO (run 19);
+* a full sign-off run by `make signoff` ending SIGNOFF OPEN, every failure listed (run 19), and the project's
+  checks on the same database as listed below.
 
 What is open, each in signoff/pending with its figure:
 
-* the router's leftovers of run 17: the routing check's rules and shorts, 204 LVS shorts and 36 DRC markers;
+* the router's leftovers: the routing check's 3,632 violations in 20 rules and 323 shorts, 189 LVS shorts and 35
+  DRC markers in rules that stock blocks don't break. Detailed routing stops after three iterations (4,074
+  violations), since each takes 30 to 50 minutes and 48 GB here, and the router does not resume from a routed
+  database (runs/20);
 * the rtl check, which pairs the registers of unpacked arrays wrongly because synthesis names each half of an
   array as one vector (runs/17 gives the fix, which changes the RTL);
-* hold at FF: on run 18, -6.0 ps at seven inputs of the line SRAMs in both modes (an RVT swap repaired it in a
-  trial, but RVT is outside the agreed Vt set); on run 19, -6.1 ps at 16 scan shift inputs, where a far sink of a
-  clock leaf is clocked 54 ps after its chain neighbour (runs/18, runs/19);
-* output setup at SS on run 18, -1.0 ps at str_out_data[34]; it passes on run 19;
-* pins over the slew limit: 8 at SS on run 18, 14 at SS and 9 at FF on run 19, on scan-register outputs in the
-  control unit that no twin can speed up and, at FF, on scan enable pins;
-* clock slew at TT (60 pins over 60 ps on run 18, 58 on run 19), and the clock insertion and skew of the project's
-  check (377.5 ps and 117.3 ps at SS on run 19), the SRAM clock pins being the earliest sinks by design. The plan's
-  trunk was tried in run 19 and not kept, because the builder alone gave lower insertion and skew;
+* hold at FF, -6.1 ps at 16 scan shift inputs, where a far sink of a clock leaf is clocked 54 ps after its chain
+  neighbour (run 19; the global route stage of run 20 addresses it);
+* 14 pins over the slew limit at SS, on scan-register outputs in the control unit that no twin can speed up, and
+  9 at FF on scan enable pins (run 19; run 20 repairs slew after hold repair);
+* clock slew at TT, 58 pins over 60 ps on five leaves (run 19; run 20 splits them), and the clock insertion and
+  skew of the project's check, 377.5 ps and 117.3 ps at SS. The plan's trunk was tried in run 19 on the placement
+  only, and the clock structure change review asks for it again with the intake's clock gate split by job slot
+  (doc/design_review.rst, C1 to C4);
 * size: the lane synthesizes to 158,993 cells (147,093 without buffers and ties) against a planned 52,000, and
   signoff/pending lists the limits file's 104,000 as a misstatement of that estimate;
-* review findings C4 and C5, K6 to K8 of the control-port review, V3 and V5 of the Vt change review, and six
-  surviving mutants (run 16);
-* `make signoff` has not been run end to end from a clean checkout. Run 19 ran every stage from an empty build
-  folder to the views, and the checks, by `make` (about four and a half hours of stage time here); sign-off
-  takes about three more;
+* review findings C4 and C5 of the first review, K6 to K8 of the control-port review, V3 and V5 of the Vt change
+  review, C1 to C7 of the clock structure change review, and six surviving mutants (run 16);
+* `make signoff` has not rebuilt every stage itself in one go: the build from an empty folder (about four and a
+  half hours) and the command with the checks (2 h 54 min) ran as two steps of run 19, on the same flow;
 * the flow's ECO reads port budgets up to 7 ps apart from sign-off's, because it times SS and FF in one session
   (runs/18);
 * CI takes about an hour (65 minutes on four cores of a new machine with an empty HOME, run 19) against the
@@ -79,8 +72,8 @@ What is open, each in signoff/pending with its figure:
 
 Figures come from run 15 (frozen RTL, flow of commit 0b342de, full sign-off from a checkout of e5dcaa2), run 17
 (RTL b407851, flow of commit 7555a71), run 18 (run 17's routed database, ECO of commit 5cf100d, sign-off and checks
-from commits 5cf100d and 3bf70c7) and run 19 (flow of commit 3232c6d, to the views, with checks and sign-off's slack and electrical
-checks), as the last column says.
+from commits 5cf100d and 3bf70c7) and run 19 (flow of commit 3232c6d, full sign-off and checks by `make signoff` at
+commit 43fb6ff), as the last column says.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -89,32 +82,32 @@ checks), as the last column says.
 | bench runs | all pass | 12 of 12 on the frozen RTL (run 15), 12 of 12 holding 18 tests on the current RTL (run 16) | sign-off bench check |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20 on the frozen RTL, 27 of 30 and 17 of 20 after the change, six survivors listed | runs 15 and 16 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.6% branches | runs 15 and 16 |
-| bench on the synthesized and final netlists | all runs pass | 24 of 24 (both netlists, three random starts and all ones) | sign-off gatesim, runs 15 and 18 |
+| bench on the synthesized and final netlists | all runs pass | 24 of 24 (both netlists, three random starts and all ones) | sign-off gatesim, runs 15, 18 and 19 |
 | four-state reset simulation | no unknown control output | none unknown on the current RTL; Icarus 13 cannot compile the frozen RTL | scripts/checks/reset_x.sh, run 17 |
 | cells | about 52,000 planned (the limits say 104,000) | 158,993 after synthesis, 147,093 without buffers and ties | runs/10, signoff/pending |
 | core clock at SS, placed | 943 ps | WNS -5.0 ps, TNS -70.5 ps | runs 10 and 15 |
 | global route overflow | none | 0 | runs 15 and 17 |
 | setup and hold at global route, after repair | met | setup -38.8 ps at SS, hold -1.8 ps at FF (run 17); -27.8 ps at SS, -10.2 ps at FF on a scan shift path (run 19) | runs 17 and 19 |
 | setup and hold, routed and extracted, before the ECO | met | setup -59.3 ps (TNS -753 ps) at SS, hold -6.0 ps at FF | run 17, flow's report |
-| setup and hold after the ECO | met | setup +3.0 ps at SS, hold -6.0 ps at FF (210 SLVT swaps, no wire changed) | run 18, flow's report |
+| setup and hold after the ECO | met | setup +3.0 ps at SS, hold -6.0 ps at FF (210 SLVT swaps, no wire changed, run 18); setup -6.1 ps at str_out_data[9] by the flow (155 swaps, run 19), met in sign-off | runs 18 and 19, flow's report |
 | router violations | none | 4,055 (run 15), 4,179 (run 17), 4,074 (run 19) after three bounded iterations | runs 15, 17 and 19 |
-| routing check | clean | 3,656 violations in 26 rules and 347 shorts (run 15), 3,678 in 29 rules and 328 shorts (run 18) | sign-off routing, runs 15 and 18 |
-| LVS | clean | 193 shorts (run 15), 204 shorts and no open (runs 17 and 18) | sign-off lvs, runs 15, 17 and 18 |
-| DRC | no class beyond a stock block's | 45 markers in 7 such rules (run 15), 36 in 4 (runs 17 and 18), M4, M5, V3 and V4, in 105 sampled windows | sign-off drc, runs 15, 17 and 18 |
+| routing check | clean | 3,678 violations in 29 rules and 328 shorts (run 18), 3,632 in 20 rules and 323 shorts (run 19) | sign-off routing, runs 18 and 19 |
+| LVS | clean | 204 shorts and no open (runs 17 and 18), 189 shorts and no open (run 19) | sign-off lvs, runs 17, 18 and 19 |
+| DRC | no class beyond a stock block's | 36 markers in 4 such rules (runs 17 and 18), 35 in the same 4 (run 19), M4 and V4, in 105 sampled windows | sign-off drc, runs 17, 18 and 19 |
 | setup at SS, sign-off | met | +3.0 ps inside, -1.0 ps at str_out_data[34] (1 of 196 outputs) on run 18; met, outputs included, on run 19 | sign-off slack, runs 18 and 19 |
 | hold, sign-off | met | -6.0 ps at FF in both modes (7 line SRAM inputs), +10.8 ps at TT, +20.4 ps at SS (run 18); -6.1 ps at FF (16 scan shift inputs, run 19) | sign-off slack, runs 18 and 19 |
 | slew, sign-off | at most 0.32 ns | 8 pins over at SS (worst 0.354 ns), none at TT or FF (run 18); 14 at SS (worst 0.406 ns) and 9 at FF (run 19) | sign-off electrical, runs 18 and 19 |
 | clock slew, sign-off | at most 60 ps at TT | 60 of 18,729 clock pins over (worst 93.8 ps) on run 18, 58 (worst 99.8 ps) on run 19 | sign-off clocks, runs 18 and 19 |
-| static IR drop | 2% per rail | 1.59% on VDD, 1.56% on VSS (static, ideal supplies on the M9 pins) | sign-off ir, run 18 |
-| power | | 39.7 mW, of which 29.9 mW is the SRAMs' stated figures (an estimate) | sign-off power, run 18 |
+| static IR drop | 2% per rail | 1.59% on VDD, 1.56% on VSS (static, ideal supplies on the M9 pins) | sign-off ir, runs 18 and 19 |
+| power | | 39.7 mW, of which 29.9 mW is the SRAMs' stated figures (an estimate) | sign-off power, runs 18 and 19 |
 | starting utilization | 54% | 54.00% | runs/10 |
-| utilization after routing | | 56.52% (cells, taps and macros over the core) | scripts/checks/vt_share.tcl, run 18 |
+| utilization after routing | | 56.51% (cells, taps and macros over the core) | scripts/checks/vt_share.tcl, run 19 |
 | outline | 1:1.6 | die 179.388 x 287.010 um (51,486 um2, 1:1.60), kept fixed from the freeze | runs/10 |
-| stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | run 18 |
-| scan shift through every chain | passes | 9 chains, 18,729 flip-flops, 2,396 shift cycles | run 18 (views netlist) |
+| stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | runs 18 and 19 |
+| scan shift through every chain | passes | 9 chains, 18,729 flip-flops, 2,396 shift cycles | runs 18 and 19 (views netlist) |
 | clock insertion, skew | at most 350 ps, 80 ps | 389.3 ps, 144.4 ps at SS (325.8 and 122.7 ps at TT, 293.4 and 115.6 ps at FF) on run 18; 377.5 ps, 117.3 ps at SS (309.2 and 98.8 ps at TT, 275.0 and 89.8 ps at FF) on run 19 | scripts/checks/clock_tree.tcl, runs 18 and 19 |
-| SLVT share | at most 25% | 0.93% (1,597 of 172,103 cells, fill left out), no RVT | scripts/checks/vt_share.tcl, run 18 |
-| Liberty models against flat timing | within 10 ps | 750 port checks at each of SS, TT and FF, none apart by more than 10 ps, with the early models for hold | scripts/checks/model_vs_flat.py, run 18 (worst 0.8 ps) |
+| SLVT share | at most 25% | 0.90% (1,538 of 171,705 cells, fill left out), no RVT | scripts/checks/vt_share.tcl, run 19 |
+| Liberty models against flat timing | within 10 ps | 750 port checks at each of SS, TT and FF, none apart by more than 10 ps, with the early models for hold | scripts/checks/model_vs_flat.py, runs 18 and 19 (worst 0.8 ps) |
 | two abutted instances, models against flat | within 10 ps | 113 crossing bits, largest difference +6.0 ps; flat slack 398.2 ps, 342.7 ps with 5% OCV (run 18); +6.2 ps and 340.5 ps with OCV (run 19) | scripts/checks/pair_timing.py, runs 18 and 19 |
 
 The open items, with their reasons, are in signoff/pending and runs/.
@@ -158,8 +151,8 @@ Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts
 `eco` and `views` build the stages into build/, each redone when the content of its inputs changes. `make checks` runs the
 project's own checks on the hand-off database (build/eco/mip_lane.odb), the views' netlist and the views' SPEF,
 and builds nothing first. `make signoff` builds everything to the ECO's GDS and the views, then runs the sign-off
-command and those checks. build/ should be a link to a cache folder outside the checkout. `make signoff` has not
-been run from a clean checkout. Run 18 ran its parts one by one from run 17's routed database.
+command and those checks, and fails while any of them fails. build/ should be a link to a cache folder outside
+the checkout. Run 19 ran it from a clean clone whose stages were already current (runs/19).
 
 The ECO runs in two openroad sessions. flow/eco.tcl chooses LVT cells to swap for their SLVT twins (setup at SS,
 then the drivers of nets over the slew limit, with a hold guard) and lists them in build/eco/swaps.tsv.
