@@ -410,8 +410,10 @@ repaired before routing. The flow therefore keeps RVT swaps off, and the hand-of
        is the cause.
      - Place the SRAM clock pins' arrival against their launching registers in the plan, and give the hold repair
        before routing a margin at the SRAM inputs.
-     - None yet. It needs the clock tree and routing again.
-     - open
+     - Run 19: the SRAM clocks are set about 30 ps ahead of their launching registers at FF (10 to 44 ps as
+       routed, see C7 below), repair gives the SRAM inputs 12 ps more hold uncertainty, and sign-off's full run
+       finds no hold miss at an SRAM input in either mode.
+     - followed
    * - V4
      - blocking for RVT
      - Every view and check that reads the cells needs the RVT models, and a timing run that lacks them could
