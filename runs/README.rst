@@ -213,3 +213,13 @@ Run table
      - 0
      - 4,074 (router), 35 DRC markers
      - 28,526 um2 cells, 56.51%
+   * - 20 clock leaves split at global route, slew repaired after hold repair
+     - b407851 (after freeze)
+     - global route to the ECO, views, project checks, sign-off's slack, clocks and electrical checks on run 19's
+       clock tree (no full run)
+     - -28.4 routed, -13.6 after the ECO (sign-off, 2 endpoints)
+     - -636.9 routed
+     - +30.2 (SS), +1.4 (FF, flow), +2.1 (FF, sign-off)
+     - 0
+     - 4,060 (router)
+     - 28,622 um2 cells, 56.69%
