@@ -543,14 +543,16 @@ are estimates.
        now splits every leaf with a register over 45 ps, with a second driver of the same master on the same
        input net at the centre of the far sinks (flow/clock_leaves.tcl), so no level is added.
      - On run 19's global route two rounds took the pins over 60 ps at TT from 69 (worst 107.8 ps) to none (worst
-       45.4 ps), with the latest register unchanged. Sign-off's clocks check on the next routed run.
-     - fixed in the flow, routed run pending
+       45.4 ps), with the latest register unchanged. Routed in run 20, sign-off's clocks check finds no clock pin
+       over 60 ps at TT. The copies load the level above, which moved some registers up to 30 ps (runs/20).
+     - followed in run 20; the hand-off (run 19) still misses
    * - C6
      - blocking
      - Hold is -6.1 ps at FF on 16 SI inputs whose capture flip-flop is a far sink on one of those leaves.
      - C5, ahead of the hold repair at global route, which then sees the capture clock that routing gives.
-     - Sign-off's slack check in both modes at SS and FF on the next routed run.
-     - open until that run
+     - Run 20: sign-off's slack check meets hold at FF in both modes (+2.1 ps), but a hold buffer on the
+       str_in_valid input costs 13.6 ps of setup on the stream clock gate's enable (runs/20).
+     - followed in run 20, with a new setup miss listed
    * - C7
      - high
      - The SRAM lead is held at no corner after routing (10 to 44 ps at FF above), and the SRAM figures come from

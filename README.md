@@ -26,8 +26,12 @@ insertion and skew check. runs/signoff.csv is still of run 18's full run, since 
 
 The global route stage has changed since (run 20, commits de7e03c to 570493b). It splits clock leaves whose
 registers are over 45 ps of slew, the cause of run 19's clock slew and hold misses, and repairs slew once more
-after hold repair. Run 20 runs that stage and the rest of the flow on run 19's clock tree. Its figures are in
-runs/20 and not yet in the table below.
+after hold repair. Run 20 ran that stage and the rest of the flow on run 19's clock tree, with sign-off's slack,
+clocks and electrical checks only: hold is met at FF (+2.1 ps), no clock pin is over 60 ps at TT, no pin is over
+the slew limit at SS, and the project's clock check reads 366.6 ps and 116.6 ps at SS; but 17 scan enable pins are
+over the slew limit at FF, and setup misses by 13.6 ps at the stream clock gate's enable, where a hold buffer now
+sits on str_in_valid (runs/20). signoff/pending follows run 20's flow, so its hold and clock slew rows are gone;
+run 19's full run used the list of commit 43fb6ff.
 
 What is closed:
 
