@@ -57,6 +57,9 @@ What is open, each in signoff/pending with its figure:
   array as one vector (runs/17 gives the fix, which changes the RTL);
 * hold at FF, -6.1 ps at 16 scan shift inputs, where a far sink of a clock leaf is clocked 54 ps after its chain
   neighbour (run 19; the global route stage of run 20 addresses it);
+* setup at SS on run 20's flow, -13.6 ps at 2 endpoints on the stream clock gate's enable from str_in_valid, where
+  hold repair put a buffer after the clock leaf copies had moved the stream registers' clock (runs/20); run 19
+  meets setup;
 * 14 pins over the slew limit at SS, on scan-register outputs in the control unit that no twin can speed up, and
   9 at FF on scan enable pins (run 19; run 20 repairs slew after hold repair);
 * clock slew at TT, 58 pins over 60 ps on five leaves (run 19; run 20 splits them), and the clock insertion and
