@@ -196,7 +196,11 @@ Routing, final and ECO
      - -6.1, -6.0
      - -2.2, +1.4
 
-The router's count is unchanged, so the split leaves and the 383 slew buffers cost nothing there. Hold at FF is
+.. image:: images/run20_final.png
+   :width: 300
+
+The picture is the routed lane of run 20, drawn by its final stage. The router's count is unchanged, so the split
+leaves and the 383 slew buffers cost nothing there. Hold at FF is
 met on the routed database by the flow's extraction, for the first time in these runs. The slew misses left are
 on the scan enable nets, which the last repair at global route buffered, and which routing made slower again.
 
