@@ -454,3 +454,6 @@ Not run or not finished
 * ``make signoff`` has not rebuilt the stages itself in one go from an empty folder. The build from an empty
   folder (about four and a half hours) and the command with the checks (about three) ran as two steps of this
   run, on the same flow.
+* The full run's output folder (build/signoff/mip_lane) was emptied later by an accidental start of the same
+  command through ``make -n signoff``, which runs the recipe because it calls make, and which was stopped after 30
+  minutes. The lines above were copied from the run before, and its console log is kept outside the repository.

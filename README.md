@@ -159,7 +159,8 @@ Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts
 project's own checks on the hand-off database (build/eco/mip_lane.odb), the views' netlist and the views' SPEF,
 and builds nothing first. `make signoff` builds everything to the ECO's GDS and the views, then runs the sign-off
 command and those checks, and fails while any of them fails. build/ should be a link to a cache folder outside
-the checkout. Run 19 ran it from a clean clone whose stages were already current (runs/19).
+the checkout. Run 19 ran it from a clean clone whose stages were already current (runs/19). Note that
+`make -n signoff` starts the sign-off command, because the recipe line also calls make for the checks.
 
 The ECO runs in two openroad sessions. flow/eco.tcl chooses LVT cells to swap for their SLVT twins (setup at SS,
 then the drivers of nets over the slew limit, with a hold guard) and lists them in build/eco/swaps.tsv.
