@@ -122,13 +122,25 @@ proc split_slow_clock_leaves {limit_ps tag} {
     puts [format "clock leaves %s: %d leaves over %.0f ps, %d split" $tag [dict size $slow] $limit_ps [llength $copies]]
     if {$copies eq {}} { return 0 }
 
+    # A parent net takes copies only up to 12 loads. In run 20 one parent went
+    # from 11 to 16 loads, its slew from 51.8 to 76.3 ps, and the registers
+    # below it came 30 ps later at SS, which broke setup at the stream clock
+    # gate. A copy over the cap stays where insert_buffer put it, one level
+    # below the leaf driver, which meets the leaf's slew and delays only its
+    # far sinks.
     global_route -start_incremental
+    set kept 0
     foreach copy $copies {
         lassign $copy inst pin parent
+        if {[llength [$parent getITerms]] > 12} {
+            incr kept
+            continue
+        }
         set iterm [$inst findITerm $pin]
         $iterm disconnect
         $iterm connect $parent
     }
+    puts [format "clock leaves %s: %d copies below their leaf driver, parent net at 12 loads" $tag $kept]
     legalize
     global_route -end_incremental
     estimate_parasitics -global_routing

@@ -20,6 +20,81 @@ foreach inst [find_srams] {
     $iterm disconnect
 }
 
+# unit clock gates cloned by placement
+# One gate for a unit put 4,009 intake and 5,142 inverse transform registers
+# four buffer levels below their gate, and the builder then delayed every
+# other branch to match (design review C3). A gate with more than 700
+# registers gets copies, on the same CLK, ENA and SE nets, each placed at the
+# centre of its share of the registers; the shares come from halving the
+# registers along their wider spread until none holds more than 700. On the
+# stitched placement of run 19, with SS placement parasitics and the builder
+# alone, the registers went from 333.0-407.4 ps to 311.9-367.2 ps (18 copies);
+# a cap of 1,100 gave 386.6 ps and one of 500 gave 374.0 ps at the latest
+# register.
+set gate_register_cap 700
+
+proc split_by_spread {sinks cap} {
+    if {[llength $sinks] <= $cap} { return [list $sinks] }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide_x ? 1 : 2}] $sinks]
+    set count [llength $sorted]
+    set groups [expr {int(ceil(double($count) / $cap))}]
+    set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+    return [concat [split_by_spread [lrange $sorted 0 [expr {$cut - 1}]] $cap] \
+                   [split_by_spread [lrange $sorted $cut end] $cap]]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= $gate_register_cap} continue
+    set index 0
+    foreach group [split_by_spread $sinks $gate_register_cap] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block $master "[$inst getName]_copy_$index"]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "GCLK" || [$iterm getNet] eq "NULL"} continue
+                [$gate findITerm $pin] connect [$iterm getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $gate setPlacementStatus PLACED
+        puts [format "clock gate %s: %d registers" [$gate getName] [llength $group]]
+        incr index
+    }
+}
+puts "clock gates: $gate_copies copies"
+legalize
+
 # tree
 # SLVT buffers and clusters of up to 30 sinks. On the stitched placement of
 # commit 45dcf3f this took the port registers from 421-517 ps to 355-408 ps
@@ -44,13 +119,16 @@ proc driver_of {net} {
 # short leaves padded
 # The builder balances the unit gates' subtrees to about 75 ps at SS, and the
 # insertion and skew check also counts the SRAM clock pins. Each leaf whose
-# registers see the clock more than 60 ps before the latest register gets a
+# registers see the clock more than 45 ps before the latest register gets a
 # copy of its driver in front of those registers, in up to three rounds. On
-# the stitched placement of run 19 this took the registers from 333.0-407.4 ps
-# to 347.4-407.4 ps at SS with 95 buffers.
+# the stitched placement of run 19 a window of 60 ps took the registers from
+# 333.0-407.4 ps to 347.4-407.4 ps at SS with 95 buffers. The window follows
+# the skew budget of design review C2: 80 ps at SS for the register window
+# and the SRAM clock lead together, where the SRAM pins are meant to lead
+# their launching registers by about 30 ps at FF and so by about 35 ps at SS.
 set ::clock_tree_built 1
 read_sdc constraints/mip_lane_func.sdc
-set pad_window 60.0
+set pad_window 45.0
 unset_dont_use $clock_buffers
 
 proc register_clock_arrivals {} {

@@ -75,8 +75,10 @@ unset_clock_uncertainty -hold [sram_clock_pins]
 # Hold buffers load the scan chains' QN nets, and routing adds up to a
 # quarter to the slew that global route estimates (run 19: 22 pins over at
 # the end of this stage, 14 at SS after routing, worst 0.406 ns), so slew is
-# repaired once more with 20% margin.
-repair_design -slew_margin 20
+# repaired once more with margin. With 20% run 20 still ended with 17 scan
+# enable pins in the forward transform at 0.335 ns at FF against 0.32 ns,
+# so the margin is 30%.
+repair_design -slew_margin 30
 global_route -start_incremental
 legalize
 foreach name $port_buffers {
