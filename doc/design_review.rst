@@ -577,3 +577,110 @@ are estimates.
      - The flow routes signals on M2 to M6 and the clock on M4 to M6.
      - The landing check's floorplan script fails on any routing layer limit above M6.
      - followed
+
+Clock gate copy review
+----------------------
+
+Run 21 copies every unit clock gate that drives more than 700 registers, after placement and before the tree is
+built, and keeps the tree builder from the north pin in place of the planned trunk (runs/21). The plan has one
+clock gate for each unit, so the change was reviewed from the requirements and the plan alone, with the placement
+figures of runs/21 and of the clock tree stage given to the review. Nothing was run for the review itself. The
+review found that gating by unit is kept, since every copy shares its unit's enable and test enable, but that the
+skew limit is still broken by the SRAM clock lead, and that no routed figure yet shows the insertion met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - D1
+     - blocking
+     - The project's clock check reads 103.2 ps of skew at SS on the clock tree stage's database, the earliest
+       sink being the CTU SRAM clock pin at 237.8 ps. The SRAM lead is set at FF, 30 ps ahead of the earliest
+       register that launches the SRAM's inputs, and nothing bounds it at SS.
+     - Clock each SRAM no earlier than 80 ps, less a routing margin, before the latest sink at SS and FF, and
+       repair what that leaves of the SRAM input hold on the data path. The specification states the lead at SS
+       and FF, as an estimate since the SRAM views are typical-only.
+     - The clock check on the routed database at SS, TT and FF, and sign-off hold at the SRAM inputs at FF.
+     - open; run 21 keeps the 30 ps lead (see below)
+   * - D2
+     - blocking
+     - The stage's own estimate puts the latest register at 367.2 ps at SS and the clock check at 341.1 ps. Neither
+       shows the 350 ps limit met once routed.
+     - Name the clock check as the measure, and give the placement estimate, the check and the routed figure
+       side by side.
+     - The clock check on run 21's routed database.
+     - see runs/21
+   * - D3
+     - high
+     - Each gate copy is clocked about 155 ps before the register that launches its enable, and the enable net
+       now spans up to eight gates across a unit. Before repair the worst path ends at a forward transform gate
+       copy's enable (-433 ps on the placement estimate, against -323 ps with one gate).
+     - Register each unit's enable in the RTL one cycle earlier, with the reset hold-open term ahead of that flop,
+       and give each copy its own branch of the enable net. State the enable budget in the specification.
+     - Sign-off setup at SS on the routed database, with the gating checks of all 32 gates.
+     - open; the RTL is unchanged, and run 21's gating slack is in runs/21
+   * - D4
+     - high
+     - If an SRAM wrapper took a gated clock in the RTL, feeding its pin from a free-running net would clock it in
+       cycles where the RTL doesn't.
+     - Decide the SRAM clock in the RTL, and tap each SRAM buffer from a net of its own clock.
+     - Equivalence and the testbench on the routed netlist.
+     - followed: every ``sram_*`` wrapper takes ``core_clk`` ungated in the RTL, and the clock tree stage only
+       taps a net whose root is the SRAM's own clock net before the tree (flow/cts.tcl)
+   * - D5
+     - high
+     - The RTL holds 14 clock gates and the netlist 32. Equivalence has not been run on a netlist with copies.
+     - Run equivalence on the netlist with copies. If it fails, split the large units' gates in the RTL and stop
+       copying.
+     - Sign-off's equiv and rtl checks on run 21's netlist.
+     - see runs/21
+   * - D6
+     - high
+     - Padding brings a leaf within 45 ps of the latest register only, so a port register can land anywhere in
+       the register spread, and the change reports no port-register arrivals.
+     - Give the port registers' arrivals in the run record, and balance them as a group if the window is missed.
+     - Sign-off's port-register check (clocks) at SS and FF, the model check and the pair check.
+     - the clock tree stage gives 325.1 to 349.5 ps at SS for the 146 core_clk port registers; sign-off's check
+       in runs/21
+   * - D7
+     - high
+     - The plan and the specification describe a trunk and one gate for each unit, and the built tree has neither.
+     - Rewrite the clock section: one ``clock_gate`` a unit in the RTL, copies by placement over 700 registers,
+       the builder from the north pin, padding, the SRAM lead, and the measured sum.
+     - The routed figures against the specification's table.
+     - followed in doc/specification.rst
+   * - D8
+     - recommended
+     - The trunk trial drove 32 gate pins through unbuffered wires of up to 100 um from five buffers, so it rules
+       out this trunk, not a trunk with a buffered, balanced distribution.
+     - Drop the trunk, record the trial as built, and if the routed insertion misses, try a trunk to the centre
+       with a builder-made tree to the gate pins before any other change.
+     - The routed clock check at SS.
+     - followed: recorded in runs/21
+   * - D9
+     - recommended
+     - A pad that copied a gate or an inverter would put a second gate or inversion on the clock path.
+     - Pad only with clock buffers.
+     - Equivalence and the netlist testbench, with the pad cells listed.
+     - followed: the clock tree stage pads with a clock buffer whatever drives the leaf, and the global route
+       stage copies only leaf drivers, which are the builder's buffers; the global route copy does not check
+       the driver's cell, which is listed
+   * - D10
+     - recommended
+     - Function, scan shift and reset hold-open are not yet checked on a netlist with copies, and chain
+       neighbours now take their clocks from different copies.
+     - No design change. Find the gates by cell, as the stage does.
+     - The scan shift simulation, the four-state reset simulation, gatesim, and sign-off hold in shift mode at FF.
+     - see runs/21
+   * - D11
+     - recommended
+     - The copies add 18 gates clocked every cycle.
+     - Nothing unless the drop check fails. Compare the clock power with the run before.
+     - Sign-off's power and ir checks on run 21.
+     - see runs/21

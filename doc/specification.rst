@@ -99,7 +99,8 @@ Units
      - ``cfg_clk`` handshake, crossing, register file, weight loads
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_*``, ``clock_gate`` and ``sync_cell``. One
-clock gate serves each unit, with its test enable tied to ``scan_en``.
+clock gate serves each unit in the RTL, with its test enable tied to ``scan_en``. The layout copies the gates of
+the largest units (see Clock tree).
 
 Pipeline and rates
 ------------------
@@ -203,40 +204,48 @@ captured and every control output driven by ``cfg_clk`` flip-flops, so these bud
 Clock tree
 ----------
 
-The core clock enters at the middle of the north edge and runs on a placed trunk on M5 and M6 to the core's
-centre. From there a balanced tree reaches every unit clock gate with equal delay, and each gate's subtree is
-built to one common target latency, with the short ones padded. The insertion delay at SS is the sum below, which
-must stay at or under 350 ps, with at most 80 ps of skew.
+The core clock enters at the middle of the north edge. The RTL has one ``clock_gate`` for each unit, with its test
+enable on ``scan_en`` and held open while its domain is in reset. After placement the flow copies every gate that
+drives more than 700 registers, each copy on the same CLK, ENA and SE nets and placed at the centre of its share of
+the registers, so the netlist has 32 gates where the RTL has 14 (intake 6, inverse transform 8, forward transform
+5, CTU memory 2, matrix unit 2). The tool's tree builder then runs from the north pin, leaves more than 45 ps
+early are padded with a clock buffer, and each SRAM clock pin gets a buffer of its own on a free-running tree net,
+about 30 ps at FF ahead of the earliest register that launches the SRAM's inputs. The insertion delay at SS must
+stay at or under 350 ps, with at most 80 ps of skew, the SRAM clock pins counted. Both are measured by
+scripts/checks/clock_tree.tcl on the extracted database.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - estimate at SS (ps)
+     - plan estimate at SS (ps)
+     - measured at SS (ps)
    * - port buffer
      - 25
+     - 58 at the first clock buffer
    * - trunk to the centre, about 95 um
      - 60
+     - 107 to 113, trunk not built
    * - distribution to the unit gates
      - 60
+     - gate clock pins at 176 to 251 with the builder
    * - clock gate
      - 40
+     - about 35
    * - subtree to the flip-flops
      - 120
+     - about 140, three levels under 700 registers
    * - total
      - 305
+     - see runs/21
 
-The port registers on the west, east and south edges hang on leaves within sign-off's port-register window of
-the mean arrival. The SRAM clock pins join the register tree after it is built. The configuration clock serves
-only the north band. The measured figures come from the clock tree run in runs/.
-
-The estimates above have not been met. On run 19's stitched placement, with placement parasitics, a trunk of three
-SLVT BUFx24 reached the centre at 112.7 ps and the unit gates' clock pins at 211.1 to 238.1 ps, so the trunk and
-the distribution took about twice their estimates. Below its gate the job intake's 4,009 registers needed four
-buffer levels and 169 ps, and the registers spanned 255.2 to 427.2 ps. The flow therefore still builds the tree
-from the north pin with the tool's builder and pads the early leaves (runs/19). On the routed lane of run 19 that
-gives 377.5 ps of insertion and 117.3 ps of skew at SS, so both limits are missed and listed as open. The
-next attempt keeps the trunk and splits the intake's clock gate by job slot (doc/design_review.rst, C3 and C4).
+The measured column comes from placement parasitics on run 21's clock tree stage and the trunk trial in runs/21.
+A planned trunk of three SLVT BUFx24 reached the centre at 112.7 ps, and unbuffered wires of up to 100 um from
+the centre cost 50 to 100 ps more, so the builder reaches the gates no later than the trunk does and is kept.
+With one gate a unit, the job intake's 4,009 registers sat four buffer levels below their gate and the builder
+delayed every other branch to match, which gave 377.5 ps of insertion and 117.3 ps of skew on the routed lane of
+run 19. The port registers on the west, east and south edges hang on leaves within sign-off's port-register window
+of the mean arrival. The configuration clock serves only the north band.
 
 Floorplan
 ---------
