@@ -607,7 +607,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
        repair what that leaves of the SRAM input hold on the data path. The specification states the lead at SS
        and FF, as an estimate since the SRAM views are typical-only.
      - The clock check on the routed database at SS, TT and FF, and sign-off hold at the SRAM inputs at FF.
-     - open; run 21 keeps the 30 ps lead (see below)
+     - open: on run 21's ECO database the SRAM pins lead their earliest launching register by 45.4 to 61.0 ps
+       at SS (30.0 to 37.7 ps at FF), and the check reads 131.3 ps of skew at SS (runs/21)
    * - D2
      - blocking
      - The stage's own estimate puts the latest register at 367.2 ps at SS and the clock check at 341.1 ps. Neither
@@ -615,7 +616,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
      - Name the clock check as the measure, and give the placement estimate, the check and the routed figure
        side by side.
      - The clock check on run 21's routed database.
-     - see runs/21
+     - met: the stage's estimate 367.2 ps, the check on the clock tree database 341.1 ps and on the global
+       route database 362.4 ps, on the ECO's database 348.1, 286.1 and 257.5 ps at SS, TT and FF (runs/21)
    * - D3
      - high
      - Each gate copy is clocked about 155 ps before the register that launches its enable, and the enable net
@@ -624,7 +626,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
      - Register each unit's enable in the RTL one cycle earlier, with the reset hold-open term ahead of that flop,
        and give each copy its own branch of the enable net. State the enable budget in the specification.
      - Sign-off setup at SS on the routed database, with the gating checks of all 32 gates.
-     - open; the RTL is unchanged, and run 21's gating slack is in runs/21
+     - open: the RTL is unchanged; the flow's report reads +10.1 ps at SS after the ECO, and sign-off's slack
+       check did not finish on run 21 (runs/21)
    * - D4
      - high
      - If an SRAM wrapper took a gated clock in the RTL, feeding its pin from a free-running net would clock it in
@@ -639,15 +642,16 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
      - Run equivalence on the netlist with copies. If it fails, split the large units' gates in the RTL and stop
        copying.
      - Sign-off's equiv and rtl checks on run 21's netlist.
-     - see runs/21
+     - followed: equiv passes on run 21's netlist with the 18 copies; the rtl check differs only in the array
+       naming of runs/17, as before (runs/21)
    * - D6
      - high
      - Padding brings a leaf within 45 ps of the latest register only, so a port register can land anywhere in
        the register spread, and the change reports no port-register arrivals.
      - Give the port registers' arrivals in the run record, and balance them as a group if the window is missed.
      - Sign-off's port-register check (clocks) at SS and FF, the model check and the pair check.
-     - the clock tree stage gives 325.1 to 349.5 ps at SS for the 146 core_clk port registers; sign-off's check
-       in runs/21
+     - open: the clock tree stage gives 325.1 to 349.5 ps at SS for the 146 core_clk port registers, and the
+       model and pair checks pass on run 21; sign-off's clocks check did not finish on run 21 (runs/21)
    * - D7
      - high
      - The plan and the specification describe a trunk and one gate for each unit, and the built tree has neither.
@@ -677,10 +681,11 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
        neighbours now take their clocks from different copies.
      - No design change. Find the gates by cell, as the stage does.
      - The scan shift simulation, the four-state reset simulation, gatesim, and sign-off hold in shift mode at FF.
-     - see runs/21
+     - open: on run 21 the scan shift simulation passes through all 9 chains and gatesim 24 of 24; the reset
+       simulation runs on the RTL, and sign-off's slack check did not finish (runs/21)
    * - D11
      - recommended
      - The copies add 18 gates clocked every cycle.
      - Nothing unless the drop check fails. Compare the clock power with the run before.
      - Sign-off's power and ir checks on run 21.
-     - see runs/21
+     - open: sign-off's power and ir checks did not finish on run 21 (runs/21)

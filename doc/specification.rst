@@ -237,9 +237,12 @@ scripts/checks/clock_tree.tcl on the extracted database.
      - about 140, three levels under 700 registers
    * - total
      - 305
-     - see runs/21
+     - 348.1 at the latest register, routed and extracted (263.3 at the earliest)
 
-The measured column comes from placement parasitics on run 21's clock tree stage and the trunk trial in runs/21.
+The measured column comes from placement parasitics on run 21's clock tree stage and the trunk trial in runs/21,
+except the total, which scripts/checks/clock_tree.tcl read on run 21's ECO database (286.1 ps at TT, 257.5 ps at
+FF). The skew on the same database is 131.3 ps at SS, since the SRAM clock pins lead by 45 to 61 ps at SS, and
+is over the limit.
 A planned trunk of three SLVT BUFx24 reached the centre at 112.7 ps, and unbuffered wires of up to 100 um from
 the centre cost 50 to 100 ps more, so the builder reaches the gates no later than the trunk does and is kept.
 With one gate a unit, the job intake's 4,009 registers sat four buffer levels below their gate and the builder

@@ -251,3 +251,70 @@ final, ECO and ECO apply steps took 6:50, 4:56 and 5:16.
    :width: 259
 
 The picture is the ECO's routed database.
+
+Full sign-off, cut off
+----------------------
+
+``signoff run signoff/mip_lane.toml --record --out build/signoff/mip_lane -j 8`` started on the ECO's database,
+GDS and views at 07:29:49 in the run's own checkout of commit 7368247. The machine was shut down during the run,
+with the routing, slack, clocks, electrical, power and ir checks still running, and the build folder, the report
+and runs/signoff.csv went with it. These results were read off the command's console before that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - against run 19
+   * - size, structure, bench, design, coverage, placement, grid, crossings, mutants
+     - PASS
+     - the same
+   * - gatesim
+     - PASS, 24 of 24 on the synthesized and the final netlists
+     - the same
+   * - equiv
+     - PASS, with the 18 gate copies in the netlist
+     - PASS
+   * - lvs
+     - OPEN, 1 short (u_quantizer/lane[3].u_tree/_0955_ to _1139_), no open
+     - 189 shorts
+   * - drc
+     - FAIL: no marker in the sampled windows, so the pending row for the four M4 and V4 rules matched nothing
+     - 35 markers in 4 rules
+   * - rtl
+     - OPEN, the same 1,162 registers and u_cand.u_macro/addr_in[2] as before (the array naming of runs/17)
+     - the same
+   * - lock
+     - N/A: the checkout could not reach the locked limits file from where the command looks for it; ``signoff
+       run --only lock`` with its own ``--out``, run once the file was reachable, passed
+     - PASS
+   * - routing, slack, clocks, electrical, power, ir
+     - not finished (the routing check alone took 8,048 s on run 19)
+     - OPEN, OPEN, OPEN, OPEN, PASS, PASS
+
+With 4 router violations left instead of 4,074, LVS went from 189 shorts to 1 and the sampled DRC windows from 35
+markers to none. The drc verdict is a FAIL of the pending list, not of the layout: the list still named run 19's
+markers.
+
+The project's checks
+--------------------
+
+``make checks`` ran on the ECO's database and views on 3 cores (``NUM_CORES=3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - reset_x, scan_shift (9 chains, 617 s), twin_pins, vt_share, model_vs_flat, pair_timing
+     - PASS; SLVT 1,517 of 166,262 cells (0.9%); the pair's flat slack with 5% OCV 394.2 ps
+   * - clock_tree
+     - FAIL: insertion 348.1 ps at SS, 286.1 ps at TT, 257.5 ps at FF (within 350 ps at every corner, for the
+       first time); skew 131.3, 110.9 and 103.7 ps against 80 ps
+
+The skew comes from two parts, read with a session like the check's on the same database: the registers span
+263.3 to 348.1 ps at SS (84.8 ps) and 180.6 to 257.5 ps at FF (76.9 ps), and the SRAM clock pins lead the
+earliest register that launches their inputs by 45.4 to 61.0 ps at SS and 30.0 to 37.7 ps at FF. The earliest
+sink is u_ctu/u_macro/clk at 216.8 ps at SS. The register window alone is over the limit at SS, and the SRAM
+lead that the flow sets at FF for hold at the SRAM inputs grows by half at SS. Both are in design review D1 and
+D2 (doc/design_review.rst).
