@@ -13,25 +13,20 @@ scripts/layout_picture.tcl draws the placement coloured by unit (doc/images/plac
 
 ## Status
 
-The design is **not signed off**. The hand-off database is run 19: the current RTL (b407851) built by `make` from
-an empty build folder with the flow of commit 3232c6d, whose routed database the ECO improved by swapping 155 LVT
-cells for their SLVT twins without changing a wire. Views, GDS and the checks below are of that database.
+The design is **not signed off**. The flow at the head of main is run 21's: the current RTL (b407851) with the
+flow of commit 7368247, which copies every unit clock gate over 700 registers by placement, pads early clock
+leaves, splits slow clock leaves at global route, routes to the router's iteration 4 and swaps LVT cells for
+their SLVT twins in the ECO without changing a wire. On run 21 it left 4 router violations (4,074 on run 19), an
+LVS of 1 short (189), no DRC marker in the sampled windows (35), setup at SS met by the flow's report after the
+ECO (+10.1 ps), and a clock insertion within 350 ps at every corner (348.1 ps at SS) with the skew still over
+(131.3 ps at SS). Views and the project's checks ran on run 21's database (runs/21).
 
-`make signoff` ran on it from a clean clone of commit 43fb6ff (the same flow files), with the build folder of
-run 19, whose stages make found current by their input digests (runs/19). The sign-off command ran in full, in both
-modes at SS, TT and FF, and its verdict was SIGNOFF OPEN: 22 checks passed, and rtl, routing, drc, lvs, slack,
-clocks and electrical failed only on rows of signoff/pending. The project's checks then passed, except the clock
-insertion and skew check. runs/signoff.csv is still of run 18's full run, since run 19's was started without
-`--record`.
-
-The global route stage has changed since (run 20, commits de7e03c to 570493b). It splits clock leaves whose
-registers are over 45 ps of slew, the cause of run 19's clock slew and hold misses, and repairs slew once more
-after hold repair. Run 20 ran that stage and the rest of the flow on run 19's clock tree, with sign-off's slack,
-clocks and electrical checks only: hold is met at FF (+2.1 ps), no clock pin is over 60 ps at TT, no pin is over
-the slew limit at SS, and the project's clock check reads 366.6 ps and 116.6 ps at SS; but 17 scan enable pins are
-over the slew limit at FF, and setup misses by 13.6 ps at the stream clock gate's enable, where a hold buffer now
-sits on str_in_valid (runs/20). signoff/pending follows run 20's flow, so its hold and clock slew rows are gone;
-run 19's full run used the list of commit 43fb6ff.
+Run 21's full sign-off run was cut off when its machine was shut down: size, structure, bench, design, equiv,
+coverage, placement, grid, crossings, gatesim and mutants had passed, lvs and rtl were open on listed rows, drc
+failed only on its stale pending row, and routing, slack, clocks, electrical, power and ir had not finished
+(runs/21). The last complete sign-off is run 19's, on the flow of commit 3232c6d: SIGNOFF OPEN, every failure
+listed (runs/19). signoff/pending follows run 21: the drc, setup and slew rows of runs 19 and 20 are gone, and
+the routing rows stay, unmeasured, until a routing check on the current flow reads them.
 
 What is closed:
 
@@ -45,33 +40,31 @@ What is closed:
   early Liberty at SS, TT and FF, each corner in its own session, LEF, netlist, SPEF and SDC), all by `make`;
 * setup at SS in sign-off, output ports included, after the ECO (run 19);
 * a full sign-off run by `make signoff` ending SIGNOFF OPEN, every failure listed (run 19), and the project's
-  checks on the same database as listed below.
+  checks on the same database as listed below;
+* on run 21's flow: clock insertion within 350 ps at SS, TT and FF, DRC with no marker in the sampled windows,
+  equivalence with the copied clock gates, and the project's checks other than the clock check.
 
-What is open, each in signoff/pending with its figure:
+What is open, each in signoff/pending or runs/ with its figure:
 
-* the router's leftovers: the routing check's 3,632 violations in 20 rules and 323 shorts, 189 LVS shorts and 35
-  DRC markers in rules that stock blocks don't break. Detailed routing stops after three iterations (4,074
-  violations), since each takes 30 to 50 minutes and 48 GB here, and the router does not resume from a routed
-  database (runs/20);
+* sign-off's routing, slack, clocks, electrical, power and ir checks on the current flow, which run 21's full run
+  did not finish; run 19's figures for them are in the table;
+* the router's leftovers: 4 router violations and 1 LVS short (u_quantizer/lane[3].u_tree/_0955_ to _1139_) on
+  run 21, where run 19 had 4,074, 189 shorts, and a routing check of 3,632 violations and 323 shorts;
 * the rtl check, which pairs the registers of unpacked arrays wrongly because synthesis names each half of an
   array as one vector (runs/17 gives the fix, which changes the RTL);
-* hold at FF, -6.1 ps at 16 scan shift inputs, where a far sink of a clock leaf is clocked 54 ps after its chain
-  neighbour (run 19; the global route stage of run 20 addresses it);
-* setup at SS on run 20's flow, -13.6 ps at 2 endpoints on the stream clock gate's enable from str_in_valid, where
-  hold repair put a buffer after the clock leaf copies had moved the stream registers' clock (runs/20); run 19
-  meets setup;
-* 14 pins over the slew limit at SS, on scan-register outputs in the control unit that no twin can speed up, and
-  9 at FF on scan enable pins (run 19; run 20 repairs slew after hold repair);
-* clock slew at TT, 58 pins over 60 ps on five leaves (run 19; run 20 splits them), and the clock insertion and
-  skew of the project's check, 377.5 ps and 117.3 ps at SS. The plan's trunk was tried in run 19 on the placement
-  only, and the clock structure change review asks for it again with the intake's clock gate split by job slot
-  (doc/design_review.rst, C1 to C4);
+* hold at FF in the flow's report, -7.5 ps from scan_in[0] to the first flip-flop of a chain, in the flow's func
+  session with scan_en left free; sign-off's shift mode has its own port budgets and has not timed run 21;
+* the clock skew of the project's check, 131.3 ps at SS, 110.9 ps at TT and 103.7 ps at FF against 80 ps on run
+  21, where the insertion is met (348.1 ps at SS). The registers span 84.8 ps at SS, and the SRAM clock pins lead
+  by 45 to 61 ps at SS (design review D1). The latest registers hang on clock leaf copies that the global route
+  stage kept below their leaf driver (runs/21);
 * size: the lane synthesizes to 158,993 cells (147,093 without buffers and ties) against a planned 52,000, and
   signoff/pending lists the limits file's 104,000 as a misstatement of that estimate;
 * review findings C4 and C5 of the first review, K6 to K8 of the control-port review, V3 and V5 of the Vt change
-  review, C1 to C7 of the clock structure change review, and six surviving mutants (run 16);
-* `make signoff` has not rebuilt every stage itself in one go: the build from an empty folder (about four and a
-  half hours) and the command with the checks (2 h 54 min) ran as two steps of run 19, on the same flow;
+  review, C1 to C7 of the clock structure change review, D1, D3, D6, D10 and D11 of the clock gate copy review,
+  and six surviving mutants (run 16);
+* `make signoff` has not yet completed in one go from a clean checkout: run 19 built the stages and ran the
+  command as two steps on one flow;
 * the flow's ECO reads port budgets up to 7 ps apart from sign-off's, because it times SS and FF in one session
   (runs/18);
 * CI takes about an hour (65 minutes on four cores of a new machine with an empty HOME, run 19) against the
@@ -79,8 +72,9 @@ What is open, each in signoff/pending with its figure:
 
 Figures come from run 15 (frozen RTL, flow of commit 0b342de, full sign-off from a checkout of e5dcaa2), run 17
 (RTL b407851, flow of commit 7555a71), run 18 (run 17's routed database, ECO of commit 5cf100d, sign-off and checks
-from commits 5cf100d and 3bf70c7) and run 19 (flow of commit 3232c6d, full sign-off and checks by `make signoff` at
-commit 43fb6ff), as the last column says.
+from commits 5cf100d and 3bf70c7), run 19 (flow of commit 3232c6d, full sign-off and checks by `make signoff` at
+commit 43fb6ff) and run 21 (flow of commit 7368247, sign-off cut off, checks at commit 7368247), as the last
+column says.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -94,13 +88,13 @@ commit 43fb6ff), as the last column says.
 | cells | about 52,000 planned (the limits say 104,000) | 158,993 after synthesis, 147,093 without buffers and ties | runs/10, signoff/pending |
 | core clock at SS, placed | 943 ps | WNS -5.0 ps, TNS -70.5 ps | runs 10 and 15 |
 | global route overflow | none | 0 | runs 15 and 17 |
-| setup and hold at global route, after repair | met | setup -38.8 ps at SS, hold -1.8 ps at FF (run 17); -27.8 ps at SS, -10.2 ps at FF on a scan shift path (run 19) | runs 17 and 19 |
-| setup and hold, routed and extracted, before the ECO | met | setup -59.3 ps (TNS -753 ps) at SS, hold -6.0 ps at FF | run 17, flow's report |
-| setup and hold after the ECO | met | setup +3.0 ps at SS, hold -6.0 ps at FF (210 SLVT swaps, no wire changed, run 18); setup -6.1 ps at str_out_data[9] by the flow (155 swaps, run 19), met in sign-off | runs 18 and 19, flow's report |
-| router violations | none | 4,055 (run 15), 4,179 (run 17), 4,074 (run 19) after three bounded iterations | runs 15, 17 and 19 |
+| setup and hold at global route, after repair | met | setup -38.8 ps at SS, hold -1.8 ps at FF (run 17); -27.8 ps at SS, -10.2 ps at FF on a scan shift path (run 19); -0.4 ps at SS, +6.0 ps at FF (run 21) | runs 17, 19 and 21 |
+| setup and hold, routed and extracted, before the ECO | met | setup -59.3 ps (TNS -753 ps) at SS, hold -6.0 ps at FF (run 17); -26.7 ps (TNS -323.0 ps) at SS, hold -7.5 ps at FF from scan_in[0] with scan_en free (run 21) | runs 17 and 21, flow's report |
+| setup and hold after the ECO | met | setup +3.0 ps at SS, hold -6.0 ps at FF (210 SLVT swaps, no wire changed, run 18); setup -6.1 ps at str_out_data[9] by the flow (155 swaps, run 19), met in sign-off; setup +10.1 ps at SS, hold -7.5 ps at FF as before the ECO (131 swaps, run 21) | runs 18, 19 and 21, flow's report |
+| router violations | none | 4,055 (run 15), 4,179 (run 17), 4,074 (run 19) after three bounded iterations; 4 after five (run 21) | runs 15, 17, 19 and 21 |
 | routing check | clean | 3,678 violations in 29 rules and 328 shorts (run 18), 3,632 in 20 rules and 323 shorts (run 19) | sign-off routing, runs 18 and 19 |
-| LVS | clean | 204 shorts and no open (runs 17 and 18), 189 shorts and no open (run 19) | sign-off lvs, runs 17, 18 and 19 |
-| DRC | no class beyond a stock block's | 36 markers in 4 such rules (runs 17 and 18), 35 in the same 4 (run 19), M4 and V4, in 105 sampled windows | sign-off drc, runs 17, 18 and 19 |
+| LVS | clean | 204 shorts and no open (runs 17 and 18), 189 shorts and no open (run 19), 1 short and no open (run 21) | sign-off lvs, runs 17, 18, 19 and 21 |
+| DRC | no class beyond a stock block's | 36 markers in 4 such rules (runs 17 and 18), 35 in the same 4 (run 19), M4 and V4, in 105 sampled windows; none (run 21) | sign-off drc, runs 17, 18, 19 and 21 |
 | setup at SS, sign-off | met | +3.0 ps inside, -1.0 ps at str_out_data[34] (1 of 196 outputs) on run 18; met, outputs included, on run 19 | sign-off slack, runs 18 and 19 |
 | hold, sign-off | met | -6.0 ps at FF in both modes (7 line SRAM inputs), +10.8 ps at TT, +20.4 ps at SS (run 18); -6.1 ps at FF (16 scan shift inputs, run 19) | sign-off slack, runs 18 and 19 |
 | slew, sign-off | at most 0.32 ns | 8 pins over at SS (worst 0.354 ns), none at TT or FF (run 18); 14 at SS (worst 0.406 ns) and 9 at FF (run 19) | sign-off electrical, runs 18 and 19 |
@@ -112,10 +106,10 @@ commit 43fb6ff), as the last column says.
 | outline | 1:1.6 | die 179.388 x 287.010 um (51,486 um2, 1:1.60), kept fixed from the freeze | runs/10 |
 | stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | runs 18 and 19 |
 | scan shift through every chain | passes | 9 chains, 18,729 flip-flops, 2,396 shift cycles | runs 18 and 19 (views netlist) |
-| clock insertion, skew | at most 350 ps, 80 ps | 389.3 ps, 144.4 ps at SS (325.8 and 122.7 ps at TT, 293.4 and 115.6 ps at FF) on run 18; 377.5 ps, 117.3 ps at SS (309.2 and 98.8 ps at TT, 275.0 and 89.8 ps at FF) on run 19 | scripts/checks/clock_tree.tcl, runs 18 and 19 |
-| SLVT share | at most 25% | 0.90% (1,538 of 171,705 cells, fill left out), no RVT | scripts/checks/vt_share.tcl, run 19 |
+| clock insertion, skew | at most 350 ps, 80 ps | 389.3 ps, 144.4 ps at SS (325.8 and 122.7 ps at TT, 293.4 and 115.6 ps at FF) on run 18; 377.5 ps, 117.3 ps at SS (309.2 and 98.8 ps at TT, 275.0 and 89.8 ps at FF) on run 19; 348.1 ps, 131.3 ps at SS (286.1 and 110.9 ps at TT, 257.5 and 103.7 ps at FF) on run 21 | scripts/checks/clock_tree.tcl, runs 18, 19 and 21 |
+| SLVT share | at most 25% | 0.90% (1,538 of 171,705 cells, fill left out), no RVT (run 19); 0.9% (1,517 of 166,262 cells by the flow's count, run 21) | scripts/checks/vt_share.tcl, runs 19 and 21 |
 | Liberty models against flat timing | within 10 ps | 750 port checks at each of SS, TT and FF, none apart by more than 10 ps, with the early models for hold | scripts/checks/model_vs_flat.py, runs 18 and 19 (worst 0.8 ps) |
-| two abutted instances, models against flat | within 10 ps | 113 crossing bits, largest difference +6.0 ps; flat slack 398.2 ps, 342.7 ps with 5% OCV (run 18); +6.2 ps and 340.5 ps with OCV (run 19) | scripts/checks/pair_timing.py, runs 18 and 19 |
+| two abutted instances, models against flat | within 10 ps | 113 crossing bits, largest difference +6.0 ps; flat slack 398.2 ps, 342.7 ps with 5% OCV (run 18); +6.2 ps and 340.5 ps with OCV (run 19); passes with 394.2 ps of flat slack with OCV (run 21) | scripts/checks/pair_timing.py, runs 18, 19 and 21 |
 
 The open items, with their reasons, are in signoff/pending and runs/.
 
