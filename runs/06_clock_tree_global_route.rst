@@ -1,5 +1,5 @@
 Run 06: stitching, clock tree and global route on the run 03 placement
-=====================================================================
+======================================================================
 
 The stitching, clock-tree and routing stages were written and first run on the placement of run 03 (RTL of commit
 1f23a6b, WNS -1108.5 ps at placement), because that was the placement that existed when the stages were ready.

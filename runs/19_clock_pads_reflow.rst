@@ -1,5 +1,5 @@
 Run 19: the lane rebuilt from a clean build, clock pads and the trunk trial
-==========================================================================
+===========================================================================
 
 Input: the RTL of b407851 with the flow of commit 3232c6d, from an empty build folder on a new machine. Synthesis,
 floorplan, scan, power grid, placement and stitching ran by ``make`` from the committed files. They took 11:30,

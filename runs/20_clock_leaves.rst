@@ -1,5 +1,5 @@
 Run 20: clock leaves split at global route, slew repaired after hold repair
-==========================================================================
+===========================================================================
 
 Input: the RTL of b407851, the placement and clock tree of run 19 (the stages up to ``cts`` are unchanged and
 were copied with their input digests), and the global route stage of commit 570493b. The stages from global route

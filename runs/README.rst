@@ -223,3 +223,13 @@ Run table
      - 0
      - 4,060 (router)
      - 28,622 um2 cells, 56.69%
+   * - 21 unit clock gates copied by placement, routing to iteration 4
+     - b407851 (after freeze)
+     - ECO, GDS, views and the project's checks; the full sign-off run was cut off by the machine's shutdown
+       after lvs, drc, rtl and the function checks
+     - -26.7 routed, +10.1 after the ECO (flow)
+     - -323.0 routed
+     - +16.4 (SS), -7.5 (FF, flow, scan_in with scan_en free)
+     - 0
+     - 4 (router), 1 LVS short, no DRC marker
+     - 28,660 um2 cells, 57%
