@@ -233,3 +233,13 @@ Run table
      - 0
      - 4 (router), 1 LVS short, no DRC marker
      - 28,660 um2 cells, 57%
+   * - 22 make signoff from a clean clone in one go, parent split trial
+     - b407851 (after freeze)
+     - every stage, views, the full sign-off and the project's checks by one make signoff (run 21's flow, the
+       same figures)
+     - -26.7 routed, met after the ECO (sign-off)
+     - -323.0 routed
+     - +16.4 (SS), -2.5 (FF, sign-off, 6 scan shift endpoints)
+     - 0
+     - 4 (router), 1 LVS short, no DRC marker
+     - 28,660 um2 cells, 57%
