@@ -650,8 +650,9 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
        the register spread, and the change reports no port-register arrivals.
      - Give the port registers' arrivals in the run record, and balance them as a group if the window is missed.
      - Sign-off's port-register check (clocks) at SS and FF, the model check and the pair check.
-     - open: the clock tree stage gives 325.1 to 349.5 ps at SS for the 146 core_clk port registers, and the
-       model and pair checks pass on run 21; sign-off's clocks check did not finish on run 21 (runs/21)
+     - followed: the clock tree stage gives 325.1 to 349.5 ps at SS for the 146 core_clk port registers, the
+       model and pair checks pass on run 21, and sign-off's clocks check on run 22 fails only on clock slew at
+       TT, its other 14 items passing (runs/21, runs/22)
    * - D7
      - high
      - The plan and the specification describe a trunk and one gate for each unit, and the built tree has neither.
@@ -681,11 +682,13 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
        neighbours now take their clocks from different copies.
      - No design change. Find the gates by cell, as the stage does.
      - The scan shift simulation, the four-state reset simulation, gatesim, and sign-off hold in shift mode at FF.
-     - open: on run 21 the scan shift simulation passes through all 9 chains and gatesim 24 of 24; the reset
-       simulation runs on the RTL, and sign-off's slack check did not finish (runs/21)
+     - open: on run 21 the scan shift simulation passes through all 9 chains and gatesim 24 of 24, and the reset
+       simulation runs on the RTL; sign-off's hold at FF in shift mode misses by 2.5 ps on 6 scan shift
+       endpoints of the forward transform on run 22 (runs/22)
    * - D11
      - recommended
      - The copies add 18 gates clocked every cycle.
      - Nothing unless the drop check fails. Compare the clock power with the run before.
      - Sign-off's power and ir checks on run 21.
-     - open: sign-off's power and ir checks did not finish on run 21 (runs/21)
+     - open: sign-off's power and ir checks pass on run 22, the static drop 1.58% on VDD and 1.56% on VSS
+       (run 19: 1.59% and 1.56%), but the clock power has not been compared with run 19's (runs/22)
