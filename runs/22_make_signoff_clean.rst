@@ -82,6 +82,27 @@ The command's lines, in the order it printed them (the sign-off folder is build/
              8 of 18729 pins over
            fail slew/shift/TT: (the same pin); 8 of 18729 pins over
    PASS  sdc          21 of 21 items passed, 3132 s
+   PASS  ir           2 of 2 items passed, 3566 s
+   PASS  macros       19 of 19 items passed, 3566 s
+   OPEN  routing      4 of 7 items passed, 4779 s
+           fail rules/Lef58EolKeepOut/M2: 3 in build/signoff/mip_lane/routing/violations.txt:
+             u_forward/u_transpose/_04592_ and u_forward/u_transpose/_05014_ at 68.094 221.850 um, ...
+           fail rules/Short/M2: 1 ...: u_quantizer/lane[3].u_tree/_0955_ and u_quantizer/lane[3].u_tree/_1139_
+             at 109.746 2.277 um
+           fail shorts: 1 shorts: u_quantizer/lane[3].u_tree/_0955_ to u_quantizer/lane[3].u_tree/_1139_ on M2
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mip_lane (not signed off): 21 passed; failed: drc, slack, clocks, electrical; open: rtl, routing,
+     lvs; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routing check took 4,779 s (8,048 s on run 19), and found 4 violations where run 19 had 3,632 and 323 shorts.
+The command's figures went to runs/signoff.csv, which is now this run's: setup slack +10.1 ps, hold slack -2.5 ps,
+157,984 cells after synthesis, 40.17 mW (the SRAMs' share is their stated figures, an estimate), 1,102,070 um of
+wire. The verdict is FAIL and not OPEN because three of the clone's pending rows matched nothing (drc, electrical,
+slack) and because of the two new misses below; with the list of commit b37af91 those rows are gone and the two
+misses listed.
 
 What the flow at commit 7368247 now meets in sign-off: setup at SS in both modes, outputs included; slew at every
 corner (the row of runs 19 and 20 had nothing left to match); DRC in the sampled windows; equivalence, gatesim and
@@ -138,8 +159,8 @@ threads, beside this run's detailed routing:
      - 114
      - 426
 
-The split moved term_active's clock earlier, but the check's latest register became a forward-transpose-side
-register of the inverse transform 8 to 11 ps later at every corner, and hold repair took 312 more buffers. A
+The split moved term_active's clock earlier, but the check's latest register became one of the inverse transform's
+transpose buffer, 8 to 11 ps later at every corner, and hold repair took 312 more buffers. A
 query of the clock path to read_select[78] on both databases, with a session like the check's, gave arrivals about
 150 ps below the check's at the same pins, so it was not used to explain the move; the cause was not traced
 further. The change was not committed, and the flow keeps run 21's cap.

@@ -21,7 +21,7 @@ commit, on the same terms.
 The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
-runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 18's second full sign-off run (runs/18).
+runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 22's full run by ``make signoff`` (runs/22).
 Run 19's full run, by ``make signoff``, was started without ``--record``, which the Makefile now passes.
 
 Run table

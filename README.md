@@ -13,20 +13,21 @@ scripts/layout_picture.tcl draws the placement coloured by unit (doc/images/plac
 
 ## Status
 
-The design is **not signed off**. The flow at the head of main is run 21's: the current RTL (b407851) with the
-flow of commit 7368247, which copies every unit clock gate over 700 registers by placement, pads early clock
-leaves, splits slow clock leaves at global route, routes to the router's iteration 4 and swaps LVT cells for
-their SLVT twins in the ECO without changing a wire. On run 21 it left 4 router violations (4,074 on run 19), an
-LVS of 1 short (189), no DRC marker in the sampled windows (35), setup at SS met by the flow's report after the
-ECO (+10.1 ps), and a clock insertion within 350 ps at every corner (348.1 ps at SS) with the skew still over
-(131.3 ps at SS). Views and the project's checks ran on run 21's database (runs/21).
+The design is **not signed off**. The hand-off is the flow at the head of main, last run as run 22: `make
+signoff` in a clean clone of commit fa1abb3 (RTL b407851, the flow of commit 7368247) built every stage from an
+empty folder to the ECO's GDS and the views in 1 h 56 min, then ran the sign-off command in full, in both modes at
+SS, TT and FF, in 1 h 20 min: SIGNOFF FAIL, on two new misses and three pending rows that run 21 had already
+shown to be stale, all of which signoff/pending now lists or drops. The project's checks then ran on the same
+database (runs/22). Every stage gave run 21's figures to the digit (runs/21, runs/22).
 
-Run 21's full sign-off run was cut off when its machine was shut down: size, structure, bench, design, equiv,
-coverage, placement, grid, crossings, gatesim and mutants had passed, lvs and rtl were open on listed rows, drc
-failed only on its stale pending row, and routing, slack, clocks, electrical, power and ir had not finished
-(runs/21). The last complete sign-off is run 19's, on the flow of commit 3232c6d: SIGNOFF OPEN, every failure
-listed (runs/19). signoff/pending follows run 21: the drc, setup and slew rows of runs 19 and 20 are gone, and
-the routing rows stay, unmeasured, until a routing check on the current flow reads them.
+The flow copies every unit clock gate over 700 registers by placement, pads early clock leaves, splits slow clock
+leaves at global route, routes to the router's iteration 4 and swaps LVT cells for their SLVT twins in the ECO
+without changing a wire. It leaves 4 router violations (4,074 on run 19), an LVS of 1 short (189), no DRC marker
+in the sampled windows (35), setup met at SS in sign-off, no pin over the slew limit at any corner, and a clock
+insertion within 350 ps at every corner (348.1 ps at SS) with the skew still over (131.3 ps at SS). Sign-off
+misses hold at FF by 2.5 ps on 6 scan shift endpoints and clock slew at TT on 8 pins (68.2 ps). Its other misses
+are rows of signoff/pending, whose drc, setup and slew rows of runs 19 and 20 came out on run 21's and run 22's
+evidence (the clone's list still had them, so the command failed drc, electrical and slack on them).
 
 What is closed:
 
@@ -42,18 +43,19 @@ What is closed:
 * a full sign-off run by `make signoff` ending SIGNOFF OPEN, every failure listed (run 19), and the project's
   checks on the same database as listed below;
 * on run 21's flow: clock insertion within 350 ps at SS, TT and FF, DRC with no marker in the sampled windows,
-  equivalence with the copied clock gates, and the project's checks other than the clock check.
+  equivalence with the copied clock gates, and the project's checks other than the clock check;
+* `make signoff` in one go from a clean checkout, to the views, the command and the checks (run 22).
 
 What is open, each in signoff/pending or runs/ with its figure:
 
-* sign-off's routing, slack, clocks, electrical, power and ir checks on the current flow, which run 21's full run
-  did not finish; run 19's figures for them are in the table;
-* the router's leftovers: 4 router violations and 1 LVS short (u_quantizer/lane[3].u_tree/_0955_ to _1139_) on
-  run 21, where run 19 had 4,074, 189 shorts, and a routing check of 3,632 violations and 323 shorts;
+* the router's leftovers: 4 router violations, which sign-off's routing check reads as 3 end-of-line keep-out
+  violations on M2 at one place and 1 M2 short, the one LVS short (u_quantizer/lane[3].u_tree/_0955_ to _1139_);
+* hold at FF, -2.5 ps on 6 scan shift endpoints in the forward transform, in both modes (runs/22); the ECO swaps
+  for setup only;
+* clock slew at TT, 8 of 18,729 clock pins over 60 ps, worst 68.2 ps at a forward transpose buffer register
+  (runs/22);
 * the rtl check, which pairs the registers of unpacked arrays wrongly because synthesis names each half of an
   array as one vector (runs/17 gives the fix, which changes the RTL);
-* hold at FF in the flow's report, -7.5 ps from scan_in[0] to the first flip-flop of a chain, in the flow's func
-  session with scan_en left free; sign-off's shift mode has its own port budgets and has not timed run 21;
 * the clock skew of the project's check, 131.3 ps at SS, 110.9 ps at TT and 103.7 ps at FF against 80 ps on run
   21, where the insertion is met (348.1 ps at SS). The registers span 84.8 ps at SS, and the SRAM clock pins lead
   by 45 to 61 ps at SS (design review D1). The latest registers hang on clock leaf copies that the global route
@@ -63,8 +65,6 @@ What is open, each in signoff/pending or runs/ with its figure:
 * review findings C4 and C5 of the first review, K6 to K8 of the control-port review, V3 and V5 of the Vt change
   review, C1 to C7 of the clock structure change review, D1, D3, D6, D10 and D11 of the clock gate copy review,
   and six surviving mutants (run 16);
-* `make signoff` has not yet completed in one go from a clean checkout: run 19 built the stages and ran the
-  command as two steps on one flow;
 * the flow's ECO reads port budgets up to 7 ps apart from sign-off's, because it times SS and FF in one session
   (runs/18);
 * CI takes about an hour (65 minutes on four cores of a new machine with an empty HOME, run 19) against the
@@ -73,8 +73,9 @@ What is open, each in signoff/pending or runs/ with its figure:
 Figures come from run 15 (frozen RTL, flow of commit 0b342de, full sign-off from a checkout of e5dcaa2), run 17
 (RTL b407851, flow of commit 7555a71), run 18 (run 17's routed database, ECO of commit 5cf100d, sign-off and checks
 from commits 5cf100d and 3bf70c7), run 19 (flow of commit 3232c6d, full sign-off and checks by `make signoff` at
-commit 43fb6ff) and run 21 (flow of commit 7368247, sign-off cut off, checks at commit 7368247), as the last
-column says.
+commit 43fb6ff), run 21 (flow of commit 7368247, sign-off cut off, checks at commit 7368247) and run 22 (the same
+flow, every stage, the full sign-off and the checks by one `make signoff` in a clean clone of fa1abb3), as the
+last column says.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -92,15 +93,15 @@ column says.
 | setup and hold, routed and extracted, before the ECO | met | setup -59.3 ps (TNS -753 ps) at SS, hold -6.0 ps at FF (run 17); -26.7 ps (TNS -323.0 ps) at SS, hold -7.5 ps at FF from scan_in[0] with scan_en free (run 21) | runs 17 and 21, flow's report |
 | setup and hold after the ECO | met | setup +3.0 ps at SS, hold -6.0 ps at FF (210 SLVT swaps, no wire changed, run 18); setup -6.1 ps at str_out_data[9] by the flow (155 swaps, run 19), met in sign-off; setup +10.1 ps at SS, hold -7.5 ps at FF as before the ECO (131 swaps, run 21) | runs 18, 19 and 21, flow's report |
 | router violations | none | 4,055 (run 15), 4,179 (run 17), 4,074 (run 19) after three bounded iterations; 4 after five (run 21) | runs 15, 17, 19 and 21 |
-| routing check | clean | 3,678 violations in 29 rules and 328 shorts (run 18), 3,632 in 20 rules and 323 shorts (run 19) | sign-off routing, runs 18 and 19 |
-| LVS | clean | 204 shorts and no open (runs 17 and 18), 189 shorts and no open (run 19), 1 short and no open (run 21) | sign-off lvs, runs 17, 18, 19 and 21 |
-| DRC | no class beyond a stock block's | 36 markers in 4 such rules (runs 17 and 18), 35 in the same 4 (run 19), M4 and V4, in 105 sampled windows; none (run 21) | sign-off drc, runs 17, 18, 19 and 21 |
-| setup at SS, sign-off | met | +3.0 ps inside, -1.0 ps at str_out_data[34] (1 of 196 outputs) on run 18; met, outputs included, on run 19 | sign-off slack, runs 18 and 19 |
-| hold, sign-off | met | -6.0 ps at FF in both modes (7 line SRAM inputs), +10.8 ps at TT, +20.4 ps at SS (run 18); -6.1 ps at FF (16 scan shift inputs, run 19) | sign-off slack, runs 18 and 19 |
-| slew, sign-off | at most 0.32 ns | 8 pins over at SS (worst 0.354 ns), none at TT or FF (run 18); 14 at SS (worst 0.406 ns) and 9 at FF (run 19) | sign-off electrical, runs 18 and 19 |
-| clock slew, sign-off | at most 60 ps at TT | 60 of 18,729 clock pins over (worst 93.8 ps) on run 18, 58 (worst 99.8 ps) on run 19 | sign-off clocks, runs 18 and 19 |
-| static IR drop | 2% per rail | 1.59% on VDD, 1.56% on VSS (static, ideal supplies on the M9 pins) | sign-off ir, runs 18 and 19 |
-| power | | 39.7 mW, of which 29.9 mW is the SRAMs' stated figures (an estimate) | sign-off power, runs 18 and 19 |
+| routing check | clean | 3,678 violations in 29 rules and 328 shorts (run 18), 3,632 in 20 rules and 323 shorts (run 19), 3 end-of-line keep-out on M2 and 1 short (run 22) | sign-off routing, runs 18, 19 and 22 |
+| LVS | clean | 204 shorts and no open (runs 17 and 18), 189 shorts and no open (run 19), 1 short and no open (runs 21 and 22) | sign-off lvs, runs 17, 18, 19, 21 and 22 |
+| DRC | no class beyond a stock block's | 36 markers in 4 such rules (runs 17 and 18), 35 in the same 4 (run 19), M4 and V4, in 105 sampled windows; none (runs 21 and 22) | sign-off drc, runs 17, 18, 19, 21 and 22 |
+| setup at SS, sign-off | met | +3.0 ps inside, -1.0 ps at str_out_data[34] (1 of 196 outputs) on run 18; met, outputs included, on run 19; +10.1 ps on run 22 | sign-off slack, runs 18, 19 and 22 |
+| hold, sign-off | met | -6.0 ps at FF in both modes (7 line SRAM inputs), +10.8 ps at TT, +20.4 ps at SS (run 18); -6.1 ps at FF (16 scan shift inputs, run 19); -2.5 ps at FF in both modes (6 scan shift inputs, run 22) | sign-off slack, runs 18, 19 and 22 |
+| slew, sign-off | at most 0.32 ns | 8 pins over at SS (worst 0.354 ns), none at TT or FF (run 18); 14 at SS (worst 0.406 ns) and 9 at FF (run 19); none at any corner (run 22) | sign-off electrical, runs 18, 19 and 22 |
+| clock slew, sign-off | at most 60 ps at TT | 60 of 18,729 clock pins over (worst 93.8 ps) on run 18, 58 (worst 99.8 ps) on run 19, 8 (worst 68.2 ps) on run 22 | sign-off clocks, runs 18, 19 and 22 |
+| static IR drop | 2% per rail | 1.59% on VDD, 1.56% on VSS (static, ideal supplies on the M9 pins) on run 19; 1.58% and 1.56% on run 22 | sign-off ir, runs 18, 19 and 22 |
+| power | | 39.7 mW, of which 29.9 mW is the SRAMs' stated figures (an estimate), on run 19; 40.17 mW on run 22 | sign-off power, runs 18, 19 and 22 |
 | starting utilization | 54% | 54.00% | runs/10 |
 | utilization after routing | | 56.51% (cells, taps and macros over the core) | scripts/checks/vt_share.tcl, run 19 |
 | outline | 1:1.6 | die 179.388 x 287.010 um (51,486 um2, 1:1.60), kept fixed from the freeze | runs/10 |
