@@ -8,7 +8,7 @@ in a row, passing the job stream from west to east.
 
 <img src="doc/images/routed.png" width="220" alt="Routed lane">
 
-The picture is the routed lane of run 19, with the SRAMs on the side edges. The final stage draws it.
+The picture is the routed lane of run 22, with the SRAMs on the side edges. The final stage draws it (build/final/reports/final_layout.png).
 scripts/layout_picture.tcl draws the placement coloured by unit (doc/images/placement.png, run 14).
 
 ## Status
