@@ -164,3 +164,37 @@ transpose buffer, 8 to 11 ps later at every corner, and hold repair took 312 mor
 query of the clock path to read_select[78] on both databases, with a session like the check's, gave arrivals about
 150 ps below the check's at the same pins, so it was not used to explain the move; the cause was not traced
 further. The change was not committed, and the flow keeps run 21's cap.
+
+The project's checks
+--------------------
+
+``make signoff`` then ran ``make -k checks`` on the same database and views, and exited with an error at 17:50:56,
+3 h 38 min after its start, peak memory 48.9 GB (detailed routing), as it must while a check fails:
+
+.. code-block:: text
+
+   reset_x: X or Z samples: str_out_valid 0, dec_valid 0, cfg_ack 0, scan_out 0
+   reset_x: PASS
+   scan_shift: 9 chains, 18729 flops, 2396 shift cycles at 10 ns
+   scan_shift: PASS
+   twin_pins: 113 of 113 stream pins with an east twin on the same layer and track
+   twin_pins: PASS
+   vt_share: 172240 standard cells (702831 fill left out), 1517 SLVT = 0.88% (limit 25%), 0 RVT
+   vt_share: utilization 56.77% = (cells 22721.6 + taps 148.4 + macros 5789.6 um2) / core 50483.4 um2
+   vt_share: PASS
+   clock_tree: insertion max 348.1 ps at u_forward/u_row_dct/term_active$_SDFF_PP0_/CLK, mean 295.3 ps (limit 350 ps)
+   clock_tree: skew 131.3 ps, earliest 216.8 ps at u_ctu/u_macro/clk (limit 80 ps)
+   clock_tree: FAIL                                   (SS; TT 286.1 and 110.9 ps, FF 257.5 and 103.7 ps)
+   model_vs_flat: SS: 750 port checks, 0 differ by more than 10 ps   (worst 0.6 ps; TT 0.6 ps, FF 0.7 ps)
+   model_vs_flat: PASS
+   pair_timing: flat worst setup slack 442.2 ps through u_a/str_out_data[42]
+   pair_timing: largest model - flat difference +6.0 ps at u_a/str_out_data[103] (limit 10 ps)
+   pair_timing: flat worst setup slack with 5% OCV 394.2 ps through u_a/str_out_data[42]
+   pair_timing: PASS
+
+The figures are run 21's, as the stages are.
+
+.. image:: images/run22_eco.png
+   :width: 259
+
+The picture is the ECO's routed database of this run.

@@ -18,7 +18,7 @@ signoff` in a clean clone of commit fa1abb3 (RTL b407851, the flow of commit 736
 empty folder to the ECO's GDS and the views in 1 h 56 min, then ran the sign-off command in full, in both modes at
 SS, TT and FF, in 1 h 20 min: SIGNOFF FAIL, on two new misses and three pending rows that run 21 had already
 shown to be stale, all of which signoff/pending now lists or drops. The project's checks then ran on the same
-database (runs/22). Every stage gave run 21's figures to the digit (runs/21, runs/22).
+database, and all passed but the clock check, on skew (runs/22). The whole target took 3 h 38 min. Every stage gave run 21's figures to the digit (runs/21, runs/22).
 
 The flow copies every unit clock gate over 700 registers by placement, pads early clock leaves, splits slow clock
 leaves at global route, routes to the router's iteration 4 and swaps LVT cells for their SLVT twins in the ECO
@@ -103,14 +103,14 @@ last column says.
 | static IR drop | 2% per rail | 1.59% on VDD, 1.56% on VSS (static, ideal supplies on the M9 pins) on run 19; 1.58% and 1.56% on run 22 | sign-off ir, runs 18, 19 and 22 |
 | power | | 39.7 mW, of which 29.9 mW is the SRAMs' stated figures (an estimate), on run 19; 40.17 mW on run 22 | sign-off power, runs 18, 19 and 22 |
 | starting utilization | 54% | 54.00% | runs/10 |
-| utilization after routing | | 56.51% (cells, taps and macros over the core) | scripts/checks/vt_share.tcl, run 19 |
+| utilization after routing | | 56.51% (cells, taps and macros over the core) on run 19, 56.77% on run 22 | scripts/checks/vt_share.tcl, runs 19 and 22 |
 | outline | 1:1.6 | die 179.388 x 287.010 um (51,486 um2, 1:1.60), kept fixed from the freeze | runs/10 |
-| stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | runs 18 and 19 |
-| scan shift through every chain | passes | 9 chains, 18,729 flip-flops, 2,396 shift cycles | runs 18 and 19 (views netlist) |
-| clock insertion, skew | at most 350 ps, 80 ps | 389.3 ps, 144.4 ps at SS (325.8 and 122.7 ps at TT, 293.4 and 115.6 ps at FF) on run 18; 377.5 ps, 117.3 ps at SS (309.2 and 98.8 ps at TT, 275.0 and 89.8 ps at FF) on run 19; 348.1 ps, 131.3 ps at SS (286.1 and 110.9 ps at TT, 257.5 and 103.7 ps at FF) on run 21 | scripts/checks/clock_tree.tcl, runs 18, 19 and 21 |
-| SLVT share | at most 25% | 0.90% (1,538 of 171,705 cells, fill left out), no RVT (run 19); 0.9% (1,517 of 166,262 cells by the flow's count, run 21) | scripts/checks/vt_share.tcl, runs 19 and 21 |
-| Liberty models against flat timing | within 10 ps | 750 port checks at each of SS, TT and FF, none apart by more than 10 ps, with the early models for hold | scripts/checks/model_vs_flat.py, runs 18 and 19 (worst 0.8 ps) |
-| two abutted instances, models against flat | within 10 ps | 113 crossing bits, largest difference +6.0 ps; flat slack 398.2 ps, 342.7 ps with 5% OCV (run 18); +6.2 ps and 340.5 ps with OCV (run 19); passes with 394.2 ps of flat slack with OCV (run 21) | scripts/checks/pair_timing.py, runs 18, 19 and 21 |
+| stream twin pins | every west pin on its east twin's track and layer | 113 of 113 | runs 18, 19 and 22 |
+| scan shift through every chain | passes | 9 chains, 18,729 flip-flops, 2,396 shift cycles | runs 18, 19 and 22 (views netlist) |
+| clock insertion, skew | at most 350 ps, 80 ps | 389.3 ps, 144.4 ps at SS (325.8 and 122.7 ps at TT, 293.4 and 115.6 ps at FF) on run 18; 377.5 ps, 117.3 ps at SS (309.2 and 98.8 ps at TT, 275.0 and 89.8 ps at FF) on run 19; 348.1 ps, 131.3 ps at SS (286.1 and 110.9 ps at TT, 257.5 and 103.7 ps at FF) on runs 21 and 22 | scripts/checks/clock_tree.tcl, runs 18, 19 and 22 |
+| SLVT share | at most 25% | 0.90% (1,538 of 171,705 cells, fill left out), no RVT (run 19); 0.88% (1,517 of 172,240 cells, no RVT, runs 21 and 22) | scripts/checks/vt_share.tcl, runs 19 and 22 |
+| Liberty models against flat timing | within 10 ps | 750 port checks at each of SS, TT and FF, none apart by more than 10 ps, with the early models for hold | scripts/checks/model_vs_flat.py, runs 18 and 19 (worst 0.8 ps), run 22 (worst 0.7 ps) |
+| two abutted instances, models against flat | within 10 ps | 113 crossing bits, largest difference +6.0 ps; flat slack 398.2 ps, 342.7 ps with 5% OCV (run 18); +6.2 ps and 340.5 ps with OCV (run 19); +6.0 ps and 394.2 ps with OCV (runs 21 and 22) | scripts/checks/pair_timing.py, runs 18, 19 and 22 |
 
 The open items, with their reasons, are in signoff/pending and runs/.
 
