@@ -198,3 +198,22 @@ The figures are run 21's, as the stages are.
    :width: 259
 
 The picture is the ECO's routed database of this run.
+
+Sign-off's failing checks again, with the current list
+------------------------------------------------------
+
+``signoff run signoff/mip_lane.toml --only drc,electrical,slack,clocks --out build/signoff/recheck -j 4`` ran on
+this run's build folder from a checkout of commit ecd01f6, whose signoff/pending drops the three stale rows and
+lists the hold and clock slew misses:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1310 s
+   PASS  electrical   13 of 13 items passed, 1368 s
+   OPEN  slack        34 of 36 items passed, 1369 s
+   OPEN  clocks       14 of 16 items passed, 2131 s
+   SIGNOFF PARTIAL mip_lane (not signed off): 2 passed; open: slack, clocks; not run: lock, design, ...
+
+Every check that failed in the full run is now PASS or OPEN on a listed row, so the full run on this flow ends
+SIGNOFF OPEN with the current list, the other checks being as above. That is read from the two runs together;
+no full run has been made with the current list.

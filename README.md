@@ -154,7 +154,8 @@ Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts
 project's own checks on the hand-off database (build/eco/mip_lane.odb), the views' netlist and the views' SPEF,
 and builds nothing first. `make signoff` builds everything to the ECO's GDS and the views, then runs the sign-off
 command and those checks, and fails while any of them fails. build/ should be a link to a cache folder outside
-the checkout. Run 19 ran it from a clean clone whose stages were already current (runs/19). Note that
+the checkout. Run 22 ran it in one go from a clean clone with an empty build folder: 1 h 56 min to the views, 1 h
+20 min for the command and 22 minutes for the checks on 15 cores and 47 GB with a 40 GB swap file (runs/22). Note that
 `make -n signoff` starts the sign-off command, because the recipe line also calls make for the checks.
 
 The ECO runs in two openroad sessions. flow/eco.tcl chooses LVT cells to swap for their SLVT twins (setup at SS,
