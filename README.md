@@ -63,7 +63,7 @@ What is open, each in signoff/pending or runs/ with its figure:
 * size: the lane synthesizes to 158,993 cells (147,093 without buffers and ties) against a planned 52,000, and
   signoff/pending lists the limits file's 104,000 as a misstatement of that estimate;
 * review findings C4 and C5 of the first review, K6 to K8 of the control-port review, V3 and V5 of the Vt change
-  review, C1 to C7 of the clock structure change review, D1, D3, D6, D10 and D11 of the clock gate copy review,
+  review, C1 to C7 of the clock structure change review, D1, D3, D10 and D11 of the clock gate copy review,
   and six surviving mutants (run 16);
 * the flow's ECO reads port budgets up to 7 ps apart from sign-off's, because it times SS and FF in one session
   (runs/18);
