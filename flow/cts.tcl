@@ -250,20 +250,23 @@ foreach net [$block getNets] {
     lappend candidates [list $net [[tree_root $net 0] getName] $arrival {*}[centre [[$driver getInst] getBBox]]]
 }
 
-# Nearest driver whose estimate is within 12 ps of the target. The estimate
-# allows 0.35 ps/um of wire and 16 ps for the buffer at SS, and the rounds
-# below correct it by the error measured on each SRAM.
-proc pick_clock_driver {root x y target} {
+# Nearest driver whose estimate, corrected by an error in ps, is within 12 ps
+# of the target. The estimate allows 0.35 ps/um of wire and 16 ps for the
+# buffer at SS, and the rounds below measure each pick's error.
+proc clock_driver_estimate {candidate x y} {
+    lassign $candidate net net_root arrival net_x net_y
+    set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    return [list $distance [expr {$arrival + 0.35 * $distance + 16.0}]]
+}
+proc pick_clock_driver {root x y target error tried} {
     set best ""
     foreach reach {40 80 160 1000} {
         set best_score inf
         foreach candidate $::candidates {
-            lassign $candidate net net_root arrival net_x net_y
-            if {$net_root ne $root} continue
-            set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+            if {[lindex $candidate 1] ne $root || [[lindex $candidate 0] getName] in $tried} continue
+            lassign [clock_driver_estimate $candidate $x $y] distance estimate
             if {$distance > $reach} continue
-            set estimate [expr {$arrival + 0.35 * $distance + 16.0}]
-            set score [expr {abs($estimate - $target)}]
+            set score [expr {abs($estimate + $error - $target)}]
             if {$score < $best_score} {
                 set best $candidate
                 set best_score $score
@@ -273,18 +276,22 @@ proc pick_clock_driver {root x y target} {
     }
     return $best
 }
+proc candidate_of {net} {
+    foreach candidate $::candidates {
+        if {[lindex $candidate 0] eq $net} { return $candidate }
+    }
+    return ""
+}
 
 set sram_target {}
-set sram_correction {}
 dict for {name root} $sram_clock {
     set inst [$block findInst $name]
     set launch [launch_arrival $inst $root]
     if {$launch == inf} { error "no core_clk register drives $name" }
     set target [expr {max($window_start + $window_margin, $launch - $sram_lead)}]
     dict set sram_target $name $target
-    dict set sram_correction $name 0.0
     lassign [centre [[$inst findITerm clk] getBBox]] x y
-    set best [pick_clock_driver $root $x $y $target]
+    set best [pick_clock_driver $root $x $y $target 0.0 {}]
     if {$best eq ""} { error "no free-running clock net of $root for $name" }
     # The buffer stands 3 um from the pin, towards the core, and is legalized
     # with the repair buffers.
@@ -302,31 +309,46 @@ dict for {name root} $sram_clock {
         $name $launch $window_start $target]
 }
 
-# Up to three rounds of measuring the SRAM pins at SS and moving the buffer
-# input of each pin that is more than 6 ps off its target.
-for {set round 1} {$round <= 3} {incr round} {
+# Each round measures the SRAM pins at SS and, for a pin more than 5 ps off
+# its target, moves the buffer input to a driver not tried yet, with the
+# error that the estimate made on the last one. The pick closest to the
+# target of all that were measured stays.
+set sram_tried {}
+for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set moved 0
     dict for {name root} $sram_clock {
         set inst [$block findInst $name]
+        set buffer [$block findInst [sram_wrapper $inst]_clock_buffer]
+        set source [[$buffer findITerm A] getNet]
         set arrival [get_property [get_pins $name/clk] arrival_max_rise]
         set target [dict get $sram_target $name]
-        set buffer [$block findInst [sram_wrapper $inst]_clock_buffer]
+        dict lappend sram_tried $name [list [$source getName] $arrival]
         puts [format "SRAM clock round %d: %s/clk at %.1f ps at SS for a target of %.1f ps, from %s" \
-            $round $name $arrival $target [[[$buffer findITerm A] getNet] getName]]
-        if {abs($arrival - $target) <= 6.0} continue
-        set source [[$buffer findITerm A] getNet]
+            $round $name $arrival $target [$source getName]]
+        if {abs($arrival - $target) <= 5.0 || $round == 6} continue
         lassign [centre [$buffer getBBox]] x y
-        set correction [expr {[dict get $sram_correction $name] + $arrival - $target}]
-        dict set sram_correction $name $correction
-        set best [pick_clock_driver $root $x $y [expr {$target - $correction}]]
-        if {$best eq "" || [lindex $best 0] eq $source} continue
+        set error [expr {$arrival - [lindex [clock_driver_estimate [candidate_of $source] $x $y] 1]}]
+        set tried [lmap pick [dict get $sram_tried $name] {lindex $pick 0}]
+        set best [pick_clock_driver $root $x $y $target $error $tried]
+        if {$best eq ""} continue
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [lindex $best 0]
         incr moved
     }
     if {$moved == 0} break
 }
+dict for {name root} $sram_clock {
+    set target [dict get $sram_target $name]
+    set picks [lsort -real -index 1 [lmap pick [dict get $sram_tried $name] \
+        {list [lindex $pick 0] [expr {abs([lindex $pick 1] - $target)}] [lindex $pick 1]}]]
+    lassign [lindex $picks 0] net_name distance arrival
+    set buffer [$block findInst [sram_wrapper [$block findInst $name]]_clock_buffer]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    puts [format "SRAM clock: %s/clk from %s, %.1f ps at SS for a target of %.1f ps" $name $net_name $arrival $target]
+}
+estimate_parasitics -placement
 
 # constraints with the tree
 set ::clock_tree_built 1
