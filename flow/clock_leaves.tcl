@@ -7,17 +7,31 @@
 # of its far sinks, so that no level is added and both halves keep about
 # the old arrival.
 
+# A leaf drives clock pins, and may also drive the input of a tree buffer
+# that the clock tree stage put in front of some of its registers (a pad).
+# Run 24's worst clock pins (66.1 ps at TT) hung on such a leaf, which was
+# at 68.5 ps at SS on the global route estimate and was never split.
 proc clock_leaf_driver {net} {
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[string toupper [[$iterm getMTerm] getName]] ne "CLK"} {
+        } elseif {[string toupper [[$iterm getMTerm] getName]] ne "CLK" && ![clock_buffer_input $iterm]} {
             return ""
         }
     }
     if {[$net getBTerms] ne {}} { return "" }
     return $driver
+}
+
+# the input of a buffer whose output net is a clock net
+proc clock_buffer_input {iterm} {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
 }
 
 proc iterm_location {iterm} {
@@ -115,11 +129,15 @@ proc split_slow_clock_leaves {limit_ps tag} {
         dict set slow [get_full_name [get_nets -of_objects $pin]] 1
     }
     set copies {}
+    set unsplit {}
     foreach net_name [dict keys $slow] {
         set copy [split_clock_leaf [$block findNet $net_name] clock_leaf_${tag}_[llength $copies]]
-        if {$copy ne {}} { lappend copies $copy }
+        if {$copy ne {}} { lappend copies $copy } else { lappend unsplit $net_name }
     }
     puts [format "clock leaves %s: %d leaves over %.0f ps, %d split" $tag [dict size $slow] $limit_ps [llength $copies]]
+    if {$unsplit ne {}} {
+        puts "clock leaves $tag: not split: [join $unsplit {, }]"
+    }
     if {$copies eq {}} { return 0 }
 
     # A parent net takes copies only up to 12 loads. In run 20 one parent went
