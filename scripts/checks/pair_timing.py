@@ -49,6 +49,22 @@ set_case_analysis 0 [get_ports scan_en]
 """
 
 
+SHARED_INPUTS = ("core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n", "scan_en")
+
+
+def partial_gaps(path):
+    """Drivers whose nets are annotated only in part, such as a port net of one lane."""
+    gaps = []
+    section = False
+    with open(path) as handle:
+        for line in handle:
+            if "partially unannotated drivers" in line:
+                section = True
+            elif section and line.startswith(" ") and not line.startswith("  "):
+                gaps.append(line.strip())
+    return gaps
+
+
 def crossing_gaps(path):
     """Drivers in lane u_a whose loads in lane u_b lack parasitics."""
     gaps = []
@@ -118,16 +134,17 @@ def read_spef(path):
     return names, nets, header
 
 
-def stitched_net(top_name, sides, names):
-    """One D_NET for a crossing net, from the lane's port net on each side.
+def stitched_net(top_name, sides, names, top_port=None):
+    """One D_NET for a net of the pair, from the lane's port net on each side.
 
-    Coupling capacitance is grounded, as read_spef does by default. The two
-    port nodes become one node, since the pins abut.
+    Coupling capacitance is grounded, as read_spef does by default. The
+    port nodes become one node, since the pins abut. A net that a port of
+    the pair drives or loads is joined at that port, given as top_port.
     """
     connections = []
     capacitances = []
     resistances = []
-    junction = f"{top_name}:0"
+    junction = top_port[0] if top_port else f"{top_name}:0"
     total = 0.0
     counter = 1
     for prefix, block, port in sides:
@@ -169,6 +186,8 @@ def stitched_net(top_name, sides, names):
                 capacitances.append((node(candidates[0]), value))
             elif part == "*RES":
                 resistances.append((node(fields[1]), node(fields[2]), fields[3]))
+    if top_port:
+        connections.insert(0, f"*P {top_port[0]} {top_port[1]}")
     lines = [f"*D_NET {top_name} {total:.6g}", "*CONN", *connections, "*CAP"]
     lines += [f"{number} {name} {value:.6g}" for number, (name, value) in enumerate(capacitances, 1)]
     lines.append("*RES")
@@ -188,6 +207,15 @@ def crossing_spef(spef, path):
         top_name = "crossing_valid" if bit == "valid" else f"crossing_{bit}"
         blocks.append(stitched_net(top_name, [("u_a", nets[out_port], out_port), ("u_b", nets[in_port], in_port)],
                                    names))
+    # read_spef -path leaves a lane's port net bare where the pair's own
+    # port drives or loads it, as at core_clk. The lanes' clock port wires
+    # differ by branch, so they are stitched like the crossing.
+    for port in SHARED_INPUTS:
+        blocks.append(stitched_net(port, [("u_a", nets[port], port), ("u_b", nets[port], port)], names, (port, "I")))
+    for bit in ["valid"] + [f"data[{index}]" for index in range(112)]:
+        in_port, out_port = f"str_in_{bit}", f"str_out_{bit}"
+        blocks.append(stitched_net(in_port, [("u_a", nets[in_port], in_port)], names, (in_port, "I")))
+        blocks.append(stitched_net(out_port, [("u_b", nets[out_port], out_port)], names, (out_port, "O")))
     with open(path, "w") as handle:
         handle.write("\n".join(header) + "\n\n" + "\n\n".join(blocks) + "\n")
 
@@ -243,6 +271,9 @@ def run(arguments):
                      "ANNOTATION_OUT": os.path.join(work, "annotation.txt")}, work)
     session("model", {"PAIR_TOP": pair, "PAIR_SDC": sdc, "MODEL": arguments.model,
                       "SLACKS_OUT": model_slacks}, work)
+    partial = partial_gaps(os.path.join(work, "annotation.txt"))
+    if partial:
+        raise ValueError(f"{len(partial)} nets of the pair are annotated only in part, such as {partial[0]}")
     gaps = crossing_gaps(os.path.join(work, "annotation.txt"))
     if gaps:
         raise ValueError(f"{len(gaps)} crossing nets are not fully annotated, such as {gaps[0]}")
