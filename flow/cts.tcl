@@ -177,24 +177,20 @@ puts [format "clock pads: registers at %.1f to %.1f ps at SS" \
 set_dont_use $dont_use_cells
 
 # SRAM clock pins onto the tree
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from a
-# free-running net of its tree. The clock check counts the SRAM pins with the
-# registers, so a pin is placed at SS 25 ps ahead of the earliest register
-# that launches its inputs, and never ahead of the earliest register of the
-# lane (design review G1, G2). Run 24 set a 30 ps lead at FF instead, which
-# came out at 39.5 to 62.4 ps at SS and put the first SRAM pin 52 ps ahead
-# of the register window. Hold repair at the SRAM inputs then makes up for
-# the smaller lead on the data paths.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# free-running net whose arrival at FF lands the SRAM about 30 ps ahead of
+# the earliest core_clk register that drives its inputs. Hung on the nearest
+# leaf of the free-running register tree instead, an SRAM was clocked up to
+# 90 ps after the gated registers that write it at FF, and hold repair put a
+# dozen buffers on each of its inputs (run 12). Arrivals are in ps, as
+# get_property gives them, and the estimate allows 0.25 ps/um of wire and
+# 12 ps for the buffer at FF.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 # The SDC's port budgets take their reference pin from the clock arrivals
 # when it is read, so it is read once the parasitics are in (runs/24).
 read_sdc constraints/mip_lane_func.sdc
 report_worst_slack -max
-set sram_lead 25.0
-set window_margin 8.0
-set arrivals [register_clock_arrivals]
-set window_start [tcl::mathfunc::min {*}[dict values $arrivals]]
 
 # root net, through clock buffers and, with gates 1, through clock gates
 proc tree_root {net gates} {
@@ -213,27 +209,37 @@ proc tree_root {net gates} {
     return $net
 }
 
-# earliest SS arrival of the registers on the timing paths into an SRAM
-proc launch_arrival {inst root} {
-    set name [$inst getName]
-    set inputs {}
-    foreach pin [get_pins $name/*] {
-        if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "clk"} {
-            lappend inputs $pin
+# registers within a few logic levels ahead of an instance's inputs
+proc launch_registers {inst} {
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend frontier [$iterm getNet]
         }
     }
-    set first inf
-    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-        if {[get_property $start is_port]} continue
-        set register [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $start]]]
-        if {$register eq "NULL"} continue
-        set clock_iterm [$register findITerm CLK]
-        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
-        if {[[tree_root [$clock_iterm getNet] 1] getName] ne $root} continue
-        set arrival [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
-        if {[string is double -strict $arrival] && $arrival < $first} { set first $arrival }
+    set seen {}
+    set registers {}
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND}} continue
+            dict set seen $net 1
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            set master [$source getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                lappend registers $source
+                continue
+            }
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+            }
+        }
+        set frontier $next
     }
-    return $first
+    return $registers
 }
 
 proc centre {box} {
@@ -245,110 +251,64 @@ set candidates {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
     if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} continue
-    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_min_rise]
     if {![string is double -strict $arrival]} continue
     lappend candidates [list $net [[tree_root $net 0] getName] $arrival {*}[centre [[$driver getInst] getBBox]]]
 }
 
-# Nearest driver whose estimate, corrected by an error in ps, is within 12 ps
-# of the target. The estimate allows 0.35 ps/um of wire and 16 ps for the
-# buffer at SS, and the rounds below measure each pick's error.
-proc clock_driver_estimate {candidate x y} {
-    lassign $candidate net net_root arrival net_x net_y
-    set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-    return [list $distance [expr {$arrival + 0.35 * $distance + 16.0}]]
-}
-proc pick_clock_driver {root x y target error tried} {
+dict for {name root} $sram_clock {
+    set inst [$block findInst $name]
+    set launch inf
+    foreach register [launch_registers $inst] {
+        set clock_iterm [$register findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        if {[[tree_root [$clock_iterm getNet] 1] getName] ne $root} continue
+        set arrival [get_property [get_pins [$register getName]/CLK] arrival_min_rise]
+        if {[string is double -strict $arrival] && $arrival < $launch} { set launch $arrival }
+    }
+    if {$launch == inf} { error "no core_clk register drives $name" }
+    set target [expr {$launch - 30.0}]
+
+    lassign [centre [[$inst findITerm clk] getBBox]] x y
+    # Drivers near the pin come first. The search widens until the estimate
+    # is within 15 ps of the target, since the leaves beside the candidate
+    # store's SRAM arrive 40 ps after it, which cost thousands of hold buffers
+    # at its inputs (run 19).
     set best ""
     foreach reach {40 80 160 1000} {
         set best_score inf
-        foreach candidate $::candidates {
-            if {[lindex $candidate 1] ne $root || [[lindex $candidate 0] getName] in $tried} continue
-            lassign [clock_driver_estimate $candidate $x $y] distance estimate
+        foreach candidate $candidates {
+            lassign $candidate net net_root arrival net_x net_y
+            if {$net_root ne $root} continue
+            set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
             if {$distance > $reach} continue
-            set score [expr {abs($estimate + $error - $target)}]
+            set estimate [expr {$arrival + 0.25 * $distance + 12.0}]
+            set score [expr {abs($estimate - $target)}]
             if {$score < $best_score} {
                 set best $candidate
                 set best_score $score
             }
         }
-        if {$best ne "" && $best_score <= 12.0} break
+        if {$best ne "" && $best_score <= 15.0} break
     }
-    return $best
-}
-proc candidate_of {net} {
-    foreach candidate $::candidates {
-        if {[lindex $candidate 0] eq $net} { return $candidate }
-    }
-    return ""
-}
-
-set sram_target {}
-dict for {name root} $sram_clock {
-    set inst [$block findInst $name]
-    set launch [launch_arrival $inst $root]
-    if {$launch == inf} { error "no core_clk register drives $name" }
-    set target [expr {max($window_start + $window_margin, $launch - $sram_lead)}]
-    dict set sram_target $name $target
-    lassign [centre [[$inst findITerm clk] getBBox]] x y
-    set best [pick_clock_driver $root $x $y $target 0.0 {}]
     if {$best eq ""} { error "no free-running clock net of $root for $name" }
+    lassign $best net net_root arrival net_x net_y
     # The buffer stands 3 um from the pin, towards the core, and is legalized
     # with the repair buffers.
     set wrapper [sram_wrapper $inst]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ${wrapper}_clock_buffer]
     set branch [odb::dbNet_create $block ${wrapper}_clock]
     $branch setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $best 0]
+    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     [$inst findITerm clk] connect $branch
     set offset [expr {[$inst getOrient] eq "MY" ? 3 : -3}]
     $buffer setLocation [expr {$x + [ord::microns_to_dbu $offset]}] $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s: launching registers from %.1f ps at SS, register window from %.1f ps, target %.1f ps" \
-        $name $launch $window_start $target]
+    puts [format "%s/clk from %s through %s_clock_buffer, driver arrival %.1f ps at FF for a target of %.1f ps, %.1f um away" \
+        $name [$net getName] $wrapper $arrival $target \
+        [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]]
 }
-
-# Each round measures the SRAM pins at SS and, for a pin more than 5 ps off
-# its target, moves the buffer input to a driver not tried yet, with the
-# error that the estimate made on the last one. The pick closest to the
-# target of all that were measured stays.
-set sram_tried {}
-for {set round 1} {$round <= 6} {incr round} {
-    estimate_parasitics -placement
-    set moved 0
-    dict for {name root} $sram_clock {
-        set inst [$block findInst $name]
-        set buffer [$block findInst [sram_wrapper $inst]_clock_buffer]
-        set source [[$buffer findITerm A] getNet]
-        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        set target [dict get $sram_target $name]
-        dict lappend sram_tried $name [list [$source getName] $arrival]
-        puts [format "SRAM clock round %d: %s/clk at %.1f ps at SS for a target of %.1f ps, from %s" \
-            $round $name $arrival $target [$source getName]]
-        if {abs($arrival - $target) <= 5.0 || $round == 6} continue
-        lassign [centre [$buffer getBBox]] x y
-        set error [expr {$arrival - [lindex [clock_driver_estimate [candidate_of $source] $x $y] 1]}]
-        set tried [lmap pick [dict get $sram_tried $name] {lindex $pick 0}]
-        set best [pick_clock_driver $root $x $y $target $error $tried]
-        if {$best eq ""} continue
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $best 0]
-        incr moved
-    }
-    if {$moved == 0} break
-}
-dict for {name root} $sram_clock {
-    set target [dict get $sram_target $name]
-    set picks [lsort -real -index 1 [lmap pick [dict get $sram_tried $name] \
-        {list [lindex $pick 0] [expr {abs([lindex $pick 1] - $target)}] [lindex $pick 1]}]]
-    lassign [lindex $picks 0] net_name distance arrival
-    set buffer [$block findInst [sram_wrapper [$block findInst $name]]_clock_buffer]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [$block findNet $net_name]
-    puts [format "SRAM clock: %s/clk from %s, %.1f ps at SS for a target of %.1f ps" $name $net_name $arrival $target]
-}
-estimate_parasitics -placement
 
 # constraints with the tree
 set ::clock_tree_built 1
