@@ -42,10 +42,13 @@ figure in it names the run that made it. Where no test exists, the column gives 
      - The stream ports are constrained with 613 ps (943 - 330) of input and output delay.
      - SDC review by sign-off's timing check, then the two-instance flat timing and the model-against-flat
        comparison.
-     - Open on the models. Sign-off's sdc check passes on run 22. On run 24 the pair check finds 352.8 ps of flat slack
-       under 5% OCV, but the models read 33.0 ps more slack than flat timing at u_a/str_out_valid (494.4 against
-       461.4 ps, flat timing ending at u_b's stream clock gate enable), over its 10 ps limit. The cause is not yet
-       traced. A single lane's models agree with flat timing within 0.6 ps at every port and corner on run 24.
+     - Closed for setup. Sign-off's sdc check passes on run 22. On run 24 the pair check read 33.0 ps more slack
+       from the models than from flat timing at u_a/str_out_valid. The flat session had left each lane's core_clk
+       wire without parasitics, which put u_b's stream clock gate 45.5 ps early against 16.2 ps at u_a's launch.
+       The check now stitches the shared inputs and the outer stream ports from both lanes' SPEF and fails on any
+       net annotated only in part (55bf88b). On run 24's views it then passes with +8.0 ps, the models reading
+       3.6 to 8.0 ps more slack at every crossing bit, because their setup arcs were measured with an ideal input
+       edge. A single lane's models agree with flat timing within 0.6 ps at every port and corner on run 24.
    * - R4
      - medium
      - A 4x4 tie between non-transposed mode 5 and transposed mode 2 went to mode 5, against the rule that a tie
@@ -811,7 +814,10 @@ that overshoots.
        hold buffer count at the SRAM inputs after that stage's repair, then the routed clock check at SS, TT and FF.
      - open, no routed run yet. The global route trial of runs/24 padded the launchers before hanging the SRAM
        pins, and on global route parasitics the SRAM pins still ended 19 ps below the padded window (355.7 to 375.0
-       ps against registers at 375.0 to 425.9 ps at SS).
+       ps against registers at 375.0 to 425.9 ps at SS). Run 25 set each SRAM pin at SS inside the window without
+       padding the launchers. Its hold repair then put 1,755 buffers in front of u_cand's pin edge (72 on run 24),
+       and global route stopped on congestion there (runs/25). The SRAM pins need the lead for hold, so they can
+       only sit inside the window once the launchers are padded late in it.
    * - G2
      - high
      - The launchers are chosen by logic depth. Where an address register reaches u_line0 through the write buffer
@@ -826,7 +832,9 @@ that overshoots.
      - A list at the clock tree stage of each SRAM's launching registers with their arrivals at SS and FF, the hold
        buffer count at the SRAM inputs at global route, and sign-off hold at the SRAM inputs at FF, marked as
        estimates.
-     - open, no routed run yet
+     - open. Run 25's clock tree stage listed each SRAM's launching registers by timing fan-in, all within 16 ps
+       of the window start at SS (333.3 to 345.6 ps against 329.3 ps). The run stopped at global route (runs/25),
+       and the flow went back to run 24's selection by depth.
    * - G3
      - high
      - On run 22 the launchers sit near the earliest registers (u_ctu's pin is at 216.8 ps at SS, 45 to 61 ps ahead of
