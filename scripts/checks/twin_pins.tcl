@@ -1,33 +1,87 @@
 # Stream twin pins and pin edges of a mip_lane database.
 # Usage: CHECK_DB=build/eco/mip_lane.odb openroad -no_init -exit scripts/checks/twin_pins.tcl
 
-if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
-    puts "twin_pins: no database (set CHECK_DB)"
+# Usage with the hand-off abstract instead:
+#        CHECK_LEF=build/views/mip_lane.lef openroad -no_init -exit scripts/checks/twin_pins.tcl
+
+# pins as {name signal_type {{edges layer x y} ...}}
+# The abstract's pins are read from its macro, whose origin is the die's
+# lower left corner.
+set source ""
+foreach variable {CHECK_LEF CHECK_DB} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        set source $variable
+        break
+    }
+}
+if {$source eq "" || ![file exists $::env($source)]} {
+    puts "twin_pins: no database or abstract (set CHECK_DB or CHECK_LEF)"
     puts "twin_pins: FAIL"
     exit 1
 }
-read_db $::env(CHECK_DB)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 
-# edge, layer and centre of each pin
-proc pin_shapes {bterm} {
-    global die
-    set shapes {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set edges {}
-            if {[$box xMin] <= [$die xMin]} { lappend edges west }
-            if {[$box xMax] >= [$die xMax]} { lappend edges east }
-            if {[$box yMin] <= [$die yMin]} { lappend edges south }
-            if {[$box yMax] >= [$die yMax]} { lappend edges north }
-            set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            lappend shapes [list $edges [[$box getTechLayer] getName] $centre_x $centre_y]
-        }
+proc edges_of {box die_width die_height} {
+    set edges {}
+    if {[$box xMin] <= 0} { lappend edges west }
+    if {[$box xMax] >= $die_width} { lappend edges east }
+    if {[$box yMin] <= 0} { lappend edges south }
+    if {[$box yMax] >= $die_height} { lappend edges north }
+    return $edges
+}
+proc shape_of {box die_width die_height} {
+    return [list [edges_of $box $die_width $die_height] [[$box getTechLayer] getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set pins {}
+if {$source eq "CHECK_LEF"} {
+    source [file join [file dirname [info script]] corner.tcl]
+    read_lef $::kit/lef/asap7_tech_1x_201209.lef
+    read_lef $::env(CHECK_LEF)
+    set master [[ord::get_db] findMaster mip_lane]
+    if {$master eq "NULL"} {
+        puts "twin_pins: no macro mip_lane in $::env(CHECK_LEF)"
+        puts "twin_pins: FAIL"
+        exit 1
     }
-    return $shapes
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set die_width [$master getWidth]
+    set die_height [$master getHeight]
+    foreach mterm [$master getMTerms] {
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL"} continue
+                lappend shapes [shape_of $box $die_width $die_height]
+            }
+        }
+        lappend pins [list [$mterm getName] [$mterm getSigType] $shapes]
+    }
+} else {
+    read_db $::env(CHECK_DB)
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    if {[$die xMin] != 0 || [$die yMin] != 0} {
+        puts "twin_pins: the die does not start at the origin"
+        puts "twin_pins: FAIL"
+        exit 1
+    }
+    set die_width [$die xMax]
+    set die_height [$die yMax]
+    foreach bterm [$block getBTerms] {
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [shape_of $box $die_width $die_height]
+            }
+        }
+        lappend pins [list [$bterm getName] [$bterm getSigType] $shapes]
+    }
+}
+set shapes_of {}
+foreach pin $pins {
+    dict set shapes_of [lindex $pin 0] [lindex $pin 2]
 }
 
 proc planned_edge {name} {
@@ -42,14 +96,13 @@ proc planned_edge {name} {
 
 # every pin on its planned edge
 set misses {}
-set pins 0
 set on_edge 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    incr pins
+set pin_count 0
+foreach pin $pins {
+    lassign $pin name type shapes
+    if {$type in {POWER GROUND}} continue
+    incr pin_count
     set edge [planned_edge $name]
-    set shapes [pin_shapes $bterm]
     if {$edge eq ""} {
         lappend misses "$name has no planned edge"
     } elseif {[llength $shapes] == 0} {
@@ -70,22 +123,21 @@ foreach bterm [$block getBTerms] {
 # stream twins
 set pairs 0
 set twins 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
+foreach pin $pins {
+    set name [lindex $pin 0]
     if {![string match str_in_* $name]} continue
     incr pairs
     set twin_name "str_out_[string range $name 7 end]"
-    set twin [$block findBTerm $twin_name]
-    if {$twin eq "NULL"} {
+    if {![dict exists $shapes_of $twin_name]} {
         lappend misses "$name has no $twin_name"
         continue
     }
     set west {}
-    foreach shape [pin_shapes $bterm] {
+    foreach shape [dict get $shapes_of $name] {
         if {[lindex $shape 0] eq "west"} { lappend west [lrange $shape 1 3] }
     }
     set east {}
-    foreach shape [pin_shapes $twin] {
+    foreach shape [dict get $shapes_of $twin_name] {
         if {[lindex $shape 0] eq "east"} { lappend east [lrange $shape 1 3] }
     }
     if {[llength $west] != 1 || [llength $east] != 1} {
@@ -101,7 +153,7 @@ foreach bterm [$block getBTerms] {
     }
     incr twins
 }
-set out_pins [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] str_out_*]]
+set out_pins [llength [lsearch -all -glob [dict keys $shapes_of] str_out_*]]
 if {$out_pins != $pairs} {
     lappend misses "$pairs str_in pins but $out_pins str_out pins"
 }
@@ -112,9 +164,10 @@ foreach miss [lrange $misses 0 19] {
 if {[llength $misses] > 20} {
     puts "  ... [expr {[llength $misses] - 20}] more"
 }
-puts "twin_pins: $on_edge of $pins pins on their planned edge"
+puts "twin_pins: [file tail $::env($source)]"
+puts "twin_pins: $on_edge of $pin_count pins on their planned edge"
 puts "twin_pins: $twins of $pairs stream pins with an east twin on the same layer and track"
-if {$pins == 0 || $pairs == 0 || [llength $misses]} {
+if {$pin_count == 0 || $pairs == 0 || [llength $misses]} {
     puts "twin_pins: FAIL"
     exit 1
 }
