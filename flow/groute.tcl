@@ -140,7 +140,13 @@ foreach name $port_buffers {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus FIRM }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+# Runs 25 and 26 stopped here on congestion (GRT-0232), so a failed pass
+# keeps its database and pictures for the diagnosis.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt} message]} {
+    write_db build/groute/repair_failed.odb
+    save_pictures $reports/repair_failed 1
+    error "global route after repair: $message"
+}
 estimate_parasitics -global_routing
 read_sdc constraints/mip_lane_func.sdc
 report_corners $reports global_repaired $corners
