@@ -6,6 +6,7 @@ CHECK_DB ?= $(BUILD)/eco/mip_lane.odb
 CHECK_NETLIST ?= $(BUILD)/views/mip_lane.v
 CHAIN_PLAN ?= $(BUILD)/scan/chain_plan.tsv
 CHECK_LIBERTY_DIR ?= $(BUILD)/views
+CHECK_LEF ?= $(BUILD)/views/mip_lane.lef
 
 # The ECO writes a SPEF of its own only when it has repaired something, so the
 # default is the views' extraction of the ECO database. The kit has one set
@@ -21,8 +22,10 @@ check-reset:
 check-scan:
 	python3 scripts/checks/scan_shift.py $(CHECK_NETLIST) --plan $(CHAIN_PLAN)
 
+# on the database and again on the abstract that the SoC places
 check-pins:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/checks/twin_pins.tcl
+	CHECK_LEF=$(CHECK_LEF) $(OPENROAD) scripts/checks/twin_pins.tcl
 
 check-vt:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/checks/vt_share.tcl
