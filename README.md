@@ -16,26 +16,33 @@ it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the plac
 
 The design is **not signed off**. The last full run is run 24, which ran `make signoff` in a clean clone of
 commit 2e3d56e (RTL f33865a). It built every stage and the views in 2 h 11 min, ran the sign-off command in both
-modes at SS, TT and FF, and ran the project's checks (runs/24). The command gave SIGNOFF FAIL, on two new misses at ports that had no pending row (output setup at SS and hold at
-FF), with clock slew open under its row. Every figure in
+modes at SS, TT and FF, and ran the project's checks (runs/24). The command gave SIGNOFF FAIL. Every figure in
 this file is run 24's unless another run is named.
+
+Run 26 ran `make signoff` in a clean clone of commit 82f5c6b and stopped in the global route stage, in the
+incremental pass after repair, on congestion (GRT-0232): 44 global route cells one track over capacity in the
+north-west corner, where the stream input pins and their buffers sit (runs/26). So the flow at the head of main
+does not finish `make signoff` today, and no run has built the fixes of commits 384fdc1, 739e5d6 and 8efded9
+through routing.
 
 These items stay open, each with its row in signoff/pending:
 
 * clock skew in the project's check, 111.3 ps at SS against 80 ps, with the insertion met (the registers span
-  59.1 ps at SS and the SRAM clock pins lead them by up to 52 ps)
+  59.1 ps at SS and the SRAM clock pins lead them by up to 52 ps). Padding the early registers at global route
+  (runs/27) reached 83.1 ps on the global route estimate with the clock gate enable launchers left alone, and
+  was not routed.
 * clock slew at TT, 3 of 18,730 clock pins over 60 ps, the worst at 66.1 ps
 * hold at FF, -9.6 ps from scan_in[5] to the first flip-flop of chain 5 (2 endpoints, -2.5 ps at TT), which the
   flow did not see because it read the SDC's port budgets before its parasitics
+* the pair check, +33.0 ps on run 24's views. Its cause was the check's own stitching, and the fixed check
+  (55bf88b) reads +8.0 ps and passes on the same views (runs/24), but no full run has run it yet.
 
 Run 24 also missed output setup at SS by 2.4 ps at str_out_data[35] (6 of 196 outputs), for the same reason. The
 ECO of commit 8efded9 reads the SDC after the SPEF, and run again on run 24's routed database it met setup with
-+7.1 ps in sign-off's slack check (runs/24), so that item has no pending row. The clock tree and global route
-stages read the SDC after their estimates from commit 384fdc1 on, which no run has built yet.
-* the pair check, where the models read 33.0 ps more slack than flat timing at u_a/str_out_valid, which ends at
-  the stream clock gate's enable in the second lane (not yet traced)
-* size, 158,000 cells after synthesis against the requirements' estimate of about 52,000
-* the open findings of doc/design_review.rst, among them the clock schedule review (G1 to G11)
++7.1 ps in sign-off's slack check (runs/24), so that item has no pending row.
+
+Beyond the pending rows, the cell count stays about three times the requirements' estimate (158,000 after
+synthesis against about 52,000), and the design review's clock schedule findings (G1 to G11) are open.
 
 The LEF of run 24's views still obstructs M7 whole. The flow at the head of main cuts that obstruction to the
 grid's 12 straps and leaves 96.44% of M7 free (runs/24), but no full run has written it yet.
