@@ -817,7 +817,10 @@ that overshoots.
        ps against registers at 375.0 to 425.9 ps at SS). Run 25 set each SRAM pin at SS inside the window without
        padding the launchers. Its hold repair then put 1,755 buffers in front of u_cand's pin edge (72 on run 24),
        and global route stopped on congestion there (runs/25). The SRAM pins need the lead for hold, so they can
-       only sit inside the window once the launchers are padded late in it.
+       only sit inside the window once the launchers are padded late in it. On the current flow, run 28 padded
+       the launchers at the clock tree stage and every early register at global route, and read the SRAM pins
+       17.8 ps under a 49.8 ps window, 67.6 ps of skew, on the global route estimate. It was not routed
+       (runs/27).
    * - G2
      - high
      - The launchers are chosen by logic depth. Where an address register reaches u_line0 through the write buffer
@@ -834,7 +837,9 @@ that overshoots.
        estimates.
      - open. Run 25's clock tree stage listed each SRAM's launching registers by timing fan-in, all within 16 ps
        of the window start at SS (333.3 to 345.6 ps against 329.3 ps). The run stopped at global route (runs/25),
-       and the flow went back to run 24's selection by depth.
+       and the flow went back to run 24's selection by depth. Run 27 chose the launchers by depth again,
+       within three levels, and its hold repair put 680 buffers on u_cand's SRAM inputs, which this finding
+       foresaw (runs/27).
    * - G3
      - high
      - On run 22 the launchers sit near the earliest registers (u_ctu's pin is at 216.8 ps at SS, 45 to 61 ps ahead of
@@ -847,7 +852,10 @@ that overshoots.
        the SRAM term of G1 needs, since the global route pads already lift them into the 40 ps window.
      - The global route stage's hold repair with buffer counts by endpoint group, and sign-off hold at FF in both
        modes.
-     - open, no routed run yet
+     - open, no routed run yet. Run 27 padded the launchers within three levels of an SRAM input at the clock
+       tree stage. Its hold repair took 6,794 buffers against 4,285 on run 26, with 1,078 on the D pins of
+       u_store (12 on run 26) and 680 on u_cand's SRAM inputs (none on run 26), since the deeper launchers
+       stayed early (runs/27).
    * - G4
      - high
      - Insertion is 348.1 ps at SS, 1.9 ps under the limit. The launchers are padded to 12 ps under the latest
@@ -888,7 +896,10 @@ that overshoots.
        global route.
      - The global route timing report after the pads, with the 32 gating checks and the worst paths from padded
        registers, then sign-off setup at SS in both modes.
-     - open, no routed run yet
+     - open, no routed run yet. Run 27 left the 114 registers that launch a gate enable unpadded, and they
+       stayed the earliest registers, so the window at global route stayed at 83.1 ps on that estimate. Run 28
+       padded them and reached a 49.8 ps window and 67.6 ps of skew on the same estimate, with the enable
+       setup not yet judged (runs/27).
    * - G7
      - high
      - Chain neighbours already sit on different leaves, and run 22 misses hold at FF by 2.5 ps on six QN to SI hops
@@ -908,7 +919,8 @@ that overshoots.
      - Place each pad at the centre of its registers, and apply the split rule (45 ps on the global route estimate)
        again to the pad nets after each round.
      - Clock slew at TT on the global route database after the pads, then sign-off's clocks check on the routed run.
-     - open, no routed run yet
+     - open, no routed run yet. Runs 27 and 28 placed each pad at the centre of its registers and split the
+       pad nets by the 45 ps rule, after which 2 leaves over 45 ps were split (runs/27).
    * - G9
      - medium
      - The 40 ps of drift is not derived. The register window grew from 45 ps on placement parasitics to 84.8 ps

@@ -398,8 +398,13 @@ differently, passes on the packed arrays of f33865a. signoff/pending lists the s
        first flip-flop, u_inverse/stage_first_sample[2]
      - 24
    * - pair check, models against flat timing
-     - +33.0 ps at u_a/str_out_valid against a 10 ps limit, not yet traced
+     - +33.0 ps at u_a/str_out_valid against a 10 ps limit. The check's flat session had left the shared clock
+       wire bare, and the fixed check of commit 55bf88b reads +8.0 ps at u_a/str_out_data[6] on the same views
      - 24
+
+Run 26, a clean ``make signoff`` of commit 82f5c6b, stopped at global route on congestion in the north-west corner
+of the core, at the stream input pins (runs/26). It gave no views, so the views of this hand-off are still run
+24's, with the M7 obstruction and the figures above.
 
 The QN to SI hops between chain neighbours that missed hold on run 22 now pass, and the hold misses start at the
 ``scan_in[5]`` port. The ECO reads +10.8 ps of setup at SS, so it swapped nothing on the output paths. Its port

@@ -61,22 +61,44 @@ The 526 nets that the report names were looked up in the database that the stage
 clock nets. The corner is therefore filled mainly by hold buffers on the input paths that the clock tree stage
 put in, and the global route repair adds the last track.
 
-Run 24, with the same placement, passed this pass. Its clock tree stage inserted 4,303 hold buffers, against
-4,285 here, and its global route stage 154 and 1,713 in its two hold rounds, against 219 and 1,747 here, so the
-totals hardly differ and the change lies in where the buffers stand. Two of the four changes touch this stage.
-384fdc1 moves the reference pin of the port budgets, which changes which input paths the clock tree and global
-route stages repair for hold, and 739e5d6 adds leaf copies, some of them on the stream clock in this corner. Run 25
-stopped with the same error at the same pass, with both changes in. Its record names the hot spot at u_cand's pin
-edge from the congestion picture, and its overflow cells were not read, so they may have included this corner.
+The clock tree stage's own report before its repair shows why the input paths need the buffers. With the SDC read
+after the placement estimate (384fdc1), the port budgets take as reference the register nearest the mean clock
+arrival, here 207.5 ps at FF, and the stream input registers hang 34 ps later on the stream clock gate:
+
+.. code-block:: text
+
+   Startpoint: str_in_data[106] (input port clocked by core_clk)
+   Endpoint: u_stream.beat_data[106]$_DFF_P_
+                207.5  207.5   clock network delay (propagated)
+     0.8    6.4   14.0  222.0 v input66/Y (BUFx4_ASAP7_75t_L)
+                      222.1   data arrival time
+                241.7  241.7   clock network delay (propagated)
+                  8.0  249.7   clock uncertainty
+                  5.9  255.6   library hold time
+                      -33.6   slack (VIOLATED)
+
+With the stage's 15 ps hold margin each of the 113 stream input bits needs about 50 ps at FF, which is five or
+six BUFx2 cells. On the clock tree database 566 hold buffers, 113 port buffers and 120 registers stand in the
+12 x 15 um corner (x under 12 um, y over 272 um). Before 384fdc1 the clock tree stage read the SDC ahead of its
+last parasitics estimate, so the reference pin was chosen on other arrivals. Run 24's sign-off found no hold miss
+on the stream inputs, and a hold miss at scan_in[5] that 384fdc1 was made to repair.
+
+Run 24 passed this pass with the same placement. Its clock tree stage inserted 4,303 hold buffers, against 4,285
+here, and its global route stage 154 and 1,713 in its two hold rounds, against 219 and 1,747 here. The totals
+hardly differ, so what changed is where the buffers stand. Run 25 stopped with the same error at the same pass,
+with 384fdc1 in. Its record names the hot spot at u_cand's pin edge from the congestion picture, and its overflow
+cells were not read, so they may have included this corner.
 
 Next
 ----
 
-Two runs of the global route stage alone, from this run's clock tree database, each with one of the two
-changes taken back and with c84b162's database on failure, tell which of the two fills the corner (runs/29).
-Routing resumes only from a global route that passes this pass without overflow. The usual way to make room at a
-pin edge is a placement density limit or cell padding at the port buffers, which would change placement and so
-every later stage. A lower layer adjustment at that corner, as the tool suggests, would leave less room for the
+Three runs of the clock tree and global route stages from this run's stitched or clock tree database, each with
+one change taken back, test the diagnosis (runs/29): 739e5d6 alone, 384fdc1 at global route alone, and 384fdc1 at
+both stages. The fix that the diagnosis points to is at the clock schedule, not at the router. The stream input
+registers are among the latest sinks, and the port budgets are counted from the mean arrival, so the inputs pay
+for their lateness in hold buffers at the pins. Hanging those registers at or before the mean arrival, or
+repairing the input paths with the sign-off's own margin instead of 15 ps, would take most of the 566 buffers out
+of the corner. A lower layer adjustment at the corner, as the tool suggests, would leave less room for the
 detailed router than the 25% that reached zero violations on run 24.
 
 This run gave no routed database, no views and no sign-off verdict. Run 24 stays the last full run, and its

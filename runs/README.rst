@@ -262,6 +262,34 @@ Run table
      - 0
      - 0 (router), no LVS short, no DRC marker
      - utilization 57.06%
+   * - 25 SRAM clock pins inside the register window
+     - f33865a (after freeze)
+     - global route, stopped on congestion after repair
+     - -46.3 at global route
+     - -2,781.4 at global route
+     - +30.7 (SS) at global route
+     - stopped (GRT-0232)
+     -
+     -
+   * - 26 make signoff from a clean clone of 82f5c6b
+     - f33865a (after freeze)
+     - global route, stopped on congestion after repair in the north-west corner
+     - -36.9 at global route, before repair
+     - -2,607.2 at global route, before repair
+     - +26.4 (SS), -10.2 (FF) at global route, before repair
+     - stopped (GRT-0232), 44 cells one track over
+     -
+     -
+   * - 27 and 28 clock pads at global route
+     - f33865a (after freeze)
+     - global route, judged on the clock schedule (skew 83.1 ps for run 27 and 67.6 ps for run 28 on the global
+       route estimate), not routed
+     - -44.4 at global route, before the pads
+     - -4,343.0 at global route, before the pads
+     - +28.6 (SS), -1.7 (FF) at global route, before the pads
+     -
+     -
+     -
 
 Routed runs side by side
 ------------------------
