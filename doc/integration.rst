@@ -138,8 +138,9 @@ pins arriving together. The project's pair check times two abutted instances wit
 run 24 it found 400.5 ps of flat setup slack on the worst path (352.8 ps with 5% OCV). The models read up to
 33.0 ps more slack than flat timing, at ``u_a/str_out_valid``. Flat timing ends that path at the enable of the
 eastern instance's stream clock gate (``u_b/u_gate_stream.u_icg/ENA``) with 461.4 ps, where the models give
-494.4 ps. Both figures leave the pair far from a miss, but the difference is over the check's 10 ps and has not
-been traced (see Open items). Skew between the ``core_clk`` pins of neighbouring instances comes out of the flat
+494.4 ps. Both figures leave the pair far from a miss. The difference came from the check itself, whose flat
+session had left the shared clock wire of each lane bare, and the check of commit 55bf88b, which stitches the
+shared inputs from both lanes' SPEF, reads +8.0 ps at ``u_a/str_out_data[6]`` on the same views (see Open items). Skew between the ``core_clk`` pins of neighbouring instances comes out of the flat
 slack. The pair check times setup only. Hold across the abutting edges has not been timed on a pair, and each
 instance's sign-off checks it against a minimum external delay of 0.
 
