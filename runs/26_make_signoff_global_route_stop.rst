@@ -61,9 +61,9 @@ The 526 nets that the report names were looked up in the database that the stage
 clock nets. The corner is therefore filled mainly by hold buffers on the input paths that the clock tree stage
 put in, and the global route repair adds the last track.
 
-The clock tree stage's own report before its repair shows why the input paths need the buffers. With the SDC read
-after the placement estimate (384fdc1), the port budgets take as reference the register nearest the mean clock
-arrival, here 207.5 ps at FF, and the stream input registers hang 34 ps later on the stream clock gate:
+The clock tree stage's own report before its repair shows why the input paths carry so many buffers. The port
+budgets take as reference the register nearest the mean clock arrival, here 207.5 ps at FF, and the stream input
+registers hang 34 ps later on the stream clock gate:
 
 .. code-block:: text
 
@@ -77,29 +77,29 @@ arrival, here 207.5 ps at FF, and the stream input registers hang 34 ps later on
                   5.9  255.6   library hold time
                       -33.6   slack (VIOLATED)
 
-With the stage's 15 ps hold margin each of the 113 stream input bits needs about 50 ps at FF, which is five or
-six BUFx2 cells. On the clock tree database 566 hold buffers, 113 port buffers and 120 registers stand in the
-12 x 15 um corner (x under 12 um, y over 272 um). Before 384fdc1 the clock tree stage read the SDC ahead of its
-last parasitics estimate, so the reference pin was chosen on other arrivals. Run 24's sign-off found no hold miss
-on the stream inputs, and a hold miss at scan_in[5] that 384fdc1 was made to repair.
+With the stage's 15 ps hold margin each stream input bit needs about 50 ps at FF, five or six BUFx2 cells. On the
+clock tree database 566 hold buffers, 113 port buffers and 120 registers stand in the 12 x 15 um corner (x under
+12 um, y over 272 um).
 
-Run 24 passed this pass with the same placement. Its clock tree stage inserted 4,303 hold buffers, against 4,285
-here, and its global route stage 154 and 1,713 in its two hold rounds, against 219 and 1,747 here. The totals
-hardly differ, so what changed is where the buffers stand. Run 25 stopped with the same error at the same pass,
-with 384fdc1 in. Its record names the hot spot at u_cand's pin edge from the congestion picture, and its overflow
-cells were not read, so they may have included this corner.
+The same clock tree stage with 384fdc1 taken back, run 29c of this session on the same stitched database, put
+4,303 hold buffers in, the count of run 24, and 577 of them in the same corner. So the corner was as full after
+run 24's clock tree stage, and run 24's global route passed it. What tipped it here comes from the global route
+stage, whose repair added the 64 new nets named above. Two changes touch that stage. 384fdc1 reads the SDC there
+before the repair, so the repair now sees the port budgets against the mean arrival, and 739e5d6 adds leaf
+copies, some of them on the stream clock in this corner. Run 25 stopped with the same error at the same pass,
+with both changes in. Its record names the hot spot at u_cand's pin edge from the congestion picture, and its
+overflow cells were not read, so they may have included this corner.
 
 Next
 ----
 
-Three runs of the clock tree and global route stages from this run's stitched or clock tree database, each with
-one change taken back, test the diagnosis (runs/29): 739e5d6 alone, 384fdc1 at global route alone, and 384fdc1 at
-both stages. The fix that the diagnosis points to is at the clock schedule, not at the router. The stream input
-registers are among the latest sinks, and the port budgets are counted from the mean arrival, so the inputs pay
-for their lateness in hold buffers at the pins. Hanging those registers at or before the mean arrival, or
-repairing the input paths with the sign-off's own margin instead of 15 ps, would take most of the 566 buffers out
-of the corner. A lower layer adjustment at the corner, as the tool suggests, would leave less room for the
-detailed router than the 25% that reached zero violations on run 24.
+Runs 29a, 29b and 29c take the global route stage from run 26's clock tree database, or in 29c from its stitched
+database, each with one change taken back (runs/29): 739e5d6 alone, 384fdc1 at global route alone, and 384fdc1 at
+both stages. Whatever they show, the corner holds about 570 hold buffers on the stream inputs before global
+route starts, because the stream input registers are among the latest sinks and the port budgets are counted from
+the mean arrival. Hanging those registers at or before the mean arrival would take most of them out and leave room
+for the repairs that follow. A lower layer adjustment at the corner, as the tool suggests, would leave less room
+for the detailed router than the 25% that reached zero violations on run 24.
 
 This run gave no routed database, no views and no sign-off verdict. Run 24 stays the last full run, and its
 figures stand in the README and in signoff/pending.
