@@ -38,9 +38,15 @@ save_pictures $reports/global 1
 # global route parasitics is slow and moves little, so it is only tried
 # within 10%.
 estimate_parasitics -global_routing
-# The SDC's port budgets take their reference pin from the clock arrivals
-# when it is read, so it is read once the parasitics are in (runs/24).
-read_sdc constraints/mip_lane_func.sdc
+# The SDC is not read again before the repair. Read here, after the
+# estimate, its port budgets took as reference the register nearest the
+# mean arrival, and the first hold round put in 219 buffers instead of 157.
+# 64 nets made by the repair ran through the north-west corner, where the
+# clock tree stage had already put about 570 hold buffers on the stream
+# inputs, and the incremental pass after the repair stopped on congestion
+# there (runs/26). Without this read the stage passed on the same
+# clock tree database (run 29b, runs/29). The clock tree stage reads the SDC
+# after its estimate and repairs the port paths against that reference.
 report_corners $reports global $corners
 set period [get_property [get_clocks core_clk] period]
 set worst [sta::worst_slack -max]

@@ -290,6 +290,15 @@ Run table
      -
      -
      -
+   * - 29 global route with one change of run 26 taken back (29a, 29b, 29c)
+     - f33865a (after freeze)
+     - global route; 29b and 29c passed the incremental pass after repair, not routed
+     - -16.4 (29b) and -14.6 (29c) at global route, after repair
+     - -150.6 (29b) and -152.3 (29c) at global route, after repair
+     - -4.5 (29b) and -4.6 (29c) at FF at global route, after repair
+     - 0 at the first pass, and the pass after repair passed (29b, 29c)
+     -
+     -
 
 Routed runs side by side
 ------------------------

@@ -21,9 +21,11 @@ this file is run 24's unless another run is named.
 
 Run 26 ran `make signoff` in a clean clone of commit 82f5c6b and stopped in the global route stage, in the
 incremental pass after repair, on congestion (GRT-0232): 44 global route cells one track over capacity in the
-north-west corner, where the stream input pins and their buffers sit (runs/26). So the flow at the head of main
-does not finish `make signoff` today, and no run has built the fixes of commits 384fdc1, 739e5d6 and 8efded9
-through routing.
+north-west corner, where the stream input pins and their buffers sit (runs/26). The cause was the global route
+stage's reading of the SDC before its repair (commit 384fdc1), and with that read taken back the stage passed on
+run 26's clock tree database (run 29b, runs/29). The head of main carries that fix. No run has yet built the flow
+of the head of main through routing, so the fixes of commits 739e5d6 (clock slew) and 8efded9 (output setup) and
+the clock tree stage's part of 384fdc1 (hold at scan_in[5]) have no routed figure.
 
 These items stay open, each with its row in signoff/pending:
 
