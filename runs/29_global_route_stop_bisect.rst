@@ -20,7 +20,7 @@ was routed.
    * - 29a
      - 739e5d6 (leaf splits of leaves that feed a pad buffer, 50 ps stop)
      - 217 and 1,748
-     - not ended when this record was written (in the pass since 08:50)
+     - not ended when this record was written
    * - 29b
      - 384fdc1 at global route (the SDC read after the estimate and before the repair)
      - 157 and 1,711
