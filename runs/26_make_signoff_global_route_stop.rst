@@ -81,7 +81,7 @@ With the stage's 15 ps hold margin each stream input bit needs about 50 ps at FF
 clock tree database 566 hold buffers, 113 port buffers and 120 registers stand in the 12 x 15 um corner (x under
 12 um, y over 272 um).
 
-The same clock tree stage with 384fdc1 taken back, run 29c of this session on the same stitched database, put
+The same clock tree stage with 384fdc1 taken back, run 29c on the same stitched database, put
 4,303 hold buffers in, the count of run 24, and 577 of them in the same corner. So the corner was as full after
 run 24's clock tree stage, and run 24's global route passed it. What tipped it here comes from the global route
 stage, whose repair added the 64 new nets named above. Two changes touch that stage. 384fdc1 reads the SDC there
