@@ -95,7 +95,8 @@ Next
 
 Runs 29a, 29b and 29c take the global route stage from run 26's clock tree database, or in 29c from its stitched
 database, each with one change taken back (runs/29): 739e5d6 alone, 384fdc1 at global route alone, and 384fdc1 at
-both stages. Whatever they show, the corner holds about 570 hold buffers on the stream inputs before global
+both stages. 29b and 29c passed, so the read of the SDC before the global route repair is what stopped this run,
+and the flow takes it back (runs/29). Even so, the corner holds about 570 hold buffers on the stream inputs before global
 route starts, because the stream input registers are among the latest sinks and the port budgets are counted from
 the mean arrival. Hanging those registers at or before the mean arrival would take most of them out and leave room
 for the repairs that follow. A lower layer adjustment at the corner, as the tool suggests, would leave less room
