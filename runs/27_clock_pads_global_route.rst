@@ -95,8 +95,11 @@ at 83.1 ps, over the 80 ps budget before any drift. In run 28 they were padded t
 route. The price is the enable setup that design review G6 describes, which the global route repair and the ECO
 would have to recover, and the hold buffers of the clock tree stage above.
 
-Run 27 was stopped during its hold repair, once its window was known. Run 28 went on into the stage's repair and
-its incremental pass, which stopped run 26 on congestion (runs/26); at the time of this record it had not ended.
+Run 27 was stopped during its hold repair, once its window was known. Run 28 went on into the stage's repair.
+Its hold rounds took 36 and 469 buffers (219 and 1,747 on run 26), since the pads bring the early registers up to
+their neighbours, and slew repair 728 buffers. Its incremental pass after the repair then stopped on congestion
+like run 26's, with one global route cell one track over at (6.27, 281.58) um in the same north-west corner. It
+carried the read of the SDC before the repair that runs/29 found to be the cause.
 
 Diagnosis
 ---------

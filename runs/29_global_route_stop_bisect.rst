@@ -20,7 +20,7 @@ was routed.
    * - 29a
      - 739e5d6 (leaf splits of leaves that feed a pad buffer, 50 ps stop)
      - 217 and 1,748
-     - not ended when this record was written
+     - stopped, GRT-0232, the same 44 cells as run 26
    * - 29b
      - 384fdc1 at global route (the SDC read after the estimate and before the repair)
      - 157 and 1,711
@@ -29,6 +29,13 @@ was routed.
      - 384fdc1 at both stages
      - 157 and 1,711
      - passed
+
+29a stopped like run 26, and its congestion report lists the same 44 cells, so the leaf splits of 739e5d6 play no
+part. It kept its database and pictures (commit c84b162). The picture below is the top-left corner of its
+congestion map after the failed pass, with the port side on the left.
+
+.. image:: images/run29a_corner_congestion.png
+   :width: 300
 
 Run 24 put 154 and 1,713 buffers in at these two rounds and passed. In 29b the SDC is read as on run 24 before
 the repair, and the first round falls from 219 to 157 buffers. The stage passed in 1 h 6 min:
