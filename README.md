@@ -31,8 +31,8 @@ These items stay open, each with its row in signoff/pending:
 
 * clock skew in the project's check, 111.3 ps at SS against 80 ps, with the insertion met (the registers span
   59.1 ps at SS and the SRAM clock pins lead them by up to 52 ps). Padding the early registers at global route
-  (runs/27) reached 83.1 ps on the global route estimate with the clock gate enable launchers left alone, and
-  was not routed.
+  (runs/27) reached 67.6 ps on the global route estimate (83.1 ps with the clock gate enable launchers left
+  alone), at the cost of 2,509 more hold buffers at the clock tree stage, and was not routed.
 * clock slew at TT, 3 of 18,730 clock pins over 60 ps, the worst at 66.1 ps
 * hold at FF, -9.6 ps from scan_in[5] to the first flip-flop of chain 5 (2 endpoints, -2.5 ps at TT), which the
   flow did not see because it read the SDC's port budgets before its parasitics
