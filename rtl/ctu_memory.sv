@@ -1,12 +1,11 @@
-// CTU store: CTU writes and reference reads through one ordered queue.
-// Every CTU write and every reference read takes one entry, in stream order,
-// so a read sees exactly the writes ahead of its JOB beat. A CTU write waits
-// one cycle in a register before it is queued, as the read does in the
-// intake, so at most one entry comes in a cycle. The head entry uses
-// the single-port SRAM: a write in one cycle, a read in one cycle for each
-// four-sample word it needs, top words first, then left words. A read whose
-// slot is released while it waits or runs is voided and leaves the head in
-// its next cycle with no SRAM access.
+// CTU store: CTU writes and reference reads on one single-port SRAM.
+// The 64 words of the store (32 a side) are kept anywhere among the SRAM's 256
+// rows, and a map gives the row of each word. A CTU write always goes to a free
+// row in the cycle after its write register, so writes never wait. A read copies
+// the rows of its words from the map when its job is accepted and reads them
+// later, in cycles without a write, and a row that a pending read still needs
+// is never reused. At most 64 rows are mapped and 16 pinned by the four reads,
+// so a free row always exists.
 
 module ctu_memory
   import mip_pkg::*;
@@ -14,6 +13,7 @@ module ctu_memory
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst,
+  input  logic         store_reset,
 
   input  logic         beat_ctu,
   // Only the CTU fields of the beat are used
@@ -35,7 +35,7 @@ module ctu_memory
   output logic         sram_write_enable,
   output logic [7:0]   sram_address,
   output logic [63:0]  sram_write_data,
-  // Bits 63:40 of a word are never written
+  // Bits 63:40 of a row are never written
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  sram_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -44,45 +44,19 @@ module ctu_memory
   output logic [1:0]   ctu_result_slot,
   output logic [79:0]  ctu_result_top,
   output logic [79:0]  ctu_result_left,
+  output logic [3:0]   read_dropped,
 
-  output logic         status_neighbour_overflow,
   output logic         clock_enable
 );
 
-  localparam int DEPTH = 16;
-
-  // Queue entry
-  typedef struct packed {
-    logic        read;
-    logic        side;
-    logic [4:0]  word;
-    logic [39:0] samples;
-  } write_entry_t;
-
-  typedef struct packed {
-    logic [1:0]  slot;
-    logic        wide;
-    logic        tall;
-    logic        top_needed;
-    logic [4:0]  top_word;
-    logic [4:0]  left_word;
-  } read_fields_t;
-
-  write_entry_t entries [DEPTH];
-  logic [3:0]   write_pointer;
-  logic [3:0]   read_pointer;
-  logic [DEPTH-1:0] read_select;
-  logic [4:0]   count;
-  logic         full;
-  logic         empty;
-  logic         push;
-  logic         pop;
-  write_entry_t push_entry;
+  localparam int SLOTS = 4;
+  localparam int PARTS = 4;
+  localparam int WORDS = 64;
+  localparam int ROWS = 256;
 
   // CTU write register
   logic        ctu_write;
-  logic        write_side;
-  logic [4:0]  write_word;
+  logic [5:0]  write_word;
   logic [39:0] write_samples;
 
   always_ff @(posedge clk) begin
@@ -95,205 +69,263 @@ module ctu_memory
 
   always_ff @(posedge gated_clk) begin
     if (beat_ctu) begin
-      write_side <= beat_data[106];
-      write_word <= beat_data[105:101];
+      write_word <= beat_data[106:101];
       write_samples <= beat_data[39:0];
     end
   end
 
-  assign full = count == 5'(DEPTH);
-  assign empty = count == 5'd0;
-  assign push = (ctu_write || read_valid) && !full;
+  // Word map
+  // Only the two resets together, as at power-up, map every word back to its
+  // own row among rows 0 to 63, so the store keeps its contents over either
+  // reset alone.
+  logic [7:0]      word_row [WORDS];
+  logic [ROWS-1:0] mapped;
+  logic [7:0]      free_row;
+  logic [7:0]      old_row;
 
-  // Under the SoC's rule for late aborts the queue holds at most 14 entries
-  // (three for each held job's read, one for a read cut short and one pushed
-  // before the head starts), so this never fires.
-  assign status_neighbour_overflow = ctu_write && full;
+  assign old_row = word_row[write_word];
 
-  // Entry formation
-  read_fields_t read_entry;
-
-  always_comb begin
-    read_entry.slot = read_slot;
-    read_entry.wide = size_width(read_size) == 4'd8;
-    read_entry.tall = size_height(read_size) == 4'd8;
-    read_entry.top_needed = read_y != 7'd0;
-    read_entry.top_word = read_x[6:2];
-    read_entry.left_word = read_y[6:2];
-  end
-
-  always_comb begin
-    if (read_valid) begin
-      push_entry.read = 1'b1;
-      push_entry.side = 1'b0;
-      push_entry.word = 5'd0;
-      push_entry.samples = {25'd0, read_entry};
-    end else begin
-      push_entry.read = 1'b0;
-      push_entry.side = write_side;
-      push_entry.word = write_word;
-      push_entry.samples = write_samples;
+  always_ff @(posedge gated_clk) begin
+    for (int w = 0; w < WORDS; w++) begin
+      if (store_reset) begin
+        word_row[w] <= 8'(w);
+      end else if (ctu_write && write_word == 6'(w)) begin
+        word_row[w] <= free_row;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_entry;
+    for (int r = 0; r < ROWS; r++) begin
+      if (store_reset) begin
+        mapped[r] <= r < WORDS;
+      end else if (ctu_write && free_row == 8'(r)) begin
+        mapped[r] <= 1'b1;
+      end else if (ctu_write && old_row == 8'(r)) begin
+        mapped[r] <= 1'b0;
+      end
     end
   end
 
-  // Voided reads
-  // A release pulse marks the queued reads of its slot. The released job's
-  // read is pushed before the pulse and a new job's read of the slot after it,
-  // so the entry pushed in the cycle of the pulse is left unmarked.
-  logic [DEPTH-1:0] voided;
+  // Pending reads, one a slot
+  // Parts are top word 0, top word 1, left word 0 and left word 1. A part is
+  // unread from the job's acceptance until its SRAM access is issued, and its
+  // row stays pinned while it is unread.
+  logic             pending [SLOTS];
+  logic [PARTS-1:0] unread [SLOTS];
+  logic [7:0]       part_row [SLOTS][PARTS];
+  logic [SLOTS-1:0] older [SLOTS];
 
-  logic [DEPTH-1:0] released_reads;
+  logic [PARTS-1:0] read_parts;
+  logic [5:0]       read_word [PARTS];
+  logic             top_needed;
+  logic             wide;
+  logic             tall;
+
+  assign top_needed = read_y != 7'd0;
+  assign wide = size_width(read_size) == 4'd8;
+  assign tall = size_height(read_size) == 4'd8;
+  assign read_parts = {tall, 1'b1, top_needed && wide, top_needed};
+  assign read_word[0] = {1'b0, read_x[6:2]};
+  assign read_word[1] = {1'b0, read_x[6:2] + 5'd1};
+  assign read_word[2] = {1'b1, read_y[6:2]};
+  assign read_word[3] = {1'b1, read_y[6:2] + 5'd1};
+
+  // Service, oldest read first
+  logic             serve;
+  logic [1:0]       serve_slot;
+  logic [1:0]       serve_part;
+  logic             serve_last;
+  logic [SLOTS-1:0] waiting;
 
   always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      write_entry_t queued;
-      read_fields_t fields;
-      queued = entries[e];
-      fields = read_fields_t'(queued.samples[14:0]);
-      released_reads[e] = queued.read && slot_released[fields.slot];
+    for (int s = 0; s < SLOTS; s++) begin
+      waiting[s] = pending[s] && unread[s] != '0;
     end
   end
 
+  always_comb begin
+    serve_slot = 2'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (waiting[s] && (older[s] & waiting) == '0) begin
+        serve_slot = 2'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    serve_part = 2'd3;
+    for (int p = PARTS - 1; p >= 0; p--) begin
+      if (unread[serve_slot][p]) begin
+        serve_part = 2'(p);
+      end
+    end
+  end
+
+  assign serve = !ctu_write && waiting != '0;
+  assign serve_last = (unread[serve_slot] & ~(4'd1 << serve_part)) == '0;
+
+  // The result of a read leaves at the capture of its last part. A release of
+  // the slot before then drops the read instead, so each read gets exactly one
+  // of the two.
+  logic       capture_valid;
+  logic       capture_last;
+  logic [1:0] capture_part;
+  logic [1:0] capture_slot;
+  logic       answer;
+
+  assign answer = capture_valid && capture_last && pending[capture_slot] && !slot_released[capture_slot];
+
   always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (rst) begin
-        voided[e] <= 1'b0;
-      end else if (push && write_pointer == 4'(e)) begin
-        voided[e] <= 1'b0;
-      end else if (released_reads[e]) begin
-        voided[e] <= 1'b1;
+        pending[s] <= 1'b0;
+        unread[s] <= '0;
+        read_dropped[s] <= 1'b0;
+      end else begin
+        read_dropped[s] <= pending[s] && slot_released[s];
+        if (read_valid && read_slot == 2'(s)) begin
+          pending[s] <= 1'b1;
+          unread[s] <= read_parts;
+        end else if (slot_released[s] || (answer && capture_slot == 2'(s))) begin
+          pending[s] <= 1'b0;
+          unread[s] <= '0;
+        end else if (serve && serve_slot == 2'(s)) begin
+          unread[s][serve_part] <= 1'b0;
+        end
       end
     end
   end
 
-  // Pointers
+  // A new read is younger than every other
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      read_select <= DEPTH'(1);
-      count <= 5'd0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 4'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
-      if (push && !pop) begin
-        count <= count + 5'd1;
-      end else if (pop && !push) begin
-        count <= count - 5'd1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        older[s] <= '0;
+      end else if (read_valid && read_slot == 2'(s)) begin
+        older[s] <= '1;
+        older[s][s] <= 1'b0;
+      end else if (read_valid) begin
+        older[s][read_slot] <= 1'b0;
       end
     end
   end
-
-  // Head decode
-  write_entry_t head;
-  read_fields_t head_read;
-  logic         read_active;
-  logic         head_voided;
-  logic [1:0]   part_register;
-  logic [1:0]   part;
-  logic [1:0]   part_next;
-  logic         part_last;
-  logic [4:0]   word;
-
-  // The head is picked with a one-hot copy of the read pointer, which keeps
-  // the pointer's fanout off the SRAM path.
-  always_comb begin
-    head = '0;
-    for (int e = 0; e < DEPTH; e++)
-      head |= entries[e] & {$bits(write_entry_t){read_select[e]}};
-  end
-  assign head_read = read_fields_t'(head.samples[14:0]);
-
-  assign head_voided = |(voided & read_select);
-
-  // Parts are top word 0, top word 1, left word 0 and left word 1
-  always_comb begin
-    if (read_active) begin
-      part = part_register;
-    end else begin
-      part = head_read.top_needed ? 2'd0 : 2'd2;
-    end
-  end
-
-  assign part_last = part[1] && (part[0] || !head_read.tall);
-  assign part_next = part == 2'd0 && head_read.wide ? 2'd1 : part + 2'd1 + {1'b0, part == 2'd0};
-  assign word = (part[1] ? head_read.left_word : head_read.top_word) + {4'd0, part[0]};
-  assign pop = !empty && (!head.read || part_last || head_voided);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_active <= 1'b0;
-      part_register <= 2'd0;
-    end else if (!empty && head.read) begin
-      read_active <= !part_last && !head_voided;
-      part_register <= part_next;
+    if (read_valid) begin
+      for (int p = 0; p < PARTS; p++) begin
+        part_row[read_slot][p] <= word_row[read_word[p]];
+      end
     end
+  end
+
+  // Row allocation
+  // The next free row is found a cycle ahead. It stays free, because only a
+  // write maps a row and a new read pins only mapped rows.
+  logic [ROWS-1:0] pinned;
+  logic [ROWS-1:0] available;
+  logic [7:0]      first_available;
+  logic            any_available;
+
+  always_comb begin
+    pinned = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (unread[s][p]) begin
+          pinned[part_row[s][p]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    available = ~mapped & ~pinned;
+    if (ctu_write) begin
+      available[free_row] = 1'b0;
+    end
+  end
+
+  // Lowest available row, by groups of 16
+  logic [15:0] group_available;
+  logic [3:0]  first_group;
+  logic [15:0] group_rows;
+  logic [3:0]  first_in_group;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_available[g] = available[16*g +: 16] != '0;
+    end
+  end
+
+  always_comb begin
+    first_group = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_available[g]) begin
+        first_group = 4'(g);
+      end
+    end
+  end
+
+  assign group_rows = available[16*first_group +: 16];
+
+  always_comb begin
+    first_in_group = 4'd0;
+    for (int r = 15; r >= 0; r--) begin
+      if (group_rows[r]) begin
+        first_in_group = 4'(r);
+      end
+    end
+  end
+
+  assign any_available = group_available != '0;
+  assign first_available = {first_group, first_in_group};
+
+  always_ff @(posedge clk) begin
+    free_row <= first_available;
   end
 
   // SRAM access
   // The SRAM inputs are registered, so a read word comes back two cycles
-  // after its head cycle and the capture fields follow one stage behind.
+  // after its service cycle.
   logic       access_read;
-  logic       access_voided;
   logic       access_last;
   logic [1:0] access_part;
   logic [1:0] access_slot;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       sram_chip_enable <= 1'b0;
-    else
-      sram_chip_enable <= !empty && !head_voided;
+    end else begin
+      sram_chip_enable <= ctu_write || serve;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
-    sram_write_enable <= !head.read;
-    sram_address <= head.read ? {2'b00, part[1], word} : {2'b00, head.side, head.word};
-    sram_write_data <= {24'd0, head.samples};
+    sram_write_enable <= ctu_write;
+    sram_address <= ctu_write ? free_row : part_row[serve_slot][serve_part];
+    sram_write_data <= {24'd0, write_samples};
   end
 
   // Read capture
-  // A voided read still gives a result with its slot number, and no samples
-  // are loaded. The intake counts it as an answer to its slot's read and never
-  // uses it, because the slot's job has ended or a newer read is outstanding.
-  logic       capture_valid;
-  logic       capture_voided;
-  logic       capture_last;
-  logic [1:0] capture_part;
-  logic [1:0] capture_slot;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       access_read <= 1'b0;
       capture_valid <= 1'b0;
       ctu_result_valid <= 1'b0;
     end else begin
-      access_read <= !empty && head.read;
+      access_read <= serve;
       capture_valid <= access_read;
-      ctu_result_valid <= capture_valid && capture_last;
+      ctu_result_valid <= answer;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!empty && head.read) begin
-      access_voided <= head_voided;
-      access_last <= part_last || head_voided;
-      access_part <= part;
-      access_slot <= head_read.slot;
+    if (serve) begin
+      access_last <= serve_last;
+      access_part <= serve_part;
+      access_slot <= serve_slot;
     end
     if (access_read) begin
-      capture_voided <= access_voided;
       capture_last <= access_last;
       capture_part <= access_part;
       capture_slot <= access_slot;
@@ -301,7 +333,7 @@ module ctu_memory
   end
 
   always_ff @(posedge gated_clk) begin
-    if (capture_valid && !capture_voided) begin
+    if (capture_valid) begin
       case (capture_part)
         2'd0: ctu_result_top[39:0] <= sram_read_data[39:0];
         2'd1: ctu_result_top[79:40] <= sram_read_data[39:0];
@@ -309,20 +341,18 @@ module ctu_memory
         default: ctu_result_left[79:40] <= sram_read_data[39:0];
       endcase
     end
-    if (capture_valid && capture_last) begin
+    if (answer) begin
       ctu_result_slot <= capture_slot;
     end
   end
 
-  assign clock_enable = beat_ctu || ctu_write || read_valid || !empty || access_read || capture_valid;
+  assign clock_enable = beat_ctu || ctu_write || read_valid || waiting != '0 || access_read || capture_valid;
 
-  // A read that found the queue full would be lost and leave its job waiting
-  // until it is aborted. Only a stream that breaks the SoC's rule for late
-  // aborts can get there.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(read_valid && full));
       assert (!(read_valid && ctu_write));
+      assert (any_available);
+      assert (!(read_valid && pending[read_slot] && !slot_released[read_slot]));
     end
   end
 

@@ -39,6 +39,7 @@ module job_intake
   input  logic [1:0]    ctu_result_slot,
   input  logic [79:0]   ctu_result_top,
   input  logic [79:0]   ctu_result_left,
+  input  logic [3:0]    ctu_read_dropped,
 
   output logic          boundary_request_valid,
   output logic [1:0]    boundary_request_slot,
@@ -277,9 +278,9 @@ module job_intake
   assign boundary_request_top = top_row[ctu_result_slot] ? ref_top[ctu_result_slot] : ctu_result_top;
   assign boundary_request_left = ctu_result_left;
 
-  // References come back in request order. A slot that is freed and taken
-  // again before its old request has returned counts both, and only the answer
-  // to the newest request is kept.
+  // A slot that is freed and taken again before its old read has been
+  // answered or dropped counts both, and only the answer to the newest read is
+  // kept.
   logic boundary_current;
 
   // The count of a new job goes up one cycle after its acceptance, together
@@ -480,11 +481,7 @@ module job_intake
         if (beat_job && !held[s] && free_index == 2'(s)) begin
           generation[s] <= job_number;
         end
-        if (set_up && !answered) begin
-          references_pending[s] <= references_pending[s] + 5'd1;
-        end else if (answered && !set_up) begin
-          references_pending[s] <= references_pending[s] - 5'd1;
-        end
+        references_pending[s] <= references_pending[s] + 5'(set_up) - 5'(answered) - 5'(ctu_read_dropped[s]);
       end
     end
   end

@@ -115,6 +115,7 @@ module mip_lane
   logic [1:0] ctu_result_slot;
   logic [79:0] ctu_result_top;
   logic [79:0] ctu_result_left;
+  logic [3:0] ctu_read_dropped;
   logic boundary_request_valid;
   logic [1:0] boundary_request_slot;
   logic [1:0] boundary_request_size;
@@ -179,6 +180,7 @@ module mip_lane
     .ctu_result_slot                (ctu_result_slot),
     .ctu_result_top                 (ctu_result_top),
     .ctu_result_left                (ctu_result_left),
+    .ctu_read_dropped               (ctu_read_dropped),
     .boundary_request_valid         (boundary_request_valid),
     .boundary_request_slot          (boundary_request_slot),
     .boundary_request_size          (boundary_request_size),
@@ -291,7 +293,6 @@ module mip_lane
   logic [7:0] ctu_address;
   logic [63:0] ctu_write_data;
   logic [63:0] ctu_read_data;
-  logic status_neighbour_overflow;
 
   clock_gate u_gate_ctu (
     .clk         (core_clk),
@@ -305,6 +306,7 @@ module mip_lane
     .clk                       (core_clk),
     .gated_clk                 (ctu_clk),
     .rst                       (rst),
+    .store_reset               (rst && cfg_reset_core),
     .beat_ctu                  (beat_ctu),
     .beat_data                 (beat_data),
     .read_valid                (read_valid),
@@ -322,7 +324,7 @@ module mip_lane
     .ctu_result_slot           (ctu_result_slot),
     .ctu_result_top            (ctu_result_top),
     .ctu_result_left           (ctu_result_left),
-    .status_neighbour_overflow (status_neighbour_overflow),
+    .read_dropped              (ctu_read_dropped),
     .clock_enable              (ctu_enable)
   );
 
@@ -799,7 +801,7 @@ module mip_lane
     .lambda             (lambda),
     .rate_table         (rate_table),
     .jobs_held          (jobs_held),
-    .status_set         ({status_neighbour_overflow, status_credit_overflow, status_orig_repeated,
+    .status_set         ({1'b0, status_credit_overflow, status_orig_repeated,
                           status_orig_unmatched, status_empty_mask, status_tag_in_use, status_slots_full}),
     .slot_result        (slot_result),
     .weight_access      (weight_access),
