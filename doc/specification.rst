@@ -132,7 +132,7 @@ Units
      - four job slots with their originals and references, ORIG matching, candidate scheduling
    * - neighbour memories
      - ``line_memory``, ``ctu_memory``
-     - LINE and CTU writes, reference reads, the CTU operation queue
+     - LINE and CTU writes, reference reads, the CTU store's word map
    * - boundary
      - ``boundary_unit``
      - reference substitution and the reduced boundary
@@ -240,8 +240,8 @@ Memories
        the group index, 240 words each
    * - ``u_ctu``
      - fakeram_256x64
-     - the CTU's row above and column left, four samples (40 bits) a word, 64 words of 256 used, because no
-       smaller macro of this width exists
+     - the CTU's row above and column left, four samples (40 bits) a word, 64 words kept in any of the 256 rows
+       through ``ctu_memory``'s word map, so that a write never waits for a read
    * - ``u_cand``
      - fakeram7_64x256
      - levels and reconstruction, eight buffers of eight words

@@ -206,27 +206,37 @@ A reference answer carries only its slot number, so a slot reused after an abort
 job's answer. The intake therefore counts the reference reads outstanding for each slot and keeps an answer only
 when it is the slot's last outstanding one. Answers come back in request order, which makes this exact.
 
-``ctu_memory`` serves ``u_ctu``. Side s, word k is address ``32 s + k``. CTU writes and reference reads pass one
-ordered queue of 16 operations, so that a read sees exactly the writes before its JOB beat. A read takes one
-cycle for each four-sample word it needs (top words only when y is not 0). The result
-(``ctu_result_*``) follows ``read_valid`` by three cycles or more. A write that finds the queue full is dropped and
-pulses ``status_neighbour_overflow``.
+``ctu_memory`` serves ``u_ctu``. The store has 64 words of four samples (side s, word k is word ``32 s + k``),
+and the SRAM has 256 rows, so we keep each word in whichever row is free and hold a map of 64 row numbers. A CTU
+write waits one cycle in its write register and then always goes to the SRAM, into a free row, and the map
+points the word at that row. Writes therefore never wait and are never dropped.
 
-A read whose job has ended costs the queue time for nothing, and a stream of jobs aborted at once would otherwise
-fill the queue with them. The intake therefore pulses ``slot_released`` for a slot in the cycle after the slot's job
-is aborted or its slot is freed, and every read of that slot then in the queue is marked void by a flag of its
-entry. A void read at the head leaves in one cycle with the SRAM chip enable low, and a read that has already
-started leaves instead of reading its next word. We mark only the entries already queued, which is safe because the
-released job's read is pushed at least one cycle before the pulse and a new job of the slot is pushed at least one
-cycle after it. A void read still sends ``ctu_result_valid`` with its slot and loads no samples. The intake's count
-of outstanding reads for the slot (see the line memory above) then stays exact, and the answer is never used,
-because the slot's job has ended or a newer read of the slot is outstanding.
+A reference read copies from the map the rows of the words it needs when its job is accepted (``read_valid``),
+so it sees exactly the writes before its JOB beat. It reads those rows later, one cycle for each word (top words
+only when y is not 0), in cycles without a write, oldest read first. A row stays pinned while a read still has to
+read it, and a pinned row is never given to a write, so a later write to the same word goes to another row and
+the read still finds the old samples. With no write in the way, the first word is read in the cycle after
+``read_valid``, and the result (``ctu_result_*``) follows ``read_valid`` by three cycles and one more for each word.
 
-For example, job A in slot 0 is aborted with its read third in the queue. One cycle later its entry is marked. A
-is presented and job B takes slot 0 and pushes its read behind A's. A's read reaches the head, leaves in one cycle
-and answers slot 0 with a count of two outstanding, so the intake drops it and keeps B's answer.
+A free row always exists. The map holds 64 rows, and each of the four slots has at most one read with at most four
+pinned rows, so at most 80 of the 256 rows are in use. The next free row is found a cycle ahead with a 256-bit
+search over the rows that are neither mapped nor pinned. It stays free until used, because only a write maps a row
+and a new read pins only mapped rows.
 
-The queue bound of 14 entries under the SoC's abort rule is derived in doc/interface.rst.
+A read costs SRAM cycles only in cycles without a write, so a read of a job that is aborted before its turn costs
+nothing, however the stream is spaced. The intake pulses ``slot_released`` for a slot in the cycle after the
+slot's job is aborted or its slot is freed, and a read of that slot that has not yet delivered its last word is then
+dropped. The memory pulses ``read_dropped`` for the slot one cycle later and gives no result for it. The intake
+counts a dropped read as answered (see the line memory above), so each read is either answered or dropped,
+exactly once.
+
+For example, jobs A to D are accepted in four cycles with CTU writes in every later cycle, and are all aborted
+60 cycles on. Their reads get the four cycles without a write and then wait while the writes go on. Each write goes
+to a free row, and when A to D are aborted their reads are dropped and their pinned rows are free again.
+
+The map and its mapped-row flags are reset only while both resets are asserted together, as at power-up. Each
+reset alone leaves them, so the store keeps its contents over a core reset or a configuration reset, apart from a
+write still in its write register.
 
 Boundary unit
 -------------
