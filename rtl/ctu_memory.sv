@@ -55,16 +55,14 @@ module ctu_memory
   localparam int ROWS = 256;
 
   // CTU write register
+  // The write register and the SRAM enable have no reset, so a beat that the
+  // stream port took before a core reset still reaches the SRAM and the map.
   logic        ctu_write;
   logic [5:0]  write_word;
   logic [39:0] write_samples;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ctu_write <= 1'b0;
-    end else begin
-      ctu_write <= beat_ctu;
-    end
+    ctu_write <= beat_ctu;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -293,11 +291,7 @@ module ctu_memory
   logic [1:0] access_slot;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sram_chip_enable <= 1'b0;
-    end else begin
-      sram_chip_enable <= ctu_write || serve;
-    end
+    sram_chip_enable <= ctu_write || serve;
   end
 
   always_ff @(posedge gated_clk) begin
