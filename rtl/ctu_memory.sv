@@ -1,11 +1,11 @@
 // CTU store: CTU writes and reference reads on one single-port SRAM.
-// The 64 words of the store (32 a side) are kept anywhere among the SRAM's 256
-// rows, and a map gives the row of each word. A CTU write always goes to a free
+// The 64 words of the store (32 a side) are kept anywhere among the SRAM's
+// first 128 rows, and a map gives the row of each word. A CTU write always goes to a free
 // row in the cycle after its write register, so writes never wait. A read copies
 // the rows of its words from the map when its job is accepted and reads them
 // later, in cycles without a write, and a row that a pending read still needs
 // is never reused. At most 64 rows are mapped and 16 pinned by the four reads,
-// so a free row always exists.
+// so a free row always exists among the 128.
 
 module ctu_memory
   import mip_pkg::*;
@@ -52,7 +52,7 @@ module ctu_memory
   localparam int SLOTS = 4;
   localparam int PARTS = 4;
   localparam int WORDS = 64;
-  localparam int ROWS = 256;
+  localparam int ROWS = 128;
 
   // CTU write register
   // The write register and the SRAM enable have no reset, so a beat that the
@@ -76,17 +76,17 @@ module ctu_memory
   // Only the two resets together, as at power-up, map every word back to its
   // own row among rows 0 to 63, so the store keeps its contents over either
   // reset alone.
-  logic [7:0]      word_row [WORDS];
+  logic [6:0]      word_row [WORDS];
   logic [ROWS-1:0] mapped;
-  logic [7:0]      free_row;
-  logic [7:0]      old_row;
+  logic [6:0]      free_row;
+  logic [6:0]      old_row;
 
   assign old_row = word_row[write_word];
 
   always_ff @(posedge gated_clk) begin
     for (int w = 0; w < WORDS; w++) begin
       if (store_reset) begin
-        word_row[w] <= 8'(w);
+        word_row[w] <= 7'(w);
       end else if (ctu_write && write_word == 6'(w)) begin
         word_row[w] <= free_row;
       end
@@ -97,9 +97,9 @@ module ctu_memory
     for (int r = 0; r < ROWS; r++) begin
       if (store_reset) begin
         mapped[r] <= r < WORDS;
-      end else if (ctu_write && free_row == 8'(r)) begin
+      end else if (ctu_write && free_row == 7'(r)) begin
         mapped[r] <= 1'b1;
-      end else if (ctu_write && old_row == 8'(r)) begin
+      end else if (ctu_write && old_row == 7'(r)) begin
         mapped[r] <= 1'b0;
       end
     end
@@ -111,7 +111,7 @@ module ctu_memory
   // row stays pinned while it is unread.
   logic             pending [SLOTS];
   logic [PARTS-1:0] unread [SLOTS];
-  logic [7:0]       part_row [SLOTS][PARTS];
+  logic [6:0]       part_row [SLOTS][PARTS];
   logic [SLOTS-1:0] older [SLOTS];
 
   logic [PARTS-1:0] read_parts;
@@ -222,7 +222,7 @@ module ctu_memory
   // write maps a row and a new read pins only mapped rows.
   logic [ROWS-1:0] pinned;
   logic [ROWS-1:0] available;
-  logic [7:0]      first_available;
+  logic [6:0]      first_available;
   logic            any_available;
 
   always_comb begin
@@ -244,22 +244,22 @@ module ctu_memory
   end
 
   // Lowest available row, by groups of 16
-  logic [15:0] group_available;
-  logic [3:0]  first_group;
+  logic [7:0]  group_available;
+  logic [2:0]  first_group;
   logic [15:0] group_rows;
   logic [3:0]  first_in_group;
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
+    for (int g = 0; g < 8; g++) begin
       group_available[g] = available[16*g +: 16] != '0;
     end
   end
 
   always_comb begin
-    first_group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
+    first_group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
       if (group_available[g]) begin
-        first_group = 4'(g);
+        first_group = 3'(g);
       end
     end
   end
@@ -296,7 +296,7 @@ module ctu_memory
 
   always_ff @(posedge gated_clk) begin
     sram_write_enable <= ctu_write;
-    sram_address <= ctu_write ? free_row : part_row[serve_slot][serve_part];
+    sram_address <= {1'b0, ctu_write ? free_row : part_row[serve_slot][serve_part]};
     sram_write_data <= {24'd0, write_samples};
   end
 
