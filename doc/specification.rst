@@ -240,8 +240,8 @@ Memories
        the group index, 240 words each
    * - ``u_ctu``
      - fakeram_256x64
-     - the CTU's row above and column left, four samples (40 bits) a word, 64 words kept in any of the 256 rows
-       through ``ctu_memory``'s word map, so that a write never waits for a read
+     - the CTU's row above and column left, four samples (40 bits) a word, 64 words kept in any of the first
+       128 rows through ``ctu_memory``'s word map, so that a write never waits for a read
    * - ``u_cand``
      - fakeram7_64x256
      - levels and reconstruction, eight buffers of eight words

@@ -206,37 +206,46 @@ A reference answer carries only its slot number, so a slot reused after an abort
 job's answer. The intake therefore counts the reference reads outstanding for each slot and keeps an answer only
 when it is the slot's last outstanding one. Answers come back in request order, which makes this exact.
 
-``ctu_memory`` serves ``u_ctu``. The store has 64 words of four samples (side s, word k is word ``32 s + k``),
-and the SRAM has 256 rows, so we keep each word in whichever row is free and hold a map of 64 row numbers. A CTU
-write waits one cycle in its write register and then always goes to the SRAM, into a free row, and the map
-points the word at that row. Writes therefore never wait and are never dropped.
+``ctu_memory`` serves ``u_ctu``. The store has 64 words of four samples (side s, word k is word ``32 s + k``).
+We keep each word in whichever of the SRAM's first 128 rows is free and hold a map of 64 row numbers. The stream
+port registers a beat, so its ``beat_ctu`` and ``read_valid`` (the intake's accepted JOB beat) come one cycle
+after the beat is on ``str_in_*``, and never in the same cycle. A CTU write waits one more cycle in its write
+register and then always goes to the SRAM, into a free row, in the cycle in which the map points the word at that
+row. Writes therefore never wait and are never dropped.
 
-A reference read copies from the map the rows of the words it needs when its job is accepted (``read_valid``),
-so it sees exactly the writes before its JOB beat. It reads those rows later, one cycle for each word (top words
-only when y is not 0), in cycles without a write, oldest read first. A row stays pinned while a read still has to
-read it, and a pinned row is never given to a write, so a later write to the same word goes to another row and
-the read still finds the old samples. With no write in the way, the first word is read in the cycle after
-``read_valid``, and the result (``ctu_result_*``) follows ``read_valid`` by three cycles and one more for each word.
+A reference read copies from the map the rows of the words it needs in its ``read_valid`` cycle. The write of the
+CTU beat just before the JOB beat has updated the map by then, and the write of the beat just after it updates the
+map a cycle later, so the read sees exactly the writes before its JOB beat. It reads its rows later, one cycle for
+each word (top words only when y is not 0), in cycles without a write, oldest read first. A row stays pinned until
+its read access is issued, and a pinned row is never given to a write, so a later write to the same word goes to
+another row and the read still finds the old samples. With no write in the way, the first word is read in the cycle
+after ``read_valid``, and the result (``ctu_result_*``) follows ``read_valid`` by three cycles and one more for each
+word.
 
 A free row always exists. The map holds 64 rows, and each of the four slots has at most one read with at most four
-pinned rows, so at most 80 of the 256 rows are in use. The next free row is found a cycle ahead with a 256-bit
-search over the rows that are neither mapped nor pinned. It stays free until used, because only a write maps a row
-and a new read pins only mapped rows.
+pinned rows, so at most 80 of the 128 rows are in use. The next free row is found a cycle ahead with a search over
+the rows that are neither mapped nor pinned, leaving out the row that the current cycle's write takes. It stays
+free until used, because only a write maps a row and a new read pins only mapped rows.
 
 A read costs SRAM cycles only in cycles without a write, so a read of a job that is aborted before its turn costs
 nothing, however the stream is spaced. The intake pulses ``slot_released`` for a slot in the cycle after the
-slot's job is aborted or its slot is freed, and a read of that slot that has not yet delivered its last word is then
-dropped. The memory pulses ``read_dropped`` for the slot one cycle later and gives no result for it. The intake
-counts a dropped read as answered (see the line memory above), so each read is either answered or dropped,
-exactly once.
+slot's job is aborted or its slot is freed. The pulse drops a read of that slot that was accepted before the
+pulse's cycle and has not yet had its last word captured. A read accepted in the pulse's own cycle belongs to the
+slot's next job and is kept. The memory pulses ``read_dropped`` for the slot one cycle later and gives no result
+for the dropped read. The intake counts a dropped read as answered (see the line memory above), so each read is
+either answered or dropped, exactly once.
 
-For example, jobs A to D are accepted in four cycles with CTU writes in every later cycle, and are all aborted
-60 cycles on. Their reads get the four cycles without a write and then wait while the writes go on. Each write goes
-to a free row, and when A to D are aborted their reads are dropped and their pinned rows are free again.
+For example, jobs A to D are accepted from JOB beats in cycles 0 to 3, cycles 4 to 6 carry no beat, and CTU beats
+follow in every cycle from 7. Their reads are accepted in cycles 1 to 4 and get the SRAM in cycles 2 to 7, six
+of the sixteen words they need, and then wait while the writes go on from cycle 8. When A to D are aborted, their
+reads are dropped and their pinned rows are free again.
 
-The map and its mapped-row flags are reset only while both resets are asserted together, as at power-up. Each
-reset alone leaves them, so the store keeps its contents over a core reset or a configuration reset, apart from a
-write still in its write register.
+The map resets word w to row w and marks rows 0 to 63 as mapped, but only while both resets are asserted
+together, as at power-up. Each reset alone leaves the map, so the store keeps its contents over a core reset or a
+configuration reset. The configuration reset reaches the core domain through its own synchronizer, and both
+synchronizers assert at once and release on ``core_clk`` edges, so resets that are both low at power-up overlap in
+the core domain even when the clock starts late. The write register and the SRAM enable have no reset, so a CTU
+beat that the stream port took before a core reset still reaches the SRAM with its map update.
 
 Boundary unit
 -------------
