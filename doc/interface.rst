@@ -256,9 +256,13 @@ sets ``STATUS.orig_unmatched``. A job aborted in cycle k has ended for the ORIG 
 
 Candidate c is ``2 * mode + transposed``, so c runs from 0 to 31 for a 4x4 CU (sizeId 0, 16 modes) and from 0 to
 15 for the other sizes (sizeId 1, 8 modes). Mask bits above the size's last candidate are ignored. A job's
-candidates run in increasing c over its set mask bits. Among the jobs whose samples are complete, the one
-accepted first starts first, and a job runs all its candidates before the next job starts. The lane starts one candidate every 64 / W cycles (16 at W = 4), whatever the CU size, and
-the next job's first candidate follows the previous job's last one with no gap when the next job is ready.
+candidates run in increasing c over its set mask bits, and a job runs all its candidates before the next job
+starts. The next job is chosen in the cycle after the previous job's last start s, or after its abort takes
+effect, as the one accepted first among the jobs then complete. A job whose last ORIG beat is on ``str_in_*`` in
+cycle s - 1 or later is not complete then. If no job is complete, the first to complete is chosen. The lane starts
+one candidate every 64 / W cycles (16 at W = 4), whatever the CU size, and the next job's first candidate follows
+the previous job's last one with no gap when the next job is ready. An abort in cycle k of the job that is
+issuing, or of the job chosen to start next, lets the next job start no sooner than cycle k + 3.
 
 The cost of a candidate is ``SSE + ((lambda * R) >> 8)``. SSE is the sum over the CU of the squared difference
 between the original and the reconstructed samples. R is the sum over all coefficients of
@@ -292,8 +296,8 @@ cycle k + 1 or later. Candidates of it that are already in flight change nothing
 in which it started, so the next candidate of any job starts no sooner than 16 cycles after it. The job's result
 is then presented as aborted when a credit allows, and its slot is freed then.
 
-Job slot numbers, the buffer of the best candidate and the generation number of a job are internal, but the slot
-result registers show them for reading the candidate store.
+Job slot numbers and the buffer of the best candidate are internal, but the slot result registers show them for
+reading the candidate store.
 
 Latency and rate
 ----------------

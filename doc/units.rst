@@ -133,9 +133,11 @@ The intake holds the four job slots, matches ORIG beats, requests the boundary r
 candidates. A new job takes the lowest free slot and the next generation number, which the intake counts over
 accepted jobs. The number must not repeat while a candidate of an earlier job of the slot is in flight. A one-bit
 generation fails that when aborts free and refill a slot twice within a candidate's flight, so the number has
-8 bits, more than the jobs that can be accepted in the about 100 cycles of a flight. Among the jobs whose
-samples and references are complete, the one accepted first starts first, and it issues all its candidates
-before the next job starts. One candidate is issued every 64 / W cycles at most.
+8 bits, more than the jobs that can be accepted in the about 100 cycles of a flight. A job issues all its
+candidates before the next job starts. The next job is chosen in the cycle after the previous job's last start s,
+or after its abort takes effect, as the one accepted first among the jobs whose samples and references are then
+complete. A job whose last ORIG beat is on ``str_in_*`` in cycle s - 1 or later is not complete then. If no job
+is complete, the first to complete is chosen. One candidate is issued every 64 / W cycles at most.
 
 .. list-table:: ``job_intake``
    :header-rows: 1
