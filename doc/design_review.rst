@@ -380,13 +380,13 @@ behaved as they now say, which was read in the RTL and not tested separately.
      - low
      - A configuration reset pulse shorter than a clock period may reach one domain only, and a master that keeps
        cfg_req high through a configuration reset has its cancelled access performed.
-     - Proposed: a minimum low time of three periods of the slower clock, and a master that drops cfg_req during
-       the reset.
+     - A minimum low time of three cycles of the domain's own clock for each reset, with both clocks running.
+       Proposed: a master that drops cfg_req during the reset.
      - None. Bench run ``cfg_reset`` pulses cfg_rst_n for 4 to 6 cfg_clk cycles, and keeps cfg_req high for the first
        three edges of one pulse, after an access that was acknowledged.
-     - Open as a proposal. doc/interface.rst gives no minimum reset low time and no rule for cfg_req during a
-       configuration reset, so there is no bound to test against. A pulse shorter than a clock period and a request
-       held through a whole reset are not simulated.
+     - Minimum reset low times stated in doc/interface.rst and doc/integration.rst (Resets), so a shorter pulse is
+       outside the specification. Open as a proposal for cfg_req, for which neither document gives a rule during a
+       configuration reset. A request held through a whole reset is not simulated.
    * - K8
      - low
      - The stale flag between the domains is cleared on the clock ratio, not by a closed handshake, and the

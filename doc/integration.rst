@@ -204,9 +204,10 @@ Resets
 ------
 
 Each clock domain has its own active-low reset input, ``core_rst_n`` and ``cfg_rst_n``. Either may be asserted
-and released at any time, asynchronously to both clocks. Inside, each passes a two-flop synchronizer and then
-resets the flip-flops synchronously. The configuration reset also reaches the core domain through a synchronizer
-of its own, where it cancels a control access not yet performed.
+and released at any time, asynchronously to both clocks. ``core_rst_n`` must stay low for at least three
+``core_clk`` cycles and ``cfg_rst_n`` for at least three ``cfg_clk`` cycles, with both clocks running. Inside, each
+passes a two-flop synchronizer and then resets the flip-flops synchronously. The configuration reset also reaches
+the core domain through a synchronizer of its own, where it cancels a control access not yet performed.
 
 Both clocks must run while a reset is low, because the reset is synchronous and every unit clock gate is held
 open during it. The project's reset check holds both resets low for five ``cfg_clk`` cycles with both clocks

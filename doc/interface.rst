@@ -222,15 +222,16 @@ The references of a job are read from the stores when its JOB beat is accepted. 
 write that is on the stream before its JOB beat and none that follows it, whatever the spacing. The lane keeps
 the stores in stream order. The CTU store has an operation queue of 16 entries, and every CTU write and every
 reference read takes one entry. At the head of the queue a write takes one cycle and a read one cycle for each
-four-sample word it needs, so the read of an 8x8 CU with y not 0 takes four cycles.
+four-sample word that the CU's position covers, whatever its availability flags, so the read of an 8x8 CU with y
+not 0 takes four cycles.
 
 When a job is aborted while its read still waits or runs, the rest of the read is dropped without a store access
 and the read leaves the queue in one cycle. The dropped read still returns an answer for the slot, which has no effect. An abort in the
 cycle after the JOB beat drops the read before it starts, or after its first word when the read found the queue
 empty, so a stream that aborts every job at once leaves almost no backlog. A job aborted later may have had its
 read performed in full, and that backlog stays. The SoC must therefore keep one rule: a job that is aborted later
-than the cycle after its JOB beat must have, between its JOB beat and its abort, at least three stream cycles that
-carry no JOB or CTU beat. ORIG beats of any job count.
+than the cycle after its JOB beat must have, between its JOB beat and its abort (cycles j + 1 to k - 1), at least
+three stream cycles that carry no JOB or CTU beat. ORIG beats of any job count.
 
 Under this rule the queue never holds more than 14 entries. Each of the four held jobs can leave three cycles of
 backlog with its read, a read that started on an empty queue before its abort took effect adds one more, and one
@@ -242,8 +243,9 @@ Jobs and candidates
 
 A JOB beat is accepted when its lane field equals ``CTRL.lane``, ``CTRL.enable`` is set, a job slot is free, no
 held job has the same tag, and its mask requests at least one candidate of its size. Otherwise it is dropped and
-sets a sticky STATUS bit (see the register table). A job is held from its acceptance until its result is
-presented. The lane holds four jobs at once. Clearing ``CTRL.enable`` stops new jobs only.
+sets the first that applies of the STATUS bits ``slots_full``, ``tag_in_use`` and ``empty_mask`` (see the register
+table). A job is held from its acceptance until its result is presented. The lane holds four jobs at once. Clearing
+``CTRL.enable`` stops new jobs only.
 
 An ORIG beat is matched to a held job that has not ended by its lane field and tag. A beat whose tag matches no
 such job, whose index is out of range for the job's size, or whose index has already arrived for that job is
@@ -276,10 +278,11 @@ Every accepted job gives exactly one result: ``dec_valid`` high for one cycle wi
 best candidate on ``dec_mode`` and its cost on ``dec_cost``. An aborted job gives ``dec_mode`` 0 and ``dec_cost``
 all ones (134,217,727), which no real cost reaches. At most one result is presented in a cycle. A job's result
 becomes ready when its last candidate has been judged, or when the job is aborted, and an abort in cycle k makes
-it ready in cycle k + 1. Ready results are presented in the order in which they became ready. If a candidate's
-judgement and an abort make two results ready in one cycle, the judged job goes first. A ready result that has a
-usable credit and no ready result ahead of it is presented two cycles after it became ready, so with a credit at
-hand an abort in cycle k gives its result in cycle k + 3.
+it ready in cycle k + 1. Ready results are presented in the order in which they became ready. An abort of a job
+whose result is already ready leaves the result in its place. If a candidate's judgement and an abort make two
+results ready in one cycle, the judged job goes first. A ready result that has a usable credit and no ready result
+ahead of it is presented two cycles after it became ready, so with a credit at hand an abort in cycle k gives its
+result in cycle k + 3. A ready result behind another, with a usable credit, is presented in the cycle after it.
 
 A result is presented only while the lane holds a credit. The credit count starts at zero after a core reset. A
 high ``dec_credit`` in cycle k adds one credit, which can be used for a result presented in cycle k + 3 or later,
@@ -312,7 +315,8 @@ no work in the lane. Run 23's bench measures the latency as 116 cycles, and as 1
 In a sustained run of 8x8 jobs of 16 candidates each, a job's result follows the previous one every 1024 / W
 cycles (256 at W = 4). With S = 4 slots, k candidates a job and a latency T from a job's last issue to its result,
 the lane runs without gaps while 16k(S - 1) + 16 >= T + 22, so every job of three or more candidates runs at
-the full rate. A job holds its slot for about 22 cycles from its JOB beat to its first candidate, 16(k - 1)
+the full rate. T depends on the CU size, 94, 102, 95 and 103 cycles for 4x4, 4x8, 8x4 and 8x8 at W = 4. A job holds
+its slot for about 22 cycles from its JOB beat to its first candidate, 16(k - 1)
 cycles of its own issues and T cycles from its last issue to its result, so jobs of one or two candidates are
 limited by the four slots to one job every (T + 22 + 16(k - 1)) / 4 cycles.
 
@@ -370,6 +374,8 @@ Addresses are in 32-bit words. Writes to unused addresses are acknowledged and i
      - read
      - candidate store: bits 8:6 buffer, bits 5:3 word, bits 2:0 the 32-bit part (part 0 is bits 31:0)
 
+Bits outside a register's fields read 0 and ignore writes.
+
 .. list-table:: STATUS bits
    :header-rows: 1
 
@@ -402,16 +408,17 @@ Addresses are in 32-bit words. Writes to unused addresses are acknowledged and i
      - an idle-only access is refused because the lane holds a job
    * - 8
      - busy
-     - reads 1 while the lane holds a job, is not sticky, and ignores writes
+     - reads 1 while the lane holds a job (see below), is not sticky, and ignores writes
 
 Bits 0 to 7 are sticky and are cleared by writing 1. A bit that is set in the cycle of the clearing write stays
-set. Bits 31 to 9 read 0. A JOB beat dropped while CTRL.enable is clear, or for another
-lane, sets no bit.
+set. A JOB beat dropped while CTRL.enable is clear, or for another lane, sets no bit.
 
 WEIGHT reads and writes and LAMBDA and RATE writes are idle-only, because the matrix unit owns the weight memories
 and the cost unit reads lambda and the rates while jobs are held. The core decides in one cycle between the edge
-that samples ``cfg_req`` high and the rise of ``cfg_ack``. The access is performed if no job is held during that
-whole interval, and refused if a job is held during all of it. Otherwise either can happen, and a job accepted
+that samples ``cfg_req`` high and the rise of ``cfg_ack``. ``STATUS.busy`` and the idle-only decision see a job
+from cycle j + 2 to cycle p - 1, for its JOB beat in cycle j and its result in cycle p. The access is performed if
+no job is held during that whole interval, and refused if a job is held during all of it. Otherwise either can
+happen, and a job accepted
 after a performed write uses the new value. A refused access is acknowledged without effect, a read returns 0 and
 ``STATUS.refused`` is set.
 
@@ -447,13 +454,15 @@ hold the reconstructed samples, 24 to a word, sample n (raster order) in word ``
 A buffer that SLOT_RESULT names is released when the slot's next job has its first best, which can happen while
 the SoC is still reading it. The SoC must therefore read SLOT_RESULT[s] again after reading the data and discard
 the data unless it still reads valid with the same buffer and tag, and it must not send the next JOB beat with
-that tag before it has done so.
+that tag before it has done so. At the full rate the slot's next job releases the buffer before a whole result
+can be read, so a result is read whole only while its slot is not refilled.
 
 Resets
 ------
 
-Each domain has its own reset input, which is synchronized inside that domain. Let edge 1 be the first rising
-edge of the domain's clock after its reset input rises.
+Each domain has its own reset input, which is synchronized inside that domain. ``core_rst_n`` must stay low for
+at least three ``core_clk`` cycles and ``cfg_rst_n`` for at least three ``cfg_clk`` cycles, with both clocks
+running. Let edge 1 be the first rising edge of the domain's clock after its reset input rises.
 
 .. list-table:: After ``core_rst_n`` rises
    :header-rows: 1

@@ -210,8 +210,9 @@ each DCT lane and the upsampler needed extra register stages at 943 ps.
 
 The next job's first candidate follows the previous job's last one with no gap while the slots hold enough work.
 With S slots, k candidates a job and T cycles from a job's last issue to its result, a job's slot is freed T cycles
-after its last issue, and the job that then takes the slot needs about 22 cycles to arrive and be ready. The
-other S - 1 slots keep the path busy for 16k(S - 1) cycles, plus the 16 of the last issue, so the lane runs
+after its last issue, and the job that then takes the slot needs about 22 cycles to arrive and be ready. T
+depends on the CU size, 94, 102, 95 and 103 cycles for 4x4, 4x8, 8x4 and 8x8 at W = 4. The other S - 1 slots keep
+the path busy for 16k(S - 1) cycles, plus the 16 of the last issue, so the lane runs
 without gaps while 16k(S - 1) + 16 >= T + 22. At S = 4 and T near 98, every job of three or more candidates runs
 at the full rate.
 
