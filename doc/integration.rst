@@ -216,7 +216,9 @@ not been checked.
 
 Stream beats, credits and aborts sampled at the first three ``core_clk`` edges after ``core_rst_n`` rises may be
 lost, so the SoC sends them from the fourth edge on. A core reset sets CTRL, STATUS, LAMBDA, RATE and SLOT_RESULT to
-0 but keeps the weight, neighbour and candidate memories. A bring-up order that the interface allows is this:
+0 but keeps the weight, neighbour and candidate memories. Both resets low together for at least three ``core_clk``
+cycles, as at power-up, also reset the CTU store's word map, which the lane needs once after power-up, so the SoC
+writes every CTU word again after that. A bring-up order that the interface allows is this:
 
 #. Start both clocks and hold both resets low.
 #. Release the resets and wait four edges of each clock.

@@ -219,24 +219,21 @@ available every ``refL[j]`` equals ``refT[0]``, and with only the left available
 ``refL[0]``.
 
 The references of a job are read from the stores when its JOB beat is accepted. A job sees every LINE and CTU
-write that is on the stream before its JOB beat and none that follows it, whatever the spacing. The lane keeps
-the stores in stream order. The CTU store has an operation queue of 16 entries, and every CTU write and every
-reference read takes one entry. At the head of the queue a write takes one cycle and a read one cycle for each
-four-sample word that the CU's position covers, whatever its availability flags, so the read of an 8x8 CU with y
-not 0 takes four cycles.
+write that is on the stream before its JOB beat and none that follows it, whatever the spacing. The lane takes
+every CTU beat into the store, under any stream, and never drops one.
 
-When a job is aborted while its read still waits or runs, the rest of the read is dropped without a store access
-and the read leaves the queue in one cycle. The dropped read still returns an answer for the slot, which has no effect. An abort in the
-cycle after the JOB beat drops the read before it starts, or after its first word when the read found the queue
-empty, so a stream that aborts every job at once leaves almost no backlog. A job aborted later may have had its
-read performed in full, and that backlog stays. The SoC must therefore keep one rule: a job that is aborted later
-than the cycle after its JOB beat must have, between its JOB beat and its abort (cycles j + 1 to k - 1), at least
-three stream cycles that carry no JOB or CTU beat. ORIG beats of any job count.
+A CTU beat in cycle c takes the CTU store in cycle c + 2. The read of a job whose JOB beat is in cycle j takes it
+from cycle j + 3 on, one cycle for each four-sample word that the CU's position covers, whatever its availability
+flags (four for an 8x8 CU with y not 0), in cycles that no CTU beat takes. Reads take
+the store in the order in which their jobs were accepted. So each CTU beat from cycle j on, until the job's read
+has all its words, delays the read by one cycle, and the job starts later if its references were the last thing it
+waited for. When a job is aborted before its read has all its words, the rest of the read is dropped and uses the
+store no more.
 
-Under this rule the queue never holds more than 14 entries. Each of the four held jobs can leave three cycles of
-backlog with its read, a read that started on an empty queue before its abort took effect adds one more, and one
-entry is pushed before the head can start. A CTU write that finds the queue full is dropped and sets
-``STATUS.neighbour_overflow``, so the bit is set only by a stream that breaks the rule.
+The SoC keeps one rule for late aborts: a job that is aborted later than the cycle after its JOB beat must have,
+between its JOB beat and its abort (cycles j + 1 to k - 1), at least three stream cycles that carry no JOB or CTU
+beat. ORIG beats of any job count. The lane does not depend on the rule, because a CTU write never waits for a
+read.
 
 Jobs and candidates
 -------------------
@@ -402,7 +399,7 @@ Bits outside a register's fields read 0 and ignore writes.
      - a credit is returned while the count is 15
    * - 6
      - neighbour_overflow
-     - a CTU write is dropped because the operation queue is full
+     - always 0, because the lane never drops a CTU write
    * - 7
      - refused
      - an idle-only access is refused because the lane holds a job
@@ -478,11 +475,12 @@ running. Let edge 1 be the first rising edge of the domain's clock after its res
 
 While ``core_rst_n`` is low, and from the third ``core_clk`` edge after it falls, ``str_out_valid`` and
 ``dec_valid`` are low and the lane takes nothing from the stream. A core reset drops every held job and every
-credit, empties the neighbour queue, and sets CTRL, STATUS, LAMBDA, RATE and SLOT_RESULT to 0, so the lane is
-disabled afterwards. The weight, neighbour and candidate memories keep their contents. CTU writes that still
-wait in the operation queue when the reset falls are lost with it. The queue holds at most 14 entries, so after a
-core reset the SoC writes again the words of its last 14 CTU beats, and of any sent during the reset, before it
-sends a job that reads them.
+credit, drops the pending reads of the CTU store, and sets CTRL, STATUS, LAMBDA, RATE and SLOT_RESULT to 0, so
+the lane is disabled afterwards. The weight, neighbour and candidate memories keep their contents, and every CTU
+beat that the lane took before the reset reaches the store, so after a core reset the SoC writes again only the CTU
+beats that it sent during the reset. While both reset inputs are low together for at least three ``core_clk``
+cycles, as at power-up, the CTU store's word map is reset and its contents are lost, so the SoC then writes every
+CTU word before a job reads it. A configuration reset alone keeps the CTU store.
 
 A control request that the master still holds, and whose ``cfg_ack`` has not yet risen, is performed once after
 the core reset ends. The exception is a request that the core performed just before ``core_rst_n`` fell, whose
@@ -570,13 +568,13 @@ which the result concerned is on ``dec_*``, and j the cycle of the JOB beat.
      - a job sees the writes on the stream before its JOB beat, the one in cycle j - 1 included, and none after
        it, the one in cycle j + 1 included
      - ``neighbour_meetings``, ``neighbours``, ``vectors``
-   * - CTU write against a reference read of the same word, with the queue empty or busy with an earlier read of
-       that word
-     - as for LINE writes, for every job in the queue
+   * - CTU write against a reference read of the same word, with or without other reads pending
+     - as for LINE writes, for every pending read
      - ``neighbour_meetings``, ``vectors``
-   * - CTU write against a full operation queue
-     - dropped, sets ``STATUS.neighbour_overflow``. Only a stream that breaks the abort rule fills the queue
-     - none. ``abort`` checks that a stream that keeps the rule leaves the bit clear
+   * - CTU beats in every cycle against pending reads and late aborts
+     - every write reaches the store, the reads wait for cycles without a write or are dropped by their aborts, and
+       ``STATUS.neighbour_overflow`` stays 0
+     - ``abort``, CTU_TEST_NAME
    * - STORE read against the candidate that overwrites the buffer
      - the read returns whatever the buffer holds, and the SoC discards it unless SLOT_RESULT still names the
        buffer afterwards (see Candidate store)
@@ -586,8 +584,8 @@ which the result concerned is on ``dec_*``, and j the cycle of the JOB beat.
      - ``store_window``
    * - core reset against the beats, credits and aborts after it
      - edges 1 and 2 ignored, edge 3 either, edge 4 on taken (see Resets). The reset drops held jobs, credits and
-       every entry of the CTU queue, queued CTU writes included
-     - ``core_reset`` (LINE beats), ``reset_meetings`` (CTU beats behind a queued backlog)
+       pending CTU reads, and a CTU beat taken before it reaches the store
+     - ``core_reset`` (LINE beats), ``reset_meetings`` (CTU beats with reads pending)
    * - core reset against a control request
      - a request held at the end of the reset, or raised at its end, is performed once after it
      - ``reset_handshake``, ``reset_meetings``

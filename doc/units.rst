@@ -210,10 +210,10 @@ when it is the slot's last outstanding one. Answers come back in request order, 
 
 ``ctu_memory`` serves ``u_ctu``. The store has 64 words of four samples (side s, word k is word ``32 s + k``).
 We keep each word in whichever of the SRAM's first 128 rows is free and hold a map of 64 row numbers. The stream
-port registers a beat, so its ``beat_ctu`` and ``read_valid`` (the intake's accepted JOB beat) come one cycle
-after the beat is on ``str_in_*``, and never in the same cycle. A CTU write waits one more cycle in its write
-register and then always goes to the SRAM, into a free row, in the cycle in which the map points the word at that
-row. Writes therefore never wait and are never dropped.
+port registers a beat, so ``beat_ctu`` comes one cycle after a CTU beat is on ``str_in_*``, and the CTU write
+register and ``read_valid`` (the intake's accepted JOB beat) two cycles after their beats, never in the same cycle.
+From its write register a CTU write always goes to the SRAM, into a free row, in the cycle in which the map points
+the word at that row. Writes therefore never wait and are never dropped.
 
 A reference read copies from the map the rows of the words it needs in its ``read_valid`` cycle. The write of the
 CTU beat just before the JOB beat has updated the map by then, and the write of the beat just after it updates the
@@ -237,9 +237,9 @@ slot's next job and is kept. The memory pulses ``read_dropped`` for the slot one
 for the dropped read. The intake counts a dropped read as answered (see the line memory above), so each read is
 either answered or dropped, exactly once.
 
-For example, jobs A to D are accepted from JOB beats in cycles 0 to 3, cycles 4 to 6 carry no beat, and CTU beats
-follow in every cycle from 7. Their reads are accepted in cycles 1 to 4 and get the SRAM in cycles 2 to 7, six
-of the sixteen words they need, and then wait while the writes go on from cycle 8. When A to D are aborted, their
+For example, JOB beats for jobs A to D are on ``str_in_*`` in cycles 0 to 3, cycles 4 to 6 carry no beat, and
+CTU beats follow in every cycle from 7. The reads have ``read_valid`` in cycles 2 to 5 and get the SRAM in cycles 3
+to 8, six of the sixteen words they need, and then wait while the writes take every cycle from cycle 9. When A to D are aborted, their
 reads are dropped and their pinned rows are free again.
 
 The map resets word w to row w and marks rows 0 to 63 as mapped, but only while both resets are asserted
