@@ -196,8 +196,9 @@ were reviewed in the same way, from the requirements and the specification docum
      - Bench run ``abort``, last case: 32 jobs aborted at once with three CTU beats each, then a 16-candidate job
        that reads the CTU words written in the last rounds, with STATUS.neighbour_overflow read after the storm and
        after the job.
-     - Fixed in 2856d71. ``abort`` with the storm passes in sign-off's bench check on run 22, with neighbour_overflow
-       clear after the storm and after the job (runs/09).
+     - Superseded. The bound of 14 did not hold, because jobs aborted late may share the same three free cycles:
+       four jobs in 75 cycles leave 84 cycles of queue work and nine entries behind a round. The queue was replaced
+       by the word map of the CTU store review below.
    * - C3
      - high
      - A 4x4 candidate that follows an 8x8 candidate with no gap writes the in-place transpose rows where the 8x8
@@ -957,3 +958,72 @@ that overshoots.
        its SRAM and drift terms, and the insertion line. Report the pad count, the SLVT share and the clock power.
      - vt_share, and sign-off's power and ir checks against run 22 (40.17 mW, 1.58% on VDD).
      - open, no routed run yet
+
+CTU store change review
+-----------------------
+
+The CTU store's operation queue was replaced by a word map: the 64 words live in any free row among the SRAM's
+first 128, a CTU write goes to a free row at once, a read copies its rows from the map at acceptance and reads them
+in cycles without a write, and a row that a pending read needs is not reused. The change was reviewed from the
+requirements and the plan alone, by working cases by hand. Nothing was simulated for the review, and its timing
+and size figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - H1
+     - high
+     - CTU beats for words 5 and 6 in consecutive cycles. The search for the next free row in the cycle of word 5's
+       write still sees row 64 free, so both words get row 64 and word 5 is lost.
+     - The search leaves out the row that the current cycle's write takes. doc/units.rst states it.
+     - The width and CTU tests of the bench (CTU beats in every cycle, then jobs that read the words).
+     - fixed in the RTL before the first run of it
+   * - H2
+     - high
+     - The plan did not say in which cycle a read copies the map. One cycle too early, a job misses the CTU write of
+       the beat just before its JOB beat, and one too late it sees the beat after it.
+     - doc/units.rst gives the cycles: the CTU write register and ``read_valid`` both come two cycles after their
+       beats, so the copy sees exactly the writes before the JOB beat. The example gives six free cycles, not four.
+     - ``neighbour_meetings`` (CTU writes in the cycles around a JOB beat)
+     - passes in sign-off's bench check on the RTL of the change
+   * - H3
+     - high
+     - With every map entry reset to row 0, or the free row register reset to a fixed row, two words share a row
+       after the first writes.
+     - The map resets word w to row w with rows 0 to 63 marked, and the free row register has no reset and is
+       loaded from the search in every cycle.
+     - ``reset_x`` and the reset runs of the bench
+     - passes in sign-off's bench check on the RTL of the change
+   * - H4
+     - high
+     - The map is reset only while both resets are low together. A power-up that releases the configuration reset
+       before the core clock runs never resets it, and a random map loses data. The review preferred a reset of the
+       map by the core reset alone.
+     - Kept the joint reset, because the interface promises that a core reset keeps the neighbour memories, which
+       the bench's reset runs check. The configuration reset already reaches the core domain through its own
+       synchronizer. doc/integration.rst and doc/interface.rst now require both resets low together for at least
+       three ``core_clk`` cycles with both clocks running, as at power-up.
+     - ``reset_x`` (both resets low together), ``core_reset``, ``reset_meetings``
+     - open as a rule for the SoC. No test powers up with the resets apart
+   * - H5
+     - high
+     - A slot freed in cycle f and taken by a JOB beat in f + 1 gets its ``slot_released`` pulse in the cycle of the
+       new job's ``read_valid``, and the plan's wording would drop the new read.
+     - A pulse drops only reads accepted before its cycle. doc/units.rst says so.
+     - ``abort_reuse``, ``slot_meetings``, ``abort``
+     - passes in sign-off's bench check on the RTL of the change
+   * - H6
+     - medium
+     - The word map over 256 rows would add an estimated 4,500 to 7,500 cells, and the plan's size figures predate
+       the change.
+     - At most 80 rows are in use, so the map uses 128 rows, which halves the decode, the flags and the search.
+     - synthesis and the next full run
+     - ``ctu_memory`` synthesizes to 9,235 cells and 1,066 um2 (4,571 and 638 with the queue), the lane to
+       162,871 cells, and the floorplan reads 54.81% against the check's 54 +- 1%
