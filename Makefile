@@ -192,7 +192,7 @@ signoff: eco views
 
 # Landing check: function sign-off, the flow through placement and scan stitching, early sign-off and the floorplan check
 SIGNOFF_CONFIG := signoff/mip_lane.toml
-CI_STEPS := model bench coverage mutants ci-flow early
+CI_STEPS := model bench ctu-bench coverage mutants ci-flow early
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
 # cores of the steps beside the flow
@@ -233,6 +233,23 @@ ci:
 ci-step-model:
 	python3 -m unittest model.test_model
 	python3 -m unittest discover -s tests -p 'test_*.py'
+
+# Unit testbench of the CTU store, three seeds
+.PHONY: ctu-bench
+ctu-bench:
+	rm -rf $(BUILD)/ctu_bench
+	mkdir -p $(BUILD)/ctu_bench
+	cd $(BUILD)/ctu_bench && verilator --binary --timing --assert -j 2 -Wno-fatal $(CURDIR)/rtl/mip_pkg.sv \
+	    $(CURDIR)/rtl/ctu_memory.sv $(CURDIR)/tb/ctu_memory_tb.sv --top-module ctu_memory_tb -o ctu_memory_tb > build.log 2>&1 \
+	    || { tail -n 20 build.log; exit 1; }
+	for seed in 1 2 3; do \
+	    timeout 120 $(BUILD)/ctu_bench/obj_dir/ctu_memory_tb +seed=$$seed > $(BUILD)/ctu_bench/seed$$seed.log 2>&1; \
+	    grep -v '^- ' $(BUILD)/ctu_bench/seed$$seed.log | tail -n 2; \
+	    grep -v '^- ' $(BUILD)/ctu_bench/seed$$seed.log | tail -n 1 | grep -qx 'BENCH PASS' || exit 1; \
+	    ! grep -q 'BENCH FAIL\|Assertion failed\|%Error' $(BUILD)/ctu_bench/seed$$seed.log || exit 1; \
+	done
+
+ci-step-ctu-bench: ctu-bench
 
 # The lock check is left to the early step, which always runs it.
 ci-step-bench:

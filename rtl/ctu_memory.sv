@@ -110,6 +110,7 @@ module ctu_memory
   // unread from the job's acceptance until its SRAM access is issued, and its
   // row stays pinned while it is unread.
   logic             pending [SLOTS];
+  logic             epoch [SLOTS];
   logic [PARTS-1:0] unread [SLOTS];
   logic [6:0]       part_row [SLOTS][PARTS];
   logic [SLOTS-1:0] older [SLOTS];
@@ -166,24 +167,30 @@ module ctu_memory
   // The result of a read leaves at the capture of its last part. A release of
   // the slot before then drops the read instead, so each read gets exactly one
   // of the two.
+  // Each read of a slot flips the slot's epoch, so that a word still in flight
+  // from a dropped read never completes the slot's next read.
   logic       capture_valid;
   logic       capture_last;
+  logic       capture_epoch;
   logic [1:0] capture_part;
   logic [1:0] capture_slot;
   logic       answer;
 
-  assign answer = capture_valid && capture_last && pending[capture_slot] && !slot_released[capture_slot];
+  assign answer = capture_valid && capture_last && pending[capture_slot] && capture_epoch == epoch[capture_slot]
+                  && !slot_released[capture_slot];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (rst) begin
         pending[s] <= 1'b0;
+        epoch[s] <= 1'b0;
         unread[s] <= '0;
         read_dropped[s] <= 1'b0;
       end else begin
         read_dropped[s] <= pending[s] && slot_released[s];
         if (read_valid && read_slot == 2'(s)) begin
           pending[s] <= 1'b1;
+          epoch[s] <= !epoch[s];
           unread[s] <= read_parts;
         end else if (slot_released[s] || (answer && capture_slot == 2'(s))) begin
           pending[s] <= 1'b0;
@@ -287,6 +294,7 @@ module ctu_memory
   // after its service cycle.
   logic       access_read;
   logic       access_last;
+  logic       access_epoch;
   logic [1:0] access_part;
   logic [1:0] access_slot;
 
@@ -316,11 +324,13 @@ module ctu_memory
   always_ff @(posedge gated_clk) begin
     if (serve) begin
       access_last <= serve_last;
+      access_epoch <= epoch[serve_slot];
       access_part <= serve_part;
       access_slot <= serve_slot;
     end
     if (access_read) begin
       capture_last <= access_last;
+      capture_epoch <= access_epoch;
       capture_part <= access_part;
       capture_slot <= access_slot;
     end
