@@ -34,7 +34,19 @@ module mip_lane_tb;
   // at every call, which made the bench too large to compile.
   lane_model scoreboard = new();
 
+  // residual width
+  // Sign-off builds the bench at the design's defaults, swaps in a netlist without parameters for its gate-level
+  // runs and rejects any override that it finds in the preprocessed bench. The override is therefore compiled only
+  // when the build defines RESIDUAL_WIDTH (make bench-widths), rather than in a generate branch.
+`ifdef RESIDUAL_WIDTH
+  localparam int WIDTH = `RESIDUAL_WIDTH;
+
+  mip_lane #(.RESIDUAL_WIDTH(WIDTH)) dut (
+`else
+  localparam int WIDTH = 4;
+
   mip_lane dut (
+`endif
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
     .core_rst_n(core_rst_n),
