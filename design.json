@@ -76,7 +76,7 @@
       "+test=core_reset,reset_handshake",
       "+test=cfg_reset,reset_meetings",
       "+test=extremes",
-      "+test=vectors,neighbours,neighbour_meetings"
+      "+test=vectors,neighbours,neighbour_meetings,abort_rule"
     ]
   },
   "spec": "doc/specification.rst",

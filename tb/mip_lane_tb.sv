@@ -3230,6 +3230,268 @@ module mip_lane_tb;
     drain();
   endtask
 
+  // Tests 25 to 27 take their limits from the build's W: one candidate every 64 / W cycles, an 8x8 job of 16
+  // candidates every 1024 / W cycles and a candidate latency of at most 40 + 320 / W cycles.
+
+  // isolated 8x8 job with its JOB beat in a planned cycle; returns the cycles from the JOB beat to the result
+  task automatic timed_job(int tag, logic [31:0] mask, bit top_row, output longint took);
+    lane_job job;
+    lane_job model;
+    longint job_cycle;
+    took = 0;
+    wait_idle();
+    step(8);
+    job = scoreboard.make_job(tag, 3, 1);
+    job.mask = mask;
+    job.y = top_row ? 0 : 4 + 4 * $urandom_range(29);
+    job.top_available = 1;
+    job.left_available = 1;
+    job_cycle = cycle + 3;
+    send_job_at(job, job_cycle);
+    while (cycle < job_cycle) step();
+    model = scoreboard.accepted(tag);
+    if (model == null || model.job_cycle != job_cycle) begin
+      scoreboard.fail($sformatf("tag %0d not accepted in the planned cycle", tag));
+      return;
+    end
+    wait_presented(model, 2000);
+    if (!model.presented) begin
+      scoreboard.fail($sformatf("tag %0d gave no result within 2000 cycles", tag));
+      return;
+    end
+    took = model.presented_cycle - job_cycle;
+  endtask
+
+  // 25. four 8x8 jobs of 16 candidates held at all times, a credit in every cycle
+  task automatic test_steady_rate();
+    lane_job job;
+    lane_job mine[$];
+    longint steady;
+    longint one;
+    longint sixteen;
+    int tag;
+    bring_up(3, 1200);
+    auto_credit = 1;
+    auto_credit_limit = 1 << 20;
+    tag = 0;
+    for (int n = 0; n < 12; n++) begin
+      while (scoreboard.held.size() >= 4 || stream_fifo.size() > 0) step();
+      job = scoreboard.make_job(tag, 3, 16);
+      job.mask = 32'hffff;
+      job.y = 4 + 4 * $urandom_range(29);
+      send_job(job);
+      mine.push_back(job);
+      tag++;
+    end
+    wait_idle(8000);
+
+    steady = 0;
+    for (int n = 4; n < mine.size(); n++) begin
+      lane_job previous;
+      lane_job current;
+      previous = scoreboard.accepted(mine[n - 1].tag);
+      current = scoreboard.accepted(mine[n].tag);
+      if (previous == null || current == null || !previous.presented || !current.presented) begin
+        scoreboard.fail($sformatf("rate job %0d without a result", n));
+        continue;
+      end
+      if (current.presented_cycle - previous.presented_cycle > steady) steady = current.presented_cycle - previous.presented_cycle;
+    end
+    $display("W = %0d: 8x8 results of 16 candidates %0d cycles apart with four jobs held", WIDTH, steady);
+    if (steady > 1024 / WIDTH)
+      scoreboard.fail($sformatf("8x8 results %0d cycles apart with four jobs held, the rate at W = %0d allows %0d",
+                                steady, WIDTH, 1024 / WIDTH));
+
+    // Alone in the lane, sixteen candidates end 15 issue slots after one.
+    timed_job(100, 32'h1, 0, one);
+    timed_job(101, 32'hffff, 0, sixteen);
+    $display("W = %0d: an 8x8 job of one candidate in %0d cycles, of sixteen in %0d, so candidates start %0d cycles apart",
+             WIDTH, one, sixteen, (sixteen - one) / 15);
+    if (sixteen - one != 15 * (64 / WIDTH))
+      scoreboard.fail($sformatf("candidates %0d cycles apart (sixteen in %0d cycles, one in %0d), the rate at W = %0d is one every %0d",
+                                (sixteen - one) / 15, sixteen, one, WIDTH, 64 / WIDTH));
+    drain();
+  endtask
+
+  // 26. candidate latency with y not 0 and with y = 0
+  task automatic test_latency_limit();
+    longint took;
+    int limit;
+    bring_up(0, 800);
+    auto_credit = 1;
+    auto_credit_limit = 4;
+    limit = 40 + 320 / WIDTH;
+    for (int trial = 0; trial < 4; trial++) begin
+      bit top_row;
+      string rows;
+      top_row = trial >= 2;
+      rows = top_row ? "y 0" : "y not 0";
+      timed_job(10 + trial, 32'h1, top_row, took);
+      $display("W = %0d: candidate latency %0d cycles with %s, limit %0d", WIDTH, took, rows, limit);
+      if (took > limit)
+        scoreboard.fail($sformatf("candidate latency %0d cycles with %s, the limit at W = %0d is %0d", took, rows, WIDTH, limit));
+    end
+    drain();
+  endtask
+
+  // 27. a short run of every size and several candidate counts
+  task automatic test_width_mix();
+    lane_job job;
+    longint one;
+    longint two;
+    longint took;
+    int limit;
+    int tag;
+    bring_up(5, 700);
+    auto_credit = 1;
+    auto_credit_limit = 4;
+    limit = 40 + 320 / WIDTH;
+
+    // one candidate
+    timed_job(0, 32'h1, 0, one);
+    timed_job(1, 32'h1, 1, took);
+    $display("W = %0d: candidate latency %0d cycles with y not 0, %0d with y 0, limit %0d", WIDTH, one, took, limit);
+    if (one > limit || took > limit)
+      scoreboard.fail($sformatf("candidate latency %0d and %0d cycles, the limit at W = %0d is %0d", one, took, WIDTH, limit));
+    for (int size = 0; size < 4; size++) send_job(scoreboard.make_job(2 + size, size, 1));
+    wait_idle();
+
+    // two candidates
+    timed_job(6, 32'h3, 0, two);
+    $display("W = %0d: an 8x8 job of two candidates in %0d cycles, so candidates start %0d cycles apart", WIDTH, two, two - one);
+    if (two - one != 64 / WIDTH)
+      scoreboard.fail($sformatf("two candidates of an 8x8 job start %0d cycles apart, the rate at W = %0d is one every %0d",
+                                two - one, WIDTH, 64 / WIDTH));
+
+    // several sizes, four jobs held
+    tag = 10;
+    for (int n = 0; n < 8; n++) begin
+      while (scoreboard.held.size() >= 4 || stream_fifo.size() > 0) step();
+      job = scoreboard.make_job(tag, n % 4, 2 + $urandom_range(4));
+      send_job(job);
+      tag++;
+    end
+    drain();
+  endtask
+
+  // 28. CTU writes behind aborted jobs that keep the rule for late aborts
+  // Each round sends four JOB beats of 8x8 jobs with y not 0, whose reads take four queue cycles each, three free
+  // stream cycles, and then a CTU beat in every cycle, with the four aborts among them. The three free cycles count
+  // for all four jobs, as the rule allows. Words 8 and 9 of both sides are written soon after the reads, where a
+  // full queue would drop them, and the job after the rounds reads them.
+  task automatic test_abort_rule();
+    localparam int ROUNDS = 4;
+    localparam int ROUND_CYCLES = 75;
+    lane_job job;
+    lane_job model;
+    longint base;
+    longint round_base;
+    bit beat_cycle[longint];
+    int last_word[2][32][4];
+    int prior_word[2][32][4];
+    int word[4];
+    int wrong_top[8];
+    int wrong_left[8];
+    longint job_cycles[$];
+    longint abort_cycles[$];
+    logic [31:0] status;
+    int overflow_round;
+    bring_up(6, 500);
+    auto_credit = 0;
+    wait_stream();
+    step(8);
+    cfg_read(ADDR_STATUS, status);
+    if (status & NEIGHBOUR_OVERFLOW) scoreboard.fail("STATUS.neighbour_overflow set before the first round");
+    for (int side = 0; side < 2; side++)
+      for (int w = 0; w < 32; w++)
+        for (int i = 0; i < 4; i++) last_word[side][w][i] = scoreboard.ctu_store[side][4 * w + i];
+
+    // the whole stream, planned ahead
+    base = cycle + 10;
+    for (int round = 0; round < ROUNDS; round++) begin
+      round_base = base + ROUND_CYCLES * round;
+      for (int n = 0; n < 4; n++) begin
+        job = scoreboard.make_job(100 + 4 * round + n, 3, 1);
+        job.mask = 32'h1;
+        job.x = 128 * $urandom_range(29) + 4 * $urandom_range(30);
+        job.y = 48;
+        job.top_available = 1;
+        job.left_available = 1;
+        stream_at[round_base + n] = '{modelled: 1'b1, data: scoreboard.job_beat(job)};
+        beat_cycle[round_base + n] = 1;
+        abort_at[round_base + 63 + n] = job.tag;
+        credit_at[round_base + n] = 1;
+        job_cycles.push_back(round_base + n);
+        abort_cycles.push_back(round_base + 63 + n);
+      end
+      for (int n = 0; n < 68; n++) begin
+        int side;
+        int w;
+        side = n % 2;
+        w = (n / 2) % 32;
+        for (int i = 0; i < 4; i++) word[i] = scoreboard.smooth_sample(200 + 200 * round, 60);
+        prior_word[side][w] = last_word[side][w];
+        last_word[side][w] = word;
+        stream_at[round_base + 7 + n] = '{modelled: 1'b1, data: scoreboard.ctu_beat(side, w, word)};
+        beat_cycle[round_base + 7 + n] = 1;
+      end
+    end
+
+    // The stream must keep the rule: three cycles without a JOB or CTU beat between every JOB beat and its abort.
+    foreach (job_cycles[n]) begin
+      int free;
+      free = 0;
+      for (longint k = job_cycles[n] + 1; k < abort_cycles[n]; k++) if (!beat_cycle.exists(k)) free++;
+      if (free < 3) scoreboard.fail($sformatf("bench: job %0d has %0d free stream cycles before its abort", n, free));
+    end
+
+    // STATUS in the middle of each round, after its reads have gone through the queue
+    overflow_round = -1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      while (cycle < base + ROUND_CYCLES * round + 45) step();
+      cfg_read(ADDR_STATUS, status);
+      if ((status & NEIGHBOUR_OVERFLOW) && overflow_round < 0) overflow_round = round;
+    end
+    wait_stream();
+    step(20);
+    foreach (job_cycles[n]) begin
+      model = scoreboard.accepted(100 + n);
+      if (model == null || model.job_cycle != job_cycles[n]) scoreboard.fail($sformatf("tag %0d not accepted in the planned cycle", 100 + n));
+      else if (!model.presented || model.result_cost != COST_ABORTED) scoreboard.fail($sformatf("tag %0d not reported aborted", 100 + n));
+    end
+    cfg_read(ADDR_STATUS, status);
+    if (status & NEIGHBOUR_OVERFLOW)
+      scoreboard.fail($sformatf("STATUS.neighbour_overflow set by a stream that keeps the abort rule, first seen in round %0d of %0d",
+                                overflow_round + 1, ROUNDS));
+
+    // a job on the words that each round rewrote
+    job = scoreboard.make_job(200, 3, 1);
+    job.mask = 32'h1;
+    job.x = 128 * $urandom_range(29) + 32;
+    job.y = 32;
+    job.top_available = 1;
+    job.left_available = 1;
+    send_job(job);
+    give_credits(1);
+    wait_stream();
+    model = scoreboard.accepted(200);
+    if (model == null) begin
+      scoreboard.fail("the job after the rounds was not accepted");
+      drain();
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (model.ref_top[i] != last_word[0][8 + i / 4][i % 4] || model.ref_left[i] != last_word[1][8 + i / 4][i % 4])
+        scoreboard.fail("bench: the job after the rounds is modelled with other references than the last CTU writes");
+      wrong_top[i] = prior_word[0][8 + i / 4][i % 4];
+      wrong_left[i] = prior_word[1][8 + i / 4][i % 4];
+    end
+    expect_distinct(model, wrong_top, wrong_left, "words 8 and 9 as the round before left them");
+    wait_presented(model, 1000);
+    if (!model.presented) scoreboard.fail("the job after the rounds gave no result within 1000 cycles");
+    drain();
+  endtask
+
   // tests of one run
   string test_names[$];
 
@@ -3259,6 +3521,10 @@ module mip_lane_tb;
       "neighbour_meetings": test_neighbour_meetings();
       "access_race": test_access_race();
       "reset_meetings": test_reset_meetings();
+      "steady_rate": test_steady_rate();
+      "latency_limit": test_latency_limit();
+      "width_mix": test_width_mix();
+      "abort_rule": test_abort_rule();
       default: scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
