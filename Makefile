@@ -190,9 +190,22 @@ signoff: eco views
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
+# testbench at the other residual widths
+# Sign-off builds the bench at the design's default W = 4 only. Each width is built in build/bench-w<W>, and every
+# run of both widths is made before the target fails.
+BENCH_WIDTH_CORES ?= 4
+.PHONY: bench-widths
+bench-widths:
+	status=0; \
+	FLOW_HOME=$(FLOW_HOME) BENCH_JOBS=$(BENCH_WIDTH_CORES) scripts/bench_width.sh 8 \
+	    +test=steady_rate +test=latency_limit +test=abort_rule || status=1; \
+	FLOW_HOME=$(FLOW_HOME) BENCH_JOBS=$(BENCH_WIDTH_CORES) scripts/bench_width.sh 2 \
+	    +test=width_mix +test=abort_rule || status=1; \
+	exit $$status
+
 # Landing check: function sign-off, the flow through placement and scan stitching, early sign-off and the floorplan check
 SIGNOFF_CONFIG := signoff/mip_lane.toml
-CI_STEPS := model bench coverage mutants ci-flow early
+CI_STEPS := model bench bench-widths coverage mutants ci-flow early
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
 # cores of the steps beside the flow
@@ -200,6 +213,7 @@ CI_STEPS := model bench coverage mutants ci-flow early
 # whatever the thread count, and another count would change every stage's input
 # hash, so CI would redo the stages of a full flow's build folder.
 ci_cores.bench := 2
+ci_cores.bench-widths := 2
 ci_cores.coverage := 2
 ci_cores.mutants := 6
 
@@ -239,6 +253,9 @@ ci-step-bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/ci-bench -j $(ci_cores.bench) | tee $(BUILD)/ci/bench.verdict
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/ci/bench.verdict
 	! grep -q '^FAIL' $(BUILD)/ci/bench.verdict
+
+ci-step-bench-widths:
+	$(MAKE) --no-print-directory bench-widths BENCH_WIDTH_CORES=$(ci_cores.bench-widths)
 
 # RTL coverage runs in CI from the RTL freeze on.
 ci-step-coverage:
