@@ -563,7 +563,8 @@ which the result concerned is on ``dec_*``, and j the cycle of the JOB beat.
      - ``neighbour_meetings``, ``vectors``
    * - CTU write against a full operation queue
      - dropped, sets ``STATUS.neighbour_overflow``. Only a stream that breaks the abort rule fills the queue
-     - none. ``abort`` checks that a stream that keeps the rule leaves the bit clear
+     - none fills it. ``abort`` and ``abort_rule`` check that streams that keep the rule leave the bit clear, and
+       ``abort_rule`` that a job then reads the last CTU writes
    * - STORE read against the candidate that overwrites the buffer
      - the read returns whatever the buffer holds, and the SoC discards it unless SLOT_RESULT still names the
        buffer afterwards (see Candidate store)

@@ -107,11 +107,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-check, sign-off's lock, design and bench checks, the coverage and mutant checks, the
-flow through placement and scan stitching with its constraint, placement, supply and floorplan checks, and
-sign-off's early check on the stitched database. It then prints a count of passed and failed steps. The steps
-run side by side, with the early check after the flow, and took 17 minutes on 15 cores beside another flow run,
-15 of them for the flow and its checks and 2 for the early check.
+It runs the model's self-check, sign-off's lock, design and bench checks, the testbench at the other residual
+widths, the coverage and mutant checks, the flow through placement and scan stitching with its constraint,
+placement, supply and floorplan checks, and sign-off's early check on the stitched database. It then prints a
+count of passed and failed steps. The steps run side by side, with the early check after the flow, and took 17
+minutes on 15 cores beside another flow run, 15 of them for the flow and its checks and 2 for the early check.
+
+`make bench-widths` builds the testbench with Verilator at W = 8 and W = 2 (build/bench-w8, build/bench-w2), runs
+the rate, latency and abort rule tests there, and fails unless every run ends in BENCH PASS.
 
 `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `route`, `final`, `eco` and `views`
 build the stages into build/, each redone when the content of its inputs changes. build/ should be a link to a
@@ -152,12 +155,12 @@ Python 3.11 and the ASAP7 kit of ORFS in `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | rtl/ | SystemVerilog of the lane, one module per file, with `mip_lane.sv` as the top |
 | sim/ | behavioural models of the two SRAM macros that the kit ships without one |
-| tb/ | the self-checking testbench and its reference package |
+| tb/ | the self-checking testbench and its reference package, built at W = 4 by sign-off and at W = 8 and 2 by `make bench-widths` |
 | model/ | the bit-exact reference model in Python and the vector generator |
 | tests/cases/ | vectors that the model writes for the testbench |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | ORFS synthesis settings and the Tcl stages after it |
-| scripts/ | the floorplan check, the project's own checks, reports and the layout picture |
+| scripts/ | the floorplan check, the project's own checks, the testbench build at other widths, reports and the layout picture |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, algorithm, units, integration, design review |
 | runs/ | the run table and a record of each run that decided something |
