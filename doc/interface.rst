@@ -574,7 +574,7 @@ which the result concerned is on ``dec_*``, and j the cycle of the JOB beat.
    * - CTU beats in every cycle against pending reads and late aborts
      - every write reaches the store, the reads wait for cycles without a write or are dropped by their aborts, and
        ``STATUS.neighbour_overflow`` stays 0
-     - ``abort``, CTU_TEST_NAME
+     - ``abort``, ``abort_rule`` (a job then reads the last CTU writes)
    * - STORE read against the candidate that overwrites the buffer
      - the read returns whatever the buffer holds, and the SoC discards it unless SLOT_RESULT still names the
        buffer afterwards (see Candidate store)
