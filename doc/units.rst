@@ -235,7 +235,8 @@ slot's job is aborted or its slot is freed. The pulse drops a read of that slot 
 pulse's cycle and has not yet had its last word captured. A read accepted in the pulse's own cycle belongs to the
 slot's next job and is kept. The memory pulses ``read_dropped`` for the slot one cycle later and gives no result
 for the dropped read. The intake counts a dropped read as answered (see the line memory above), so each read is
-either answered or dropped, exactly once.
+either answered or dropped, exactly once. Each read of a slot also flips the slot's epoch bit, which its word
+accesses carry, so a word still in flight from a dropped read never completes the slot's next read.
 
 For example, JOB beats for jobs A to D are on ``str_in_*`` in cycles 0 to 3, cycles 4 to 6 carry no beat, and
 CTU beats follow in every cycle from 7. The reads have ``read_valid`` in cycles 2 to 5 and get the SRAM in cycles 3
