@@ -299,6 +299,15 @@ Run table
      - 0 at the first pass, and the pass after repair passed (29b, 29c)
      -
      -
+   * - 30 make signoff from a clean clone of 22d3d6a
+     - f33865a (after freeze)
+     - global route passed, stopped by hand at the start of detailed routing
+     - -16.4 at global route, after repair
+     - -150.6 at global route, after repair
+     - -4.5 (FF) at global route, after repair
+     - 0, and the pass after repair passed
+     -
+     -
 
 Routed runs side by side
 ------------------------
