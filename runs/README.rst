@@ -308,6 +308,15 @@ Run table
      - 0, and the pass after repair passed
      -
      -
+   * - 31 make signoff from a clean clone of 2fe99ea (CTU word map)
+     - 148415a
+     - global route, stopped at the stage's clock leaf slew check (18 pins over 50 ps at SS)
+     - -59.5 at global route, before repair
+     - -1,890.1 at global route, before repair
+     - -3.3 (FF) at global route, before repair
+     - 0
+     -
+     -
 
 Routed runs side by side
 ------------------------
