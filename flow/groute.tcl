@@ -57,11 +57,8 @@ if {$worst < -0.10 * $period} {
 # clock leaves
 # Two rounds at 45 ps on run 19's global route took the clock pins over
 # sign-off's 60 ps at TT from 69 (worst 107.8 ps) to none (45.4 ps), and
-# left the latest register where it was. Run 31, with the CTU store's word
-# map in the north-west corner, still had 19 pins over 50 ps after two
-# rounds (worst 68.0 ps on an upsampler leaf that round 2 had split), so a
-# third round splits the copies again.
-for {set round 1} {$round <= 3} {incr round} {
+# left the latest register where it was.
+for {set round 1} {$round <= 2} {incr round} {
     if {[split_slow_clock_leaves 45 $round] == 0} break
 }
 # Routed with sign-off's SPEF at TT, run 24's 797 leaves came out at most
