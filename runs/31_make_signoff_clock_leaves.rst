@@ -2,8 +2,8 @@ Run 31: the CTU store's word map to global route
 ================================================
 
 Input: ``make signoff`` in a clean clone of commit 2fe99ea, the first RTL with the CTU store's word map
-(6d33e8f to 148415a), flow as in run 30. From 26f8569 on, the global route stage was run again with a third round
-of clock leaf splits. The run stopped both times in the global route stage, at the stage's own check of clock pin
+(6d33e8f to 148415a), flow as in run 30. The global route stage was then run again with a third round of clock leaf
+splits (26f8569, taken back in the next commit because it did not help). The run stopped both times in the global route stage, at the stage's own check of clock pin
 slew after the leaf splits. There is no routed database, no views and no verdict.
 
 .. code-block:: text
