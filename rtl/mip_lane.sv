@@ -158,7 +158,9 @@ module mip_lane
     .gated_clk   (intake_clk)
   );
 
-  job_intake u_intake (
+  job_intake #(
+    .RESIDUAL_WIDTH (W)
+  ) u_intake (
     .clk                            (core_clk),
     .gated_clk                      (intake_clk),
     .rst                            (rst),
