@@ -45,7 +45,8 @@ module forward_transform
   localparam int COUNT_BITS = $clog2(BLOCK_CYCLES);
   localparam int GROUP_BITS = $clog2(64 / W);
   localparam int CORE_LATENCY = LINE_CYCLES + 2;
-  localparam int END_STAGES = CORE_LATENCY + 2;
+  localparam int ROW_STAGES = W < 8 ? 1 : 0;
+  localparam int END_STAGES = CORE_LATENCY + 1 + ROW_STAGES;
 
   // block registers
   // We register the matrix unit's block and candidate before the upsampler sees them and
@@ -304,29 +305,36 @@ module forward_transform
       end
     end
   end else begin : row_full
-    // The group of a CU four wide holds two rows, and the second moves down a cycle later
-    logic second_ready;
+    // A whole row goes to the row transform in the cycle of its subtraction. The group of a CU
+    // four wide holds two rows, and the second follows a cycle later.
+    logic             second_ready;
+    logic [2:0]       second_line;
+    logic [3:0][10:0] second_row;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        row_ready <= 1'b0;
         second_ready <= 1'b0;
       end else begin
-        row_ready <= subtract_valid || second_ready;
         second_ready <= subtract_valid && !subtract_wide;
       end
     end
 
     always_ff @(posedge gated_clk) begin
       if (subtract_valid) begin
-        row_line <= subtract_line;
-        row_wide <= subtract_wide;
-        for (int j = 0; j < 8; j++) begin
-          row_samples[j] <= residual[j];
+        second_line <= subtract_line + 1'b1;
+        for (int j = 0; j < 4; j++) begin
+          second_row[j] <= residual[4+j];
         end
-      end else if (second_ready) begin
-        row_line <= row_line + 1'b1;
-        row_samples[3:0] <= row_samples[7:4];
+      end
+    end
+
+    assign row_ready = subtract_valid || second_ready;
+    assign row_line = subtract_valid ? subtract_line : second_line;
+    assign row_wide = subtract_valid && subtract_wide;
+
+    always_comb begin
+      for (int j = 0; j < 8; j++) begin
+        row_samples[j] = subtract_valid ? residual[j] : j < 4 ? second_row[j] : '0;
       end
     end
   end
@@ -438,7 +446,10 @@ module forward_transform
   // column transform
   logic             column_busy;
   logic             column_result_valid;
+  // The result's tag pairs the columns of a CU four tall at W = 8 only
+  /* verilator lint_off UNUSEDSIGNAL */
   logic             column_result_tall;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]       column_result_line;
   logic [7:0][15:0] column_result;
 
@@ -468,45 +479,64 @@ module forward_transform
   logic                  output_tall;
   logic                  output_wide;
   logic [5:0]            output_index;
-  int                    column_groups;
 
   assign output_tall = size_height(coefficient_candidate.size) == 4'd8;
   assign output_wide = size_width(coefficient_candidate.size) == 4'd8;
-  assign column_groups = output_tall ? LINE_CYCLES : (W < 8 ? 4 / W : 1);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      coefficient_valid <= 1'b0;
-      output_phase <= '0;
-    end else if (column_result_valid) begin
-      coefficient_valid <= W < 8 || column_result_tall || column_result_line[0];
-      output_phase <= '0;
-    end else if (coefficient_valid) begin
-      if (int'(output_phase) == column_groups - 1) begin
+  if (W < 8) begin : coefficient_register
+    always_ff @(posedge clk) begin
+      if (rst) begin
         coefficient_valid <= 1'b0;
-      end else begin
-        output_phase <= output_phase + 1'b1;
+        output_phase <= '0;
+      end else if (column_result_valid) begin
+        coefficient_valid <= 1'b1;
+        output_phase <= '0;
+      end else if (coefficient_valid) begin
+        if (int'(output_phase) == (output_tall ? LINE_CYCLES : 4 / W) - 1) begin
+          coefficient_valid <= 1'b0;
+        end else begin
+          output_phase <= output_phase + 1'b1;
+        end
       end
     end
-  end
 
-  // The column of a CU four tall fills half a group at W = 8, so columns pair up
-  always_ff @(posedge gated_clk) begin
-    if (column_result_valid) begin
-      output_column <= column_result_line;
-      if (column_result_line == 3'd0) begin
-        coefficient_candidate <= read_candidate;
-      end
-      if (W == 8 && !column_result_tall) begin
-        if (column_result_line[0]) begin
-          output_samples[7:4] <= column_result[3:0];
-        end else begin
-          output_samples[3:0] <= column_result[3:0];
+    always_ff @(posedge gated_clk) begin
+      if (column_result_valid) begin
+        output_column <= column_result_line;
+        if (column_result_line == 3'd0) begin
+          coefficient_candidate <= read_candidate;
         end
-      end else begin
         output_samples <= column_result;
       end
     end
+  end else begin : coefficient_direct
+    // At W = 8 the groups leave from the column transform's result register, and the
+    // candidate is loaded a cycle before column 0 appears there. The column of a CU four
+    // tall fills half a group, so the first of a pair waits for the second.
+    logic [CORE_LATENCY-2:0] first_ahead;
+    logic [3:0][15:0]        first_column;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        first_ahead <= '0;
+      end else begin
+        first_ahead <= (CORE_LATENCY-1)'({first_ahead, column_fire && read_line == 3'd0});
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (first_ahead[CORE_LATENCY-2]) begin
+        coefficient_candidate <= read_candidate;
+      end
+      if (column_result_valid && !column_result_tall && !column_result_line[0]) begin
+        first_column <= column_result[3:0];
+      end
+    end
+
+    assign coefficient_valid = column_result_valid && (column_result_tall || column_result_line[0]);
+    assign output_column = column_result_line;
+    assign output_phase = '0;
+    assign output_samples = column_result_tall ? column_result : {column_result[3:0], first_column};
   end
 
   assign output_index = 6'((int'(output_column) * (output_tall ? 8 : 4) + int'(output_phase) * W) / W);

@@ -55,6 +55,10 @@ module inverse_transform
   localparam int GROUP_BITS = $clog2(64 / W);
   localparam int CORE_LATENCY = LINE_CYCLES + 3;
   localparam int END_STAGES = CORE_LATENCY + 1;
+  localparam int ROW_STAGES = W < 8 ? 1 : 0;
+  localparam int RESIDUAL_STAGES = W < 8 ? 1 : 0;
+  localparam int AHEAD_STAGES = CORE_LATENCY - 3 + RESIDUAL_STAGES;
+  localparam int EXPECT_STAGES = CORE_LATENCY - AHEAD_STAGES;
 
   function automatic int level_scale_entry(input logic rectangular, input logic [2:0] remainder);
     case (remainder)
@@ -417,30 +421,41 @@ module inverse_transform
   end
 
   // row register
+  // At W = 8 the row goes straight from the buffer to the row transform, as the columns do in
+  // the forward transform, which saves a cycle of latency there.
   logic             row_loaded;
   logic [3:0]       row_tag;
   logic [7:0][15:0] row_samples;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      row_loaded <= 1'b0;
-    end else begin
-      row_loaded <= row_fire;
+  if (W < 8) begin : row_register
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_loaded <= 1'b0;
+      end else begin
+        row_loaded <= row_fire;
+      end
     end
-  end
 
-  always_ff @(posedge gated_clk) begin
-    if (row_fire) begin
-      row_tag <= {read_wide, read_line};
-      row_samples <= read_samples;
+    always_ff @(posedge gated_clk) begin
+      if (row_fire) begin
+        row_tag <= {read_wide, read_line};
+        row_samples <= read_samples;
+      end
     end
+  end else begin : row_direct
+    assign row_loaded = row_fire;
+    assign row_tag = {read_wide, read_line};
+    assign row_samples = read_samples;
   end
 
   // row transform
   logic             row_busy;
   logic             row_result_valid;
+  // The result's tag pairs the rows of a CU four wide at W = 8 only
+  /* verilator lint_off UNUSEDSIGNAL */
   logic             row_result_wide;
   logic [2:0]       row_result_line;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][15:0] row_result;
 
   inverse_dct_core #(
@@ -463,19 +478,27 @@ module inverse_transform
     .result_data  (row_result)
   );
 
-  // residual rows, two rows of four sharing a group at W = 8
+  // residual rows
+  // At W = 8 the reconstruction adds the row transform's result in the cycle it appears. Two
+  // rows of four share a group there, so the first waits for the second.
   logic [7:0][15:0] residual_samples;
 
-  always_ff @(posedge gated_clk) begin
-    if (row_result_valid) begin
-      if (W < 8 || row_result_wide) begin
+  if (W < 8) begin : residual_register
+    always_ff @(posedge gated_clk) begin
+      if (row_result_valid) begin
         residual_samples <= row_result;
-      end else if (row_result_line[0]) begin
-        residual_samples[7:4] <= row_result[3:0];
-      end else begin
-        residual_samples[3:0] <= row_result[3:0];
       end
     end
+  end else begin : residual_direct
+    logic [3:0][15:0] first_row;
+
+    always_ff @(posedge gated_clk) begin
+      if (row_result_valid && !row_result_wide && !row_result_line[0]) begin
+        first_row <= row_result[3:0];
+      end
+    end
+
+    assign residual_samples = row_result_wide ? row_result : {row_result[3:0], first_row};
   end
 
   // prediction queue
@@ -489,7 +512,7 @@ module inverse_transform
   logic         recon_start;
 
   // The head stays in use until the next candidate starts, which then pops it
-  assign recon_start = read_active && read_count == COUNT_BITS'(CORE_LATENCY - 1);
+  assign recon_start = read_active && read_count == COUNT_BITS'(ROW_STAGES + AHEAD_STAGES);
   assign queue_next_read = queue_head_used ? queue_read + 1'b1 : queue_read;
 
   always_ff @(posedge clk) begin
@@ -522,10 +545,9 @@ module inverse_transform
   end
 
   // row results ahead
-  // The row transform's timing is fixed, so the requests are worked out two cycles before
-  // its results appear and registered. The upsampler's two stages then end with the result.
-  localparam int AHEAD_STAGES = CORE_LATENCY - 2;
-
+  // The row transform's timing is fixed, so the requests are worked out before its results
+  // appear and registered. The upsampler's two stages then end with the result, or a cycle
+  // before it at W = 8, where the result is added without the residual register.
   logic [AHEAD_STAGES-1:0] ahead_valid;
   logic [3:0]              ahead_tag [AHEAD_STAGES];
   logic                    soon_valid;
@@ -536,7 +558,7 @@ module inverse_transform
     if (rst) begin
       ahead_valid <= '0;
     end else begin
-      ahead_valid <= {ahead_valid[AHEAD_STAGES-2:0], row_loaded};
+      ahead_valid <= AHEAD_STAGES'({ahead_valid, row_loaded});
     end
   end
 
@@ -555,14 +577,14 @@ module inverse_transform
   assign soon_wide = ahead_tag[AHEAD_STAGES-1][3];
   assign soon_line = ahead_tag[AHEAD_STAGES-1][2:0];
 
-  logic [1:0] result_expected;
+  logic [EXPECT_STAGES-1:0] result_expected;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_expected <= '0;
     end else begin
-      result_expected <= {result_expected[0], soon_valid};
-      assert (result_expected[1] == row_result_valid);
+      result_expected <= EXPECT_STAGES'({result_expected, soon_valid});
+      assert (result_expected[EXPECT_STAGES-1] == row_result_valid);
     end
   end
 
