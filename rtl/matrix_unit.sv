@@ -1,13 +1,16 @@
-// MIP matrix multiplication, two output samples a cycle.
-// A candidate reads one weight word for each of its eight output pairs, lane 0
-// taking the even sample and lane 1 the odd one. Each pair passes through the
-// weight register, the paired products, the lane sum and the two halves of the
-// final add with the clip, so the 16 samples are complete 15 cycles after the
-// issue and a new candidate can follow every 8 cycles.
+// MIP matrix multiplication, two output samples a cycle, or four at W = 8.
+// A candidate reads one weight word for each output sample of a step, lane q taking
+// sample LANES * step + q. Each step passes through the weight register, the paired
+// products, the lane sum and the two halves of the final add with the clip, so the 16
+// samples are complete 15 cycles after the issue with two lanes and 11 with four, and a
+// new candidate can follow every 16 / LANES cycles. Four lanes read four weight words a
+// cycle, from each matrix lane's two banks (the words of even and of odd address).
 
 module matrix_unit
   import mip_pkg::*;
-(
+#(
+  parameter int RESIDUAL_WIDTH = 4
+) (
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst,
@@ -19,10 +22,13 @@ module matrix_unit
 
   output logic         weight_read,
   output logic [6:0]   weight_address,
-  // Bits 63:56 of a weight word are never written
+  // Bits 63:56 of a weight word are never written, and the second banks are read only
+  // with four lanes
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  weight_read_data0,
   input  logic [63:0]  weight_read_data1,
+  input  logic [63:0]  weight_read_data2,
+  input  logic [63:0]  weight_read_data3,
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic         prediction_valid,
@@ -31,6 +37,11 @@ module matrix_unit
 
   output logic         clock_enable
 );
+
+  localparam int LANES = RESIDUAL_WIDTH == 8 ? 4 : 2;
+  localparam int STEPS = 16 / LANES;
+  localparam int STEP_BITS = $clog2(STEPS);
+  localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(STEPS - 1);
 
   // Issue stage. The issue comes late through the intake's abort handling, so
   // we sample it on the ungated clock in every cycle and let neither a load
@@ -67,69 +78,129 @@ module matrix_unit
     end
   end
 
-  // Weight reads, one word per output pair
-  logic       read_active;
-  logic [2:0] read_step;
-  logic       issued_small;
+  // Weight reads, one word per output sample of a step, or per two samples for 4x4
+  logic                 read_active;
+  logic [STEP_BITS-1:0] read_step;
+  logic                 issued_small;
+  logic                 read_now;
+  logic [STEP_BITS-1:0] read_number;
+  logic                 read_small;
+  logic [4:1]           read_candidate;
 
   assign issued_small = issued.size == SIZE_4X4;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_active <= 1'b0;
-      read_step <= 3'd0;
-    end else if (accept_valid) begin
-      read_active <= 1'b1;
-      read_step <= 3'd0;
-    end else if (read_active) begin
-      read_active <= read_step != 3'd7;
-      read_step <= read_step + 3'd1;
+  if (LANES == 2) begin : read_after_accept
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_active <= 1'b0;
+        read_step <= '0;
+      end else if (accept_valid) begin
+        read_active <= 1'b1;
+        read_step <= '0;
+      end else if (read_active) begin
+        read_active <= read_step != LAST_STEP;
+        read_step <= read_step + 1'b1;
+      end
+    end
+
+    assign read_now = read_active;
+    assign read_number = read_step;
+    assign read_small = issued_small;
+    assign read_candidate = issued.candidate[4:1];
+
+    // Candidates come at least 8 cycles apart
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(accept_valid && read_active && read_step != LAST_STEP));
+      end
+    end
+  end else begin : read_with_accept
+    // With four lanes the first word is read in the accept cycle, from the accept register,
+    // and read_active covers the steps after it
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_active <= 1'b0;
+        read_step <= '0;
+      end else if (accept_valid) begin
+        read_active <= 1'b1;
+        read_step <= STEP_BITS'(1);
+      end else if (read_active) begin
+        read_active <= read_step != LAST_STEP;
+        read_step <= read_step + 1'b1;
+      end
+    end
+
+    assign read_now = accept_valid || read_active;
+    assign read_number = accept_valid ? '0 : read_step;
+    assign read_small = accept_valid ? accept_candidate.size == SIZE_4X4 : issued_small;
+    assign read_candidate = accept_valid ? accept_candidate.candidate[4:1] : issued.candidate[4:1];
+
+    // Candidates come at least 4 cycles apart
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(accept_valid && read_active));
+      end
     end
   end
 
-  assign weight_read = read_active;
-  assign weight_address = issued_small ? {1'b0, issued.candidate[4:1], read_step[2:1]} : {1'b1, issued.candidate[3:1], read_step};
+  // With four lanes a step of 8x8 weights reads the words 2 * step and 2 * step + 1, one
+  // from each bank, so the address is the even one
+  assign weight_read = read_now;
+  assign weight_address = read_small ? {1'b0, read_candidate[4:1], 2'(int'(read_number) * LANES / 4)}
+                                     : {1'b1, read_candidate[3:1], 3'(int'(read_number) * LANES / 2)};
 
   // Weight register
-  logic             data_valid;
-  logic [2:0]       data_step;
-  logic             data_small;
-  logic             weight_valid;
-  logic [2:0]       weight_step;
-  logic [6:0]       weight [2][8];
+  logic                 data_valid;
+  logic [STEP_BITS-1:0] data_step;
+  logic                 data_small;
+  logic                 weight_valid;
+  logic [STEP_BITS-1:0] weight_step;
+  logic [6:0]           weight [LANES][8];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       data_valid <= 1'b0;
       weight_valid <= 1'b0;
     end else begin
-      data_valid <= read_active;
+      data_valid <= read_now;
       weight_valid <= data_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (read_active) begin
-      data_step <= read_step;
-      data_small <= issued_small;
+    if (read_now) begin
+      data_step <= read_number;
+      data_small <= read_small;
     end
   end
 
   // A 4x4 output pair takes weights 0 to 3 of its word for even pairs and
   // 4 to 7 for odd pairs
-  logic [63:0]      lane_word [2];
-  logic [6:0]       weight_next [2][8];
-  logic             upper_half;
+  logic [63:0]      lane_word [LANES];
+  logic [6:0]       weight_next [LANES][8];
+  logic [LANES-1:0] upper_half;
 
-  assign lane_word[0] = weight_read_data0;
-  assign lane_word[1] = weight_read_data1;
-  assign upper_half = data_small && data_step[0];
+  if (LANES == 2) begin : one_bank
+    assign lane_word[0] = weight_read_data0;
+    assign lane_word[1] = weight_read_data1;
+    assign upper_half = {2{data_small && data_step[0]}};
+  end else begin : two_banks
+    // A 4x4 step reads one word of each matrix lane, in the bank of the step's parity
+    logic bank;
+
+    assign bank = data_small && data_step[0];
+    assign lane_word[0] = bank ? weight_read_data2 : weight_read_data0;
+    assign lane_word[1] = bank ? weight_read_data3 : weight_read_data1;
+    assign lane_word[2] = data_small ? lane_word[0] : weight_read_data2;
+    assign lane_word[3] = data_small ? lane_word[1] : weight_read_data3;
+    assign upper_half = {{2{data_small}}, 2'b00};
+  end
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < 8; i++) begin
         weight_next[lane][i] = lane_word[lane][7*i +: 7];
-        if (i < 4 && upper_half) begin
+        if (i < 4 && upper_half[lane]) begin
           weight_next[lane][i] = lane_word[lane][7*(i+4) +: 7];
         end
       end
@@ -137,7 +208,7 @@ module matrix_unit
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < 8; i++) begin
         weight[lane][i] <= weight_next[lane][i];
       end
@@ -155,7 +226,7 @@ module matrix_unit
   candidate_t         product_candidate;
   logic               load_p;
 
-  assign load_p = data_valid && data_step == 3'd0;
+  assign load_p = data_valid && data_step == '0;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -200,12 +271,12 @@ module matrix_unit
   // to a sum and a carry row. The rows are kept at the full 21 bits of the
   // lane sum, because a sum and carry row cannot be sign-extended apart.
   // The offset 32 - 32 * sum(p) starts here as the carry-save sum of 32 * p.
-  logic               product_valid;
-  logic [2:0]         product_step;
-  logic [9:0]         product_first_sample;
+  logic                   product_valid;
+  logic [STEP_BITS-1:0]   product_step;
+  logic [9:0]             product_first_sample;
   // pair 4 * lane + k
-  logic [7:0][20:0]   pair_sum;
-  logic [7:0][20:0]   pair_carry;
+  logic [4*LANES-1:0][20:0] pair_sum;
+  logic [4*LANES-1:0][20:0] pair_carry;
   logic [20:0]        p_sum;
   logic [20:0]        p_carry;
 
@@ -217,15 +288,15 @@ module matrix_unit
     end
   end
 
-  logic [13:0][20:0] pair_rows [2][4];
-  logic [20:0]       pair_sum_next [2][4];
-  logic [20:0]       pair_carry_next [2][4];
+  logic [13:0][20:0] pair_rows [LANES][4];
+  logic [20:0]       pair_sum_next [LANES][4];
+  logic [20:0]       pair_carry_next [LANES][4];
   logic [7:0][20:0]  p_rows;
   logic [20:0]       p_sum_next;
   logic [20:0]       p_carry_next;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int k = 0; k < 4; k++) begin
         for (int b = 0; b < 7; b++) begin
           pair_rows[lane][k][2*b] = weight[lane][2*k][b] ? 21'($signed(p[2*k])) << b : 21'd0;
@@ -238,7 +309,7 @@ module matrix_unit
     end
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : product_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : product_lane
     for (genvar k = 0; k < 4; k++) begin : product_pair
       carry_save_tree #(
         .ROWS  (14),
@@ -261,7 +332,7 @@ module matrix_unit
   );
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int k = 0; k < 4; k++) begin
         pair_sum[4*lane+k] <= pair_sum_next[lane][k];
         pair_carry[4*lane+k] <= pair_carry_next[lane][k];
@@ -276,7 +347,7 @@ module matrix_unit
   // The candidate leaves p's stage with its last pair, because the next
   // candidate's p can load in that same cycle.
   always_ff @(posedge gated_clk) begin
-    if (weight_valid && weight_step == 3'd7) begin
+    if (weight_valid && weight_step == LAST_STEP) begin
       prediction_candidate <= product_candidate;
     end
   end
@@ -285,10 +356,10 @@ module matrix_unit
   // rounding 32, and the first sample is added at bit 6 ahead of the shift,
   // which is exact because the shift floors. The constant 34 and the first
   // sample share one row.
-  logic               sum_valid;
-  logic [2:0]         sum_step;
-  logic [1:0][20:0]   lane_sum;
-  logic [1:0][20:0]   lane_carry;
+  logic                   sum_valid;
+  logic [STEP_BITS-1:0]   sum_step;
+  logic [LANES-1:0][20:0] lane_sum;
+  logic [LANES-1:0][20:0] lane_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -298,12 +369,12 @@ module matrix_unit
     end
   end
 
-  logic [10:0][20:0] lane_rows [2];
-  logic [20:0]       lane_sum_next [2];
-  logic [20:0]       lane_carry_next [2];
+  logic [10:0][20:0] lane_rows [LANES];
+  logic [20:0]       lane_sum_next [LANES];
+  logic [20:0]       lane_carry_next [LANES];
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int k = 0; k < 4; k++) begin
         lane_rows[lane][2*k] = pair_sum[4*lane+k];
         lane_rows[lane][2*k+1] = pair_carry[4*lane+k];
@@ -314,7 +385,7 @@ module matrix_unit
     end
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : sum_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : sum_lane
     carry_save_tree #(
       .ROWS  (11),
       .WIDTH (21)
@@ -326,7 +397,7 @@ module matrix_unit
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       lane_sum[lane] <= lane_sum_next[lane];
       lane_carry[lane] <= lane_carry_next[lane];
     end
@@ -335,12 +406,12 @@ module matrix_unit
 
   // Final add, low half. Only bits 20:6 are kept, so the low half leaves its
   // bits 12:6 and its carry into bit 13.
-  logic               round_valid;
-  logic [2:0]         round_step;
-  logic [1:0][6:0]    round_low;
-  logic [1:0]         round_carry;
-  logic [1:0][7:0]    round_high_sum;
-  logic [1:0][7:0]    round_high_carry;
+  logic                   round_valid;
+  logic [STEP_BITS-1:0]   round_step;
+  logic [LANES-1:0][6:0]  round_low;
+  logic [LANES-1:0]       round_carry;
+  logic [LANES-1:0][7:0]  round_high_sum;
+  logic [LANES-1:0][7:0]  round_high_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -351,7 +422,7 @@ module matrix_unit
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [20:0] sum_word;
       logic [20:0] carry_word;
       logic [13:0] low;
@@ -367,12 +438,12 @@ module matrix_unit
   end
 
   // High half, shift and clip
-  logic [7:0]         high [2];
-  logic signed [14:0] value [2];
-  logic [9:0]         clipped [2];
+  logic [7:0]              high [LANES];
+  logic signed [14:0]      value [LANES];
+  logic [LANES-1:0][9:0]   clipped;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       high[lane] = round_high_sum[lane] + round_high_carry[lane] + 8'(round_carry[lane]);
       value[lane] = {high[lane], round_low[lane]};
       if (value[lane] < 0) begin
@@ -386,9 +457,9 @@ module matrix_unit
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int step = 0; step < 8; step++) begin
-      if (round_valid && round_step == 3'(step)) begin
-        prediction_block[20*step +: 20] <= {clipped[1], clipped[0]};
+    for (int step = 0; step < STEPS; step++) begin
+      if (round_valid && round_step == STEP_BITS'(step)) begin
+        prediction_block[10*LANES*step +: 10*LANES] <= clipped;
       end
     end
   end
@@ -397,18 +468,11 @@ module matrix_unit
     if (rst) begin
       prediction_valid <= 1'b0;
     end else begin
-      prediction_valid <= round_valid && round_step == 3'd7;
+      prediction_valid <= round_valid && round_step == LAST_STEP;
     end
   end
 
   assign clock_enable = accept_valid || read_active || data_valid || weight_valid || product_valid || sum_valid
                       || round_valid;
-
-  // Candidates come at least 8 cycles apart
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(accept_valid && read_active && read_step != 3'd7));
-    end
-  end
 
 endmodule

@@ -373,9 +373,16 @@ module mip_lane
   logic matrix_enable;
   logic matrix_clk;
   logic matrix_weight_read;
+  // At W = 8 bit 0 of a matrix read is the bank, which the matrix unit picks from its read data
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0] matrix_weight_address;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] weight_read_data0;
   logic [63:0] weight_read_data1;
+  logic [63:0] weight_read_data2;
+  logic [63:0] weight_read_data3;
+  logic [63:0] control_read_data0;
+  logic [63:0] control_read_data1;
   logic prediction_valid;
   candidate_t prediction_candidate;
   logic [159:0] prediction_block;
@@ -398,7 +405,9 @@ module mip_lane
     .gated_clk   (matrix_clk)
   );
 
-  matrix_unit u_matrix (
+  matrix_unit #(
+    .RESIDUAL_WIDTH (W)
+  ) u_matrix (
     .clk                  (core_clk),
     .gated_clk            (matrix_clk),
     .rst                  (rst),
@@ -410,6 +419,8 @@ module mip_lane
     .weight_address       (matrix_weight_address),
     .weight_read_data0    (weight_read_data0),
     .weight_read_data1    (weight_read_data1),
+    .weight_read_data2    (weight_read_data2),
+    .weight_read_data3    (weight_read_data3),
     .prediction_valid     (prediction_valid),
     .prediction_candidate (prediction_candidate),
     .prediction_block     (prediction_block),
@@ -418,11 +429,60 @@ module mip_lane
 
   // Control accesses win the weight memories. They happen only while no job is held, so a matrix read that
   // loses belongs to an ended job.
-  assign weights_address = weight_access ? control_weight_address : matrix_weight_address;
-  assign weights0_chip_enable = weight_access ? ~weight_lane : matrix_weight_read;
-  assign weights1_chip_enable = weight_access ? weight_lane : matrix_weight_read;
-  assign weights0_write_enable = weight_access & weight_write & ~weight_lane;
-  assign weights1_write_enable = weight_access & weight_write & weight_lane;
+  if (W == 8) begin : weight_banks
+    // Each matrix lane's words are split over two memories by address bit 0, so that the matrix unit's four
+    // lanes read four words a cycle. u_weights0 and u_weights1 hold the even words.
+    logic [5:0] bank_address;
+    logic control_bank;
+    logic weights2_chip_enable;
+    logic weights3_chip_enable;
+    logic weights2_write_enable;
+    logic weights3_write_enable;
+
+    assign bank_address = weight_access ? control_weight_address[6:1] : matrix_weight_address[6:1];
+    assign control_bank = control_weight_address[0];
+    assign weights_address = {1'b0, bank_address};
+    assign weights0_chip_enable = weight_access ? ~weight_lane & ~control_bank : matrix_weight_read;
+    assign weights1_chip_enable = weight_access ? weight_lane & ~control_bank : matrix_weight_read;
+    assign weights2_chip_enable = weight_access ? ~weight_lane & control_bank : matrix_weight_read;
+    assign weights3_chip_enable = weight_access ? weight_lane & control_bank : matrix_weight_read;
+    assign weights0_write_enable = weight_access & weight_write & ~weight_lane & ~control_bank;
+    assign weights1_write_enable = weight_access & weight_write & weight_lane & ~control_bank;
+    assign weights2_write_enable = weight_access & weight_write & ~weight_lane & control_bank;
+    assign weights3_write_enable = weight_access & weight_write & weight_lane & control_bank;
+
+    // The control port reads a cycle after its access, with its address still held
+    assign control_read_data0 = control_bank ? weight_read_data2 : weight_read_data0;
+    assign control_read_data1 = control_bank ? weight_read_data3 : weight_read_data1;
+
+    sram_weights u_weights2 (
+      .clk          (core_clk),
+      .chip_enable  (weights2_chip_enable),
+      .write_enable (weights2_write_enable),
+      .address      (weights_address),
+      .write_data   (weight_write_data),
+      .read_data    (weight_read_data2)
+    );
+
+    sram_weights u_weights3 (
+      .clk          (core_clk),
+      .chip_enable  (weights3_chip_enable),
+      .write_enable (weights3_write_enable),
+      .address      (weights_address),
+      .write_data   (weight_write_data),
+      .read_data    (weight_read_data3)
+    );
+  end else begin : weight_lanes
+    assign weights_address = weight_access ? control_weight_address : matrix_weight_address;
+    assign weights0_chip_enable = weight_access ? ~weight_lane : matrix_weight_read;
+    assign weights1_chip_enable = weight_access ? weight_lane : matrix_weight_read;
+    assign weights0_write_enable = weight_access & weight_write & ~weight_lane;
+    assign weights1_write_enable = weight_access & weight_write & weight_lane;
+    assign weight_read_data2 = '0;
+    assign weight_read_data3 = '0;
+    assign control_read_data0 = weight_read_data0;
+    assign control_read_data1 = weight_read_data1;
+  end
 
   sram_weights u_weights0 (
     .clk          (core_clk),
@@ -809,8 +869,8 @@ module mip_lane
     .weight_lane        (weight_lane),
     .weight_address     (control_weight_address),
     .weight_write_data  (weight_write_data),
-    .weight_read_data0  (weight_read_data0),
-    .weight_read_data1  (weight_read_data1),
+    .weight_read_data0  (control_read_data0),
+    .weight_read_data1  (control_read_data1),
     .store_read_valid   (store_read_valid),
     .store_read_address (store_read_address),
     .store_read_done    (store_read_done),
