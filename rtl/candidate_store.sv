@@ -1,11 +1,15 @@
 // Candidate store of the lane.
-// Each candidate takes one of eight buffers of u_cand at its first level group, and its levels and reconstructed
+// Each candidate takes one of the buffers of u_cand at its first level group, and its levels and reconstructed
 // samples are gathered into whole 256-bit words before they are written, because the macro has no write mask.
 // Buffers are handed back in candidate order as the cost unit judges them, except the best of each slot, which is
-// kept for reading through SLOT_RESULT until the slot's next best replaces it.
+// kept for reading through SLOT_RESULT until the slot's next best replaces it. The buffer count follows W
+// (mip_pkg::store_buffers), eight at W = 4.
 
-module candidate_store #(
-  parameter int RESIDUAL_WIDTH = 4
+module candidate_store
+  import mip_pkg::*;
+#(
+  parameter int RESIDUAL_WIDTH = 4,
+  localparam int BUFFER_BITS = $clog2(store_buffers(RESIDUAL_WIDTH))
 ) (
   input  logic clk,
   input  logic gated_clk,
@@ -33,7 +37,7 @@ module candidate_store #(
 
   // control port
   input  logic store_read_valid,
-  input  logic [8:0] store_read_address,
+  input  logic [BUFFER_BITS+5:0] store_read_address,
   output logic store_read_done,
   output logic [31:0] store_read_data,
   output logic [127:0] slot_result,
@@ -41,28 +45,30 @@ module candidate_store #(
   // u_cand
   output logic cand_chip_enable,
   output logic cand_write_enable,
-  output logic [5:0] cand_address,
+  output logic [BUFFER_BITS+2:0] cand_address,
   output logic [255:0] cand_write_data,
   input  logic [255:0] cand_read_data
 );
 
   localparam int W = RESIDUAL_WIDTH;
+  localparam int BUFFERS = store_buffers(W);
+  localparam int ORDER_DEPTH = 1 << BUFFER_BITS;
   localparam int LEVEL_GROUPS = 16 / W;
   localparam int RECON_GROUPS = 24 / W;
   localparam int LEVEL_GROUP_BITS = $clog2(LEVEL_GROUPS);
   localparam int RECON_GROUP_BITS = $clog2(RECON_GROUPS);
 
   // buffer allocation
-  logic [7:0] buffer_free;
-  logic [2:0] allocate_buffer;
+  logic [BUFFERS-1:0] buffer_free;
+  logic [BUFFER_BITS-1:0] allocate_buffer;
   logic allocate;
-  logic [7:0] release_mask;
+  logic [BUFFERS-1:0] release_mask;
 
   always_comb begin
-    allocate_buffer = 3'd0;
-    for (int b = 7; b >= 0; b--) begin
+    allocate_buffer = '0;
+    for (int b = BUFFERS - 1; b >= 0; b--) begin
       if (buffer_free[b])
-        allocate_buffer = 3'(b);
+        allocate_buffer = BUFFER_BITS'(b);
     end
   end
 
@@ -70,19 +76,19 @@ module candidate_store #(
 
   always_ff @(posedge clk) begin
     if (rst)
-      buffer_free <= 8'hff;
+      buffer_free <= '1;
     else
-      buffer_free <= (buffer_free & ~(8'(allocate) << allocate_buffer)) | release_mask;
+      buffer_free <= (buffer_free & ~(BUFFERS'(allocate) << allocate_buffer)) | release_mask;
   end
 
   // Buffers of candidates in flight, in candidate order. The recon pointer follows the reconstruction stream
   // and the read pointer the decisions.
-  logic [2:0] order [8];
-  logic [2:0] order_write;
-  logic [2:0] order_recon;
-  logic [2:0] order_read;
-  logic [2:0] recon_buffer;
-  logic [2:0] decide_buffer;
+  logic [BUFFER_BITS-1:0] order [ORDER_DEPTH];
+  logic [BUFFER_BITS-1:0] order_write;
+  logic [BUFFER_BITS-1:0] order_recon;
+  logic [BUFFER_BITS-1:0] order_read;
+  logic [BUFFER_BITS-1:0] recon_buffer;
+  logic [BUFFER_BITS-1:0] decide_buffer;
 
   always_ff @(posedge gated_clk) begin
     if (allocate)
@@ -91,13 +97,13 @@ module candidate_store #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_write <= 3'd0;
-      order_recon <= 3'd0;
-      order_read <= 3'd0;
+      order_write <= '0;
+      order_recon <= '0;
+      order_read <= '0;
     end else begin
-      order_write <= order_write + 3'(allocate);
-      order_recon <= order_recon + 3'(recon_valid & recon_last);
-      order_read <= order_read + 3'(decide_valid);
+      order_write <= order_write + BUFFER_BITS'(allocate);
+      order_recon <= order_recon + BUFFER_BITS'(recon_valid & recon_last);
+      order_read <= order_read + BUFFER_BITS'(decide_valid);
     end
   end
 
@@ -107,11 +113,11 @@ module candidate_store #(
   // level words
   logic [LEVEL_GROUP_BITS-1:0] level_group;
   logic [1:0] level_word;
-  logic [2:0] level_buffer;
+  logic [BUFFER_BITS-1:0] level_buffer;
   logic [255:0] level_word_data;
   logic level_complete;
   logic level_ready;
-  logic [5:0] level_write_address;
+  logic [BUFFER_BITS+2:0] level_write_address;
 
   assign level_complete = level_valid & (level_group == LEVEL_GROUP_BITS'(LEVEL_GROUPS - 1));
 
@@ -149,9 +155,9 @@ module candidate_store #(
   logic [239:0] recon_word_data;
   logic recon_complete;
   logic recon_ready;
-  logic [2:0] recon_write_buffer;
+  logic [BUFFER_BITS-1:0] recon_write_buffer;
   logic [1:0] recon_write_word;
-  logic [5:0] recon_write_address;
+  logic [BUFFER_BITS+2:0] recon_write_address;
 
   assign recon_complete = recon_valid & (recon_last | recon_group == RECON_GROUP_BITS'(RECON_GROUPS - 1));
 
@@ -196,7 +202,7 @@ module candidate_store #(
   logic hold_valid;
   logic hold_level;
   logic [W*16-1:0] hold_group;
-  logic [5:0] hold_address;
+  logic [BUFFER_BITS+2:0] hold_address;
   logic write_request;
   logic select_level;
   logic [255:0] level_out;
@@ -272,23 +278,23 @@ module candidate_store #(
     else if (recon_ready)
       cand_address = recon_write_address;
     else
-      cand_address = store_read_address[8:3];
+      cand_address = store_read_address[BUFFER_BITS+5:3];
   end
 
   // best buffers and release
   logic [3:0] best_valid;
-  logic [2:0] best_buffer [4];
+  logic [BUFFER_BITS-1:0] best_buffer [4];
   logic [3:0] best_release;
 
   always_comb begin
-    release_mask = 8'd0;
+    release_mask = '0;
     best_release = 4'd0;
     if (decide_valid) begin
       if (decide_best) begin
         best_release[decide_slot] = best_valid[decide_slot];
-        release_mask = 8'(best_valid[decide_slot]) << best_buffer[decide_slot];
+        release_mask = BUFFERS'(best_valid[decide_slot]) << best_buffer[decide_slot];
       end else begin
-        release_mask = 8'd1 << decide_buffer;
+        release_mask = BUFFERS'(1) << decide_buffer;
       end
     end
   end
@@ -331,21 +337,21 @@ module candidate_store #(
 
   logic [3:0] result_valid;
   logic [3:0] result_aborted;
-  logic [2:0] result_buffer [4];
+  logic [BUFFER_BITS-1:0] result_buffer [4];
   logic [4:0] result_candidate [4];
   logic [7:0] result_tag [4];
-  logic [2:0] load_buffer;
+  logic [BUFFER_BITS-1:0] load_buffer;
 
   // The last candidate of a job can be judged best in the cycle its result is presented. That decision is in
   // best_buffer by the load a cycle later, so no bypass is needed.
-  assign load_buffer = best_valid[load_slot] ? best_buffer[load_slot] : 3'd0;
+  assign load_buffer = best_valid[load_slot] ? best_buffer[load_slot] : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 4'd0;
       result_aborted <= 4'd0;
       for (int s = 0; s < 4; s++) begin
-        result_buffer[s] <= 3'd0;
+        result_buffer[s] <= '0;
         result_candidate[s] <= 5'd0;
         result_tag[s] <= 8'd0;
       end
@@ -360,7 +366,7 @@ module candidate_store #(
         end else if (best_release[s]) begin
           result_valid[s] <= 1'b0;
           result_aborted[s] <= 1'b0;
-          result_buffer[s] <= 3'd0;
+          result_buffer[s] <= '0;
           result_candidate[s] <= 5'd0;
           result_tag[s] <= 8'd0;
         end
@@ -370,7 +376,8 @@ module candidate_store #(
 
   always_comb begin
     for (int s = 0; s < 4; s++)
-      slot_result[32*s +: 32] = {result_valid[s], result_aborted[s], 3'd0, result_buffer[s], 3'd0, result_candidate[s], 8'd0, result_tag[s]};
+      slot_result[32*s +: 32] = {result_valid[s], result_aborted[s], 6'(result_buffer[s]), 3'd0, result_candidate[s], 8'd0,
+                                 result_tag[s]};
   end
 
   assign clock_enable = level_valid | recon_valid | level_ready | recon_ready | read_capture | decide_valid
@@ -379,7 +386,7 @@ module candidate_store #(
   // invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(allocate && buffer_free == 8'd0));
+      assert (!(allocate && buffer_free == '0));
       assert (!(hold_valid && level_ready && recon_ready));
     end
   end

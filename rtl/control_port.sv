@@ -4,7 +4,10 @@
 // performs it, or refuses it when it needs an idle lane and a job is held, and holds its read data and acknowledge
 // until the request falls. A configuration reset cancels an access that the core hasn't performed yet.
 
-module control_port (
+module control_port #(
+  // STORE window of 2^STORE_ADDRESS_BITS words from 0x800
+  parameter int STORE_ADDRESS_BITS = 9
+) (
   // cfg_clk side
   input  logic cfg_clk,
   input  logic cfg_rst,
@@ -42,7 +45,7 @@ module control_port (
 
   // candidate store
   output logic store_read_valid,
-  output logic [8:0] store_read_address,
+  output logic [STORE_ADDRESS_BITS-1:0] store_read_address,
   input  logic store_read_done,
   input  logic [31:0] store_read_data
 );
@@ -182,11 +185,12 @@ module control_port (
       needs_idle <= access_address[11:9] == 3'b000
                   | (access_write & (access_address == 12'h202 | access_address[11:4] == 8'h21));
       weight_operation <= access_address[11:9] == 3'b000 & (~access_write | access_address[0]);
-      store_operation <= access_address[11:9] == 3'b100 & ~access_write;
+      store_operation <= access_address[11:STORE_ADDRESS_BITS] == (12 - STORE_ADDRESS_BITS)'(12'h800 >> STORE_ADDRESS_BITS)
+                         & ~access_write;
       weight_high <= access_address[0];
       weight_lane <= access_address[8];
       weight_address <= access_address[7:1];
-      store_read_address <= access_address[8:0];
+      store_read_address <= access_address[STORE_ADDRESS_BITS-1:0];
       rate_select <= 16'd1 << access_address[3:0];
       rate_index <= access_address[3:0];
       slot_index <= access_address[1:0];

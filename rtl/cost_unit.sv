@@ -68,7 +68,9 @@ module cost_unit
 
   localparam int W = RESIDUAL_WIDTH;
   localparam int SUM_BITS = 20 + $clog2(W);
-  localparam int RATE_DEPTH = 4;
+  // A rate cost waits from its product until its candidate's first SSE group
+  localparam int RATE_DEPTH = 1 << $clog2(rate_cycles(W) / (64 / W) + 1);
+  localparam int RATE_BITS = $clog2(RATE_DEPTH);
 
   typedef struct packed {
     logic [1:0] slot;
@@ -146,9 +148,9 @@ module cost_unit
 
   // rate costs waiting for their reconstruction
   logic [21:0] rate_queue [RATE_DEPTH];
-  logic [1:0] rate_write;
-  logic [1:0] rate_read;
-  logic [2:0] rate_count;
+  logic [RATE_BITS-1:0] rate_write;
+  logic [RATE_BITS-1:0] rate_read;
+  logic [RATE_BITS:0] rate_count;
   logic rate_pop;
 
   always_ff @(posedge gated_clk) begin
@@ -158,13 +160,13 @@ module cost_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rate_write <= 2'd0;
-      rate_read <= 2'd0;
-      rate_count <= 3'd0;
+      rate_write <= '0;
+      rate_read <= '0;
+      rate_count <= '0;
     end else begin
-      rate_write <= rate_write + 2'(product_done);
-      rate_read <= rate_read + 2'(rate_pop);
-      rate_count <= rate_count + 3'(product_done) - 3'(rate_pop);
+      rate_write <= rate_write + RATE_BITS'(product_done);
+      rate_read <= rate_read + RATE_BITS'(rate_pop);
+      rate_count <= rate_count + (RATE_BITS+1)'(product_done) - (RATE_BITS+1)'(rate_pop);
     end
   end
 
@@ -466,8 +468,8 @@ module cost_unit
   // invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(product_done && !rate_pop && rate_count == 3'(RATE_DEPTH)));
-      assert (!(rate_pop && rate_count == 3'd0));
+      assert (!(product_done && !rate_pop && rate_count == (RATE_BITS+1)'(RATE_DEPTH)));
+      assert (!(rate_pop && rate_count == '0));
       assert (!(present_now && !present_aborted && !has_best[ready_head]));
       assert (!(judged_ready && queued[judge_slot]));
       assert (!(judge_valid && group_valid && group_last));

@@ -2,7 +2,7 @@
 // Levels arrive in column order on the forward transform's timetable. They are scaled,
 // gathered into columns for the column inverse DCT and written to a transpose buffer. Once
 // the block is in, its rows go through the row inverse DCT and are added to the prediction,
-// which is upsampled again from the predicted block kept in an eight-entry queue.
+// which is upsampled again from the predicted block kept in a queue of QUEUE_DEPTH entries.
 
 module inverse_transform
   import mip_pkg::*;
@@ -59,6 +59,9 @@ module inverse_transform
   localparam int RESIDUAL_STAGES = W < 8 ? 1 : 0;
   localparam int AHEAD_STAGES = CORE_LATENCY - 3 + RESIDUAL_STAGES;
   localparam int EXPECT_STAGES = CORE_LATENCY - AHEAD_STAGES;
+  // A block stays queued from its arrival until the next candidate's reconstruction starts
+  localparam int QUEUE_DEPTH = 1 << $clog2(prediction_cycles(W) / BLOCK_CYCLES + 2);
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   function automatic int level_scale_entry(input logic rectangular, input logic [2:0] remainder);
     case (remainder)
@@ -502,11 +505,11 @@ module inverse_transform
   end
 
   // prediction queue
-  logic [159:0] queue_block [8];
-  candidate_t   queue_candidate [8];
-  logic [2:0]   queue_write;
-  logic [2:0]   queue_read;
-  logic [2:0]   queue_next_read;
+  logic [159:0]          queue_block [QUEUE_DEPTH];
+  candidate_t            queue_candidate [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS-1:0] queue_next_read;
   logic         queue_head_used;
   candidate_t   request_candidate;
   logic         recon_start;

@@ -38,6 +38,7 @@ module mip_lane
 );
 
   localparam int W = RESIDUAL_WIDTH;
+  localparam int BUFFER_BITS = $clog2(store_buffers(W));
 
   // The chains are stitched after placement.
   assign scan_out = 9'd0;
@@ -769,13 +770,13 @@ module mip_lane
   logic store_enable;
   logic store_clk;
   logic store_read_valid;
-  logic [8:0] store_read_address;
+  logic [BUFFER_BITS+5:0] store_read_address;
   logic store_read_done;
   logic [31:0] store_read_data;
   logic [127:0] slot_result;
   logic cand_chip_enable;
   logic cand_write_enable;
-  logic [5:0] cand_address;
+  logic [BUFFER_BITS+2:0] cand_address;
   logic [255:0] cand_write_data;
   logic [255:0] cand_read_data;
 
@@ -821,7 +822,9 @@ module mip_lane
     .cand_read_data     (cand_read_data)
   );
 
-  sram_cand u_cand (
+  sram_cand #(
+    .ADDRESS_BITS (BUFFER_BITS + 3)
+  ) u_cand (
     .clk          (core_clk),
     .chip_enable  (cand_chip_enable),
     .write_enable (cand_write_enable),
@@ -842,7 +845,9 @@ module mip_lane
     .gated_clk   (control_clk)
   );
 
-  control_port u_control (
+  control_port #(
+    .STORE_ADDRESS_BITS (BUFFER_BITS + 6)
+  ) u_control (
     .cfg_clk            (cfg_clk),
     .cfg_rst            (cfg_rst),
     .cfg_req            (cfg_req),
