@@ -289,7 +289,7 @@ cycle k is kept, while with the next result in cycle k + 3 it is lost.
 in cycle k - 1 or earlier and its result is not presented in cycle k + 2 or earlier. An abort that finds no such
 job is ignored. An ended job starts no further candidate, so no candidate of a job aborted in cycle k starts in
 cycle k + 1 or later. Candidates of it that are already in flight change nothing, but each keeps the issue slot
-in which it started, so the next candidate of any job starts no sooner than 16 cycles after it. The job's result
+in which it started, so the next candidate of any job starts no sooner than 64 / W cycles after it. The job's result
 is then presented as aborted when a credit allows, and its slot is freed then.
 
 Job slot numbers, the buffer of the best candidate and the generation number of a job are internal, but the slot
@@ -306,11 +306,11 @@ An abort in cycle j + 12 or earlier (j + 11 for y = 0) therefore stops the candi
 no work in the lane. Run 23's bench measures the latency as 116 cycles, and as 115 for y = 0.
 
 In a sustained run of 8x8 jobs of 16 candidates each, a job's result follows the previous one every 1024 / W
-cycles (256 at W = 4). With S = 4 slots, k candidates a job and a latency T from a job's last issue to its result,
-the lane runs without gaps while 16k(S - 1) + 16 >= T + 22, so every job of three or more candidates runs at
-the full rate. A job holds its slot for about 22 cycles from its JOB beat to its first candidate, 16(k - 1)
-cycles of its own issues and T cycles from its last issue to its result, so jobs of one or two candidates are
-limited by the four slots to one job every (T + 22 + 16(k - 1)) / 4 cycles.
+cycles (256 at W = 4). With S = 4 slots, k candidates a job, B = 64 / W cycles an issue and a latency T from a
+job's last issue to its result, the lane runs without gaps while Bk(S - 1) + B >= T + 22, so at W = 4 every job of
+three or more candidates runs at the full rate. A job holds its slot for about 22 cycles from its JOB beat to its
+first candidate, B(k - 1) cycles of its own issues and T cycles from its last issue to its result, so jobs too
+short for that are limited by the four slots to one job every (T + 22 + B(k - 1)) / 4 cycles.
 
 Control port
 ------------
@@ -360,11 +360,11 @@ Addresses are in 32-bit words. Writes to unused addresses are acknowledged and i
    * - 0x220 to 0x223
      - SLOT_RESULT[0..3]
      - read
-     - bit 31 valid, bit 30 aborted, bits 26:24 buffer, bits 20:16 candidate, bits 7:0 tag of the result last presented from this slot
-   * - 0x800 to 0x9FF
+     - bit 31 valid, bit 30 aborted, bits 26:24 buffer (27:24 at W = 8), bits 20:16 candidate, bits 7:0 tag of the result last presented from this slot
+   * - 0x800 to 0x9FF (0xBFF at W = 8)
      - STORE
      - read
-     - candidate store: bits 8:6 buffer, bits 5:3 word, bits 2:0 the 32-bit part (part 0 is bits 31:0)
+     - candidate store: bits 8:6 buffer (9:6 at W = 8), bits 5:3 word, bits 2:0 the 32-bit part (part 0 is bits 31:0)
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -432,13 +432,13 @@ names. A core reset does not clear the staging register.
 Candidate store
 ~~~~~~~~~~~~~~~
 
-The store has 8 buffers of 8 words of 256 bits. A candidate that is judged best for its job keeps its buffer
-until a later candidate of the job beats it, and after the result is presented, until the first candidate of the
-slot's next job has been judged. SLOT_RESULT[s] then names the buffer. Words 0 to 3 hold the levels, 16 to a word,
-as 16-bit two's complement numbers, level n in word ``floor(n / 16)`` bits [16(n mod 16)+15:16(n mod 16)]. Levels
-are numbered in column order, ``n = x * h + y`` for coefficient column x and row y of a CU of height h. Words 4 to 6
-hold the reconstructed samples, 24 to a word, sample n (raster order) in word ``4 + floor(n / 24)`` bits
-[10(n mod 24)+9:10(n mod 24)]. Words and bits beyond the CU's size are undefined.
+The store has 8 buffers (7 at W = 2 and 9 at W = 8) of 8 words of 256 bits. A candidate that is judged best for its
+job keeps its buffer until a later candidate of the job beats it, and after the result is presented, until the first
+candidate of the slot's next job has been judged. SLOT_RESULT[s] then names the buffer. Words 0 to 3 hold the
+levels, 16 to a word, as 16-bit two's complement numbers, level n in word ``floor(n / 16)`` bits
+[16(n mod 16)+15:16(n mod 16)]. Levels are numbered in column order, ``n = x * h + y`` for coefficient column x and
+row y of a CU of height h. Words 4 to 6 hold the reconstructed samples, 24 to a word, sample n (raster order) in
+word ``4 + floor(n / 24)`` bits [10(n mod 24)+9:10(n mod 24)]. Words and bits beyond the CU's size are undefined.
 
 A buffer that SLOT_RESULT names is released when the slot's next job has its first best, which can happen while
 the SoC is still reading it. The SoC must therefore read SLOT_RESULT[s] again after reading the data and discard

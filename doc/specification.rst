@@ -21,10 +21,12 @@ against the goal of 256, and W = 4 is the smallest width that meets both the rat
 All figures below are for W = 4.
 
 W barely moves the size in this structure. The first synthesis gave 196,272, 207,424 and 232,596 cells at W = 2, 4
-and 8 (runs/01), since the DCT cores were fully parallel whatever W was. The requirements estimated about 52,000
-cells, and the lane synthesizes to 157,984 cells (run 22), about three times the estimate. The plan now takes the
-measured size as the lane's size, and the README keeps the miss against the estimate. Without buffers and ties,
-sign-off's size check counted 147,093 cells on the frozen RTL (run 14).
+and 8 (runs/01), since the DCT cores were fully parallel whatever W was. W = 8 now also has two more matrix lanes,
+two more weight memories and a second candidate store macro (doc/units.rst, Sizes that follow W), which have not
+been synthesized. The requirements estimated about 52,000 cells, and the lane synthesizes to 157,984 cells (run 22),
+about three times the estimate. The plan now takes the measured size as the lane's size, and the README keeps the
+miss against the estimate. Without buffers and ties, sign-off's size check counted 147,093 cells on the frozen RTL
+(run 14).
 
 .. list-table:: Cells and flip-flops by unit after synthesis
    :header-rows: 1
@@ -208,12 +210,19 @@ cycles after the third timing pass (runs/07). The matrix took 15 cycles instead 
 81 cycles from the reduced block to the last reconstructed group instead of the 56 that the table allows, because
 each DCT lane and the upsampler needed extra register stages at 943 ps.
 
+Three whole blocks of 64 / W cycles and the line time of four DCT cores scale with W, and the rest does not, so
+below W = 8 the latency is 60 + 224 / W cycles: 172 at W = 2 against a limit of 200, and 116 at W = 4. At W = 8
+that would be 88 against 80, because the matrix unit's 8 steps are as long as a block there. The matrix unit
+therefore has four lanes at W = 8, and four registers that only hold a line at W < 8 are left out
+(doc/units.rst), which gives 79 cycles, and 78 for y = 0.
+
 The next job's first candidate follows the previous job's last one with no gap while the slots hold enough work.
-With S slots, k candidates a job and T cycles from a job's last issue to its result, a job's slot is freed T cycles
-after its last issue, and the job that then takes the slot needs about 22 cycles to arrive and be ready. The
-other S - 1 slots keep the path busy for 16k(S - 1) cycles, plus the 16 of the last issue, so the lane runs
-without gaps while 16k(S - 1) + 16 >= T + 22. At S = 4 and T near 98, every job of three or more candidates runs
-at the full rate.
+With S slots, k candidates a job, B = 64 / W cycles an issue and T cycles from a job's last issue to its result, a
+job's slot is freed T cycles after its last issue, and the job that then takes the slot needs about 22 cycles to
+arrive and be ready. The other S - 1 slots keep the path busy for Bk(S - 1) cycles, plus the B of the last issue,
+so the lane runs without gaps while Bk(S - 1) + B >= T + 22. With S = 4, every job of three or more candidates runs
+at the full rate at W = 4 (T is 94 to 103), of two or more at W = 2 (T up to 159) and of four or more at W = 8
+(T up to 66).
 
 Cost width
 ----------
@@ -233,7 +242,8 @@ Memories
      - use
    * - ``u_weights0``, ``u_weights1``
      - fakeram7_128x64
-     - 2,048 MIP weights, eight 7-bit weights a word, one memory for each matrix lane
+     - 2,048 MIP weights, eight 7-bit weights a word, one memory for each matrix lane. At W = 8 two more memories
+       hold each lane's odd words
    * - ``u_line0``, ``u_line1``
      - fakeram_256x128
      - the line above the CTU row for a 3,840-wide picture, one 8-sample group (80 bits) a word, bank = bit 0 of
@@ -244,7 +254,7 @@ Memories
        smaller macro of this width exists
    * - ``u_cand``
      - fakeram7_64x256
-     - levels and reconstruction, eight buffers of eight words
+     - levels and reconstruction, eight buffers of eight words. At W = 8 a second macro holds the ninth buffer
 
 The standard's weight tables are loaded through the control port and are not part of the design. The kit has no
 model for fakeram7_128x64 and fakeram7_64x256, so sim/ holds our own.

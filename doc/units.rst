@@ -21,7 +21,8 @@ datapath flip-flop of the unit has to load, and it is normally the OR of the uni
 valids. No flip-flop has an asynchronous reset.
 
 Units that depend on the residual-path width have the parameter ``RESIDUAL_WIDTH`` (W), default 4, which the top
-passes down. A group is W consecutive samples or coefficients, and its element k sits at bits
+passes down, and the sizes that follow from W are derived under Sizes that follow W. A group is W consecutive
+samples or coefficients, and its element k sits at bits
 ``[B*k + B-1 : B*k]`` of the bus for elements of B bits. Samples are 10-bit unsigned. Coefficients, levels and
 dequantized values are 16-bit two's complement.
 
@@ -81,7 +82,7 @@ Instances
    * - ``u_control``
      - ``control_port``
      - ``u_gate_control`` (core side only, the ``cfg_clk`` side is not gated)
-   * - ``u_weights0``, ``u_weights1``
+   * - ``u_weights0``, ``u_weights1``, and at W = 8 ``weight_banks.u_weights2``, ``weight_banks.u_weights3``
      - ``sram_weights`` (fakeram7_128x64 inside, instance ``u_macro``)
      - 
    * - ``u_line0``, ``u_line1``
@@ -91,7 +92,7 @@ Instances
      - ``sram_ctu`` (fakeram_256x64)
      - 
    * - ``u_cand``
-     - ``sram_cand`` (fakeram7_64x256)
+     - ``sram_cand`` (fakeram7_64x256 as ``u_macro``, and at W = 8 a second as ``banks.bank[1].u_macro``)
      - 
    * - ``u_core_reset``, ``u_cfg_reset``, ``u_cfg_reset_core``
      - ``reset_sync``
@@ -268,14 +269,26 @@ Matrix unit
      - one candidate, at most every 64 / W cycles
    * - ``weight_read``, ``weight_address[6:0]``
      - out
-     - read of both weight memories at the same address (matrix lane 0 computes even j, lane 1 odd j)
+     - read of all weight memories at the same address (matrix lane q computes output j = 2 * step + q, or
+       4 * step + q at W = 8)
    * - ``weight_read_data0[63:0]``, ``weight_read_data1[63:0]``
      - in
-     - read data, one cycle later
+     - read data of matrix lanes 0 and 1, one cycle later
+   * - ``weight_read_data2[63:0]``, ``weight_read_data3[63:0]``
+     - in
+     - read data of the second banks at W = 8, unused otherwise
    * - ``prediction_valid``, ``prediction_candidate``, ``prediction_block[159:0]``
      - out
-     - the 16 clipped predMip samples, output j at ``[10j+9:10j]``, before transposition, within 16 cycles of
-       the issue
+     - the 16 clipped predMip samples, output j at ``[10j+9:10j]``, before transposition, 15 cycles after the
+       issue (10 at W = 8)
+
+The unit has two lanes, each an 8-tap dot product, and takes 8 steps for a candidate. At W = 8 that would be a
+whole block of the residual path, so it has four lanes there and takes 4 steps, and reads its first word in the
+cycle it accepts the issue. Four lanes need four weight words a cycle, so at W = 8 each matrix lane's words are
+split by address bit 0 over two memories. ``u_weights0`` and ``u_weights1`` hold the even words and ``u_weights2``
+and ``u_weights3`` the odd ones, all read at ``weight_address[6:1]``. An 8x8 step reads words 2 * step and
+2 * step + 1 of both lanes, and a 4x4 step reads word ``step`` of both lanes from the bank of its parity. The
+control port's WEIGHT addresses are the same at every width.
 
 The top gives the control port the weight memories in any cycle in which it accesses them. That happens only while
 no job is held, so a matrix read that loses the memories belongs to an ended job and its result is discarded.
@@ -349,8 +362,17 @@ because each write lands where the previous block's read has just freed a cell.
 read from ``rate_table[127:0]`` (RATE[i] at ``[8i+7:8i]``).
 
 ``inverse_transform`` takes the level stream, dequantizes, runs the column inverse DCT, transposes, runs the row
-inverse DCT and reconstructs. It keeps the matrix unit's ``prediction_*`` blocks in an eight-entry queue in
-candidate order and drives ``u_upsample_recon`` as the forward transform drives its own.
+inverse DCT and reconstructs. It keeps the matrix unit's ``prediction_*`` blocks in a queue in candidate order and
+drives ``u_upsample_recon`` as the forward transform drives its own.
+
+At W < 8 a row or column is assembled over several cycles, and a few registers hold it for its line time. W = 8
+handles a whole line a cycle, and leaves out four registers that only add latency there: the forward row register
+(the residual goes to the row DCT in the cycle it is formed), the coefficient output register (groups leave from
+the column DCT's result register), the inverse row register (rows go from the transpose buffer to the row DCT) and
+the residual register (reconstruction adds the row DCT's result in the cycle it appears). The first of two rows or
+columns of four that share a group at W = 8 waits in a four-sample register for the second. The inverse column
+register stays at W = 8, because the two columns of a CU four tall reach the inverse transform together, one line
+time after a tall column would, and every size has to keep the same timetable.
 
 Cost unit
 ---------
@@ -400,15 +422,14 @@ compare-and-update of the best takes one cycle.
 Candidate store
 ---------------
 
-``candidate_store`` owns ``u_cand`` and the eight buffers. A buffer is taken when a candidate's first level group
-arrives, filled with 16 levels and 24 reconstructed samples a write, and given back at the candidate's decision
-unless the candidate became its job's best. A slot's best buffer is given back when the slot's next job has its
-first best, or when a later candidate of the same job beats it. At W = 4 a candidate holds a buffer for about 54
-cycles from its first level group to its decision, so up to four are in flight, and with four slots' best or kept
-buffers all eight can be in use. An assertion fires if a candidate finds none free. The store also keeps the
-SLOT_RESULT registers, which ``present_*`` loads and the release of the slot's buffer clears. Control reads
-(``store_read_valid``, ``store_read_address[8:0]``, answered by ``store_read_done`` and ``store_read_data[31:0]``)
-take the SRAM in a cycle when no write needs it. ``slot_result[127:0]`` gives the four registers.
+``candidate_store`` owns ``u_cand`` and its buffers, eight at W = 4. A buffer is taken when a candidate's first
+level group arrives, filled with 16 levels and 24 reconstructed samples a write, and given back at the candidate's
+decision unless the candidate became its job's best. A slot's best buffer is given back when the slot's next job
+has its first best, or when a later candidate of the same job beats it. An assertion fires if a candidate finds no
+buffer free. The store also keeps the SLOT_RESULT registers, which ``present_*`` loads and the release of the slot's
+buffer clears. Control reads (``store_read_valid``, ``store_read_address``, answered by ``store_read_done`` and
+``store_read_data[31:0]``) take the SRAM in a cycle when no write needs it. ``slot_result[127:0]`` gives the four
+registers.
 
 Control port
 ------------
@@ -418,8 +439,9 @@ core side (register file and accesses, reset by ``rst`` and by ``cfg_reset_core`
 ``ctrl_enable``, ``ctrl_lane[2:0]``, ``lambda[15:0]`` and ``rate_table[127:0]``. It takes ``jobs_held``,
 ``status_set[6:0]`` (the STATUS bits' set pulses in bit order) and ``slot_result[127:0]``. For weights it drives
 ``weight_access``, ``weight_write``, ``weight_lane``, ``weight_address[6:0]`` and ``weight_write_data[63:0]`` and
-reads ``weight_read_data0`` and ``weight_read_data1`` a cycle later. For the store it drives ``store_read_valid``
-and ``store_read_address`` and waits for ``store_read_done``.
+reads ``weight_read_data0`` and ``weight_read_data1`` a cycle later, which at W = 8 the top takes from the bank
+of the word's bit 0. For the store it drives ``store_read_valid`` and ``store_read_address`` and waits for
+``store_read_done``. Its parameter ``STORE_ADDRESS_BITS`` sets the STORE window.
 
 The cfg_clk side captures the port in ``request_captured``, ``write_captured``, ``address_captured`` and
 ``data_captured`` and forwards one request at a time as ``link_request``. The core samples the captured access when
@@ -487,3 +509,70 @@ exactly one new request for an access that has not been acknowledged. The races 
   within four core_clk cycles of ``link_request`` falling. The next request can't be forwarded sooner than four
   cfg_clk cycles after that fall, because ``cfg_ack`` has to rise and fall and ``cfg_req`` has to fall and rise.
   This margin rests on the clock ratio rather than on the handshake.
+
+Sizes that follow W
+-------------------
+
+The intake issues a candidate every block of 64 / W cycles, and each DCT core and line assembly takes a line of
+8 / W cycles. Everything that holds candidates in flight is sized from W through the timetable below, which the
+functions in rtl/mip_pkg.sv give. The table shows an 8x8 candidate issued in cycle 0 and was measured on the
+testbench at each width.
+
+.. list-table:: Timetable of one 8x8 candidate (cycles after its issue)
+   :header-rows: 1
+
+   * - event
+     - W = 2
+     - W = 4
+     - W = 8
+   * - block from the matrix unit (``prediction_valid``)
+     - 15
+     - 15
+     - 10
+   * - first level group
+     - 69
+     - 49
+     - 32
+   * - first row read from the inverse transpose buffer
+     - 112
+     - 74
+     - 48
+   * - last reconstructed group
+     - 153
+     - 97
+     - 60
+   * - decision (``decide_valid``)
+     - 158
+     - 102
+     - 65
+   * - result on ``dec_*``
+     - 159
+     - 103
+     - 66
+
+The sizes then follow:
+
+* Intake. The spacing counter counts down from one block less one cycle, so it has 5, 4 and 3 bits at W = 2, 4
+  and 8.
+* Matrix unit. Two lanes take 8 steps, well inside a block at W = 2 and 4 but a whole block at W = 8, where the
+  unit has four lanes and four weight memories to keep within the latency limit.
+* Candidate store buffers. A candidate holds its buffer from its first level group to its decision, for two
+  blocks, two lines and 15 cycles, and 2 cycles more below W = 8 (89, 53 and 33 cycles). A buffer given back at a
+  decision is free a cycle later, so the hold divided by a block, rounded down, plus one candidates can hold a
+  buffer at once (3, 4 and 5). Each of the four slots keeps one more, which gives 7, 8 and 9 buffers, numbered
+  with 3, 3 and 4 bits.
+* Candidate order queue. It holds the buffer of every candidate between allocation and decision, and has one
+  entry for each buffer number (8, 8 and 16), so its pointers wrap with the numbers.
+* u_cand. Eight words a buffer make a 6-bit address at W = 2 and 4 and a 7-bit one at W = 8, where a second
+  fakeram7_64x256 holds buffer 8.
+* STORE window and SLOT_RESULT. A STORE address is the buffer, the word and the 32-bit part, 9 bits at W = 2 and 4
+  and 10 at W = 8, so the window ends at 0x9FF or 0xBFF. SLOT_RESULT shows the buffer from bit 24 up.
+* Prediction queue. A block waits from ``prediction_valid`` until the next candidate's reconstruction starts,
+  which follows its own by two blocks, four lines and 19 cycles, and 4 more below W = 8 (103, 63 and 39). That
+  span divided by a block, rounded down, plus two entries cover it (5, 5 and 6), rounded up to 8 at every width
+  for the pointers.
+* Rate queue. A rate cost waits from its product until its candidate's first SSE group, at most a block, two
+  lines and 12 cycles, and 2 more below W = 8 (54, 34 and 22). That span divided by a block, rounded down, plus
+  one entries cover it (2, 3 and 3), rounded up to 2, 4 and 4.
+* Generation. A candidate is in flight for at most 157 cycles (at W = 2), and at most one job is accepted a
+  cycle, so 8 bits never repeat inside a flight.

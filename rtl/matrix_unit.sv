@@ -2,9 +2,9 @@
 // A candidate reads one weight word for each output sample of a step, lane q taking
 // sample LANES * step + q. Each step passes through the weight register, the paired
 // products, the lane sum and the two halves of the final add with the clip, so the 16
-// samples are complete 15 cycles after the issue with two lanes and 11 with four, and a
-// new candidate can follow every 16 / LANES cycles. Four lanes read four weight words a
-// cycle, from each matrix lane's two banks (the words of even and of odd address).
+// samples are complete 15 cycles after the issue with two lanes. Four lanes read four
+// weight words a cycle, from each matrix lane's two banks (the words of even and of odd
+// address), and read the first in the accept cycle, so they are done after 10 cycles.
 
 module matrix_unit
   import mip_pkg::*;
