@@ -38,6 +38,7 @@ module mip_lane
 );
 
   localparam int W = RESIDUAL_WIDTH;
+  localparam int BUFFER_BITS = $clog2(store_buffers(W));
 
   // The chains are stitched after placement.
   assign scan_out = 9'd0;
@@ -159,7 +160,9 @@ module mip_lane
     .gated_clk   (intake_clk)
   );
 
-  job_intake u_intake (
+  job_intake #(
+    .RESIDUAL_WIDTH (W)
+  ) u_intake (
     .clk                            (core_clk),
     .gated_clk                      (intake_clk),
     .rst                            (rst),
@@ -373,9 +376,16 @@ module mip_lane
   logic matrix_enable;
   logic matrix_clk;
   logic matrix_weight_read;
+  // At W = 8 bit 0 of a matrix read is the bank, which the matrix unit picks from its read data
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0] matrix_weight_address;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] weight_read_data0;
   logic [63:0] weight_read_data1;
+  logic [63:0] weight_read_data2;
+  logic [63:0] weight_read_data3;
+  logic [63:0] control_read_data0;
+  logic [63:0] control_read_data1;
   logic prediction_valid;
   candidate_t prediction_candidate;
   logic [159:0] prediction_block;
@@ -398,7 +408,9 @@ module mip_lane
     .gated_clk   (matrix_clk)
   );
 
-  matrix_unit u_matrix (
+  matrix_unit #(
+    .RESIDUAL_WIDTH (W)
+  ) u_matrix (
     .clk                  (core_clk),
     .gated_clk            (matrix_clk),
     .rst                  (rst),
@@ -410,6 +422,8 @@ module mip_lane
     .weight_address       (matrix_weight_address),
     .weight_read_data0    (weight_read_data0),
     .weight_read_data1    (weight_read_data1),
+    .weight_read_data2    (weight_read_data2),
+    .weight_read_data3    (weight_read_data3),
     .prediction_valid     (prediction_valid),
     .prediction_candidate (prediction_candidate),
     .prediction_block     (prediction_block),
@@ -418,11 +432,60 @@ module mip_lane
 
   // Control accesses win the weight memories. They happen only while no job is held, so a matrix read that
   // loses belongs to an ended job.
-  assign weights_address = weight_access ? control_weight_address : matrix_weight_address;
-  assign weights0_chip_enable = weight_access ? ~weight_lane : matrix_weight_read;
-  assign weights1_chip_enable = weight_access ? weight_lane : matrix_weight_read;
-  assign weights0_write_enable = weight_access & weight_write & ~weight_lane;
-  assign weights1_write_enable = weight_access & weight_write & weight_lane;
+  if (W == 8) begin : weight_banks
+    // Each matrix lane's words are split over two memories by address bit 0, so that the matrix unit's four
+    // lanes read four words a cycle. u_weights0 and u_weights1 hold the even words.
+    logic [5:0] bank_address;
+    logic control_bank;
+    logic weights2_chip_enable;
+    logic weights3_chip_enable;
+    logic weights2_write_enable;
+    logic weights3_write_enable;
+
+    assign bank_address = weight_access ? control_weight_address[6:1] : matrix_weight_address[6:1];
+    assign control_bank = control_weight_address[0];
+    assign weights_address = {1'b0, bank_address};
+    assign weights0_chip_enable = weight_access ? ~weight_lane & ~control_bank : matrix_weight_read;
+    assign weights1_chip_enable = weight_access ? weight_lane & ~control_bank : matrix_weight_read;
+    assign weights2_chip_enable = weight_access ? ~weight_lane & control_bank : matrix_weight_read;
+    assign weights3_chip_enable = weight_access ? weight_lane & control_bank : matrix_weight_read;
+    assign weights0_write_enable = weight_access & weight_write & ~weight_lane & ~control_bank;
+    assign weights1_write_enable = weight_access & weight_write & weight_lane & ~control_bank;
+    assign weights2_write_enable = weight_access & weight_write & ~weight_lane & control_bank;
+    assign weights3_write_enable = weight_access & weight_write & weight_lane & control_bank;
+
+    // The control port reads a cycle after its access, with its address still held
+    assign control_read_data0 = control_bank ? weight_read_data2 : weight_read_data0;
+    assign control_read_data1 = control_bank ? weight_read_data3 : weight_read_data1;
+
+    sram_weights u_weights2 (
+      .clk          (core_clk),
+      .chip_enable  (weights2_chip_enable),
+      .write_enable (weights2_write_enable),
+      .address      (weights_address),
+      .write_data   (weight_write_data),
+      .read_data    (weight_read_data2)
+    );
+
+    sram_weights u_weights3 (
+      .clk          (core_clk),
+      .chip_enable  (weights3_chip_enable),
+      .write_enable (weights3_write_enable),
+      .address      (weights_address),
+      .write_data   (weight_write_data),
+      .read_data    (weight_read_data3)
+    );
+  end else begin : weight_lanes
+    assign weights_address = weight_access ? control_weight_address : matrix_weight_address;
+    assign weights0_chip_enable = weight_access ? ~weight_lane : matrix_weight_read;
+    assign weights1_chip_enable = weight_access ? weight_lane : matrix_weight_read;
+    assign weights0_write_enable = weight_access & weight_write & ~weight_lane;
+    assign weights1_write_enable = weight_access & weight_write & weight_lane;
+    assign weight_read_data2 = '0;
+    assign weight_read_data3 = '0;
+    assign control_read_data0 = weight_read_data0;
+    assign control_read_data1 = weight_read_data1;
+  end
 
   sram_weights u_weights0 (
     .clk          (core_clk),
@@ -709,13 +772,13 @@ module mip_lane
   logic store_enable;
   logic store_clk;
   logic store_read_valid;
-  logic [8:0] store_read_address;
+  logic [BUFFER_BITS+5:0] store_read_address;
   logic store_read_done;
   logic [31:0] store_read_data;
   logic [127:0] slot_result;
   logic cand_chip_enable;
   logic cand_write_enable;
-  logic [5:0] cand_address;
+  logic [BUFFER_BITS+2:0] cand_address;
   logic [255:0] cand_write_data;
   logic [255:0] cand_read_data;
 
@@ -761,7 +824,9 @@ module mip_lane
     .cand_read_data     (cand_read_data)
   );
 
-  sram_cand u_cand (
+  sram_cand #(
+    .ADDRESS_BITS (BUFFER_BITS + 3)
+  ) u_cand (
     .clk          (core_clk),
     .chip_enable  (cand_chip_enable),
     .write_enable (cand_write_enable),
@@ -782,7 +847,9 @@ module mip_lane
     .gated_clk   (control_clk)
   );
 
-  control_port u_control (
+  control_port #(
+    .STORE_ADDRESS_BITS (BUFFER_BITS + 6)
+  ) u_control (
     .cfg_clk            (cfg_clk),
     .cfg_rst            (cfg_rst),
     .cfg_req            (cfg_req),
@@ -809,8 +876,8 @@ module mip_lane
     .weight_lane        (weight_lane),
     .weight_address     (control_weight_address),
     .weight_write_data  (weight_write_data),
-    .weight_read_data0  (weight_read_data0),
-    .weight_read_data1  (weight_read_data1),
+    .weight_read_data0  (control_read_data0),
+    .weight_read_data1  (control_read_data1),
     .store_read_valid   (store_read_valid),
     .store_read_address (store_read_address),
     .store_read_done    (store_read_done),
