@@ -14,21 +14,29 @@ it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the plac
 
 ## Status
 
-The design is **not signed off**. The last full run is run 24, which ran `make signoff` in a clean clone of
-commit 2e3d56e (RTL f33865a). It built every stage and the views in 2 h 11 min, ran the sign-off command in both
-modes at SS, TT and FF, and ran the project's checks (runs/24). The command gave SIGNOFF FAIL. Every figure in
-this file is run 24's unless another run is named.
+The design is **not signed off**, and the RTL at the head of main has not been laid out. Since the last full
+run (run 24, RTL f33865a, SIGNOFF FAIL) the RTL has changed in three ways:
 
-Run 26 ran `make signoff` in a clean clone of commit 82f5c6b and stopped in the global route stage, in the
-incremental pass after repair, on congestion (GRT-0232): 44 global route cells one track over capacity in the
-north-west corner, where the stream input pins and their buffers sit (runs/26). The cause was the global route
-stage's reading of the SDC before its repair (commit 384fdc1), and with that read taken back the stage passed on
-run 26's clock tree database (run 29b, runs/29). The head of main carries that fix. No run has yet built the flow
-of the head of main through routing, so the fixes of commits 739e5d6 (clock slew) and 8efded9 (output setup) and
-the clock tree stage's part of 384fdc1 (hold at scan_in[5]) have no routed figure.
+* The CTU store keeps its 64 words in any free row of its SRAM through a word map, so a CTU write never waits
+  for a reference read and no stream makes the lane drop one (`STATUS.neighbour_overflow` now reads 0). The
+  operation queue that it replaces overflowed when several late-aborted jobs shared the same free cycles.
+* `RESIDUAL_WIDTH` reaches every unit, and every size that follows from the issue rate (candidate store buffers,
+  queues, the STORE window) is derived from it. Before, the intake issued every 16 cycles at every width.
+* At W = 8 the matrix unit has four lanes and two more weight memories, the candidate store a second macro, and
+  four line registers are left out, so the candidate latency is 79 cycles against 80 (88 before).
+
+W = 4, the laid-out width, keeps its cycle behaviour: 256 cycles per 8x8 job of 16 candidates and a latency of 116
+in sign-off's bench check, with 16 of 16 runs passing. Run 31 ran `make signoff` on the word map's RTL (before the
+width changes) and stopped in the global route stage at the stage's own clock leaf slew check, with 18 clock pins
+over 50 ps at SS after the leaf splits (runs/31). The map put 425 flip-flops in the north-west corner beside the
+stream inputs, and the clock tree stage's setup WNS at SS went from -11.7 ps (run 30) to -57.0 ps. Run 30, on the
+RTL of run 24, passed global route with the fix of b47efb0 and was stopped at detailed routing (runs/30).
+
+Every figure in the table below is run 24's, on the old RTL, unless another run is named.
 
 These items stay open, each with its row in signoff/pending:
 
+* the layout of the current RTL, which stops in global route on clock leaf slew (runs/31, row mip_lane:routing)
 * clock skew in the project's check, 111.3 ps at SS against 80 ps, with the insertion met (the registers span
   59.1 ps at SS and the SRAM clock pins lead them by up to 52 ps). Padding the early registers at global route
   (runs/27) reached 67.6 ps on the global route estimate (83.1 ps with the clock gate enable launchers left
@@ -43,8 +51,8 @@ Run 24 also missed output setup at SS by 2.4 ps at str_out_data[35] (6 of 196 ou
 ECO of commit 8efded9 reads the SDC after the SPEF, and run again on run 24's routed database it met setup with
 +7.1 ps in sign-off's slack check (runs/24), so that item has no pending row.
 
-Beyond the pending rows, the cell count stays about three times the requirements' estimate (158,000 after
-synthesis against about 52,000), and the design review's clock schedule findings (G1 to G11) are open.
+Beyond the pending rows, the cell count stays about three times the requirements' estimate (162,871 after
+synthesis of run 31's RTL against about 52,000), and the design review's clock schedule findings (G1 to G11) are open.
 
 The LEF of run 24's views still obstructs M7 whole. The flow at the head of main cuts that obstruction to the
 grid's 12 straps and leaves 96.44% of M7 free (runs/24), but no full run has written it yet.
@@ -53,6 +61,9 @@ grid's 12 straps and leaves 96.44% of M7 free (runs/24), but no full run has wri
 | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles |
 | candidate latency | at most 120 cycles | 116 cycles |
+| W = 8: 8x8 job spacing, candidate spacing, latency | 128, 8, at most 80 cycles | 128, 8, 79 cycles (78 at y = 0), `make bench-widths` on 1ac5231 |
+| W = 2: candidate latency | at most 200 cycles | 172 cycles, `make bench-widths` on 1ac5231 |
+| CTU writes under late aborts | none dropped | none dropped, `abort_rule` at W = 2, 4, 8 and `make ctu-bench` on 1ac5231 |
 | bench | every run passes | 16 of 16 in sign-off's bench check, 24 of 24 on the synthesized and final netlists |
 | mutants caught | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20 with the bench of run 23) |
 | RTL coverage | 90% of lines and of branches | pass (99.61% and 99.63% with the bench of run 23) |
@@ -108,10 +119,13 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-check, sign-off's lock, design and bench checks, the testbench at the other residual
-widths, the coverage and mutant checks, the flow through placement and scan stitching with its constraint,
+widths and the CTU store's unit testbench, the coverage and mutant checks, the flow through placement and scan stitching with its constraint,
 placement, supply and floorplan checks, and sign-off's early check on the stitched database. It then prints a
 count of passed and failed steps. The steps run side by side, with the early check after the flow, and took 17
 minutes on 15 cores beside another flow run, 15 of them for the flow and its checks and 2 for the early check.
+
+`make ctu-bench` runs the CTU store's unit testbench (tb/ctu_memory_tb.sv) with Verilator on three seeds,
+against a reference store copied at each read's JOB beat.
 
 `make bench-widths` builds the testbench with Verilator at W = 8 and W = 2 (build/bench-w8, build/bench-w2), runs
 the rate, latency and abort rule tests there, and fails unless every run ends in BENCH PASS.
