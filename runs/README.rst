@@ -18,6 +18,12 @@ One change followed the freeze. The second review's cases S3 and S4 became the b
 (runs/16). b407851 is the RTL of runs 17 and 18 and of the hand-off database, and the freeze now stands at that
 commit, on the same terms.
 
+The RTL changed again after run 30, each change on tests that failed on the frozen RTL. The CTU store's word map
+(6d33e8f to 148415a) answers ``abort_rule``, in which late-aborted jobs that share their free cycles overfilled the
+old operation queue, and the residual width changes (bc80ca9 to cd58955) answer ``steady_rate``,
+``latency_limit`` and ``width_mix`` of ``make bench-widths``. Run 31 is the first run of the word map. No run has
+laid out the width changes, which leave W = 4's cycle behaviour as it was.
+
 The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
