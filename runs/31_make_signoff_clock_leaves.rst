@@ -65,7 +65,15 @@ The worst setup paths at the clock tree stage and before repair at global route 
 for example u_stream.beat_data[7] to str_out_data[7] at -59.5 ps: the register's clock arrives at 380.8 ps
 against the port budgets' reference at 353.9 ps, and the path crosses the die through three wire buffers.
 
-Not done: detailed routing, the ECO, the views, sign-off and the project's checks. Next: report the parent nets
-of the slow leaves and their drive, and either let a copy take a parent of its own (a level above the leaf, as the
-12-load cap now forbids) or keep the word map's registers out of the north-west corner, then run the whole flow
+A second diagnostic copy reported the drivers of the slow pins after two rounds. The ten u_intake pins and the
+u_ctu_memory pin hang on round-1 copies (BUFx16f) whose input is the original leaf net, which then drives 19 and
+21 loads, above the 12-load cap. The six u_upsample_forward pins hang directly on two tree leaves of the
+upsampler's gated clock (clknet_4_8 and clknet_4_11, BUFx24), whose input slew is 53.5 ps from a root buffer with
+16 loads and whose output slew is 21 ps, so the 53 to 68 ps at the pins comes from the leaf wires, with the
+upsampler's flip-flops spread far apart. The copies' own pins read a slew of 0 in that report, which was not
+explained.
+
+Not done: detailed routing, the ECO, the views, sign-off and the project's checks. Next: give the upsampler's gated tree
+leaves a smaller cluster diameter at the clock tree stage, let a copy take a parent of its own (a level above the
+leaf, as the 12-load cap now forbids), or keep the word map's registers out of the north-west corner, then run the whole flow
 again with the RTL that also carries the residual width changes.
