@@ -22,8 +22,7 @@ flip-flops on a copy of round 2 (52.2 and 53.0 ps) and six u_upsample_forward fl
 (53.0 to 68.0 ps). The third round split six more leaves and left 18 pins over, so further splits of the same kind
 do not bring these leaves down. Many copies hang one level below their leaf driver because their parent net is at
 the cap of 12 loads (10, 5 and 4 copies in the three rounds, against 2 and 0 in run 30's two rounds), so the slow
-pins look limited by the parents' drive and not by the leaf wires. This was not confirmed by a report of the
-parent nets.
+pins look limited by the parents' drive and not by the leaf wires, except on the upsampler (below).
 
 The map moved logic. A query of the clock tree database shows u_ctu_memory's gated leaves spread over two places:
 15 leaves with 425 flip-flops at x 9 to 44 um, y 250 to 285 um, in the north-west corner beside the stream input
