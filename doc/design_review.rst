@@ -1027,3 +1027,71 @@ and size figures are estimates.
      - synthesis and the next full run
      - ``ctu_memory`` synthesizes to 9,235 cells and 1,066 um2 (4,571 and 638 with the queue), the lane to
        162,871 cells, and the floorplan reads 54.81% against the check's 54 +- 1%
+
+Residual width change review
+----------------------------
+
+``RESIDUAL_WIDTH`` now reaches every unit, the sizes that follow the issue rate are derived from it, and W = 8 has
+four matrix lanes with two more weight memories, a second candidate store macro and four line registers left out.
+Before the change the intake issued every 16 cycles at every width, so W = 2 overran its residual path and W = 8
+ran at the W = 4 rate, and W = 8 took 88 cycles against its latency limit of 80. The change was reviewed from the
+requirements and the plan alone by working cases by hand. Nothing was simulated or synthesized for the review,
+and its area figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 26 22 12
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - J1
+     - medium
+     - A W = 8 build has nine SRAM macros against the requirements' six, and would fill the frozen outline to about
+       62% before the three new macros are placed. The floorplan places only the six macros of W = 4.
+     - None at W = 4, which is the hand-off. A W = 8 build is a testbench build only until it gets a floorplan of
+       its own, or is brought back to six macros with the weights loaded into registers ahead of time.
+     - none
+     - open. W = 8 and W = 2 are built only by ``make bench-widths``
+   * - J2
+     - medium
+     - W = 8 meets its latency limit by one cycle (79 against 80) on RTL that was never synthesized. At W = 4 the
+       timing passes added two cycles, and two more at W = 8 would miss the limit.
+     - Synthesize and time the W = 8 build at 943 ps, and find at least two cycles of margin.
+     - ``latency_limit`` in ``make bench-widths``, which fails above 40 + 320 / W
+     - open. 79 and 78 cycles (y = 0) in ``make bench-widths`` on 1ac5231, not synthesized
+   * - J3
+     - high
+     - At W = 8 level words complete every second cycle and reconstruction words on both parities, so the two meet
+       on the single-port candidate store in every block (for example cycle 39 + 8i).
+     - The store's hold register keeps one word for a cycle when both are ready together, and an assertion fires if
+       a third word arrives while one is held. The plan did not say so.
+     - ``steady_rate`` at W = 8, with the assertion compiled in
+     - open. The assertion has not fired, but no test reads the store back at W = 8, so the held words'
+       contents are not checked
+   * - J4
+     - low
+     - The STORE window decodes 16 buffers at W = 8 where 9 exist, and 8 at W = 2 where 7 exist, so reads of the
+       missing buffers return words that were never written, which the address map does not state.
+     - Make such reads return 0, or state them in the address map.
+     - none
+     - open
+   * - J5
+     - low
+     - The inverse transform's prediction queue keeps 8 entries at every width where 5 are needed at W = 2 and 4
+       (about 480 flip-flops more than needed at W = 4), and the candidate order queue has 16 entries at W = 8
+       where 5 are needed.
+     - Size both queues to the derived counts. At W = 4 this changes the laid-out netlist, so it waits for the
+       next full run.
+     - none
+     - open
+   * - J6
+     - low
+     - doc/units.rst gives 157 cycles in flight at W = 2 where its own timetable gives 158 to the decision, and
+       blames the matrix unit's steps for the W = 8 latency, where the fixed part of 60 + 224 / W is the cause.
+     - Correct both statements.
+     - none
+     - open
