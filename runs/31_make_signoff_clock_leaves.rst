@@ -72,7 +72,33 @@ upsampler's gated clock (clknet_4_8 and clknet_4_11, BUFx24), whose input slew i
 upsampler's flip-flops spread far apart. The copies' own pins read a slew of 0 in that report, which was not
 explained.
 
-Not done: detailed routing, the ECO, the views, sign-off and the project's checks. Next: give the upsampler's gated tree
-leaves a smaller cluster diameter at the clock tree stage, let a copy take a parent of its own (a level above the
-leaf, as the 12-load cap now forbids), or keep the word map's registers out of the north-west corner, then run the whole flow
+One trial followed, on run 31's stitched database in a scratch clone: the clock tree stage with a sink cluster
+diameter of 40 um instead of 60, then the global route stage with two rounds. It reached the same check with 12
+and 5 leaves over 45 ps in the two rounds and 5 pins over 50 ps, all five on the upsampler's leaf clknet_4_8
+(65.2 to 67.4 ps, among them above_row[0][37], run 24's worst clock pin at TT). It cost setup at the clock tree
+stage (SS WNS -64.2 ps, TNS -615.7 ps) and spread the core_clk port registers over 58.7 ps (337.8 to 396.5 ps,
+estimated), so it was not taken. The upsampler leaf is the one cause left that the splits do not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - diameter 60 (run 31)
+     - diameter 40 (trial)
+   * - leaves over 45 ps, rounds 1 / 2
+     - 25 / 11
+     - 12 / 5
+   * - pins over 50 ps at SS after the splits
+     - 19
+     - 5, all on clknet_4_8 of the upsampler
+   * - clock tree stage, SS WNS / TNS
+     - -57.0 ps / -511.8 ps
+     - -64.2 ps / -615.7 ps
+   * - core_clk port registers at SS
+     - 343.6 to 383.4 ps
+     - 337.8 to 396.5 ps
+
+Not done: detailed routing, the ECO, the views, sign-off and the project's checks. Next: find why the splits leave the upsampler's leaf clknet_4_8 over 65 ps and give that leaf
+a driver near its sinks, let a copy take a parent of its own (a level above the leaf, as the 12-load cap now
+forbids), or keep the word map's registers out of the north-west corner, then run the whole flow
 again with the RTL that also carries the residual width changes.
