@@ -1094,4 +1094,4 @@ and its area figures are estimates.
        blames the matrix unit's steps for the W = 8 latency, where the fixed part of 60 + 224 / W is the cause.
      - Correct both statements.
      - none
-     - open
+     - closed. doc/units.rst gives 158 cycles and derives the W = 8 latency from 60 + 224 / W

@@ -572,12 +572,18 @@ testbench at each width.
      - 103
      - 66
 
+With two matrix lanes and every line register, an 8x8 job's result would follow its JOB beat by 60 + 224 / W
+cycles (172, 116 and 88), against the limit of 40 + 320 / W (200, 120 and 80). The fixed part of 60 cycles is
+larger than the limit's 40, so the margin shrinks as W grows and is gone at W = 8. There the four matrix lanes
+take the block out 5 cycles sooner and the four registers left out save 4 more, which gives 79 cycles (78 at
+y = 0).
+
 The sizes then follow:
 
 * Intake. The spacing counter counts down from one block less one cycle, so it has 5, 4 and 3 bits at W = 2, 4
   and 8.
 * Matrix unit. Two lanes take 8 steps, well inside a block at W = 2 and 4 but a whole block at W = 8, where the
-  unit has four lanes and four weight memories to keep within the latency limit.
+  unit has four lanes and four weight memories.
 * Candidate store buffers. A candidate holds its buffer from its first level group to its decision, for two
   blocks, two lines and 15 cycles, and 2 cycles more below W = 8 (89, 53 and 33 cycles). A buffer given back at a
   decision is free a cycle later, so the hold divided by a block, rounded down, plus one candidates can hold a
@@ -596,5 +602,5 @@ The sizes then follow:
 * Rate queue. A rate cost waits from its product until its candidate's first SSE group, at most a block, two
   lines and 12 cycles, and 2 more below W = 8 (54, 34 and 22). That span divided by a block, rounded down, plus
   one entries cover it (2, 3 and 3), rounded up to 2, 4 and 4.
-* Generation. A candidate is in flight for at most 157 cycles (at W = 2), and at most one job is accepted a
-  cycle, so 8 bits never repeat inside a flight.
+* Generation. A candidate is in flight for at most 158 cycles (at W = 2, from issue to decision), and at most one
+  job is accepted a cycle, so 8 bits never repeat inside a flight.
