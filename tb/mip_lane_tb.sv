@@ -1120,6 +1120,11 @@ module mip_lane_tb;
     drain();
   endtask
 
+  // buffer named by a SLOT_RESULT word, one bit wider at W = 8
+  function automatic int result_buffer(logic [31:0] data);
+    return (WIDTH == 8) ? int'(data[27:24]) : int'(data[26:24]);
+  endfunction
+
   // candidate store window of the best candidate of job
   task automatic check_store(lane_job job);
     logic [31:0] data;
@@ -1131,7 +1136,7 @@ module mip_lane_tb;
       cfg_read(ADDR_SLOT_RESULT + s, data);
       if (data[31] && int'(data[7:0]) == job.tag) begin
         slot = s;
-        buffer = int'(data[26:24]);
+        buffer = result_buffer(data);
         if (data[30]) scoreboard.fail($sformatf("SLOT_RESULT[%0d] marks tag %0d aborted", s, job.tag));
         if (int'(data[20:16]) != job.best_c)
           scoreboard.fail($sformatf("SLOT_RESULT[%0d] candidate %0d, expected %0d", s, data[20:16], job.best_c));
@@ -1938,7 +1943,7 @@ module mip_lane_tb;
     logic [255:0] word;
     int buffer;
     cfg_read(ADDR_SLOT_RESULT + 3, first_read);
-    buffer = int'(first_read[26:24]);
+    buffer = result_buffer(first_read);
     for (int w = 0; w < words; w++)
       for (int part = 0; part < parts; part++) ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (w << 3) | part, 0));
     cfg_read(ADDR_SLOT_RESULT + 3, second_read);
