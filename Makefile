@@ -198,9 +198,9 @@ BENCH_WIDTH_CORES ?= 4
 bench-widths:
 	status=0; \
 	FLOW_HOME=$(FLOW_HOME) BENCH_JOBS=$(BENCH_WIDTH_CORES) scripts/bench_width.sh 8 \
-	    +test=steady_rate +test=latency_limit +test=abort_rule || status=1; \
+	    +test=steady_rate +test=latency_limit +test=abort_rule +test=store_readback || status=1; \
 	FLOW_HOME=$(FLOW_HOME) BENCH_JOBS=$(BENCH_WIDTH_CORES) scripts/bench_width.sh 2 \
-	    +test=width_mix +test=abort_rule || status=1; \
+	    +test=width_mix +test=abort_rule +test=store_readback || status=1; \
 	exit $$status
 
 # Landing check: function sign-off, the flow through placement and scan stitching, early sign-off and the floorplan check

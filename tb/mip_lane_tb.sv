@@ -3497,6 +3497,178 @@ module mip_lane_tb;
     drain();
   endtask
 
+  // 29. candidate store read back under sustained 8x8 traffic
+  // At W = 8 a candidate's last level word completes in the same cycle as the first reconstruction word of the
+  // candidate two issues earlier, and the reconstruction word waits a cycle in the store's hold register. So a best
+  // that two more candidates follow without a gap has met on the store. During the traffic we check the levels and
+  // samples at the start of words 3 and 4 of whatever bests we can reach, and once the lane is idle we read the
+  // last four bests whole.
+  lane_job readback_jobs[$];
+  bit readback_sending;
+
+  task automatic send_readback_jobs(int first_tag, int count);
+    lane_job job;
+    for (int n = 0; n < count; n++) begin
+      while (scoreboard.held.size() >= 4 || stream_fifo.size() > 0) step();
+      job = scoreboard.make_job(first_tag + n, 3, 16);
+      job.mask = 32'hffff;
+      job.y = 4 + 4 * $urandom_range(29);
+      // low QPs, so that most levels are not 0
+      job.qp = $urandom_range(4, 40);
+      send_job(job);
+      readback_jobs.push_back(job);
+    end
+    readback_sending = 0;
+  endtask
+
+  // The job's best was followed by two candidates, of its own job or of the next one without a gap.
+  function automatic bit met_on_store(int index);
+    lane_job model;
+    lane_job next;
+    model = scoreboard.accepted(readback_jobs[index].tag);
+    if (model == null || !model.presented) return 0;
+    model.compute();
+    if (model.best_c <= 13) return 1;
+    if (index + 1 >= readback_jobs.size()) return 0;
+    next = scoreboard.accepted(readback_jobs[index + 1].tag);
+    return next != null && next.presented && next.presented_cycle - model.presented_cycle == 1024 / WIDTH;
+  endfunction
+
+  function automatic int readback_index(logic [31:0] data);
+    if (data[31] !== 1'b1) return -1;
+    foreach (readback_jobs[n]) if (readback_jobs[n].tag == int'(data[7:0])) return n;
+    return -1;
+  endfunction
+
+  task automatic test_store_readback();
+    localparam int ROUNDS = 3;
+    localparam int JOBS = 12;
+    lane_job model;
+    lane_job previous;
+    cfg_op ops[$];
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    logic [255:0] word;
+    bit live_checked[int];
+    int slot;
+    int next;
+    int latest;
+    int buffer;
+    int mismatches;
+    int live;
+    int live_met;
+    int whole;
+    int whole_met;
+    int discarded;
+    int round_met;
+    longint steady;
+    bring_up(2, 1000);
+    auto_credit = 1;
+    auto_credit_limit = 1 << 20;
+    live = 0;
+    live_met = 0;
+    whole = 0;
+    whole_met = 0;
+    discarded = 0;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      readback_jobs.delete();
+      live_checked.delete();
+      readback_sending = 1;
+      fork
+        send_readback_jobs(32 * round, JOBS);
+      join_none
+
+      // reads while the traffic runs, newest result first
+      // A check takes five control reads, longer than a job at W = 8, so the reader skips the results that it
+      // can't reach in time. Job n normally holds slot n mod 4, and the other slots are tried after it.
+      next = 0;
+      while (next < JOBS) begin
+        latest = -1;
+        for (int n = next; n < readback_jobs.size(); n++) begin
+          model = scoreboard.accepted(readback_jobs[n].tag);
+          if (model != null && model.presented) latest = n;
+        end
+        if (latest < 0) begin
+          if (!readback_sending && scoreboard.held.size() == 0) break;
+          step();
+          continue;
+        end
+        next = latest + 1;
+        for (int k = 0; k < 4; k++) begin
+          slot = (latest + k) % 4;
+          cfg_read(ADDR_SLOT_RESULT + slot, first_read);
+          if (readback_index(first_read) == latest) break;
+        end
+        if (readback_index(first_read) != latest) begin
+          discarded++;
+          continue;
+        end
+        buffer = result_buffer(first_read);
+        ops.delete();
+        ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (3 << 3), 0));
+        for (int part = 0; part < 3; part++) ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (4 << 3) | part, 0));
+        cfg_read(ADDR_SLOT_RESULT + slot, second_read);
+        if (second_read !== first_read) begin
+          discarded++;
+          continue;
+        end
+        model = scoreboard.accepted(readback_jobs[latest].tag);
+        model.compute();
+        if (first_read[30] !== 1'b0 || int'(first_read[20:16]) != model.best_c)
+          scoreboard.fail($sformatf("SLOT_RESULT[%0d] %h, expected tag %0d candidate %0d", slot, first_read, model.tag, model.best_c));
+        word = '0;
+        word[31:0] = ops[0].rdata;
+        mismatches = store_mismatches(model, 3, 1, word);
+        for (int part = 0; part < 3; part++) word[32 * part +: 32] = ops[1 + part].rdata;
+        mismatches += store_mismatches(model, 4, 3, word);
+        if (mismatches > 0)
+          scoreboard.fail($sformatf("tag %0d candidate %0d in buffer %0d: %0d of levels 48 and 49 and samples 0 to 8 differ from the reference",
+                                    model.tag, model.best_c, buffer, mismatches));
+        live_checked[latest] = 1;
+      end
+      wait_idle();
+
+      // every job at the full rate once four are held
+      steady = 0;
+      for (int n = 4; n < JOBS; n++) begin
+        previous = scoreboard.accepted(readback_jobs[n - 1].tag);
+        model = scoreboard.accepted(readback_jobs[n].tag);
+        if (previous == null || model == null || !previous.presented || !model.presented) begin
+          scoreboard.fail($sformatf("readback job %0d of round %0d without a result", n, round));
+          continue;
+        end
+        if (model.presented_cycle - previous.presented_cycle > steady) steady = model.presented_cycle - previous.presented_cycle;
+      end
+      if (steady > 1024 / WIDTH)
+        scoreboard.fail($sformatf("8x8 results %0d cycles apart in round %0d, the rate at W = %0d allows %0d", steady, round, WIDTH, 1024 / WIDTH));
+      foreach (live_checked[n]) begin
+        live++;
+        live_met += met_on_store(n);
+      end
+
+      // the last job of each slot, read whole
+      round_met = 0;
+      step(20);
+      for (int n = JOBS - 4; n < JOBS; n++) begin
+        model = scoreboard.accepted(readback_jobs[n].tag);
+        check_store(model);
+        whole++;
+        round_met += met_on_store(n);
+      end
+      whole_met += round_met;
+      $display("W = %0d: round %0d, results %0d cycles apart, %0d bests checked during the traffic, the last 4 read whole%s",
+               WIDTH, round, steady, live_checked.size(), (WIDTH == 8) ? $sformatf(", %0d of these 4 met on the store", round_met) : "");
+      if (WIDTH == 8 && round_met == 0)
+        scoreboard.fail($sformatf("round %0d read back no candidate whose words met on the store", round));
+    end
+    $display("W = %0d: %0d bests checked during the traffic and %0d read whole, %0d checks discarded", WIDTH, live, whole, discarded);
+    if (WIDTH == 8)
+      $display("W = 8: %0d of the bests checked during the traffic and %0d of those read whole met on the store", live_met, whole_met);
+    if (live == 0) scoreboard.fail("no store read during the traffic found its buffer still named");
+    drain();
+  endtask
+
   // tests of one run
   string test_names[$];
 
@@ -3530,6 +3702,7 @@ module mip_lane_tb;
       "latency_limit": test_latency_limit();
       "width_mix": test_width_mix();
       "abort_rule": test_abort_rule();
+      "store_readback": test_store_readback();
       default: scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
