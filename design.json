@@ -72,7 +72,7 @@
       "+test=abort,abort_reuse,abort_start",
       "+test=orig_errors,slot_meetings",
       "+test=credits,credit_meetings",
-      "+test=control,refusal,store_window,access_race",
+      "+test=control,refusal,store_window,access_race,store_readback",
       "+test=core_reset,reset_handshake",
       "+test=cfg_reset,reset_meetings",
       "+test=extremes",
