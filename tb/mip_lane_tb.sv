@@ -3561,6 +3561,7 @@ module mip_lane_tb;
     int whole_met;
     int discarded;
     int round_met;
+    longint slowest;
     longint steady;
     bring_up(2, 1000);
     auto_credit = 1;
@@ -3570,6 +3571,7 @@ module mip_lane_tb;
     whole = 0;
     whole_met = 0;
     discarded = 0;
+    slowest = 0;
 
     for (int round = 0; round < ROUNDS; round++) begin
       readback_jobs.delete();
@@ -3609,6 +3611,7 @@ module mip_lane_tb;
         ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (3 << 3), 0));
         for (int part = 0; part < 3; part++) ops.push_back(cfg_post(0, ADDR_STORE | (buffer << 6) | (4 << 3) | part, 0));
         cfg_read(ADDR_SLOT_RESULT + slot, second_read);
+        foreach (ops[n]) if (ops[n].ack_cfg_cycle - 1 - ops[n].start_cfg_cycle > slowest) slowest = ops[n].ack_cfg_cycle - 1 - ops[n].start_cfg_cycle;
         if (second_read !== first_read) begin
           discarded++;
           continue;
@@ -3666,6 +3669,8 @@ module mip_lane_tb;
     if (WIDTH == 8)
       $display("W = 8: %0d of the bests checked during the traffic and %0d of those read whole met on the store", live_met, whole_met);
     if (live == 0) scoreboard.fail("no store read during the traffic found its buffer still named");
+    $display("W = %0d: STORE reads during the traffic acknowledged within %0d cfg_clk cycles", WIDTH, slowest);
+    if (slowest > 16) scoreboard.fail($sformatf("a STORE read during the traffic took %0d cfg_clk cycles, the bound is 16", slowest));
     drain();
   endtask
 
