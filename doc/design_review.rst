@@ -1069,9 +1069,12 @@ and its area figures are estimates.
        on the single-port candidate store in every block (for example cycle 39 + 8i).
      - The store's hold register keeps one word for a cycle when both are ready together, and an assertion fires if
        a third word arrives while one is held. The plan did not say so.
-     - ``steady_rate`` at W = 8, with the assertion compiled in
-     - open. The assertion has not fired, but no test reads the store back at W = 8, so the held words'
-       contents are not checked
+     - ``store_readback`` in ``make bench-widths``, which reads bests back bit-exactly from the STORE window
+       under full-rate 8x8 traffic, and ``steady_rate`` with the assertion compiled in
+     - closed in simulation. On bbfbffd ``store_readback`` passes at W = 8 and compares 33 bests (12 of them whole),
+       each with its word 4 written from the hold register (by the timetable, and seen with a probe in a throw-away
+       build). In a copy of the RTL that does not put the held group back it fails with 117 errors, while
+       ``steady_rate`` passes. It also passes at W = 2 and, in sign-off's bench check, at W = 4, where no words meet
    * - J4
      - low
      - The STORE window decodes 16 buffers at W = 8 where 9 exist, and 8 at W = 2 where 7 exist, so reads of the

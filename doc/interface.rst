@@ -330,8 +330,8 @@ driven by ``cfg_clk`` flip-flops.
 
 Outside resets, every access is acknowledged within 16 ``cfg_clk`` cycles, counted from the edge that samples
 ``cfg_req`` high to the edge at which ``cfg_ack`` rises, with ``core_clk`` at 0.943 ns and ``cfg_clk`` at 4 ns,
-whatever the stream does. The bench measures 4 to 5 cycles. An access that meets a core reset is covered under
-Resets.
+whatever the stream does. The bench measures 4 to 5 cycles, and up to 6 for STORE reads under full-rate traffic
+(7 at W = 8). An access that meets a core reset is covered under Resets.
 
 Addresses are in 32-bit words. Writes to unused addresses are acknowledged and ignored, and reads return 0.
 
@@ -581,7 +581,7 @@ which the result concerned is on ``dec_*``, and j the cycle of the JOB beat.
      - ``store_window``
    * - STORE read against a candidate's write in one cycle
      - the read waits for a free cycle and is acknowledged within the 16-cycle bound
-     - ``store_window``
+     - ``store_window``, ``store_readback``
    * - core reset against the beats, credits and aborts after it
      - edges 1 and 2 ignored, edge 3 either, edge 4 on taken (see Resets). The reset drops held jobs, credits and
        pending CTU reads, and a CTU beat taken before it reaches the store

@@ -377,8 +377,9 @@ Verification
 A bit-exact reference model (model/mip_model.py) follows doc/algorithm.rst and generates the test vectors in
 tests/cases/. The self-checking testbench (tb/) is written from doc/interface.rst and doc/algorithm.rst and has
 twelve runs, among them the sustained workload that measures the rate and gives the activity for power, and the
-latency run. Built with ``RESIDUAL_WIDTH`` defined (``make bench-widths``), it also runs at W = 8 and W = 2 and
-checks the rate, candidate spacing and latency that those widths give. The machine's ``signoff`` command,
-configured in signoff/, is the sign-off. The project's own scripts cover the scan shift through every chain, a
-four-state reset simulation, the stream twin pins, flat timing across abutted instances, the Liberty models
-against flat extracted timing, clock insertion and skew, SLVT share and utilization.
+latency run. Built with ``RESIDUAL_WIDTH`` defined (``make bench-widths``), it also runs at W = 8 and W = 2,
+checks the rate, candidate spacing and latency that those widths give, and reads the candidate store back under
+full-rate traffic. The machine's ``signoff`` command, configured in signoff/, is the sign-off. The project's own
+scripts cover the scan shift through every chain, a four-state reset simulation, the stream twin pins, flat timing
+across abutted instances, the Liberty models against flat extracted timing, clock insertion and skew, SLVT share
+and utilization.

@@ -128,7 +128,8 @@ minutes on 15 cores beside another flow run, 15 of them for the flow and its che
 against a reference store copied at each read's JOB beat.
 
 `make bench-widths` builds the testbench with Verilator at W = 8 and W = 2 (build/bench-w8, build/bench-w2), runs
-the rate, latency and abort rule tests there, and fails unless every run ends in BENCH PASS.
+the rate, latency and abort rule tests and the candidate store read-back (`store_readback`) there, and fails unless
+every run ends in BENCH PASS. It takes about 2 minutes on 3 cores.
 
 `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `route`, `final`, `eco` and `views`
 build the stages into build/, each redone when the content of its inputs changes. build/ should be a link to a
