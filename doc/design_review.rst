@@ -1071,10 +1071,12 @@ and its area figures are estimates.
        a third word arrives while one is held. The plan did not say so.
      - ``store_readback`` in ``make bench-widths``, which reads bests back bit-exactly from the STORE window
        under full-rate 8x8 traffic, and ``steady_rate`` with the assertion compiled in
-     - closed in simulation. On bbfbffd ``store_readback`` passes at W = 8 and compares 33 bests (12 of them whole),
+     - open in part. On bbfbffd ``store_readback`` passes at W = 8 and compares 33 bests (12 of them whole),
        each with its word 4 written from the hold register (by the timetable, and seen with a probe in a throw-away
        build). In a copy of the RTL that does not put the held group back it fails with 117 errors, while
-       ``steady_rate`` passes. It also passes at W = 2 and, in sign-off's bench check, at W = 4, where no words meet
+       ``steady_rate`` passes. It also passes at W = 2 and, in sign-off's bench check, at W = 4, where no words meet.
+       The hold register also keeps level words at W = 8 when CU sizes mix (6 in ``width_mix``), and no test reads
+       such a word back, so that branch is unchecked
    * - J4
      - low
      - The STORE window decodes 16 buffers at W = 8 where 9 exist, and 8 at W = 2 where 7 exist, so reads of the
