@@ -92,6 +92,23 @@ $(BUILD)/synth/mip_lane.v: $(BUILD)/synth/inputs.sha256
 	/usr/bin/time -v -o $(BUILD)/synth/time.txt $(ORFS_SYNTH) $(abspath $(SYNTH_RESULTS))/1_2_yosys.v > $(BUILD)/synth/synth.log 2>&1
 	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
 
+# synthesis at another residual width
+# Cell count and setup at SS before any layout. The floorplan holds only the
+# six SRAMs of W = 4, so no other width goes further than this.
+WIDTH ?= 8
+.PHONY: synth-width
+synth-width:
+	rm -rf $(BUILD)/synth_w$(WIDTH) && mkdir -p $(BUILD)/synth_w$(WIDTH)
+	VERILOG_TOP_PARAMS='RESIDUAL_WIDTH $(WIDTH)' $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+		DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+		WORK_HOME=$(abspath $(BUILD)/synth_w$(WIDTH)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+		$(abspath $(BUILD)/synth_w$(WIDTH))/results/asap7/mip_lane/base/1_2_yosys.v > $(BUILD)/synth_w$(WIDTH)/synth.log 2>&1
+	sed -n '/=== design hierarchy ===/,$$p' $(BUILD)/synth_w$(WIDTH)/reports/asap7/mip_lane/base/synth_stat.txt \
+		| grep -E 'cells$$|Chip area'
+	FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD)/synth_w$(WIDTH)/results/asap7/mip_lane/base/1_2_yosys.v \
+		$(OPENROAD) flow/synth_timing.tcl > $(BUILD)/synth_w$(WIDTH)/timing.txt 2>&1
+	grep 'setup WNS' $(BUILD)/synth_w$(WIDTH)/timing.txt
+
 $(BUILD)/floorplan/mip_lane.odb: $(BUILD)/floorplan/inputs.sha256
 	$(call RUN_STAGE,floorplan)
 
