@@ -1061,8 +1061,14 @@ and its area figures are estimates.
      - W = 8 meets its latency limit by one cycle (79 against 80) on RTL that was never synthesized. At W = 4 the
        timing passes added two cycles, and two more at W = 8 would miss the limit.
      - Synthesize and time the W = 8 build at 943 ps, and find at least two cycles of margin.
-     - ``latency_limit`` in ``make bench-widths``, which fails above 40 + 320 / W
-     - open. 79 and 78 cycles (y = 0) in ``make bench-widths`` on 1ac5231, not synthesized
+     - ``latency_limit`` in ``make bench-widths``, which fails above 40 + 320 / W, and ``make synth-width``,
+       which synthesizes the lane at W = 8 and reads its setup at SS, unplaced and with ideal clocks
+     - open. 79 and 78 cycles (y = 0) in ``make bench-widths`` on 1ac5231. ``make synth-width`` on 55538cb gives
+       219,362 cells and 35,631 um2 at W = 8 against 163,219 and 26,003 um2 at W = 4 (run 32's synthesis). Setup
+       at SS is -381.0 ps after repair_design and +4.0 ps after repair_timing at W = 8, against +65.1 ps for
+       W = 4 by the same script. W = 4 then lost about 80 ps on the way to global route in run 32 (-15.2 ps after
+       repair there), so W = 8 would not meet 943 ps without more pipeline stages, and it has one cycle of latency
+       margin to give them
    * - J3
      - high
      - At W = 8 level words complete every second cycle and reconstruction words on both parities, so the two meet

@@ -131,6 +131,10 @@ against a reference store copied at each read's JOB beat.
 the rate, latency and abort rule tests and the candidate store read-back (`store_readback`) there, and fails unless
 every run ends in BENCH PASS. It takes about 2 minutes on 3 cores.
 
+`make synth-width WIDTH=8` synthesizes the lane at another residual width into build/synth_w8 and prints its
+cell count and its setup at SS, unplaced and with ideal clocks, as synthesized and after repair (about 25 minutes).
+No other width is laid out, since the floorplan holds only the six SRAMs of W = 4.
+
 `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `route`, `final`, `eco` and `views`
 build the stages into build/, each redone when the content of its inputs changes. build/ should be a link to a
 cache folder outside the checkout. `make checks` runs the project's own checks on the hand-off database
