@@ -132,7 +132,7 @@ the rate, latency and abort rule tests and the candidate store read-back (`store
 every run ends in BENCH PASS. It takes about 2 minutes on 3 cores.
 
 `make synth-width WIDTH=8` synthesizes the lane at another residual width into build/synth_w8 and prints its
-cell count and its setup at SS, unplaced and with ideal clocks, as synthesized and after repair (about 25 minutes).
+cell count and its setup at SS, unplaced and with ideal clocks, as synthesized and after repair (about 10 minutes at W = 8).
 No other width is laid out, since the floorplan holds only the six SRAMs of W = 4.
 
 `make synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `cts`, `groute`, `route`, `final`, `eco` and `views`
