@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 DESIGN_JSON ?= design.json
 NUM_CORES := 4
 BUILD := build
