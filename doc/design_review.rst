@@ -49,6 +49,7 @@ figure in it names the run that made it. Where no test exists, the column gives 
        net annotated only in part (55bf88b). On run 24's views it then passes with +8.0 ps, the models reading
        3.6 to 8.0 ps more slack at every crossing bit, because their setup arcs were measured with an ideal input
        edge. A single lane's models agree with flat timing within 0.6 ps at every port and corner on run 24.
+       On run 32's views the pair check passes with +7.2 ps and the single-lane models agree within 0.7 ps (runs/32).
    * - R4
      - medium
      - A 4x4 tie between non-transposed mode 5 and transposed mode 2 went to mode 5, against the rule that a tie
@@ -100,7 +101,8 @@ figure in it names the run that made it. Where no test exists, the column gives 
      - Open on skew. The plan's trunk was built on the placement in runs 19 and 21 and not kept, and the flow copies
        the largest unit gates instead (runs/21). On run 24 the project's check reads 339.7 ps of insertion and 111.3
        ps of skew at SS, with the SRAM clock pins as the earliest sinks (run 22: 348.1 and 131.3 ps). Sign-off's
-       port-register window passes on run 22. The skew is followed under C2 and D1 below.
+       port-register window passes on run 22. The skew is followed under C2 and D1 below. Run 32 reads 366.7 ps of
+       insertion and 117.1 ps of skew at SS (runs/32).
    * - R10
      - high
      - cfg_rdata is held in core flip-flops but budgeted on cfg_clk, so every core edge near a cfg_clk edge fails
@@ -553,7 +555,8 @@ port-register arrival were not read on that database.
        ps at SS, 280.6 ps at TT and 252.7 ps at FF on run 24 (348.1, 286.1 and 257.5 ps on run 22). The pair check
        found +6.0 ps on run 22, and on run 24 it fails on the models' +33.0 ps at u_a/str_out_valid with 400.5 ps of
        flat slack (R3). The routed mean port-register arrival was not read, but sign-off's port-register check passes
-       on run 22.
+       on run 22. Open again on run 32, whose check reads 366.7 ps at SS (298.4 ps at TT, 265.8 ps at FF) after the
+       word map and the width changes, listed under clock_tree in signoff/pending (runs/32).
    * - C2
      - blocking
      - Skew is 117.3 ps at SS against 80 ps. The register window alone is 71.3 ps at SS, and the SRAM pins, 24 to
@@ -565,7 +568,8 @@ port-register arrival were not read on that database.
      - Open. The check reads 111.3 ps at SS, 96.1 ps at TT and 90.1 ps at FF on run 24, listed in signoff/pending.
        The registers alone span 59.1 ps at SS and the SRAM pins lead by 39.5 to 62.4 ps, so the lead is now most of
        the miss (runs/24). Run 22 read 131.3 ps at SS with an 84.8 ps register window. The padding window is 45 ps,
-       taken from this budget with a 35 ps lead at SS (flow/cts.tcl), but the lead is still set at FF (D1).
+       taken from this budget with a 35 ps lead at SS (flow/cts.tcl), but the lead is still set at FF (D1). Run 32
+       reads 117.1 ps at SS, 96.3 ps at TT and 87.5 ps at FF (runs/32).
    * - C3
      - high
      - With the trunk the unit gates were reached within 27 ps of each other (211 to 238 ps), as planned. The late
@@ -602,10 +606,9 @@ port-register arrival were not read on that database.
      - On run 19's global route two rounds took the pins over 60 ps at TT from 69 (worst 107.8 ps) to none (worst
        45.4 ps), with the latest register unchanged. Routed in run 20, sign-off's clocks check finds no clock pin
        over 60 ps at TT. The copies load the level above, which moved some registers up to 30 ps (runs/20).
-     - Open. Sign-off's clocks check on run 24 finds 3 of 18,730 clock pins over 60 ps at TT, the worst 66.1 ps at
-       u_upsample_forward/above_row[0][37], against 8 pins (worst 68.2 ps) on run 22, 58 on run 19 and none on run
-       20, before the gate copies. The leaves met 45 ps on the global route estimate and routing made them slower.
-       Listed in signoff/pending.
+     - Met on run 32, where sign-off's clocks check finds no clock pin over 60 ps at TT (39.8 ps at worst), and the
+       pending row is removed (runs/32). Run 24 had 3 of 18,730 pins over, the worst 66.1 ps at
+       u_upsample_forward/above_row[0][37], run 22 had 8 (worst 68.2 ps), run 19 58 and run 20 none.
    * - C6
      - blocking
      - Hold is -6.1 ps at FF on 16 SI inputs whose capture flip-flop is a far sink on one of those leaves.
@@ -616,7 +619,9 @@ port-register arrival were not read on that database.
        across clock leaves 10 ps more hold margin and its second hold round put in 1,713 buffers (D10). Run 24 has a
        new miss instead, -9.6 ps at FF and -2.5 ps at TT in both modes from the scan input port scan_in[5] to chain
        5's first flip-flop. Run 20 met hold by 2.1 ps before the gate copies, and its setup miss at the stream clock
-       gate was gone on run 22 (+10.1 ps). Listed in signoff/pending.
+       gate was gone on run 22 (+10.1 ps). On run 32 sign-off misses hold at FF by 12.9 ps at 7 endpoints, and the
+       five that its report lists are QN to SI hops (u_inverse/recon_original[25] to [38], with clock leaves
+       42.8 ps apart, and hops in u_control.read_data). Listed in signoff/pending.
    * - C7
      - high
      - The SRAM lead is held at no corner after routing (10 to 44 ps at FF above), and the SRAM figures come from
@@ -680,7 +685,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
        228.3 ps, and the SRAM pins lead their earliest launching register by 39.5 to 62.4 ps at SS against a 59.1 ps
        register window (runs/24). Run 22 read 131.3 ps, and on run 21's database the lead was 30.0 to 37.7 ps at FF
        (runs/21). Run 22's sign-off finds no hold miss at an SRAM input at FF. The flow still sets the lead at FF
-       alone, so the finding stays open, listed under clock_tree in signoff/pending.
+       alone, so the finding stays open, listed under clock_tree in signoff/pending. Run 32 reads 117.1 ps at SS
+       with u_ctu/u_macro/clk the earliest sink at 249.6 ps (runs/32).
    * - D2
      - blocking
      - The stage's own estimate puts the latest register at 367.2 ps at SS and the clock check at 341.1 ps. Neither
@@ -690,7 +696,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
      - The clock check on run 21's routed database.
      - met: the stage's estimate 367.2 ps, the check on the clock tree database 341.1 ps and on the global
        route database 362.4 ps, on the ECO's database 348.1, 286.1 and 257.5 ps at SS, TT and FF (runs/21), and
-       339.7, 280.6 and 252.7 ps on run 24's ECO database (runs/24)
+       339.7, 280.6 and 252.7 ps on run 24's ECO database (runs/24). Missed at SS on run 32: 366.7, 298.4 and
+       265.8 ps (runs/32)
    * - D3
      - high
      - Each gate copy is clocked about 155 ps before the register that launches its enable, and the enable net
@@ -718,7 +725,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
      - Sign-off's equiv and rtl checks on run 21's netlist.
      - followed: equiv passes on run 21's netlist with the 18 copies; the rtl check differs only in the array
        naming of runs/17, as before (runs/21); on run 24, with the packed arrays of f33865a, the rtl check passes
-       (runs/24)
+       (runs/24); on run 32 it fails on 1,344 registers again, because the word map and the width changes declare
+       new register arrays unpacked, while equiv still passes (runs/32)
    * - D6
      - high
      - Padding brings a leaf within 45 ps of the latest register only, so a port register can land anywhere in
@@ -728,7 +736,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
      - followed: the clock tree stage gives 325.1 to 349.5 ps at SS for the 146 core_clk port registers, the
        model and pair checks pass on run 21, and sign-off's clocks check on run 22 fails only on clock slew at
        TT, its other 14 items passing (runs/21, runs/22); on run 24 the pair check fails on the models' +33.0 ps
-       at u_a/str_out_valid (R3)
+       at u_a/str_out_valid (R3); on run 32 the model and pair checks pass, and the core_clk port registers
+       span 23.5 ps at SS in sign-off's check (runs/32)
    * - D7
      - high
      - The plan and the specification describe a trunk and one gate for each unit, and the built tree has neither.

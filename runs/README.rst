@@ -21,14 +21,15 @@ commit, on the same terms.
 The RTL changed again after run 30, each change on tests that failed on the frozen RTL. The CTU store's word map
 (6d33e8f to 148415a) answers ``abort_rule``, in which late-aborted jobs that share their free cycles overfilled the
 old operation queue, and the residual width changes (bc80ca9 to cd58955) answer ``steady_rate``,
-``latency_limit`` and ``width_mix`` of ``make bench-widths``. Run 31 is the first run of the word map. No run has
-laid out the width changes, which leave W = 4's cycle behaviour as it was.
+``latency_limit`` and ``width_mix`` of ``make bench-widths``. Run 31 is the first run of the word map. The width
+changes leave W = 4's cycle behaviour as it was. Run 32 laid out both, at 9c1297e, and
+is the run of the hand-off database (runs/32).
 
 The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
-runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 24's full run by ``make
-signoff``, whose sign-off ran with ``--record`` (runs/24). Run 19's full run, by ``make signoff``, was started
+runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 32's full run by ``make
+signoff``, whose sign-off ran with ``--record`` (runs/32). Run 19's full run, by ``make signoff``, was started
 without ``--record``, which the Makefile now passes.
 
 Run table
@@ -323,6 +324,15 @@ Run table
      - 0
      -
      -
+   * - 32 make signoff from a clean clone of 9c1297e (word map and residual width changes)
+     - 1ac5231
+     - sign-off, SIGNOFF FAIL on rtl, slack, clocks and routing (the last two only on pending rows left empty)
+     - -29.5 (outputs), sign-off
+     - -127.3 (outputs), sign-off
+     - -12.9 (FF), sign-off
+     - 0
+     - none
+     - 23,549 cells
 
 Routed runs side by side
 ------------------------

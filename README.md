@@ -8,14 +8,18 @@ row and pass the job stream from west to east.
 
 <img src="doc/images/routed.png" width="220" alt="Routed lane">
 
-The picture is the routed lane of run 24 after its ECO, with the SRAMs on the side edges, as the ECO stage draws
+The picture is the routed lane of run 32 after its ECO, with the SRAMs on the side edges, as the ECO stage draws
 it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the placement coloured by unit
 (doc/images/placement.png, run 14).
 
 ## Status
 
-The design is **not signed off**, and the RTL at the head of main has not been laid out. Since the last full
-run (run 24, RTL f33865a, SIGNOFF FAIL) the RTL has changed in three ways:
+The design is **not signed off**. Run 32 laid out the RTL at the head of main (commit 9c1297e, `make signoff` in
+a clean clone) and sign-off gave SIGNOFF FAIL: 24 checks pass, and rtl, slack, clocks and routing fail. Later
+commits change the testbench, the documents and the Makefile, but nothing under rtl/, flow/ or constraints/.
+Every figure below is run 32's unless another run is named (runs/32).
+
+Since run 24 the RTL has changed in three ways:
 
 * The CTU store keeps its 64 words in any free row of its SRAM through a word map, so a CTU write never waits
   for a reference read and no stream makes the lane drop one (`STATUS.neighbour_overflow` now reads 0). The
@@ -25,39 +29,26 @@ run (run 24, RTL f33865a, SIGNOFF FAIL) the RTL has changed in three ways:
 * At W = 8 the matrix unit has four lanes and two more weight memories, the candidate store a second macro, and
   four line registers are left out, so the candidate latency is 79 cycles against 80 (88 before).
 
-W = 4, the laid-out width, keeps its cycle behaviour: 256 cycles per 8x8 job of 16 candidates and a latency of 116
-in sign-off's bench check, with 16 of 16 runs passing. Run 31 ran `make signoff` on the word map's RTL (before the
-width changes) and stopped in the global route stage at the stage's own clock leaf slew check, with 18 clock pins
-over 50 ps at SS after the leaf splits (runs/31). The map put 425 flip-flops in the north-west corner beside the
-stream inputs, and the clock tree stage's setup WNS at SS went from -11.7 ps (run 30) to -57.0 ps. Run 30, on the
-RTL of run 24, passed global route with the fix of b47efb0 and was stopped at detailed routing (runs/30).
-
-Every figure in the table below is run 24's, on the old RTL, unless another run is named.
+W = 4 is the laid-out width. Only the testbench builds W = 8 and W = 2, and `make synth-width` synthesizes W = 8,
+which has nine SRAMs and reached only +4.0 ps at SS before placement (doc/design_review.rst, J1 and J2).
 
 These items stay open, each with its row in signoff/pending:
 
-* the layout of the current RTL, which stops in global route on clock leaf slew (runs/31, row mip_lane:routing)
-* clock skew in the project's check, 111.3 ps at SS against 80 ps, with the insertion met (the registers span
-  59.1 ps at SS and the SRAM clock pins lead them by up to 52 ps). Padding the early registers at global route
-  (runs/27) reached 67.6 ps on the global route estimate (83.1 ps with the clock gate enable launchers left
-  alone), at the cost of 2,509 more hold buffers at the clock tree stage, and was not routed.
-* clock slew at TT, 3 of 18,730 clock pins over 60 ps, the worst at 66.1 ps
-* hold at FF, -9.6 ps from scan_in[5] to the first flip-flop of chain 5 (2 endpoints, -2.5 ps at TT), which the
-  flow did not see because it read the SDC's port budgets before its parasitics
-* the pair check, +33.0 ps on run 24's views. Its cause was the check's own stitching, and the fixed check
-  (55bf88b) reads +8.0 ps and passes on the same views (runs/24), but no full run has run it yet.
+* output setup at SS, -29.5 ps at str_out_data[25] (10 of 196 outputs). The stream's beat registers sit beside
+  the west input pins and the output half of the path crosses the die to the east pins, with its wire buffers
+  pushed south round the north-west corner that the word map fills. The fix needs placement.
+* hold at FF, -12.9 ps (7 endpoints, -5.9 ps at TT). The five worst, which sign-off's report lists, are QN to SI
+  hops whose flip-flops hang on clock leaves up to 42.8 ps apart. There is no cell on such a hop for the ECO's Vt swaps to change.
+* sign-off's rtl check, 1,344 of 19,002 registers, because synthesis flattened register arrays that the new RTL
+  declares unpacked (`u_intake.original`, the word map's `older` and `unread`). The equivalence check and the
+  gate-level bench pass. Packing the arrays changes the netlist and needs the next full run.
+* clock skew in the project's check, 117.1 ps at SS against 80 ps, and insertion 366.7 ps at SS against 350 ps.
 
-Run 24 also missed output setup at SS by 2.4 ps at str_out_data[35] (6 of 196 outputs), for the same reason. The
-ECO of commit 8efded9 reads the SDC after the SPEF, and run again on run 24's routed database it met setup with
-+7.1 ps in sign-off's slack check (runs/24), so that item has no pending row.
+Clock slew at TT (39.8 ps at worst), the pair check (+7.2 ps against 10 ps) and the routing check now pass, and
+the LEF obstructs only the grid's 12 straps on M7. The cell count stays about three times the requirements'
+estimate, and the design review's clock schedule findings (G1 to G11) are open.
 
-Beyond the pending rows, the cell count stays about three times the requirements' estimate (162,871 after
-synthesis of run 31's RTL against about 52,000), and the design review's clock schedule findings (G1 to G11) are open.
-
-The LEF of run 24's views still obstructs M7 whole. The flow at the head of main cuts that obstruction to the
-grid's 12 straps and leaves 96.44% of M7 free (runs/24), but no full run has written it yet.
-
-| target | specification | run 24 |
+| target | specification | run 32 |
 | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles |
 | candidate latency | at most 120 cycles | 116 cycles |
@@ -65,32 +56,32 @@ grid's 12 straps and leaves 96.44% of M7 free (runs/24), but no full run has wri
 | W = 2: candidate latency | at most 200 cycles | 172 cycles, `make bench-widths` on 1ac5231 |
 | CTU writes under late aborts | none dropped | none dropped, `abort_rule` at W = 2, 4, 8 and `make ctu-bench` on 1ac5231 |
 | bench | every run passes | 16 of 16 in sign-off's bench check, 24 of 24 on the synthesized and final netlists |
-| mutants caught | 26 of 30 and 14 of 20 | pass (28 of 30 and 17 of 20 with the bench of run 23) |
-| RTL coverage | 90% of lines and of branches | pass (99.61% and 99.63% with the bench of run 23) |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 |
+| RTL coverage | 90% of lines and of branches | 99.61% and 99.63% |
 | four-state reset simulation | no unknown control output | none unknown |
-| cells | about 52,000 (the requirements' estimate) | about 158,000 after synthesis, about three times the estimate |
+| cells | about 52,000 (the requirements' estimate) | 163,213 after synthesis, about three times the estimate |
 | outline | 1:1.6, die at most 51,487 um2 | 179.388 x 287.010 um, 51,486 um2 |
-| utilization | 54% at the floorplan | 57.06% after routing |
-| setup at SS | met | -2.4 ps at 6 outputs in sign-off, inside met |
-| hold | met | -9.6 ps at FF on 2 scan input paths |
+| utilization | 54% at the floorplan | 54.86% at the floorplan, 58.41% after routing |
+| setup at SS | met | -29.5 ps at 10 outputs in sign-off, inside met |
+| hold | met | -12.9 ps at FF at 7 endpoints (the five listed are scan shift hops), -5.9 ps at TT |
 | slew | at most 0.32 ns | no pin over at any corner |
-| clock slew at TT | at most 60 ps | 3 of 18,730 clock pins over, worst 66.1 ps |
-| clock insertion | at most 350 ps | 339.7 ps at SS, 280.6 ps at TT, 252.7 ps at FF |
-| clock skew | at most 80 ps | 111.3 ps at SS, 96.1 ps at TT, 90.1 ps at FF |
+| clock slew at TT | at most 60 ps | 39.8 ps at worst |
+| clock insertion | at most 350 ps | 366.7 ps at SS, 298.4 ps at TT, 265.8 ps at FF (project check) |
+| clock skew | at most 80 ps | 117.1 ps at SS, 96.3 ps at TT, 87.5 ps at FF (project check) |
 | global route overflow | none | none |
-| router violations | none | none, in 7 iterations |
-| routing check | clean | clean, no open net, no wire above M6 |
+| router violations | none | none, in 8 iterations |
+| routing check | clean | clean |
 | LVS | clean | clean |
 | DRC | no class beyond a stock block's | none |
-| rtl check | the final netlist matches the RTL | passes, 55 of 57,693 points on random cycles |
+| rtl check | the final netlist matches the RTL | fails, 1,344 registers of flattened arrays |
 | equivalence | passes | passes |
-| static IR drop | at most 2% per rail | 1.59% on VDD, 1.56% on VSS |
-| power | | 40.49 mW, with the SRAMs at their stated figures (an estimate) |
-| SLVT share | at most 25% | 0.78%, no RVT |
+| static IR drop | at most 2% per rail | 1.58% on VDD, 1.56% on VSS |
+| power | | 41.20 mW, with the SRAMs at their stated figures (an estimate) |
+| SLVT share | at most 25% | 1.13%, no RVT |
 | stream twin pins | every west pin on its east twin's layer and track | 113 of 113 |
-| scan shift | passes through every chain | 9 chains, 18,730 flip-flops |
-| Liberty models against flat timing | within 10 ps | worst 0.6 ps in 750 port checks a corner |
-| two abutted instances, models against flat | within 10 ps | +33.0 ps at u_a/str_out_valid, flat slack 352.8 ps with 5% OCV |
+| scan shift | passes through every chain | 9 chains, 18,673 flip-flops |
+| Liberty models against flat timing | within 10 ps | worst 0.7 ps in 750 port checks a corner |
+| two abutted instances, models against flat | within 10 ps | +7.2 ps at u_a/str_out_data[6], flat slack 341.8 ps with 5% OCV |
 
 runs/README.rst gives the figures of earlier runs.
 
@@ -145,11 +136,11 @@ clock check on the clock tree stage with parasitics estimated from placement:
     make check-clock CHECK_DB=build/cts/mip_lane.odb CHECK_SPEF=
 
 `make signoff` builds everything to the ECO's GDS and the views, runs the sign-off command and then the project's
-checks, and fails while any of them fails. On run 24 it took 3 h 50 min on 15 cores. Note that `make -n signoff`
+checks, and fails while any of them fails. On run 32 it took 4 h 19 min on 15 cores. Note that `make -n signoff`
 starts the sign-off command, because the recipe line also calls make for the checks.
 
-Detailed routing needs about 48 GB of memory (48.8 GB at its peak on run 24), so on a 47 GB machine add a swap
-file first, as runs 22 and 24 did with 40 GB (as root: `fallocate -l 40G /swapfile`, `chmod 600 /swapfile`, `mkswap
+Detailed routing needs about 48 GB of memory (48.9 GB at its peak on run 32), so on a 47 GB machine add a swap
+file first, as runs 22, 24 and 32 did with 40 GB (as root: `fallocate -l 40G /swapfile`, `chmod 600 /swapfile`, `mkswap
 /swapfile`, `swapon /swapfile`). Without it the route stage stops at once with a plain message, since
 scripts/check_memory.sh wants 50 GB of memory and swap together. The router's memory grows with the routed design
 and not with its threads (runs/14, runs/24).
