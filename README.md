@@ -83,7 +83,10 @@ estimate, and the design review's clock schedule findings (G1 to G11) are open.
 | Liberty models against flat timing | within 10 ps | worst 0.7 ps in 750 port checks a corner |
 | two abutted instances, models against flat | within 10 ps | +7.2 ps at u_a/str_out_data[6], flat slack 341.8 ps with 5% OCV |
 
-runs/README.rst gives the figures of earlier runs.
+runs/README.rst gives the figures of earlier runs. Two trial changes of the clock tree stage stay in runs/ as
+patches, outside the build and CI, since no run kept them: runs/24_clock_trial.patch applies to the flow of
+2e3d56e and runs/27_clock_pads.patch to that of 82f5c6b. The ECO that the hand-off database went through is the
+flow's own ECO stage (flow/eco.tcl, flow/eco_apply.tcl) and runs in every full run.
 
 ## Hand-off views
 
