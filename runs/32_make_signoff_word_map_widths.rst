@@ -108,7 +108,7 @@ Four checks fail, two of them only because a pending row had nothing left to cov
   swaps cannot reach it. In both listed pairs that were looked up in the ECO database, the capture flip-flop
   hangs on a clock pad buffer that the clock tree stage adds to delay early registers
   (``u_inverse/clock_pad_1_4558717`` and ``clock_pad_1_268288``), while its chain neighbour, within 2 um of it,
-  hangs on an unpadded leaf of another gate copy. Why global route's second hold round did not leave margin
+  hangs on an unpadded leaf. Why global route's second hold round did not leave margin
   on these hops was not found.
 * rtl: 1,344 of 19,002 registers' next states differ from the RTL, and 714 registers of the final netlist have
   no partner. They are register arrays that synthesis flattened under their first element's name, as in run 24
