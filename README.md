@@ -17,7 +17,8 @@ it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the plac
 The design is **not signed off**. Run 32 laid out the RTL at the head of main (commit 9c1297e, `make signoff` in
 a clean clone) and sign-off gave SIGNOFF FAIL: 24 checks pass, and rtl, slack, clocks and routing fail. Later
 commits change the testbench, the documents and the Makefile, but nothing under rtl/, flow/ or constraints/.
-Every figure below is run 32's unless another run is named (runs/32).
+Every figure below is run 32's unless another run is named (runs/32). On c12bfe5 `.ci/run` passed all 8 steps in a
+fresh clone with an empty HOME, among them sign-off's bench check with the testbench's newer `store_readback`.
 
 Since run 24 the RTL has changed in three ways:
 
@@ -38,7 +39,8 @@ These items stay open, each with its row in signoff/pending:
   the west input pins and the output half of the path crosses the die to the east pins, with its wire buffers
   pushed south round the north-west corner that the word map fills. The fix needs placement.
 * hold at FF, -12.9 ps (7 endpoints, -5.9 ps at TT). The five worst, which sign-off's report lists, are QN to SI
-  hops whose flip-flops hang on clock leaves up to 42.8 ps apart. There is no cell on such a hop for the ECO's Vt swaps to change.
+  hops whose capture flip-flops hang on the clock tree stage's pad buffers, up to 42.8 ps after their
+  neighbours. There is no cell on such a hop for the ECO's Vt swaps to change.
 * sign-off's rtl check, 1,344 of 19,002 registers, because synthesis flattened register arrays that the new RTL
   declares unpacked (`u_intake.original`, the word map's `older` and `unread`). The equivalence check and the
   gate-level bench pass. Packing the arrays changes the netlist and needs the next full run.
