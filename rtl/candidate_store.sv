@@ -83,7 +83,7 @@ module candidate_store
 
   // Buffers of candidates in flight, in candidate order. The recon pointer follows the reconstruction stream
   // and the read pointer the decisions.
-  logic [BUFFER_BITS-1:0] order [ORDER_DEPTH];
+  logic [ORDER_DEPTH-1:0][BUFFER_BITS-1:0] order;
   logic [BUFFER_BITS-1:0] order_write;
   logic [BUFFER_BITS-1:0] order_recon;
   logic [BUFFER_BITS-1:0] order_read;
@@ -283,7 +283,7 @@ module candidate_store
 
   // best buffers and release
   logic [3:0] best_valid;
-  logic [BUFFER_BITS-1:0] best_buffer [4];
+  logic [3:0][BUFFER_BITS-1:0] best_buffer;
   logic [3:0] best_release;
 
   always_comb begin
@@ -337,9 +337,9 @@ module candidate_store
 
   logic [3:0] result_valid;
   logic [3:0] result_aborted;
-  logic [BUFFER_BITS-1:0] result_buffer [4];
-  logic [4:0] result_candidate [4];
-  logic [7:0] result_tag [4];
+  logic [3:0][BUFFER_BITS-1:0] result_buffer;
+  logic [3:0][4:0] result_candidate;
+  logic [3:0][7:0] result_tag;
   logic [BUFFER_BITS-1:0] load_buffer;
 
   // The last candidate of a job can be judged best in the cycle its result is presented. That decision is in

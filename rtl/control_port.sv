@@ -242,7 +242,7 @@ module control_port #(
 
   // register file
   logic [7:0] status;
-  logic [7:0] rate [16];
+  logic [15:0][7:0] rate;
   logic [31:0] weight_staging;
 
   always_ff @(posedge clk) begin

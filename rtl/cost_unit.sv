@@ -111,7 +111,7 @@ module cost_unit
   logic [15:0] lambda_local;
   logic [17:0] lambda_triple;
   logic [15:0] rate_padded;
-  logic [19:0] product [4];
+  logic [3:0][19:0] product;
   logic [21:0] rate_cost;
   logic product_done;
 
@@ -147,7 +147,7 @@ module cost_unit
                          + 30'({product[3], 12'd0})) >> 8);
 
   // rate costs waiting for their reconstruction
-  logic [21:0] rate_queue [RATE_DEPTH];
+  logic [RATE_DEPTH-1:0][21:0] rate_queue;
   logic [RATE_BITS-1:0] rate_write;
   logic [RATE_BITS-1:0] rate_read;
   logic [RATE_BITS:0] rate_count;
@@ -267,8 +267,8 @@ module cost_unit
   logic [3:0] has_best;
   logic [3:0] ended;
   logic [3:0] queued;
-  logic [26:0] best_cost [4];
-  logic [4:0] best_candidate [4];
+  logic [3:0][26:0] best_cost;
+  logic [3:0][4:0] best_candidate;
 
   // Judged slot, picked from the group stage. Its best is read a cycle early, which is safe because judged
   // candidates are 64 / W cycles apart and never in consecutive cycles. Held and generation are matched early too: a slot is seen free
@@ -356,7 +356,7 @@ module cost_unit
   end
 
   // ready queue
-  logic [1:0] ready_queue [4];
+  logic [3:0][1:0] ready_queue;
   logic [1:0] ready_write;
   logic [1:0] ready_read;
   logic [2:0] ready_count;

@@ -76,7 +76,7 @@ module ctu_memory
   // Only the two resets together, as at power-up, map every word back to its
   // own row among rows 0 to 63, so the store keeps its contents over either
   // reset alone.
-  logic [6:0]      word_row [WORDS];
+  logic [WORDS-1:0][6:0] word_row;
   logic [ROWS-1:0] mapped;
   logic [6:0]      free_row;
   logic [6:0]      old_row;
@@ -109,11 +109,11 @@ module ctu_memory
   // Parts are top word 0, top word 1, left word 0 and left word 1. A part is
   // unread from the job's acceptance until its SRAM access is issued, and its
   // row stays pinned while it is unread.
-  logic             pending [SLOTS];
-  logic             epoch [SLOTS];
-  logic [PARTS-1:0] unread [SLOTS];
-  logic [6:0]       part_row [SLOTS][PARTS];
-  logic [SLOTS-1:0] older [SLOTS];
+  logic [SLOTS-1:0] pending;
+  logic [SLOTS-1:0] epoch;
+  logic [SLOTS-1:0][PARTS-1:0] unread;
+  logic [SLOTS-1:0][PARTS-1:0][6:0] part_row;
+  logic [SLOTS-1:0][SLOTS-1:0] older;
 
   logic [PARTS-1:0] read_parts;
   logic [5:0]       read_word [PARTS];

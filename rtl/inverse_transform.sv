@@ -97,9 +97,9 @@ module inverse_transform
 
   // dequantization pipeline
   logic [2:0]  dequant_valid;
-  candidate_t  dequant_candidate [3];
-  logic        dequant_first [3];
-  logic [4:0]  dequant_shift_pipe [2];
+  candidate_t [2:0] dequant_candidate;
+  logic [2:0]  dequant_first;
+  logic [1:0][4:0] dequant_shift_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -505,8 +505,8 @@ module inverse_transform
   end
 
   // prediction queue
-  logic [159:0]          queue_block [QUEUE_DEPTH];
-  candidate_t            queue_candidate [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][159:0] queue_block;
+  candidate_t [QUEUE_DEPTH-1:0] queue_candidate;
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
   logic [QUEUE_BITS-1:0] queue_next_read;
@@ -552,7 +552,7 @@ module inverse_transform
   // appear and registered. The upsampler's two stages then end with the result, or a cycle
   // before it at W = 8, where the result is added without the residual register.
   logic [AHEAD_STAGES-1:0] ahead_valid;
-  logic [3:0]              ahead_tag [AHEAD_STAGES];
+  logic [AHEAD_STAGES-1:0][3:0] ahead_tag;
   logic                    soon_valid;
   logic                    soon_wide;
   logic [2:0]              soon_line;

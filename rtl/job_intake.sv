@@ -92,31 +92,31 @@ module job_intake
   localparam int SPACING_BITS = $clog2(SPACING);
 
   // Slot state
-  logic        held [SLOTS];
-  logic        live [SLOTS];
-  logic        ended [SLOTS];
-  logic        waiting [SLOTS];
-  logic        references_done [SLOTS];
-  logic [mip_pkg::GENERATION_BITS-1:0] generation [SLOTS];
+  logic [SLOTS-1:0] held;
+  logic [SLOTS-1:0] live;
+  logic [SLOTS-1:0] ended;
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] references_done;
+  logic [SLOTS-1:0][mip_pkg::GENERATION_BITS-1:0] generation;
   logic [mip_pkg::GENERATION_BITS-1:0] job_number;
-  logic [4:0]  references_pending [SLOTS];
+  logic [SLOTS-1:0][4:0] references_pending;
 
-  logic [7:0]  tag [SLOTS];
-  logic [1:0]  size [SLOTS];
-  logic [5:0]  qp [SLOTS];
-  logic        top_available [SLOTS];
-  logic        left_available [SLOTS];
-  logic        top_row [SLOTS];
-  logic [31:0] mask [SLOTS];
+  logic [SLOTS-1:0][7:0] tag;
+  logic [SLOTS-1:0][1:0] size;
+  logic [SLOTS-1:0][5:0] qp;
+  logic [SLOTS-1:0] top_available;
+  logic [SLOTS-1:0] left_available;
+  logic [SLOTS-1:0] top_row;
+  logic [SLOTS-1:0][31:0] mask;
   // The candidate a job issues first, apart from the rest of its mask
-  logic [4:0]  first_number [SLOTS];
-  logic        first_last [SLOTS];
-  logic [7:0]  arrived [SLOTS];
-  logic [79:0] original [SLOTS][8];
-  logic [79:0] ref_top [SLOTS];
-  logic [79:0] ref_left [SLOTS];
-  logic [39:0] reduced_top [SLOTS];
-  logic [39:0] reduced_left [SLOTS];
+  logic [SLOTS-1:0][4:0] first_number;
+  logic [SLOTS-1:0] first_last;
+  logic [SLOTS-1:0][7:0] arrived;
+  logic [SLOTS-1:0][7:0][79:0] original;
+  logic [SLOTS-1:0][79:0] ref_top;
+  logic [SLOTS-1:0][79:0] ref_left;
+  logic [SLOTS-1:0][39:0] reduced_top;
+  logic [SLOTS-1:0][39:0] reduced_left;
 
   function automatic logic [7:0] beats_needed(input logic [1:0] job_size);
     case (job_size)

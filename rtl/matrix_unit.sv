@@ -155,7 +155,7 @@ module matrix_unit
   logic                 data_small;
   logic                 weight_valid;
   logic [STEP_BITS-1:0] weight_step;
-  logic [6:0]           weight [LANES][8];
+  logic [LANES-1:0][7:0][6:0] weight;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -47,9 +47,9 @@ module quantizer
 
   // stream pipeline
   logic [STAGES-1:0] stage_valid;
-  candidate_t        stage_candidate [STAGES];
-  logic              stage_first [STAGES];
-  logic              stage_last [STAGES];
+  candidate_t [STAGES-1:0] stage_candidate;
+  logic [STAGES-1:0] stage_first;
+  logic [STAGES-1:0] stage_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,7 +99,7 @@ module quantizer
   assign scale = 15'(scale_entry(rect, rem));
   assign shift = 5'd19 + 5'(per) - 5'(log_sum >> 1) - 5'(rect);
 
-  logic [4:0]  stage_shift [3];
+  logic [2:0][4:0] stage_shift;
   logic [31:0] stage_offset;
 
   // The rounding offset is shifted a stage early, off the path into the final add
@@ -118,12 +118,12 @@ module quantizer
   end
 
   // lanes
-  logic [3:0] rate_index [W];
+  logic [W-1:0][3:0] rate_index;
 
   for (genvar j = 0; j < W; j++) begin : lane
     logic signed [15:0] coefficient;
     logic [15:0]        magnitude;
-    logic               negative_pipe [4];
+    logic [3:0]         negative_pipe;
     logic [14:0]        lane_scale;
     logic [11:0]        level_magnitude;
 

@@ -61,10 +61,10 @@ module upsampler
   // selection
   logic             select_valid;
   logic             select_wide;
-  logic [39:0]      own_row [QUADS];
-  logic [9:0]       own_left [QUADS];
-  logic [39:0]      above_row [QUADS];
-  logic [9:0]       above_left [QUADS];
+  logic [QUADS-1:0][39:0] own_row;
+  logic [QUADS-1:0][9:0] own_left;
+  logic [QUADS-1:0][39:0] above_row;
+  logic [QUADS-1:0][9:0] above_left;
   logic [QUADS-1:0] above_widen;
   logic [QUADS-1:0] select_upper;
 
