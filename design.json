@@ -13,6 +13,7 @@
     "rtl/forward_dct_core.sv",
     "rtl/inverse_dct_core.sv",
     "rtl/transpose_buffer.sv",
+    "rtl/stream_forward.sv",
     "rtl/stream_port.sv",
     "rtl/job_intake.sv",
     "rtl/line_memory.sv",

@@ -6,6 +6,33 @@ set_dont_use $dont_use_cells
 set reports build/place/reports
 set_routing_layers -signal M2-M6 -clock M2-M6
 
+# stream forward register
+# The port copy of the stream (u_stream.u_forward, 113 flip-flops) is held in
+# a box at the middle of the north band, level with the stream pins, so that
+# the 178 um from the west input pins to the east output pins is split between
+# the input and the output half, each with 330 ps in the port budget. The box
+# is inclusive: other cells may stand in it too.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set forward_box [list [expr {$centre_x - 10 * $dbu}] [expr {[$core yMax] - 13 * $dbu}] \
+    [expr {$centre_x + 10 * $dbu}] [$core yMax]]
+set region [odb::dbRegion_create $block stream_forward]
+odb::dbBox_create $region {*}$forward_box
+set group [odb::dbGroup_create $region stream_forward]
+foreach inst [$block getInsts] {
+    if {[string match u_stream.u_forward/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $group addInst $inst
+    }
+}
+if {[llength [$group getInsts]] != 113} {
+    error "stream forward register: [llength [$group getInsts]] flip-flops found, 113 expected"
+}
+puts [format "stream forward register: 113 flip-flops in %.1f %.1f %.1f %.1f" \
+    {*}[lmap value $forward_box {expr {double($value) / $dbu}}]]
+
 # global placement
 # Timing-driven placement rebuffers the whole netlist at each of its iterations, which took about 45 minutes an
 # iteration at 148,000 instances, so setup is repaired after the clock tree instead.

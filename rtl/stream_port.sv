@@ -21,25 +21,19 @@ module stream_port
   output logic         clock_enable
 );
 
-  // Forward register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      str_out_valid <= 1'b0;
-    end else begin
-      str_out_valid <= str_in_valid;
-    end
-  end
-
-  // The data flops load in every cycle in which the gate is open, and the gate
-  // opens only for a valid beat, so no enable is needed here.
-  always_ff @(posedge gated_clk) begin
-    str_out_data <= str_in_data;
-  end
+  stream_forward u_forward (
+    .clk           (clk),
+    .gated_clk     (gated_clk),
+    .rst           (rst),
+    .str_in_valid  (str_in_valid),
+    .str_in_data   (str_in_data),
+    .str_out_valid (str_out_valid),
+    .str_out_data  (str_out_data)
+  );
 
   // Beat register
-  // We keep a second copy of the beat for the lane's own units and decode the
-  // kind before the edge. The port copy then drives only the east port, and
-  // the copy feeding the intake and the memories can sit next to them.
+  // A second copy of the beat for the lane's own units, with the kind decoded
+  // before the edge, so that it can sit next to the intake and the memories.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_job <= 1'b0;
