@@ -154,6 +154,33 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/conge
     error "global route after repair: $message"
 }
 estimate_parasitics -global_routing
+
+# hold on the repaired global route
+# The hold rounds above run on estimates of the nets that the clock leaf
+# splits and the repairs made, and the slew repair after them resizes and
+# rebuffers. On run 32 the second round ended at +10.0 ps at FF and the
+# stage ended at -13.0 ps, on QN to SI hops whose capture flip-flop hangs on
+# a clock pad buffer, and those misses reached sign-off. A last round runs
+# here on the global routes of every net, with the same uncertainties, and
+# its changes are routed incrementally.
+report_corners $reports global_rerouted $corners
+global_route -start_incremental
+set_clock_uncertainty -hold 20 [sram_clock_pins]
+set_clock_uncertainty -hold 18 $cross_leaf_pins
+repair_timing -hold -hold_margin 10
+unset_clock_uncertainty -hold [sram_clock_pins]
+unset_clock_uncertainty -hold $cross_leaf_pins
+legalize
+foreach name $port_buffers {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus FIRM }
+}
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt} message]} {
+    write_db build/groute/hold_failed.odb
+    save_pictures $reports/hold_failed 1
+    error "global route after the last hold round: $message"
+}
+estimate_parasitics -global_routing
 read_sdc constraints/mip_lane_func.sdc
 report_corners $reports global_repaired $corners
 puts [slvt_share]
