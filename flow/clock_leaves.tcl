@@ -164,3 +164,46 @@ proc split_slow_clock_leaves {limit_ps tag} {
     estimate_parasitics -global_routing
     return [llength $copies]
 }
+
+# Clock pins still over the limit after the splits. Their drivers are leaf
+# drivers or copies that hang below one (copies over a parent's 12-load cap),
+# and each one of the tree's own masters is swapped for BUFx24, which has the
+# same pins. On run 33's global route two rounds of splits left 18 pins over
+# 50 ps at SS, as on run 31 (runs/31). Returns the number of swaps.
+proc upsize_slow_clock_drivers {limit_ps} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit_ps} continue
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { error "clock drivers: no driver on [$net getName]" }
+        set inst [$driver getInst]
+        puts [format "clock drivers: %s %.1f ps, driven by %s (%s), %d pins on %s" [get_full_name $pin] $slew \
+            [$inst getName] [[$inst getMaster] getName] [llength [$net getITerms]] [$net getName]]
+        dict set drivers [$inst getName] 1
+    }
+    if {[dict size $drivers] == 0} { return 0 }
+    set stronger [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+    set swapped 0
+    global_route -start_incremental
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {$master ni {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}} {
+            puts "clock drivers: $name ($master) is not swapped"
+            continue
+        }
+        $inst swapMaster $stronger
+        incr swapped
+    }
+    puts "clock drivers: $swapped of [dict size $drivers] swapped for BUFx24_ASAP7_75t_SL"
+    legalize
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    return $swapped
+}
