@@ -100,12 +100,18 @@ legalize
 # commit 45dcf3f this took the port registers from 421-517 ps to 355-408 ps
 # at SS, against 341-520 ps for all sinks with BUFx12 LVT and the default
 # clusters. The SLVT buffers are about 1% of the cells.
+# The unit clock gates and their copies are the builder's macro sinks. Left
+# to itself it drove them in clusters of four up to 168 um across; in pairs
+# at most 60 um across, the registers of run 33's stitched placement went
+# from 346.9-395.7 ps to 330.3-379.2 ps at SS after the pads, and the first
+# pad round found 89 leaves to pad instead of 432.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 unset_dont_use $clock_buffers
 unset_dont_use BUFx24_ASAP7_75t_SL
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-    -balance_levels -distance_between_buffers 80 -dont_use_dummy_load -repair_clock_nets
+    -balance_levels -distance_between_buffers 80 -dont_use_dummy_load -repair_clock_nets \
+    -macro_clustering_size 2 -macro_clustering_max_diameter 60
 set_dont_use $dont_use_cells
 report_cts -out_file $reports/cts.txt
 
