@@ -8,17 +8,20 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 
 # stream forward register
 # The port copy of the stream (u_stream.u_forward, 113 flip-flops) is held in
-# a box at the middle of the north band, level with the stream pins, so that
-# the 178 um from the west input pins to the east output pins is split between
-# the input and the output half, each with 330 ps in the port budget. The box
-# is inclusive: other cells may stand in it too.
+# a box in the north band, level with the stream pins, so that the 178 um from
+# the west input pins to the east output pins is split between the input and
+# the output half, each with 330 ps in the port budget. The detailed placer
+# keeps every other cell out of the box, so it starts 12 um east of the
+# middle, clear of the north pins' port buffers (x 70.6 to 97.3 um). Centred
+# on the middle in run 33, it pushed 22 control port buffers more than 5 um
+# from their pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set forward_box [list [expr {$centre_x - 10 * $dbu}] [expr {[$core yMax] - 13 * $dbu}] \
-    [expr {$centre_x + 10 * $dbu}] [$core yMax]]
+set forward_box [list [expr {$centre_x + 12 * $dbu}] [expr {[$core yMax] - 13 * $dbu}] \
+    [expr {$centre_x + 32 * $dbu}] [$core yMax]]
 set region [odb::dbRegion_create $block stream_forward]
 odb::dbBox_create $region {*}$forward_box
 set group [odb::dbGroup_create $region stream_forward]
