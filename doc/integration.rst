@@ -8,10 +8,9 @@ edge it shares with it. Every instance has its own decision port on its south ed
 control port and scan pins on its north edge. This document gives what the SoC needs to place, connect, time
 and verify the row. The behaviour at the ports is in doc/interface.rst.
 
-The figures come from run 24 unless another run is named. Run 24 built the macro with ``make signoff`` in a
-clean clone of commit 2e3d56e (RTL f33865a with packed register arrays, and the flow of that commit) and ran the
-sign-off command with ``--record`` and the project's checks on it (runs/24). The macro is not signed off, and the
-items still open are listed at the end.
+The figures come from run 33 unless another run is named. Run 33 built the macro with ``make signoff`` in a
+clone of commit ecdb543 and ran the sign-off command with ``--record`` and the project's checks on it
+(runs/33). The macro is not signed off, and the items still open are listed at the end.
 
 Placement and abutment
 ----------------------
@@ -107,7 +106,7 @@ Clocks
 ``core_clk`` tree to the macro's clock pin with the insertion delays below. They are the latest clock arrival at
 a register inside the macro, measured by the project's clock check on the routed and extracted database.
 
-.. list-table:: ``core_clk`` inside the macro, run 24
+.. list-table:: ``core_clk`` inside the macro, run 33
    :header-rows: 1
 
    * - corner
@@ -115,34 +114,31 @@ a register inside the macro, measured by the project's clock check on the routed
      - mean insertion (ps)
      - skew (ps)
    * - SS
-     - 339.7
-     - 306.4
-     - 111.3
+     - 354.4
+     - 295.4
+     - 142.5
    * - TT
-     - 280.6
-     - 247.0
-     - 96.1
+     - 288.2
+     - 237.2
+     - 115.9
    * - FF
-     - 252.7
-     - 217.4
-     - 90.1
+     - 256.8
+     - 208.1
+     - 104.3
 
 The skew counts the SRAM clock pins, which the flow clocks ahead of the registers on purpose, and is over the
-specification's 80 ps (see Open items). At SS the registers span 280.6 to 339.7 ps (59.1 ps), and each SRAM clock
-pin leads the earliest register that launches its inputs by 39.5 to 62.4 ps. The insertion of ``cfg_clk`` has not
-been measured.
+specification's 80 ps (see Open items). The earliest sink at SS is the clock pin of the candidate store SRAM (u_cand/u_macro/clk) at 211.9 ps. The insertion of ``cfg_clk`` has
+not been measured. The ``core_clk`` pin drives the trunk of the macro's tree, and the SDC models the SoC's
+driver of every input, the clocks too, as a BUFx4.
 
 The Liberty models are written with the tree propagated, and the port budgets below are referenced to the
 register nearest the mean ``core_clk`` arrival. The stream path between two neighbours depends on their clock
-pins arriving together. The project's pair check times two abutted instances with both clock pins on one net. On
-run 24 it found 400.5 ps of flat setup slack on the worst path (352.8 ps with 5% OCV). The models read up to
-33.0 ps more slack than flat timing, at ``u_a/str_out_valid``. Flat timing ends that path at the enable of the
-eastern instance's stream clock gate (``u_b/u_gate_stream.u_icg/ENA``) with 461.4 ps, where the models give
-494.4 ps. Both figures leave the pair far from a miss. The difference came from the check itself, whose flat
-session had left the shared clock wire of each lane bare, and the check of commit 55bf88b, which stitches the
-shared inputs from both lanes' SPEF, reads +8.0 ps at ``u_a/str_out_data[6]`` on the same views (see Open items). Skew between the ``core_clk`` pins of neighbouring instances comes out of the flat
-slack. The pair check times setup only. Hold across the abutting edges has not been timed on a pair, and each
-instance's sign-off checks it against a minimum external delay of 0.
+pins arriving together. The project's pair check times two abutted instances with both clock pins on one net,
+each lane with its own extracted parasitics. On run 33 it found 408.6 ps of flat setup slack with 5% OCV,
+and the models read at most 7.1 ps more than flat timing, at ``u_a/str_out_data[25]`` (limit 10 ps). Skew between the
+``core_clk`` pins of neighbouring instances comes out of the flat slack. The pair check times setup only. Hold
+across the abutting edges has not been timed on a pair, and each instance's sign-off checks it against a minimum
+external delay of 0.
 
 Port budgets and constraints
 ----------------------------
@@ -211,8 +207,9 @@ the core domain through a synchronizer of its own, where it cancels a control ac
 
 Both clocks must run while a reset is low, because the reset is synchronous and every unit clock gate is held
 open during it. The project's reset check holds both resets low for five ``cfg_clk`` cycles with both clocks
-running and releases them together, and no control output of the RTL is unknown afterwards. A shorter reset has
-not been checked.
+running and releases them together. On the RTL of f33865a no control output was unknown afterwards. On the
+hand-off RTL the check cannot run, because Icarus 13 cannot compile its packed arrays indexed by a variable. A
+shorter reset has not been checked.
 
 Stream beats, credits and aborts sampled at the first three ``core_clk`` edges after ``core_rst_n`` rises may be
 lost, so the SoC sends them from the fourth edge on. A core reset sets CTRL, STATUS, LAMBDA, RATE and SLOT_RESULT to
@@ -238,7 +235,7 @@ With ``scan_en`` high the flip-flops form nine chains from ``scan_in[i]`` to ``s
 latch is needed. Every unit clock gate is open while ``scan_en`` is high. In shift mode the tester drives both
 clocks at 100 MHz.
 
-.. list-table:: Scan, run 24
+.. list-table:: Scan, run 33
    :header-rows: 1
 
    * - figure
@@ -246,11 +243,11 @@ clocks at 100 MHz.
    * - chains
      - 9
    * - scan flip-flops
-     - 18,730
+     - 18,778
    * - flip-flops in a chain
-     - 2,331 or 2,330 in chains 0 to 7, 86 in chain 8
+     - 2,337 or 2,336 in chains 0 to 7, 86 in chain 8
    * - shift cycles in the project's scan check
-     - 2,396 at 10 ns, the longest chain and 65 more
+     - 2,402 at 10 ns, the longest chain and 65 more
 
 The project's scan check shifted through every chain of the views' netlist. The chains are stitched after
 placement, so the order is written by the flow (the chain plan in build/scan/chain_plan.tsv and the stitched
@@ -290,10 +287,10 @@ The supply nets are ``VDD`` and ``VSS``. The macro's grid ends in straps on M8 a
      - cell supply
 
 The SRAMs take their supply from M4 rails crossed by the core's M5 straps. The specification allows a static IR
-drop of 2% per rail inside the macro, with 2 mW for each SRAM. On run 22 the sign-off command's ir check found
-1.58% on VDD and 1.56% on VSS, static and with the supply ideal at the M9 pins, and the check passed again on run
-24. The SoC's grid down to M9 has its own share of the drop, and the two add. On run 22 the power check gave
-40.17 mW for one instance, of which the SRAMs' share is their stated figures and an estimate.
+drop of 2% per rail inside the macro, with 2 mW for each SRAM. On run 33 the sign-off command's ir check found
+at most 1.58% on either rail, static and with the supply ideal at the M9 pins. The SoC's grid down to
+M9 has its own share of the drop, and the two add. The power check gave 41.04 mW for one instance, of which the
+SRAMs' share is their stated figures and an estimate.
 
 Routing over the macro
 ----------------------
@@ -302,12 +299,9 @@ Signals inside the macro use M1 to M6. Above them the grid puts only its M7 stra
 leaves the rest of M7 to the SoC for routes across the row. There are 12 straps, vertical and 0.544 um wide,
 between x = 8.808 and 170.44 um and from y = 1.449 to 282.921 um.
 
-``write_abstract_lef -bloat_occupied_layers`` obstructs every layer that holds a shape over the whole outline.
-From commit a4bf4ce on, the flow cuts the LEF's M7 obstruction back to the 12 straps. A common view written by
-that flow from run 24's ECO database leaves 49,651.2 of 51,486.1 um2 of M7 free (96.44%), as read by
-scripts/reports/lef_free_area.py. Run 24's own views were written by the flow of 2e3d56e and still obstruct M7
-whole, so a router that reads that LEF will not use M7 over the macro. The LEF for the SoC must come from the
-flow of a4bf4ce or later.
+``write_abstract_lef -bloat_occupied_layers`` obstructs every layer that holds a shape over the whole outline,
+and the flow cuts the LEF's M7 obstruction back to the 12 straps. Run 33's LEF leaves 49,651.2 of 51,486.1 um2 (96.44%) of M7 free,
+as read by scripts/reports/lef_free_area.py.
 
 Views
 -----
@@ -336,8 +330,7 @@ of its own. ``make eco`` writes the GDS.
      - Without fill and taps, with the scan chains and the clock gate copies.
    * - placement and routing
      - ``mip_lane.lef``
-     - Supply pins on M8 and M9. Obstructs every occupied layer, on M7 only the straps from the flow of
-       a4bf4ce on (M7 whole on run 24's own views).
+     - Supply pins on M8 and M9. Obstructs every occupied layer, on M7 only the straps.
    * - layout merge
      - build/eco/mip_lane.gds
      - The SRAMs have no layout in the kit and stay empty cells.
@@ -351,13 +344,13 @@ of its own. ``make eco`` writes the GDS.
 A Liberty arc holds one delay table, so each corner is read as a pair, for example ``read_liberty -max
 mip_lane_SS.lib`` and ``read_liberty -min mip_lane_SS_early.lib``. With the late model alone, output hold was up to
 26 ps optimistic (runs/17). Shift mode has no model, so the scan ports can only be timed at the SoC with the netlist
-and SPEF. On run 24 the project's model check compared the models with flat extracted timing at 750 port checks per
-corner, and the largest difference was 0.6 ps.
+and SPEF. On run 33 the project's model check compared the models with flat extracted timing at 750 port checks per
+corner, and the largest difference was 0.8 ps.
 
 For gate-level simulation the netlist needs the kit's cell models and the SRAM models. The kit has none for
 fakeram7_128x64 and fakeram7_64x256, and sim/ holds the project's own. The kit's models of fakeram_256x128 and
-fakeram_256x64 OR a write into the old word, so the project's checks use a copy with a plain write. On run 22 the
-sign-off testbench passed 24 of 24 runs on the synthesized and the final netlists.
+fakeram_256x64 OR a write into the old word, so the project's checks use a copy with a plain write. The
+sign-off testbench passed 24 of 24 runs on the synthesized and the final netlists of run 33.
 
 Estimates
 ---------
@@ -376,41 +369,21 @@ port arcs do not rest on the SRAM views.
 Open items
 ----------
 
-On run 24 the routing, LVS, DRC and rtl checks of the sign-off pass. The router reached no violation in its
-seventh iteration, and the rtl check, which failed on run 22 because synthesis named the unpacked arrays
-differently, passes on the packed arrays of f33865a. signoff/pending lists the sign-off's remaining misses on run
-24, and these items remain:
+signoff/pending lists the sign-off's remaining misses on run 33, and these items remain:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-     - run
-   * - clock skew
-     - 111.3 ps at SS, 96.1 ps at TT, 90.1 ps at FF against 80 ps
-     - 24
-   * - clock slew at TT
-     - 3 of 18,730 clock pins over 60 ps, worst 66.1 ps at u_upsample_forward/above_row[0][37]
-     - 24
-   * - output setup at SS, mode ``func``
-     - -2.4 ps on 6 of 196 outputs (8.4 ps in all), worst ``str_out_data[35]``, met with +7.1 ps by the ECO of
-       commit 8efded9 on the same routing
-     - 24
-   * - hold at TT and FF in both modes
-     - -2.5 ps at TT (1 endpoint) and -9.6 ps at FF (2 endpoints), from ``scan_in[5]`` to the SI pin of chain 5's
-       first flip-flop, u_inverse/stage_first_sample[2]
-     - 24
-   * - pair check, models against flat timing
-     - +33.0 ps at u_a/str_out_valid against a 10 ps limit. The check's flat session had left the shared clock
-       wire bare, and the fixed check of commit 55bf88b reads +8.0 ps at u_a/str_out_data[6] on the same views
-     - 24
+   * - clock insertion and skew, project check
+     - insertion 354.4 ps at SS against 350 ps; skew 142.5 ps at SS, 115.9 ps at TT, 104.3 ps at FF against 80 ps
+   * - slew at FF, both modes
+     - 15 pins over 0.32 ns, worst 0.3263 ns at scan enable pins in u_inverse/u_transpose
+   * - four-state reset check
+     - not run on this RTL: Icarus 13 cannot compile its packed arrays indexed by a variable
+   * - utilization at the floorplan
+     - 55.11% against 54% +/- 1
 
-Run 26, a clean ``make signoff`` of commit 82f5c6b, stopped at global route on congestion in the north-west corner
-of the core, at the stream input pins (runs/26). It gave no views, so the views of this hand-off are still run
-24's, with the M7 obstruction and the figures above.
-
-The QN to SI hops between chain neighbours that missed hold on run 22 now pass, and the hold misses start at the
-``scan_in[5]`` port. The ECO reads +10.8 ps of setup at SS, so it swapped nothing on the output paths. Its port
-budgets differ from the sign-off's, which are counted from the mean register arrival at each corner. The M7
-obstruction of run 24's LEF is settled by the flow of a4bf4ce (see Routing over the macro).
+Setup and hold are met at every corner in both modes on run 33: +10.2 ps of setup at SS and +5.7 ps of hold at
+FF, the stream outputs included.

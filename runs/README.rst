@@ -22,14 +22,15 @@ The RTL changed again after run 30, each change on tests that failed on the froz
 (6d33e8f to 148415a) answers ``abort_rule``, in which late-aborted jobs that share their free cycles overfilled the
 old operation queue, and the residual width changes (bc80ca9 to cd58955) answer ``steady_rate``,
 ``latency_limit`` and ``width_mix`` of ``make bench-widths``. Run 31 is the first run of the word map. The width
-changes leave W = 4's cycle behaviour as it was. Run 32 laid out both, at 9c1297e, and
-is the run of the hand-off database (runs/32).
+changes leave W = 4's cycle behaviour as it was. Run 32 laid out both, at 9c1297e
+(runs/32). Run 33 laid out the packed register arrays and the stream forward register at ecdb543 and is the run
+of the hand-off database (runs/33); the run table below ends at run 32.
 
 The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
-runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 32's full run by ``make
-signoff``, whose sign-off ran with ``--record`` (runs/32). Run 19's full run, by ``make signoff``, was started
+runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 33's full run by ``make
+signoff``, whose sign-off ran with ``--record`` (runs/33). Run 19's full run, by ``make signoff``, was started
 without ``--record``, which the Makefile now passes.
 
 Run table

@@ -5,16 +5,16 @@ mip_lane,bench_cycles_per_candidate_k1,24
 mip_lane,bench_cycles_per_candidate_k2,17
 mip_lane,bench_cycles_per_candidate_k4,16
 mip_lane,bench_largest_cost,4.9664e+06
-mip_lane,cell_area_um2,23549
+mip_lane,cell_area_um2,23373.5
 mip_lane,core_area_um2,50483.4
 mip_lane,die_area_um2,51486.1
 mip_lane,excepted_endpoints,336
 mip_lane,exceptions,9
-mip_lane,hold_slack_ns,-0.012851
+mip_lane,hold_slack_ns,0.005692
 mip_lane,max_delays_ns,14.943
 mip_lane,period_ns,0.943
-mip_lane,power_mw,41.195
-mip_lane,setup_slack_ns,-0.029522
-mip_lane,synth_cells,163213
-mip_lane,timed_endpoints,76358
-mip_lane,wire_length_um,1.15785e+06
+mip_lane,power_mw,41.0398
+mip_lane,setup_slack_ns,0.010212
+mip_lane,synth_cells,164594
+mip_lane,timed_endpoints,76778
+mip_lane,wire_length_um,1.18247e+06

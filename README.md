@@ -8,49 +8,47 @@ row and pass the job stream from west to east.
 
 <img src="doc/images/routed.png" width="220" alt="Routed lane">
 
-The picture is the routed lane of run 32 after its ECO, with the SRAMs on the side edges, as the ECO stage draws
+The picture is the routed lane of run 33 after its ECO, with the SRAMs on the side edges, as the ECO stage draws
 it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the placement coloured by unit
 (doc/images/placement.png, run 14).
 
 ## Status
 
-The design is **not signed off**. Run 32 laid out the RTL at the head of main (commit 9c1297e, `make signoff` in
-a clean clone) and sign-off gave SIGNOFF FAIL: 24 checks pass, and rtl, slack, clocks and routing fail. Later
-commits change the testbench, the documents and the Makefile, but nothing under rtl/, flow/ or constraints/.
-Every figure below is run 32's unless another run is named (runs/32). On c12bfe5 `.ci/run` passed all 8 steps in a
-fresh clone with an empty HOME, among them sign-off's bench check with the testbench's newer `store_readback`.
-
-Since run 24 the RTL has changed in three ways:
-
-* The CTU store keeps its 64 words in any free row of its SRAM through a word map, so a CTU write never waits
-  for a reference read and no stream makes the lane drop one (`STATUS.neighbour_overflow` now reads 0). The
-  operation queue that it replaces overflowed when several late-aborted jobs shared the same free cycles.
-* `RESIDUAL_WIDTH` reaches every unit, and every size that follows from the issue rate (candidate store buffers,
-  queues, the STORE window) is derived from it. Before, the intake issued every 16 cycles at every width.
-* At W = 8 the matrix unit has four lanes and two more weight memories, the candidate store a second macro, and
-  four line registers are left out, so the candidate latency is 79 cycles against 80 (88 before).
+The design is **not signed off**. Run 33 laid out the head of main's RTL and flow (`make signoff` in a clone of
+commit ecdb543) and sign-off gave SIGNOFF FAIL: 26 checks pass, and slack and electrical fail. Every figure below is run 33's unless another run is
+named (runs/33). On ecdb543 `.ci/run` passed 7 of its 8 steps in a fresh clone with an empty HOME, and failed the flow step
+on the floorplan check (see below).
 
 W = 4 is the laid-out width. Only the testbench builds W = 8 and W = 2, and `make synth-width` synthesizes W = 8,
 which has nine SRAMs and reached only +4.0 ps at SS before placement (doc/design_review.rst, J1 and J2).
 
-These items stay open, each with its row in signoff/pending:
+Setup and hold are met at every corner in both modes (+10.2 ps at SS, +5.7 ps of hold at FF), the rtl check
+passes, and so do sign-off's clocks check (clock slew at TT 48.6 ps at worst), the model check and the pair check.
+slack fails only because the pending rows for hold and output setup had nothing left to cover, so both rows are
+removed. These items stay open, each listed in signoff/pending or below:
 
-* output setup at SS, -29.5 ps at str_out_data[25] (10 of 196 outputs). The stream's beat registers sit beside
-  the west input pins and the output half of the path crosses the die to the east pins, with its wire buffers
-  pushed south round the north-west corner that the word map fills. The fix needs placement.
-* hold at FF, -12.9 ps (7 endpoints, -5.9 ps at TT). The five worst, which sign-off's report lists, are QN to SI
-  hops whose capture flip-flops hang on the clock tree stage's pad buffers, up to 42.8 ps after their
-  neighbours. There is no cell on such a hop for the ECO's Vt swaps to change.
-* sign-off's rtl check, 1,344 of 19,002 registers, because synthesis flattened register arrays that the new RTL
-  declares unpacked (`u_intake.original`, the word map's `older` and `unread`). The equivalence check and the
-  gate-level bench pass. Packing the arrays changes the netlist and needs the next full run.
-* clock skew in the project's check, 117.1 ps at SS against 80 ps, and insertion 366.7 ps at SS against 350 ps.
+* slew at FF in both modes, 15 pins over 0.32 ns, worst 0.3263 ns at scan enable pins of the inverse transform's
+  transpose buffer (electrical).
+* clock insertion 354.4 ps at SS against 350 ps in the project's clock check (288.2 ps at TT, 256.8 ps at FF),
+  and skew 142.5 ps at SS, 115.9 ps at TT and 104.3 ps at FF against 80 ps, with u_cand's SRAM clock pin the
+  earliest sink.
+* the project's four-state reset check (reset_x) fails: Icarus 13 cannot compile the packed register arrays where
+  they are indexed by a variable (job_intake.sv, ctu_memory.sv). The RTL's reset behaviour is simulated by
+  sign-off's bench and gatesim checks, but no four-state run of it was made on this RTL.
+* the floorplan check fails on utilization: 55.11% at the floorplan against the requirements' 54% +/- 1, with the
+  outline fixed at its area limit. On ecdb543 it also failed on 22 control port buffers that the placer pushed
+  more than 5 um from their pins, out of the stream forward register's box. Commit 86f0903 moves the box 12 um
+  east, and the check on its placement then misses only the utilization. That placement has not been laid out:
+  the hand-off database is run 33's, at ecdb543.
+* sign-off's mutant check passes (29 of 30, 17 of 20), and four mutants survive: 26 (u_weights1 chip enable stuck
+  at 1), 95 (`position + W == 4` stuck at 1 in the inverse transform's short column path), 98 and 99 (terms of the
+  transpose and control clock enables). They were read as power-only or equal at W = 4 and not proved, and no
+  test has been added for them.
 
-Clock slew at TT (39.8 ps at worst), the pair check (+7.2 ps against 10 ps) and the routing check now pass, and
-the LEF obstructs only the grid's 12 straps on M7. The cell count stays about three times the requirements'
-estimate, and the design review's clock schedule findings (G1 to G11) are open.
+The cell count stays about three times the requirements' estimate, and the design review's clock schedule
+findings (G1 to G11) are open.
 
-| target | specification | run 32 |
+| target | specification | run 33 |
 | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles |
 | candidate latency | at most 120 cycles | 116 cycles |
@@ -58,32 +56,32 @@ estimate, and the design review's clock schedule findings (G1 to G11) are open.
 | W = 2: candidate latency | at most 200 cycles | 172 cycles, `make bench-widths` on 1ac5231 |
 | CTU writes under late aborts | none dropped | none dropped, `abort_rule` at W = 2, 4, 8 and `make ctu-bench` on 1ac5231 |
 | bench | every run passes | 16 of 16 in sign-off's bench check, 24 of 24 on the synthesized and final netlists |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (`.ci/run` on ecdb543, and sign-off) |
 | RTL coverage | 90% of lines and of branches | 99.61% and 99.63% |
-| four-state reset simulation | no unknown control output | none unknown |
-| cells | about 52,000 (the requirements' estimate) | 163,213 after synthesis, about three times the estimate |
+| four-state reset simulation | no unknown control output | not run: Icarus 13 cannot compile the RTL |
+| cells | about 52,000 (the requirements' estimate) | 164,594 after synthesis, about three times the estimate |
 | outline | 1:1.6, die at most 51,487 um2 | 179.388 x 287.010 um, 51,486 um2 |
-| utilization | 54% at the floorplan | 54.86% at the floorplan, 58.41% after routing |
-| setup at SS | met | -29.5 ps at 10 outputs in sign-off, inside met |
-| hold | met | -12.9 ps at FF at 7 endpoints (the five listed are scan shift hops), -5.9 ps at TT |
-| slew | at most 0.32 ns | no pin over at any corner |
-| clock slew at TT | at most 60 ps | 39.8 ps at worst |
-| clock insertion | at most 350 ps | 366.7 ps at SS, 298.4 ps at TT, 265.8 ps at FF (project check) |
-| clock skew | at most 80 ps | 117.1 ps at SS, 96.3 ps at TT, 87.5 ps at FF (project check) |
+| utilization | 54% at the floorplan | 55.11% at the floorplan (missed), 58.06% after routing |
+| setup at SS | met | +10.2 ps |
+| hold | met | +5.7 ps at FF, +19.0 ps at TT, +26.1 ps at SS |
+| slew | at most 0.32 ns | 15 pins over at FF, worst 0.3263 ns |
+| clock slew at TT | at most 60 ps | 48.6 ps at worst |
+| clock insertion | at most 350 ps | 354.4 ps at SS, 288.2 ps at TT, 256.8 ps at FF (project check) |
+| clock skew | at most 80 ps | 142.5 ps at SS, 115.9 ps at TT, 104.3 ps at FF (project check) |
 | global route overflow | none | none |
-| router violations | none | none, in 8 iterations |
+| router violations | none | none |
 | routing check | clean | clean |
 | LVS | clean | clean |
 | DRC | no class beyond a stock block's | none |
-| rtl check | the final netlist matches the RTL | fails, 1,344 registers of flattened arrays |
+| rtl check | the final netlist matches the RTL | passes |
 | equivalence | passes | passes |
-| static IR drop | at most 2% per rail | 1.58% on VDD, 1.56% on VSS |
-| power | | 41.20 mW, with the SRAMs at their stated figures (an estimate) |
-| SLVT share | at most 25% | 1.13%, no RVT |
+| static IR drop | at most 2% per rail | 1.58% on the worse rail |
+| power | | 41.04 mW, with the SRAMs at their stated figures (an estimate) |
+| SLVT share | at most 25% | 0.96%, no RVT |
 | stream twin pins | every west pin on its east twin's layer and track | 113 of 113 |
-| scan shift | passes through every chain | 9 chains, 18,673 flip-flops |
-| Liberty models against flat timing | within 10 ps | worst 0.7 ps in 750 port checks a corner |
-| two abutted instances, models against flat | within 10 ps | +7.2 ps at u_a/str_out_data[6], flat slack 341.8 ps with 5% OCV |
+| scan shift | passes through every chain | 9 chains, 18,778 flip-flops |
+| Liberty models against flat timing | within 10 ps | worst 0.8 ps in 750 port checks a corner |
+| two abutted instances, models against flat | within 10 ps | +7.1 ps at u_a/str_out_data[25], flat slack 408.6 ps with 5% OCV |
 
 runs/README.rst gives the figures of earlier runs. Two trial changes of the clock tree stage stay in runs/ as
 patches, outside the build and CI, since no run kept them: runs/24_clock_trial.patch applies to the flow of
@@ -144,7 +142,7 @@ clock check on the clock tree stage with parasitics estimated from placement:
 checks, and fails while any of them fails. On run 32 it took 4 h 19 min on 15 cores. Note that `make -n signoff`
 starts the sign-off command, because the recipe line also calls make for the checks.
 
-Detailed routing needs about 48 GB of memory (48.9 GB at its peak on run 32), so on a 47 GB machine add a swap
+Detailed routing needs about 48 GB of memory (48.7 GB at its peak on run 33), so on a 47 GB machine add a swap
 file first, as runs 22, 24 and 32 did with 40 GB (as root: `fallocate -l 40G /swapfile`, `chmod 600 /swapfile`, `mkswap
 /swapfile`, `swapon /swapfile`). Without it the route stage stops at once with a plain message, since
 scripts/check_memory.sh wants 50 GB of memory and swap together. The router's memory grows with the routed design
