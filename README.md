@@ -14,8 +14,9 @@ it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the plac
 
 ## Status
 
-The design is **not signed off**. Run 33 laid out the head of main's RTL and flow (`make signoff` in a clone of
-commit ecdb543) and sign-off gave SIGNOFF FAIL: 26 checks pass, and slack and electrical fail. Every figure below is run 33's unless another run is
+The design is **not signed off**. Run 33 laid out the RTL and flow of commit ecdb543 (`make signoff` in a clone).
+Of the later commits, 86f0903 moves the stream forward register's placement box and has not been laid out, and
+the rest change documents and records only. Sign-off gave SIGNOFF FAIL: 26 checks pass, and slack and electrical fail. Every figure below is run 33's unless another run is
 named (runs/33). On ecdb543 `.ci/run` passed 7 of its 8 steps in a fresh clone with an empty HOME, and failed the flow step
 on the floorplan check (see below).
 
