@@ -102,7 +102,7 @@ figure in it names the run that made it. Where no test exists, the column gives 
        the largest unit gates instead (runs/21). On run 24 the project's check reads 339.7 ps of insertion and 111.3
        ps of skew at SS, with the SRAM clock pins as the earliest sinks (run 22: 348.1 and 131.3 ps). Sign-off's
        port-register window passes on run 22. The skew is followed under C2 and D1 below. Run 32 reads 366.7 ps of
-       insertion and 117.1 ps of skew at SS (runs/32).
+       insertion and 117.1 ps of skew at SS (runs/32), and run 33 354.4 ps and 142.5 ps (runs/33).
    * - R10
      - high
      - cfg_rdata is held in core flip-flops but budgeted on cfg_clk, so every core edge near a cfg_clk edge fails
@@ -556,7 +556,8 @@ port-register arrival were not read on that database.
        found +6.0 ps on run 22, and on run 24 it fails on the models' +33.0 ps at u_a/str_out_valid with 400.5 ps of
        flat slack (R3). The routed mean port-register arrival was not read, but sign-off's port-register check passes
        on run 22. Open again on run 32, whose check reads 366.7 ps at SS (298.4 ps at TT, 265.8 ps at FF) after the
-       word map and the width changes, listed under clock_tree in signoff/pending (runs/32).
+       word map and the width changes, listed under clock_tree in signoff/pending (runs/32). Run 33, with the unit
+       clock gates clustered in pairs, reads 354.4, 288.2 and 256.8 ps, still over at SS (runs/33).
    * - C2
      - blocking
      - Skew is 117.3 ps at SS against 80 ps. The register window alone is 71.3 ps at SS, and the SRAM pins, 24 to
@@ -569,7 +570,8 @@ port-register arrival were not read on that database.
        The registers alone span 59.1 ps at SS and the SRAM pins lead by 39.5 to 62.4 ps, so the lead is now most of
        the miss (runs/24). Run 22 read 131.3 ps at SS with an 84.8 ps register window. The padding window is 45 ps,
        taken from this budget with a 35 ps lead at SS (flow/cts.tcl), but the lead is still set at FF (D1). Run 32
-       reads 117.1 ps at SS, 96.3 ps at TT and 87.5 ps at FF (runs/32).
+       reads 117.1 ps at SS, 96.3 ps at TT and 87.5 ps at FF (runs/32), and run 33 142.5, 115.9 and 104.3 ps, with
+       u_cand's SRAM clock pin 37.7 ps earlier than on run 32 (runs/33).
    * - C3
      - high
      - With the trunk the unit gates were reached within 27 ps of each other (211 to 238 ps), as planned. The late
@@ -621,7 +623,8 @@ port-register arrival were not read on that database.
        5's first flip-flop. Run 20 met hold by 2.1 ps before the gate copies, and its setup miss at the stream clock
        gate was gone on run 22 (+10.1 ps). On run 32 sign-off misses hold at FF by 12.9 ps at 7 endpoints, and the
        five that its report lists are QN to SI hops (u_inverse/recon_original[25] to [38], with clock leaves
-       42.8 ps apart, and hops in u_control.read_data). Listed in signoff/pending.
+       42.8 ps apart, and hops in u_control.read_data). Run 33, with a last hold round on global route's repaired
+       routes, meets hold at every corner (+5.7 ps at FF), and the pending row is removed (runs/33).
    * - C7
      - high
      - The SRAM lead is held at no corner after routing (10 to 44 ps at FF above), and the SRAM figures come from
@@ -686,7 +689,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
        register window (runs/24). Run 22 read 131.3 ps, and on run 21's database the lead was 30.0 to 37.7 ps at FF
        (runs/21). Run 22's sign-off finds no hold miss at an SRAM input at FF. The flow still sets the lead at FF
        alone, so the finding stays open, listed under clock_tree in signoff/pending. Run 32 reads 117.1 ps at SS
-       with u_ctu/u_macro/clk the earliest sink at 249.6 ps (runs/32).
+       with u_ctu/u_macro/clk the earliest sink at 249.6 ps (runs/32); run 33 reads 142.5 ps with u_cand/u_macro/clk
+       at 211.9 ps (runs/33).
    * - D2
      - blocking
      - The stage's own estimate puts the latest register at 367.2 ps at SS and the clock check at 341.1 ps. Neither
@@ -726,7 +730,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
      - followed: equiv passes on run 21's netlist with the 18 copies; the rtl check differs only in the array
        naming of runs/17, as before (runs/21); on run 24, with the packed arrays of f33865a, the rtl check passes
        (runs/24); on run 32 it fails on 1,344 registers again, because the word map and the width changes declare
-       new register arrays unpacked, while equiv still passes (runs/32)
+       new register arrays unpacked, while equiv still passes (runs/32); on run 33, with every register array packed
+       (42d3362), it passes (runs/33)
    * - D6
      - high
      - Padding brings a leaf within 45 ps of the latest register only, so a port register can land anywhere in
