@@ -597,8 +597,9 @@ The sizes then follow:
   and 10 at W = 8, so the window ends at 0x9FF or 0xBFF. SLOT_RESULT shows the buffer from bit 24 up.
 * Prediction queue. A block waits from ``prediction_valid`` until the next candidate's reconstruction starts,
   which follows its own by two blocks, four lines and 19 cycles, and 4 more below W = 8 (103, 63 and 39). That
-  span divided by a block, rounded down, plus two entries cover it (5, 5 and 6), rounded up to 8 at every width
-  for the pointers.
+  span divided by a block, rounded down, plus two entries cover it (5, 5 and 6), and the queue has that many. Its
+  pointers wrap at the entry count. An assertion in the unit fails when a block is written over the head in use;
+  with one entry fewer at W = 4 it fails in ``steady_rate`` and ``workload``.
 * Rate queue. A rate cost waits from its product until its candidate's first SSE group, at most a block, two
   lines and 12 cycles, and 2 more below W = 8 (54, 34 and 22). That span divided by a block, rounded down, plus
   one entries cover it (2, 3 and 3), rounded up to 2, 4 and 4.

@@ -59,8 +59,9 @@ module inverse_transform
   localparam int RESIDUAL_STAGES = W < 8 ? 1 : 0;
   localparam int AHEAD_STAGES = CORE_LATENCY - 3 + RESIDUAL_STAGES;
   localparam int EXPECT_STAGES = CORE_LATENCY - AHEAD_STAGES;
-  // A block stays queued from its arrival until the next candidate's reconstruction starts
-  localparam int QUEUE_DEPTH = 1 << $clog2(prediction_cycles(W) / BLOCK_CYCLES + 2);
+  // A block stays queued from its arrival until the next candidate's reconstruction starts.
+  // The pointers wrap at QUEUE_DEPTH, which need not be a power of two.
+  localparam int QUEUE_DEPTH = prediction_cycles(W) / BLOCK_CYCLES + 2;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   function automatic int level_scale_entry(input logic rectangular, input logic [2:0] remainder);
@@ -514,9 +515,13 @@ module inverse_transform
   candidate_t   request_candidate;
   logic         recon_start;
 
+  function automatic logic [QUEUE_BITS-1:0] queue_step(input logic [QUEUE_BITS-1:0] pointer);
+    return pointer == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
   // The head stays in use until the next candidate starts, which then pops it
   assign recon_start = read_active && read_count == COUNT_BITS'(ROW_STAGES + AHEAD_STAGES);
-  assign queue_next_read = queue_head_used ? queue_read + 1'b1 : queue_read;
+  assign queue_next_read = queue_head_used ? queue_step(queue_read) : queue_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -525,7 +530,7 @@ module inverse_transform
       queue_head_used <= 1'b0;
     end else begin
       if (prediction_valid) begin
-        queue_write <= queue_write + 1'b1;
+        queue_write <= queue_step(queue_write);
       end
       if (recon_start) begin
         queue_head_used <= 1'b1;
@@ -655,6 +660,11 @@ module inverse_transform
   always_ff @(posedge clk) begin
     if (!rst && upsample_valid) begin
       assert (queue_candidate[queue_read] == request_candidate);
+    end
+    // A block written while the head is in use lands on the head unless the head is popped in
+    // the same cycle: with the pointers level, every entry is in use.
+    if (!rst && prediction_valid && queue_head_used && !recon_start) begin
+      assert (queue_write != queue_read);
     end
   end
 
