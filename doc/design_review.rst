@@ -1111,8 +1111,11 @@ and its area figures are estimates.
        where 5 are needed.
      - Size both queues to the derived counts. At W = 4 this changes the laid-out netlist, so it waits for the
        next full run.
-     - none
-     - open
+     - ``make bench-widths`` at W = 8 and 2, sign-off's bench check at W = 4, and ``bench_width.sh 4`` on a copy
+       with 4 prediction queue entries, where the unit's overwrite assertion fails in ``steady_rate`` and
+       ``workload``
+     - partly closed. The prediction queue has the derived 5, 5 and 6 entries (77a03a6). The candidate order
+       queue keeps 16 entries at W = 8, which is not laid out
    * - J6
      - low
      - doc/units.rst gives 157 cycles in flight at W = 2 where its own timetable gives 158 to the decision, and

@@ -87,7 +87,14 @@ proc centroid {iterms} {
 proc split_clock_leaf {net name} {
     set driver [clock_leaf_driver $net]
     if {$driver eq ""} { return {} }
-    set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    # Tree buffers on the leaf stay on its driver. On run 33 a second round
+    # found one such buffer alone among the far sinks, so its copy drove only
+    # that buffer and added a level, and the two registers below it became
+    # the latest sinks (354.4 ps at SS against 350).
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && ![clock_buffer_input $iterm]} { lappend sinks $iterm }
+    }
     if {[llength $sinks] < 2} { return {} }
     set far [far_sinks $driver $sinks]
     if {$far eq {} || [llength $far] == [llength $sinks]} { return {} }
