@@ -207,9 +207,10 @@ the core domain through a synchronizer of its own, where it cancels a control ac
 
 Both clocks must run while a reset is low, because the reset is synchronous and every unit clock gate is held
 open during it. The project's reset check holds both resets low for five ``cfg_clk`` cycles with both clocks
-running and releases them together. On the RTL of f33865a no control output was unknown afterwards. On the
-hand-off RTL the check cannot run, because Icarus 13 cannot compile its packed arrays indexed by a variable. A
-shorter reset has not been checked.
+running and releases them together. Icarus 13 cannot compile the packed arrays that the RTL indexes by a
+variable, so the check simulates the RTL after Yosys has flattened it into plain Verilog, in which an ``if`` on an
+unknown condition merges both branches instead of taking the ``else``. No control output was unknown after the
+reset on the hand-off RTL (ecdb543) or on 77a03a6. A shorter reset has not been checked.
 
 Stream beats, credits and aborts sampled at the first three ``core_clk`` edges after ``core_rst_n`` rises may be
 lost, so the SoC sends them from the fourth edge on. A core reset sets CTRL, STATUS, LAMBDA, RATE and SLOT_RESULT to
@@ -380,8 +381,6 @@ signoff/pending lists the sign-off's remaining misses on run 33, and these items
      - insertion 354.4 ps at SS against 350 ps; skew 142.5 ps at SS, 115.9 ps at TT, 104.3 ps at FF against 80 ps
    * - slew at FF, both modes
      - 15 pins over 0.32 ns, worst 0.3263 ns at scan enable pins in u_inverse/u_transpose
-   * - four-state reset check
-     - not run on this RTL: Icarus 13 cannot compile its packed arrays indexed by a variable
    * - utilization at the floorplan
      - 55.11% against 54% +/- 1
 

@@ -18,14 +18,22 @@ fail() {
 
 command -v iverilog >/dev/null || fail "iverilog not found"
 command -v vvp >/dev/null || fail "vvp not found"
+command -v yosys >/dev/null || fail "yosys not found"
 [ -n "$FLOW_HOME" ] || fail "FLOW_HOME is not set"
 
 files=$(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
     || fail "cannot read the file list of $design_json"
+includes=$(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1])).get("inc") or []))' "$design_json") \
+    || fail "cannot read the include list of $design_json"
 rtl=()
 for file in $files; do
     [ -f "$source_root/$file" ] || fail "missing RTL file $source_root/$file"
     rtl+=("$source_root/$file")
+done
+[ ${#rtl[@]} -gt 0 ] || fail "no RTL files in $design_json"
+for dir in $includes; do
+    [ -d "$source_root/$dir" ] || fail "missing include directory $source_root/$dir"
+    rtl+=("-I" "$source_root/$dir")
 done
 
 # SRAM models
@@ -141,19 +149,53 @@ module reset_x_tb;
 endmodule
 EOF
 
-# compile and run
-sources=("$work/reset_x_tb.sv" "$work/icg_model.v" "$work/fakeram_256x128.v" "$work/fakeram_256x64.v"
-         "$root/sim/fakeram7_128x64.sv" "$root/sim/fakeram7_64x256.sv" "${rtl[@]}")
-# Icarus warns that an always_comb with a constant select wakes on every bit
-# of the vector. That only adds wake-ups, so the message is let through.
-benign='constant selects in always_\* processes are not fully supported'
-if ! iverilog -g2012 -o "$work/reset_x.vvp" -s reset_x_tb "${sources[@]}" > "$work/compile.log" 2>&1; then
-    grep -v "$benign" "$work/compile.log" | head -20
-    fail "Icarus cannot compile the RTL (constructs above), see $work/compile.log"
+# elaboration
+# Icarus 13 cannot index a packed array's first dimension by a variable, so
+# Yosys flattens the RTL into plain Verilog first. The SRAMs and the clock
+# gate cell stay black boxes, read only for their ports, and the models above
+# are simulated in their place. Assertions are left out as in synthesis, since
+# the bench checks them.
+#
+# In the netlist an if becomes a ?:, which merges the X bits of both branches
+# where the RTL takes the else branch on an X condition, while a case with
+# several items still takes its default on an X selector. The check therefore
+# simulates the RTL with at least its own pessimism about X.
+models=("$work/icg_model.v" "$work/fakeram_256x128.v" "$work/fakeram_256x64.v"
+        "$root/sim/fakeram7_128x64.sv" "$root/sim/fakeram7_64x256.sv")
+black_boxes=()
+for module in ICGx2_ASAP7_75t_L fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256; do
+    black_boxes+=("--blackboxed-module" "$module")
+done
+cat > "$work/elaborate.ys" <<EOF
+read_slang --top mip_lane --ignore-assertions ${black_boxes[*]} ${rtl[*]} ${models[*]}
+hierarchy -check -top mip_lane
+proc
+check -assert
+write_verilog -noattr $work/mip_lane_rtl.v
+EOF
+timeout 600 yosys -q -l "$work/elaborate.log" -s "$work/elaborate.ys" > /dev/null 2>&1
+status=$?
+if [ $status -ne 0 ]; then
+    grep -m 20 -i error "$work/elaborate.log" 2>/dev/null
+    fail "Yosys elaboration ended with status $status, see $work/elaborate.log"
 fi
-if grep -i "sorry" "$work/compile.log" | grep -qv "$benign"; then
-    grep -i "sorry" "$work/compile.log" | grep -v "$benign" | head -20
-    fail "Icarus leaves RTL constructs unsupported (above), see $work/compile.log"
+[ -s "$work/mip_lane_rtl.v" ] || fail "Yosys wrote no netlist, see $work/elaborate.log"
+modules=$(grep -c '^module ' "$work/mip_lane_rtl.v")
+[ "$modules" -eq 1 ] || fail "netlist holds $modules modules instead of mip_lane alone, see $work/mip_lane_rtl.v"
+
+# compile and run
+# The netlist keeps the bitwise multiplexers of variable-index writes as
+# $bwmux cells, which Yosys's own simulation library models.
+simlib=$(yosys-config --datdir)/simlib.v
+[ -f "$simlib" ] || fail "missing Yosys simulation library $simlib"
+sources=("$work/reset_x_tb.sv" "${models[@]}" "$work/mip_lane_rtl.v" "$simlib")
+if ! iverilog -g2012 -o "$work/reset_x.vvp" -s reset_x_tb "${sources[@]}" > "$work/compile.log" 2>&1; then
+    head -20 "$work/compile.log"
+    fail "Icarus cannot compile the elaborated RTL (constructs above), see $work/compile.log"
+fi
+if grep -qi "sorry" "$work/compile.log"; then
+    grep -i "sorry" "$work/compile.log" | head -20
+    fail "Icarus leaves constructs of the elaborated RTL unsupported (above), see $work/compile.log"
 fi
 timeout 600 vvp -n "$work/reset_x.vvp" > "$work/sim.log" 2>&1
 status=$?

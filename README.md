@@ -26,16 +26,15 @@ which has nine SRAMs and reached only +4.0 ps at SS before placement (doc/design
 Setup and hold are met at every corner in both modes (+10.2 ps at SS, +5.7 ps of hold at FF), the rtl check
 passes, and so do sign-off's clocks check (clock slew at TT 48.6 ps at worst), the model check and the pair check.
 slack fails only because the pending rows for hold and output setup had nothing left to cover, so both rows are
-removed. These items stay open, each listed in signoff/pending or below:
+removed. The project's four-state reset check simulates the RTL after Yosys has flattened it into plain Verilog,
+which Icarus 13 compiles, and finds no unknown control output after reset on ecdb543 or 77a03a6. These items stay
+open, each listed in signoff/pending or below:
 
 * slew at FF in both modes, 15 pins over 0.32 ns, worst 0.3263 ns at scan enable pins of the inverse transform's
   transpose buffer (electrical).
 * clock insertion 354.4 ps at SS against 350 ps in the project's clock check (288.2 ps at TT, 256.8 ps at FF),
   and skew 142.5 ps at SS, 115.9 ps at TT and 104.3 ps at FF against 80 ps, with u_cand's SRAM clock pin the
   earliest sink.
-* the project's four-state reset check (reset_x) fails: Icarus 13 cannot compile the packed register arrays where
-  they are indexed by a variable (job_intake.sv, ctu_memory.sv). The RTL's reset behaviour is simulated by
-  sign-off's bench and gatesim checks, but no four-state run of it was made on this RTL.
 * the floorplan check fails on utilization: 55.11% at the floorplan against the requirements' 54% +/- 1, with the
   outline fixed at its area limit. On ecdb543 it also failed on 22 control port buffers that the placer pushed
   more than 5 um from their pins, out of the stream forward register's box. Commit 86f0903 moves the box 12 um
@@ -59,7 +58,7 @@ findings (G1 to G11) are open.
 | bench | every run passes | 16 of 16 in sign-off's bench check, 24 of 24 on the synthesized and final netlists |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (`.ci/run` on ecdb543, and sign-off) |
 | RTL coverage | 90% of lines and of branches | 99.61% and 99.63% |
-| four-state reset simulation | no unknown control output | not run: Icarus 13 cannot compile the RTL |
+| four-state reset simulation | no unknown control output | none unknown in 51 samples, on the RTL flattened by Yosys |
 | cells | about 52,000 (the requirements' estimate) | 164,594 after synthesis, about three times the estimate |
 | outline | 1:1.6, die at most 51,487 um2 | 179.388 x 287.010 um, 51,486 um2 |
 | utilization | 54% at the floorplan | 55.11% at the floorplan (missed), 58.06% after routing |
