@@ -127,25 +127,8 @@ proc swap_round {tag} {
             }
         }
         close $fh
-        # A driver that is already SLVT passes the swap to the driver of its
-        # input. Run 33 ended with a scan enable buffer (BUFx24, swapped in the
-        # first round) at 0.326 ns at FF on 15 pins, with 157 ps at its input
-        # from an LVT BUFx24 on 80 loads.
         foreach inst [dict keys $drivers] {
-            for {set level 0} {$level < 2} {incr level} {
-                set twin [slvt_twin [$inst getMaster]]
-                if {$twin ne ""} break
-                set upstream ""
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
-                        foreach candidate [[$iterm getNet] getITerms] {
-                            if {[$candidate isOutputSignal]} { set upstream [$candidate getInst] }
-                        }
-                    }
-                }
-                if {$upstream eq "" || [[$upstream getMaster] isSequential]} break
-                set inst $upstream
-            }
+            set twin [slvt_twin [$inst getMaster]]
             if {$twin eq ""} continue
             $inst swapMaster $twin
             incr swapped
