@@ -189,6 +189,62 @@ foreach bterm [$block getBTerms] {
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+
+# scan enable leaves
+# Run 33 routed one scan enable leaf of 88 loads inside 15 x 11 um of the
+# inverse transform's transpose buffer. Its driver's slew was 30 ps, but the
+# M2 wiring put the far pins at 0.326 ns at FF against 0.32 ns, which the
+# placement and global route estimates did not show. Scan flip-flop enables
+# on one net are split by halves of their spread into groups of at most 48,
+# and each group gets a buffer at its centre. A limit of 32 put 878 buffers
+# on 279 of the tree's leaves.
+proc pin_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc enable_groups {pins limit} {
+    if {[llength $pins] <= $limit} { return [list $pins] }
+    set located {}
+    foreach pin $pins { lappend located [list {*}[pin_centre $pin] $pin] }
+    set xs [lmap entry $located {lindex $entry 0}]
+    set ys [lmap entry $located {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index $axis $located] {lindex $entry 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [enable_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [enable_groups [lrange $sorted $half end] $limit]]
+}
+set enable_nets {}
+foreach net [$block getNets] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] > 48} { lappend enable_nets [list [$net getName] $loads] }
+}
+set enable_buffers 0
+foreach entry $enable_nets {
+    lassign $entry net_name loads
+    foreach group [enable_groups $loads 48] {
+        set sx 0
+        set sy 0
+        foreach pin $group {
+            lassign [pin_centre $pin] x y
+            incr sx $x
+            incr sy $y
+        }
+        set count [llength $group]
+        set pins [lmap pin $group {get_pins [[$pin getInst] getName]/SE}]
+        insert_buffer -net $net_name -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns [expr {$sx / $count}]] [ord::dbu_to_microns [expr {$sy / $count}]]] \
+            -buffer_name scan_enable_$enable_buffers -net_name scan_enable_net_$enable_buffers
+        incr enable_buffers
+    }
+}
+puts "scan enable leaves: [llength $enable_nets] nets over 48 loads, $enable_buffers buffers"
+
 legalize
 check_placement -verbose
 global_connect
