@@ -127,21 +127,56 @@ proc split_clock_leaf {net name} {
 # estimator's tracking of edits, which repair would otherwise refuse
 # (EST-0104), so the rewiring and legalization are routed incrementally
 # here. Returns the number of new drivers.
-proc split_slow_clock_leaves {limit_ps tag} {
+# A copy that cannot join its parent net stays one level below the leaf
+# driver, which puts its registers 25 to 35 ps later at SS. On run 33's
+# routed database such copies held the 16 latest sinks (343 to 354 ps at SS,
+# against 350 ps), so a leaf whose parent is full is split only over
+# deep_limit_ps. Below 50 ps at SS on global route a pin stays under sign-off's
+# 60 ps at TT once routed (run 33: 57.3 ps at SS here, 48.6 ps at TT at most).
+proc split_slow_clock_leaves {limit_ps tag {deep_limit_ps 50}} {
     set block [ord::get_db_block]
     set slow {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew] || $slew <= $limit_ps} continue
-        dict set slow [get_full_name [get_nets -of_objects $pin]] 1
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $slow $net_name] || $slew > [dict get $slow $net_name]} { dict set slow $net_name $slew }
     }
     set copies {}
     set unsplit {}
-    foreach net_name [dict keys $slow] {
-        set copy [split_clock_leaf [$block findNet $net_name] clock_leaf_${tag}_[llength $copies]]
-        if {$copy ne {}} { lappend copies $copy } else { lappend unsplit $net_name }
+    set held {}
+    set parent_loads {}
+    dict for {net_name slew} $slow {
+        set net [$block findNet $net_name]
+        set driver [clock_leaf_driver $net]
+        if {$driver ne ""} {
+            set parent ""
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent [$iterm getNet] }
+            }
+            if {$parent ne ""} {
+                if {![dict exists $parent_loads [$parent getName]]} {
+                    dict set parent_loads [$parent getName] [llength [$parent getITerms]]
+                }
+                if {[dict get $parent_loads [$parent getName]] > 12 && $slew <= $deep_limit_ps} {
+                    lappend held [format "%s (%.1f ps)" $net_name $slew]
+                    continue
+                }
+            }
+        }
+        set copy [split_clock_leaf $net clock_leaf_${tag}_[llength $copies]]
+        if {$copy ne {}} {
+            lappend copies $copy
+            dict incr parent_loads [[lindex $copy 2] getName]
+        } else {
+            lappend unsplit $net_name
+        }
     }
-    puts [format "clock leaves %s: %d leaves over %.0f ps, %d split" $tag [dict size $slow] $limit_ps [llength $copies]]
+    puts [format "clock leaves %s: %d leaves over %.0f ps, %d split, %d left whole below %.0f ps with a full parent" \
+        $tag [dict size $slow] $limit_ps [llength $copies] [llength $held] $deep_limit_ps]
+    if {$held ne {}} {
+        puts "clock leaves $tag: left whole: [join $held {, }]"
+    }
     if {$unsplit ne {}} {
         puts "clock leaves $tag: not split: [join $unsplit {, }]"
     }
