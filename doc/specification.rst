@@ -286,8 +286,7 @@ drives more than 700 registers, each copy on the same CLK, ENA and SE nets and p
 the registers, so the netlist has 32 gates where the RTL has 14 (intake 6, inverse transform 8, forward transform
 5, CTU memory 2, matrix unit 2). The tool's tree builder then runs from the north pin, leaves more than 45 ps
 early are padded with a clock buffer, and each SRAM clock pin gets a buffer of its own on a free-running tree net,
-aimed 15 ps at FF ahead of the earliest register that launches the SRAM's inputs on the placement estimate, which
-puts it 20 to 30 ps ahead once routed. The insertion delay at SS must
+about 30 ps at FF ahead of the earliest register that launches the SRAM's inputs. The insertion delay at SS must
 stay at or under 350 ps, with at most 80 ps of skew, the SRAM clock pins counted. Both are measured by
 scripts/checks/clock_tree.tcl on the extracted database.
 

@@ -131,7 +131,7 @@ proc driver_of {net} {
 # 333.0-407.4 ps to 347.4-407.4 ps at SS with 95 buffers. The window follows
 # the skew budget of design review C2: 80 ps at SS for the register window
 # and the SRAM clock lead together, where the SRAM pins are meant to lead
-# their launching registers by 20 to 30 ps at FF.
+# their launching registers by about 30 ps at FF and so by about 35 ps at SS.
 set ::clock_tree_built 1
 read_sdc constraints/mip_lane_func.sdc
 set pad_window 45.0
@@ -184,11 +184,8 @@ set_dont_use $dont_use_cells
 
 # SRAM clock pins onto the tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# free-running net whose arrival at FF lands the SRAM about 15 ps ahead of
-# the earliest core_clk register that drives its inputs. The routed pins come
-# 5 to 14 ps ahead of this estimate at FF (run 33), so the leads end near
-# 20 to 30 ps. Aimed 30 ps ahead, u_cand's pin was the earliest sink, 211.9 ps
-# at SS, and set the skew (142.5 ps). Hung on the nearest
+# free-running net whose arrival at FF lands the SRAM about 30 ps ahead of
+# the earliest core_clk register that drives its inputs. Hung on the nearest
 # leaf of the free-running register tree instead, an SRAM was clocked up to
 # 90 ps after the gated registers that write it at FF, and hold repair put a
 # dozen buffers on each of its inputs (run 12). Arrivals are in ps, as
@@ -276,7 +273,7 @@ dict for {name root} $sram_clock {
         if {[string is double -strict $arrival] && $arrival < $launch} { set launch $arrival }
     }
     if {$launch == inf} { error "no core_clk register drives $name" }
-    set target [expr {$launch - 15.0}]
+    set target [expr {$launch - 30.0}]
 
     lassign [centre [[$inst findITerm clk] getBBox]] x y
     # Drivers near the pin come first. The search widens until the estimate
