@@ -216,14 +216,20 @@ BENCH_WIDTH_CORES ?= 4
 bench-widths:
 	status=0; \
 	FLOW_HOME=$(FLOW_HOME) BENCH_JOBS=$(BENCH_WIDTH_CORES) scripts/bench_width.sh 8 \
-	    +test=steady_rate +test=latency_limit +test=abort_rule +test=store_readback || status=1; \
+	    +test=steady_rate +test=latency_limit +test=abort_rule +test=store_readback +test=idle_power || status=1; \
 	FLOW_HOME=$(FLOW_HOME) BENCH_JOBS=$(BENCH_WIDTH_CORES) scripts/bench_width.sh 2 \
-	    +test=width_mix +test=abort_rule +test=store_readback || status=1; \
+	    +test=width_mix +test=abort_rule +test=store_readback +test=idle_power || status=1; \
 	exit $$status
+
+# idle_power with the clock gate and SRAM checks bound in, at the laid-out W = 4
+# Sign-off's bench check rejects the binds, so the run is made here.
+.PHONY: bench-idle
+bench-idle:
+	FLOW_HOME=$(FLOW_HOME) BENCH_JOBS=$(BENCH_WIDTH_CORES) scripts/bench_width.sh 4 +test=idle_power
 
 # Landing check: function sign-off, the flow through placement and scan stitching, early sign-off and the floorplan check
 SIGNOFF_CONFIG := signoff/mip_lane.toml
-CI_STEPS := model bench ctu-bench bench-widths coverage mutants ci-flow early
+CI_STEPS := model bench ctu-bench bench-widths bench-idle coverage mutants ci-flow early
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 
 # cores of the steps beside the flow
@@ -232,6 +238,7 @@ CI_STEPS := model bench ctu-bench bench-widths coverage mutants ci-flow early
 # hash, so CI would redo the stages of a full flow's build folder.
 ci_cores.bench := 2
 ci_cores.bench-widths := 2
+ci_cores.bench-idle := 1
 ci_cores.coverage := 2
 ci_cores.mutants := 6
 
@@ -291,6 +298,9 @@ ci-step-bench:
 
 ci-step-bench-widths:
 	$(MAKE) --no-print-directory bench-widths BENCH_WIDTH_CORES=$(ci_cores.bench-widths)
+
+ci-step-bench-idle:
+	$(MAKE) --no-print-directory bench-idle BENCH_WIDTH_CORES=$(ci_cores.bench-idle)
 
 # RTL coverage runs in CI from the RTL freeze on.
 ci-step-coverage:

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Testbench at another residual width than the default
+# Testbench at a given residual width, with the idle checks of tb/idle_checks.sv bound in
 # Usage: scripts/bench_width.sh WIDTH RUN...  (a run is a plusargs list, for example "+test=abort_rule")
 set -o pipefail
 
@@ -52,7 +52,7 @@ EOF
 # build
 sources=("$work/icg_model.sv" "$work/fakeram_256x128.v" "$work/fakeram_256x64.v"
          "$root/sim/fakeram7_128x64.sv" "$root/sim/fakeram7_64x256.sv")
-for file in $rtl $bench; do
+for file in $rtl $bench tb/idle_checks.sv; do
     [ -f "$root/$file" ] || fail "missing source $file"
     sources+=("$root/$file")
 done

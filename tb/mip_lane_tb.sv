@@ -3674,6 +3674,57 @@ module mip_lane_tb;
     drain();
   endtask
 
+  // 30. clock gates and SRAMs of an idle lane
+  // A unit's clock enable is the OR of its input and pipeline valids, and an SRAM is enabled for its own accesses
+  // only, so with no job held, no beat and no control access no gated clock may rise and no chip enable be high.
+  // The checks are bound in by tb/idle_checks.sv, which scripts/bench_width.sh adds to the bench.
+  task automatic idle_window(string after);
+    idle_watch = 0;
+    step(32);
+    idle_events = 0;
+    idle_watch = 1;
+    step(64);
+    idle_watch = 0;
+    if (idle_events > 0)
+      scoreboard.fail($sformatf("idle after %s: %0d gated clock edges or SRAM enables in 64 cycles, first a %s",
+                                after, idle_events, idle_first));
+  endtask
+
+  task automatic test_idle_power();
+    lane_job job;
+    $display("idle checks bound to %0d clock gates and %0d SRAMs", idle_gates, idle_srams);
+    if (idle_gates != 14 || idle_srams < 6)
+      scoreboard.fail($sformatf("idle checks bound to %0d clock gates and %0d SRAMs, the lane has 14 and at least 6",
+                                idle_gates, idle_srams));
+    idle_window("reset");
+
+    bring_up(2, 900);
+    idle_window("bring-up");
+
+    // weight reads of both lanes and register reads
+    for (int lane = 0; lane < 2; lane++)
+      for (int w = 0; w < 128; w += 45) begin
+        check_read((lane << 8) | (w << 1));
+        check_read((lane << 8) | (w << 1) | 1);
+      end
+    check_read(ADDR_LAMBDA);
+    check_status();
+    wait_cfg_idle();
+    idle_window("control reads");
+
+    // jobs of two sizes to their results
+    job = scoreboard.make_job(40, 3, 16);
+    job.mask = 32'hffff;
+    send_job(job);
+    send_job(scoreboard.make_job(41, 0, 3));
+    drain();
+    idle_window("results");
+
+    // an idle core reset
+    core_reset_pulse(4);
+    idle_window("a core reset");
+  endtask
+
   // tests of one run
   string test_names[$];
 
@@ -3708,6 +3759,7 @@ module mip_lane_tb;
       "width_mix": test_width_mix();
       "abort_rule": test_abort_rule();
       "store_readback": test_store_readback();
+      "idle_power": test_idle_power();
       default: scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask

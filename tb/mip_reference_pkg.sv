@@ -62,6 +62,18 @@ package mip_reference_pkg;
   // weight memories as the control port writes them
   logic [55:0] weight_word [2][128];
 
+  // clock gate and SRAM activity while a test holds the lane idle, from the checks in tb/idle_checks.sv
+  int idle_gates;
+  int idle_srams;
+  bit idle_watch;
+  int idle_events;
+  string idle_first;
+
+  function automatic void idle_activity(string what);
+    if (idle_events == 0) idle_first = what;
+    idle_events++;
+  endfunction
+
   function automatic int cu_width(int size);
     return (size >= 2) ? 8 : 4;
   endfunction

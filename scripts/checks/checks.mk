@@ -13,7 +13,7 @@ CHECK_LEF ?= $(BUILD)/views/mip_lane.lef
 # of extraction rules, so every corner reads this one file.
 CHECK_SPEF ?= $(BUILD)/views/mip_lane_TT.spef
 
-.PHONY: checks check-reset check-scan check-pins check-vt check-clock check-models check-pair
+.PHONY: checks check-reset check-scan check-pins check-vt check-clock check-models check-pair check-equal
 checks: check-reset check-scan check-pins check-vt check-clock check-models check-pair
 
 check-reset:
@@ -41,3 +41,7 @@ check-models:
 check-pair:
 	python3 scripts/checks/pair_timing.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
 	  --model $(CHECK_LIBERTY_DIR)/mip_lane_SS.lib
+
+# RTL only: the short-column term of the inverse transform is always true at W = 4
+check-equal:
+	scripts/checks/equal_change.sh
