@@ -42,8 +42,10 @@ open, each listed in signoff/pending or below:
   the hand-off database is run 33's, at ecdb543.
 * sign-off's mutant check passes (29 of 30, 17 of 20), and four mutants survive: 26 (u_weights1 chip enable stuck
   at 1), 95 (`position + W == 4` stuck at 1 in the inverse transform's short column path), 98 and 99 (terms of the
-  transpose and control clock enables). They were read as power-only or equal at W = 4 and not proved, and no
-  test has been added for them.
+  transpose and control clock enables). On 820708a, `make bench-idle` fails on RTL copies with the changes of 26,
+  98 and 99 (and of 18, the matrix clock gate held open) and passes on the RTL, and `make check-equal` proves 95
+  equivalent at W = 4. Sign-off's own check (`--only mutants --out build/signoff/mutants` on 820708a) can't take the bench's
+  binds, so it still lists 18, 26, 95, 98 and 99 as survivors, with 28 of 30 and 17 of 20 caught.
 
 The cell count stays about three times the requirements' estimate, and the design review's clock schedule
 findings (G1 to G11) are open.
