@@ -100,7 +100,9 @@ Instances
 
 The SRAM wrappers have the ports ``clk``, ``chip_enable``, ``write_enable``, ``address``, ``write_data`` and
 ``read_data``. Read data appear in the cycle after the address, and a write replaces the whole word. They use the
-ungated ``core_clk``. ``clock_gate`` has ``clk``, ``enable``, ``hold_open``, ``test_enable`` and ``gated_clk``, and
+ungated ``core_clk``, so ``chip_enable`` is the SRAM's only power control: it is high only in cycles that read or
+write, and low while the lane is idle. The testbench's ``idle_power`` run checks this, and that no unit clock gate
+opens, in idle windows. ``clock_gate`` has ``clk``, ``enable``, ``hold_open``, ``test_enable`` and ``gated_clk``, and
 holds the kit cell ICGx2_ASAP7_75t_L as ``u_icg``. ``sync_cell`` is a two-flop synchronizer (``clk``, ``data_in``,
 ``data_out``). ``reset_sync`` puts an active-low reset input through a ``sync_cell`` and gives an active-high
 synchronous reset.
