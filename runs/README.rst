@@ -23,14 +23,15 @@ The RTL changed again after run 30, each change on tests that failed on the froz
 old operation queue, and the residual width changes (bc80ca9 to cd58955) answer ``steady_rate``,
 ``latency_limit`` and ``width_mix`` of ``make bench-widths``. Run 31 is the first run of the word map. The width
 changes leave W = 4's cycle behaviour as it was. Run 32 laid out both, at 9c1297e
-(runs/32). Run 33 laid out the packed register arrays and the stream forward register at ecdb543 and is the run
-of the hand-off database (runs/33); the run table below ends at run 32.
+(runs/32). Run 33 laid out the packed register arrays and the stream forward register at ecdb543 (runs/33).
+The prediction queue's derived size (77a03a6) came next, and run 34 laid it out at b285190 and is the run of the
+hand-off database (runs/34).
 
 The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
-runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 33's full run by ``make
-signoff``, whose sign-off ran with ``--record`` (runs/33). Run 19's full run, by ``make signoff``, was started
+runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 34's full run by ``make
+signoff``, whose sign-off ran with ``--record`` (runs/34). Run 19's full run, by ``make signoff``, was started
 without ``--record``, which the Makefile now passes.
 
 Run table
@@ -334,6 +335,24 @@ Run table
      - 0
      - none
      - 23,549 cells
+   * - 33 make signoff from a clean clone of ecdb543 (packed arrays, stream forward register)
+     - 42d3362
+     - sign-off, SIGNOFF FAIL on slack (pending rows left empty only) and electrical (slew at FF)
+     - +10.2, sign-off
+     - 0
+     - +5.7 (FF), sign-off
+     - 0
+     - none
+     - 23,373.5 cells
+   * - 34 make signoff of b285190 (prediction queue, scan enable leaves, whole clock leaves)
+     - 77a03a6
+     - sign-off, SIGNOFF OPEN on electrical (2 slew pins at SS, pending row)
+     - +10.0, sign-off
+     - 0
+     - +7.9 (FF), sign-off
+     - 0
+     - none
+     - 23,327.5 cells
 
 Routed runs side by side
 ------------------------

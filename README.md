@@ -8,49 +8,42 @@ row and pass the job stream from west to east.
 
 <img src="doc/images/routed.png" width="220" alt="Routed lane">
 
-The picture is the routed lane of run 33 after its ECO, with the SRAMs on the side edges, as the ECO stage draws
+The picture is the routed lane of run 34 after its ECO, with the SRAMs on the side edges, as the ECO stage draws
 it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the placement coloured by unit
 (doc/images/placement.png, run 14).
 
 ## Status
 
-The design is **not signed off**. Run 33 laid out the RTL and flow of commit ecdb543 (`make signoff` in a clone).
-Of the later commits, 86f0903 moves the stream forward register's placement box and has not been laid out, and
-the rest change documents and records only. Sign-off gave SIGNOFF FAIL: 26 checks pass, and slack and electrical fail. Every figure below is run 33's unless another run is
-named (runs/33). On ecdb543 `.ci/run` passed 7 of its 8 steps in a fresh clone with an empty HOME, and failed the flow step
-on the floorplan check (see below).
+The design is **not signed off**. Run 34 laid out the RTL and flow of commit b285190 (`make signoff` in a clone,
+runs/34), and the later commits change tests, documents and records only. Sign-off gave SIGNOFF OPEN: 27 checks
+pass, and electrical is open on its pending row alone. Every figure below is run 34's unless another run is named.
+On 4a610cf `.ci/run` passed all 9 of its steps in a fresh clone with an empty HOME.
 
 W = 4 is the laid-out width. Only the testbench builds W = 8 and W = 2, and `make synth-width` synthesizes W = 8,
 which has nine SRAMs and reached only +4.0 ps at SS before placement (doc/design_review.rst, J1 and J2).
 
-Setup and hold are met at every corner in both modes (+10.2 ps at SS, +5.7 ps of hold at FF), the rtl check
-passes, and so do sign-off's clocks check (clock slew at TT 48.6 ps at worst), the model check and the pair check.
-slack fails only because the pending rows for hold and output setup had nothing left to cover, so both rows are
-removed. The project's four-state reset check simulates the RTL after Yosys has flattened it into plain Verilog,
-which Icarus 13 compiles, and finds no unknown control output after reset on ecdb543 or 77a03a6. These items stay
-open, each listed in signoff/pending or below:
+Setup and hold are met at every corner in both modes (+10.0 ps at SS, +7.9 ps of hold at FF), the rtl check
+passes, and so do sign-off's clocks check (clock slew 43.1 ps at worst), the project's model, pair, scan, twin pin
+and four-state reset checks and the floorplan check (54.39% utilization at the floorplan). These items stay open,
+each listed in signoff/pending or below:
 
-* slew at FF in both modes, 15 pins over 0.32 ns, worst 0.3263 ns at scan enable pins of the inverse transform's
-  transpose buffer (electrical).
-* clock insertion 354.4 ps at SS against 350 ps in the project's clock check (288.2 ps at TT, 256.8 ps at FF),
-  and skew 142.5 ps at SS, 115.9 ps at TT and 104.3 ps at FF against 80 ps, with u_cand's SRAM clock pin the
-  earliest sink.
-* the floorplan check fails on utilization: 55.11% at the floorplan against the requirements' 54% +/- 1, with the
-  outline fixed at its area limit. On ecdb543 it also failed on 22 control port buffers that the placer pushed
-  more than 5 um from their pins, out of the stream forward register's box. Commit 86f0903 moves the box 12 um
-  east, and the check on its placement then misses only the utilization. That placement has not been laid out:
-  the hand-off database is run 33's, at ecdb543.
-* sign-off's mutant check passes (29 of 30, 17 of 20), and four mutants survive: 26 (u_weights1 chip enable stuck
-  at 1), 95 (`position + W == 4` stuck at 1 in the inverse transform's short column path), 98 and 99 (terms of the
-  transpose and control clock enables). On 820708a, `make bench-idle` fails on RTL copies with the changes of 26,
-  98 and 99 (and of 18, the matrix clock gate held open) and passes on the RTL, and `make check-equal` proves 95
-  equivalent at W = 4. Sign-off's own check (`--only mutants --out build/signoff/mutants` on 820708a) can't take the bench's
-  binds, so it still lists 18, 26, 95, 98 and 99 as survivors, with 28 of 30 and 17 of 20 caught.
+* clock insertion 369.2 ps at SS against 350 ps in the project's clock check (301.5 ps at TT, 273.9 ps at FF), and
+  skew 122.3 ps at SS, 94.3 ps at TT and 90.5 ps at FF against 80 ps. Both are worse than run 24's 339.7 ps and
+  111.3 ps. The clock tree of this placement came out about 35 ps later on average than run 33's (mean 330.6 ps
+  against 295.4 ps at SS): the free-running register tree starts behind a repair buffer on the port net and five
+  delay buffers from the builder's balancing, where run 33 had four and no port buffer (runs/34).
+* slew at SS in both modes, 2 pins over 0.32 ns, worst 0.3296 ns at `u_forward/_19737_/B`, the one load of a net
+  of about 150 um that no Vt swap can drive (electrical). The scan enable pins that missed on run 33 are met.
+* sign-off's mutant check passes (28 of 30, 17 of 20) with five survivors: 18 (the matrix clock gate held open),
+  26 (u_weights1 chip enable stuck at 1), 95 (`position + W == 4` stuck at 1 in the inverse transform's short
+  column path), 98 and 99 (terms of the row DCT's and the control port's clock enables). `make bench-idle` fails
+  on RTL copies with the changes of 18, 26, 98 and 99 and passes on the RTL, and `make check-equal` proves 95
+  equivalent at W = 4. Sign-off's bench can't take the binds that `idle_power` needs, so its check still lists them.
 
 The cell count stays about three times the requirements' estimate, and the design review's clock schedule
 findings (G1 to G11) are open.
 
-| target | specification | run 33 |
+| target | specification | run 34 |
 | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles |
 | candidate latency | at most 120 cycles | 116 cycles |
@@ -58,18 +51,18 @@ findings (G1 to G11) are open.
 | W = 2: candidate latency | at most 200 cycles | 172 cycles, `make bench-widths` on 1ac5231 |
 | CTU writes under late aborts | none dropped | none dropped, `abort_rule` at W = 2, 4, 8 and `make ctu-bench` on 1ac5231 |
 | bench | every run passes | 16 of 16 in sign-off's bench check, 24 of 24 on the synthesized and final netlists |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (`.ci/run` on ecdb543, and sign-off) |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 (sign-off), survivors answered by `make bench-idle` and `make check-equal` |
 | RTL coverage | 90% of lines and of branches | 99.61% and 99.63% |
 | four-state reset simulation | no unknown control output | none unknown in 51 samples, on the RTL flattened by Yosys |
-| cells | about 52,000 (the requirements' estimate) | 164,594 after synthesis, about three times the estimate |
+| cells | about 52,000 (the requirements' estimate) | 161,880 after synthesis, about three times the estimate |
 | outline | 1:1.6, die at most 51,487 um2 | 179.388 x 287.010 um, 51,486 um2 |
-| utilization | 54% at the floorplan | 55.11% at the floorplan (missed), 58.06% after routing |
-| setup at SS | met | +10.2 ps |
-| hold | met | +5.7 ps at FF, +19.0 ps at TT, +26.1 ps at SS |
-| slew | at most 0.32 ns | 15 pins over at FF, worst 0.3263 ns |
-| clock slew at TT | at most 60 ps | 48.6 ps at worst |
-| clock insertion | at most 350 ps | 354.4 ps at SS, 288.2 ps at TT, 256.8 ps at FF (project check) |
-| clock skew | at most 80 ps | 142.5 ps at SS, 115.9 ps at TT, 104.3 ps at FF (project check) |
+| utilization | 54% at the floorplan | 54.39% at the floorplan, 57.97% after routing |
+| setup at SS | met | +10.0 ps |
+| hold | met | +7.9 ps at FF, +18.1 ps at TT, +27.2 ps at SS |
+| slew | at most 0.32 ns | 2 pins over at SS, worst 0.3296 ns |
+| clock slew at TT | at most 60 ps | 43.1 ps at worst |
+| clock insertion | at most 350 ps | 369.2 ps at SS (missed), 301.5 ps at TT, 273.9 ps at FF (project check) |
+| clock skew | at most 80 ps | 122.3 ps at SS, 94.3 ps at TT, 90.5 ps at FF (project check, missed) |
 | global route overflow | none | none |
 | router violations | none | none |
 | routing check | clean | clean |
@@ -78,12 +71,12 @@ findings (G1 to G11) are open.
 | rtl check | the final netlist matches the RTL | passes |
 | equivalence | passes | passes |
 | static IR drop | at most 2% per rail | 1.58% on the worse rail |
-| power | | 41.04 mW, with the SRAMs at their stated figures (an estimate) |
-| SLVT share | at most 25% | 0.96%, no RVT |
+| power | | 41.27 mW, with the SRAMs at their stated figures (an estimate) |
+| SLVT share | at most 25% | 1.34%, no RVT |
 | stream twin pins | every west pin on its east twin's layer and track | 113 of 113 |
-| scan shift | passes through every chain | 9 chains, 18,778 flip-flops |
-| Liberty models against flat timing | within 10 ps | worst 0.8 ps in 750 port checks a corner |
-| two abutted instances, models against flat | within 10 ps | +7.1 ps at u_a/str_out_data[25], flat slack 408.6 ps with 5% OCV |
+| scan shift | passes through every chain | 9 chains, 18,298 flip-flops |
+| Liberty models against flat timing | within 10 ps | worst 0.6 ps in 750 port checks a corner |
+| two abutted instances, models against flat | within 10 ps | +7.2 ps at u_a/str_out_data[8], flat slack 414.3 ps with 5% OCV |
 
 runs/README.rst gives the figures of earlier runs. Two trial changes of the clock tree stage stay in runs/ as
 patches, outside the build and CI, since no run kept them: runs/24_clock_trial.patch applies to the flow of
@@ -115,13 +108,17 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-check, sign-off's lock, design and bench checks, the testbench at the other residual
-widths and the CTU store's unit testbench, the coverage and mutant checks, the flow through placement and scan stitching with its constraint,
+widths and the CTU store's unit testbench, the idle power run (`make bench-idle`), the coverage and mutant checks, the flow through placement and scan stitching with its constraint,
 placement, supply and floorplan checks, and sign-off's early check on the stitched database. It then prints a
 count of passed and failed steps. The steps run side by side, with the early check after the flow, and took 17
 minutes on 15 cores beside another flow run, 15 of them for the flow and its checks and 2 for the early check.
 
 `make ctu-bench` runs the CTU store's unit testbench (tb/ctu_memory_tb.sv) with Verilator on three seeds,
 against a reference store copied at each read's JOB beat.
+
+`make bench-idle` runs the testbench's `idle_power` run at W = 4 with checks bound into the clock gate cell and
+the SRAM macros: no unit clock gate may open and no SRAM chip enable may be high in idle windows. `make
+check-equal` proves with Yosys that mutant 95's change leaves the inverse transform equivalent at W = 4.
 
 `make bench-widths` builds the testbench with Verilator at W = 8 and W = 2 (build/bench-w8, build/bench-w2), runs
 the rate, latency and abort rule tests and the candidate store read-back (`store_readback`) there, and fails unless
@@ -144,7 +141,7 @@ clock check on the clock tree stage with parasitics estimated from placement:
 checks, and fails while any of them fails. On run 32 it took 4 h 19 min on 15 cores. Note that `make -n signoff`
 starts the sign-off command, because the recipe line also calls make for the checks.
 
-Detailed routing needs about 48 GB of memory (48.7 GB at its peak on run 33), so on a 47 GB machine add a swap
+Detailed routing needs about 48 GB of memory (48.9 GB at its peak on run 34), so on a 47 GB machine add a swap
 file first, as runs 22, 24 and 32 did with 40 GB (as root: `fallocate -l 40G /swapfile`, `chmod 600 /swapfile`, `mkswap
 /swapfile`, `swapon /swapfile`). Without it the route stage stops at once with a plain message, since
 scripts/check_memory.sh wants 50 GB of memory and swap together. The router's memory grows with the routed design
