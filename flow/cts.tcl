@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/post_place.tcl
 source flow/sram_hold.tcl
+source flow/long_nets.tcl
 read_db [stage_db stitch]
 set corners {slow fast}
 load_corners func $corners
@@ -106,6 +107,20 @@ legalize
 # from 346.9-395.7 ps to 330.3-379.2 ps at SS after the pads, and the first
 # pad round found 89 leaves to pad instead of 432.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# unit clock gates in SLVT
+# Every gated register sees its clock through one gate, and the builder
+# delays the free-running branches to match the gated ones. From run 34's
+# stitched placement, SLVT gates (ICGx2_ASAP7_75t_SL, the same cell in the
+# SLVT library) took the latest register from 392.7 to 376.1 ps at SS after
+# the pads, on this stage's estimate, and hold repair from 4,241 to 2,344
+# buffers.
+set icg_swaps 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(ICG.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr icg_swaps
+}
+puts "clock gates in SLVT: $icg_swaps"
 unset_dont_use $clock_buffers
 unset_dont_use BUFx24_ASAP7_75t_SL
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
@@ -147,6 +162,60 @@ proc register_clock_arrivals {} {
     }
     return $arrivals
 }
+
+# balancing delay buffers trimmed
+# The builder puts delay buffers (delaybuf_*) in front of the shallower
+# branches to match the deepest one. Where the latest register still hangs
+# below such a buffer, the branch was delayed past the others, so the
+# buffer closest to the register on that path is taken out, up to eight
+# times, until the latest register's path holds none. With SLVT gates on
+# run 34's stitched placement, two came out (delaybuf_5 and _6) and the
+# latest register after the pads went from 376.1 to 372.8 ps at SS.
+proc clock_path_insts {pin_name} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+    set net [[$inst findITerm CLK] getNet]
+    set path {}
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set source [$driver getInst]
+        lappend path $source
+        set input [$source findITerm A]
+        if {$input eq "NULL"} { set input [$source findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+set trimmed 0
+for {set trim 0} {$trim < 8} {incr trim} {
+    estimate_parasitics -placement
+    set arrivals [register_clock_arrivals]
+    set latest_pin ""
+    set latest -inf
+    dict for {name arrival} $arrivals {
+        if {$arrival > $latest} { set latest $arrival; set latest_pin $name }
+    }
+    set delay_buffer ""
+    foreach inst [clock_path_insts $latest_pin] {
+        if {[string match delaybuf_* [$inst getName]]} { set delay_buffer $inst; break }
+    }
+    puts [format "delay buffer trim %d: latest %s at %.1f ps at SS, %s" $trim $latest_pin $latest \
+        [expr {$delay_buffer eq "" ? "no delay buffer on its path" : "removing [$delay_buffer getName]"}]]
+    if {$delay_buffer eq ""} break
+    set in_net [[$delay_buffer findITerm A] getNet]
+    set out_net [[$delay_buffer findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $delay_buffer} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    foreach bterm [$out_net getBTerms] { error "delay buffer trim: [$out_net getName] drives a port" }
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $out_net
+    incr trimmed
+}
+puts "delay buffers trimmed: $trimmed"
 
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
@@ -330,7 +399,8 @@ report_corners $reports pre_repair $corners
 # SLVT is allowed from here on, for the cells that repair picks.
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
-repair_design
+# Nets over max_wire_length get buffers here, before hold repair loads them.
+repair_design -max_wire_length $::max_wire_length
 # Setup repair works on the worst 5% of the failing endpoints. The placed
 # netlist misses by more than a period in the transform units, which no
 # repair at this stage closes, and a full pass would run for hours.

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/post_place.tcl
 source flow/sram_hold.tcl
+source flow/long_nets.tcl
 source flow/clock_leaves.tcl
 source flow/pictures.tcl
 read_db [stage_db cts]
@@ -92,7 +93,7 @@ foreach inst [$block getInsts] {
     lappend port_buffers [$inst getName]
 }
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $::max_wire_length
 # The worst 5% of the failing endpoints, as after the clock tree.
 repair_timing -setup -setup_margin 0 -repair_tns 5
 set_clock_uncertainty -hold 20 [sram_clock_pins]
@@ -147,7 +148,7 @@ unset_clock_uncertainty -hold $cross_leaf_pins
 # repaired once more with margin. With 20% run 20 still ended with 17 scan
 # enable pins in the forward transform at 0.335 ns at FF against 0.32 ns,
 # so the margin is 30%.
-repair_design -slew_margin 30
+repair_design -slew_margin 30 -max_wire_length $::max_wire_length
 global_route -start_incremental
 legalize
 foreach name $port_buffers {
@@ -191,6 +192,22 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/conge
 estimate_parasitics -global_routing
 read_sdc constraints/mip_lane_func.sdc
 report_corners $reports global_repaired $corners
+
+# long nets
+# Every signal net over max_wire_length (100 um) went through repair above.
+# A load more than 120 um from its driver (pin centres) is one that the
+# repair left unbuffered, which routing can take over sign-off's 0.32 ns
+# slew limit (run 34: 150 um, 0.3296 ns at SS). The stage stops on any, after
+# writing the list and the database for the diagnosis.
+set long [long_nets 120]
+set listing [open $reports/long_nets.txt w]
+foreach entry $long { puts $listing [format "%-50s %.1f um" {*}$entry] }
+close $listing
+puts "long nets: [llength $long] signal nets with a load over 120 um from the driver"
+if {$long ne {}} {
+    write_db build/groute/long_nets_failed.odb
+    error "long nets: [llength $long] nets left unbuffered, first [lindex $long 0]"
+}
 puts [slvt_share]
 write_db [stage_db groute]
 
