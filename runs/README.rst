@@ -353,6 +353,15 @@ Run table
      - 0
      - none
      - 23,327.5 cells
+   * - 35 make signoff of 379a394 (SLVT clock gates, trimmed delay buffers, long nets buffered)
+     - 77a03a6
+     - views (sign-off not in the record yet)
+     - +10.1, ECO
+     - 0
+     - -0.9 (FF), ECO
+     - 0
+     - 0 router violations
+     - 
 
 Routed runs side by side
 ------------------------

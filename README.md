@@ -8,16 +8,26 @@ row and pass the job stream from west to east.
 
 <img src="doc/images/routed.png" width="220" alt="Routed lane">
 
-The picture is the routed lane of run 34 after its ECO, with the SRAMs on the side edges, as the ECO stage draws
+The picture is the routed lane of run 35 after its ECO, with the SRAMs on the side edges, as the ECO stage draws
 it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the placement coloured by unit
 (doc/images/placement.png, run 14).
 
 ## Status
 
-The design is **not signed off**. Run 34 laid out the RTL and flow of commit b285190 (`make signoff` in a clone,
-runs/34), and the later commits change tests, documents and records only. Sign-off gave SIGNOFF OPEN: 27 checks
-pass, and electrical is open on its pending row alone. Every figure below is run 34's unless another run is named.
-On 4a610cf `.ci/run` passed all 9 of its steps in a fresh clone with an empty HOME.
+The design is **not signed off**. Run 35 laid out the flow of commit 379a394 (`make signoff` in a clone,
+runs/35): SLVT unit clock gates, balancing delay buffers trimmed off the latest register's path, and long nets
+buffered at 100 um with a stop at global route on any load over 120 um. It has routed with 0 violations, and its
+ECO and views are written. Its sign-off and the project's checks on it had not finished at this commit, so the
+figures below, the pending list and doc/integration.rst are still those of run 34 (b285190, runs/34), which gave
+SIGNOFF OPEN with 27 checks passing and electrical open on its pending row alone. What run 35 has measured so far:
+
+* the project's clock check on its final database: insertion 345.4 ps at SS, 284.5 ps at TT and 258.5 ps at FF,
+  within 350 ps; skew 124.0 ps at SS, 100.3 ps at TT and 92.9 ps at FF, over 80 ps and over run 24's 111.3 ps, with
+  the CTU store's SRAM clock pin the earliest sink (221.4 ps at SS).
+* after the ECO: setup +10.1 ps at SS, hold -0.9 ps at FF on one path in u_control, and no pin over the slew
+  limit, on the ECO's own timing (not sign-off's).
+
+On 379a394 `.ci/run` passed all 9 of its steps in a fresh clone with an empty HOME.
 
 W = 4 is the laid-out width. Only the testbench builds W = 8 and W = 2, and `make synth-width` synthesizes W = 8,
 which has nine SRAMs and reached only +4.0 ps at SS before placement (doc/design_review.rst, J1 and J2).
