@@ -102,7 +102,7 @@ figure in it names the run that made it. Where no test exists, the column gives 
        the largest unit gates instead (runs/21). On run 24 the project's check reads 339.7 ps of insertion and 111.3
        ps of skew at SS, with the SRAM clock pins as the earliest sinks (run 22: 348.1 and 131.3 ps). Sign-off's
        port-register window passes on run 22. The skew is followed under C2 and D1 below. Run 32 reads 366.7 ps of
-       insertion and 117.1 ps of skew at SS (runs/32), and run 33 354.4 ps and 142.5 ps (runs/33), and run 34 369.2 ps and 122.3 ps (runs/34).
+       insertion and 117.1 ps of skew at SS (runs/32), and run 33 354.4 ps and 142.5 ps (runs/33), and run 34 369.2 ps and 122.3 ps (runs/34), and run 35 345.4 ps and 124.0 ps (runs/35).
    * - R10
      - high
      - cfg_rdata is held in core flip-flops but budgeted on cfg_clk, so every core edge near a cfg_clk edge fails
@@ -558,7 +558,9 @@ port-register arrival were not read on that database.
        on run 22. Open again on run 32, whose check reads 366.7 ps at SS (298.4 ps at TT, 265.8 ps at FF) after the
        word map and the width changes, listed under clock_tree in signoff/pending (runs/32). Run 33, with the unit
        clock gates clustered in pairs, reads 354.4, 288.2 and 256.8 ps, still over at SS (runs/33). Run 34 reads 369.2, 301.5 and 273.9 ps: its
-       tree is 35 ps later on average, behind a port net buffer and a fifth balancing delay buffer (runs/34).
+       tree is 35 ps later on average, behind a port net buffer and a fifth balancing delay buffer (runs/34). Met
+       again on run 35, with the unit clock gates in SLVT and two balancing delay buffers trimmed off the latest
+       register's path: 345.4 ps at SS, 284.5 ps at TT and 258.6 ps at FF (runs/35).
    * - C2
      - blocking
      - Skew is 117.3 ps at SS against 80 ps. The register window alone is 71.3 ps at SS, and the SRAM pins, 24 to
@@ -574,7 +576,9 @@ port-register arrival were not read on that database.
        reads 117.1 ps at SS, 96.3 ps at TT and 87.5 ps at FF (runs/32), and run 33 142.5, 115.9 and 104.3 ps, with
        u_cand's SRAM clock pin 37.7 ps earlier than on run 32 (runs/33). Run 34 reads 122.3, 94.3 and 90.5 ps
        (runs/34). A lead aimed 15 ps at FF instead of 30 ps put u_cand's write data at -12.7 ps of hold after
-       6,400 hold buffers in the clock tree stage and was taken back (runs/34).
+       6,400 hold buffers in the clock tree stage and was taken back (runs/34). Run 35 reads 124.0, 100.3 and
+       93.0 ps, with the registers spanning 62.3 ps at SS (283.1 to 345.4 ps) and the SRAM clock pins at 221.4 to
+       261.5 ps (runs/35).
    * - C3
      - high
      - With the trunk the unit gates were reached within 27 ps of each other (211 to 238 ps), as planned. The late
@@ -694,7 +698,8 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
        (runs/21). Run 22's sign-off finds no hold miss at an SRAM input at FF. The flow still sets the lead at FF
        alone, so the finding stays open, listed under clock_tree in signoff/pending. Run 32 reads 117.1 ps at SS
        with u_ctu/u_macro/clk the earliest sink at 249.6 ps (runs/32); run 33 reads 142.5 ps with u_cand/u_macro/clk
-       at 211.9 ps (runs/33); run 34 reads 122.3 ps with u_cand/u_macro/clk at 246.8 ps (runs/34).
+       at 211.9 ps (runs/33); run 34 reads 122.3 ps with u_cand/u_macro/clk at 246.8 ps (runs/34); run 35 reads
+       124.0 ps with u_ctu/u_macro/clk at 221.4 ps (runs/35).
    * - D2
      - blocking
      - The stage's own estimate puts the latest register at 367.2 ps at SS and the clock check at 341.1 ps. Neither
