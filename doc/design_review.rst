@@ -632,7 +632,8 @@ port-register arrival were not read on that database.
        five that its report lists are QN to SI hops (u_inverse/recon_original[25] to [38], with clock leaves
        42.8 ps apart, and hops in u_control.read_data). Run 33, with a last hold round on global route's repaired
        routes, meets hold at every corner (+5.7 ps at FF), and the pending row is removed (runs/33). Run 34 meets it by
-       7.9 ps at FF (runs/34).
+       7.9 ps at FF (runs/34). Run 35 misses it by 0.9 ps at FF in both modes at one endpoint,
+       u_control.store_operation to u_control.store_read_valid, listed in signoff/pending (runs/35).
    * - C7
      - high
      - The SRAM lead is held at no corner after routing (10 to 44 ps at FF above), and the SRAM figures come from
@@ -740,7 +741,7 @@ skew limit is still broken by the SRAM clock lead, and that no routed figure yet
        naming of runs/17, as before (runs/21); on run 24, with the packed arrays of f33865a, the rtl check passes
        (runs/24); on run 32 it fails on 1,344 registers again, because the word map and the width changes declare
        new register arrays unpacked, while equiv still passes (runs/32); on run 33, with every register array packed
-       (42d3362), it passes (runs/33), and on run 34 it passes again (runs/34)
+       (42d3362), it passes (runs/33), and on runs 34 and 35 it passes again (runs/34, runs/35)
    * - D6
      - high
      - Padding brings a leaf within 45 ps of the latest register only, so a port register can land anywhere in

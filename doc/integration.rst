@@ -8,9 +8,9 @@ edge it shares with it. Every instance has its own decision port on its south ed
 control port and scan pins on its north edge. This document gives what the SoC needs to place, connect, time
 and verify the row. The behaviour at the ports is in doc/interface.rst.
 
-The figures come from run 34 unless another run is named. Run 34 built the macro with ``make signoff`` in a
-clone of commit b285190 and ran the sign-off command with ``--record`` and the project's checks on it
-(runs/34). The macro is not signed off, and the items still open are listed at the end.
+The figures come from run 35 unless another run is named. Run 35 built the macro with ``make signoff`` in a
+clone of commit 379a394 and ran the sign-off command with ``--record`` and the project's checks on it
+(runs/35). The macro is not signed off, and the items still open are listed at the end.
 
 Placement and abutment
 ----------------------
@@ -106,7 +106,7 @@ Clocks
 ``core_clk`` tree to the macro's clock pin with the insertion delays below. They are the latest clock arrival at
 a register inside the macro, measured by the project's clock check on the routed and extracted database.
 
-.. list-table:: ``core_clk`` inside the macro, run 34
+.. list-table:: ``core_clk`` inside the macro, run 35
    :header-rows: 1
 
    * - corner
@@ -114,28 +114,28 @@ a register inside the macro, measured by the project's clock check on the routed
      - mean insertion (ps)
      - skew (ps)
    * - SS
-     - 369.2
-     - 330.6
-     - 122.3
+     - 345.4
+     - 306.4
+     - 124.0
    * - TT
-     - 301.5
-     - 266.7
-     - 94.3
+     - 284.5
+     - 248.4
+     - 100.3
    * - FF
-     - 273.9
-     - 234.3
-     - 90.5
+     - 258.6
+     - 219.3
+     - 93.0
 
 The skew counts the SRAM clock pins, which the flow clocks ahead of the registers on purpose, and is over the
-specification's 80 ps (see Open items). The earliest sink at SS is the clock pin of the candidate store SRAM (u_cand/u_macro/clk) at 246.8 ps. The insertion of ``cfg_clk`` has
+specification's 80 ps (see Open items). The earliest sink at SS is the clock pin of the CTU store SRAM (u_ctu/u_macro/clk) at 221.4 ps. The insertion of ``cfg_clk`` has
 not been measured. The ``core_clk`` pin drives the trunk of the macro's tree, and the SDC models the SoC's
 driver of every input, the clocks too, as a BUFx4.
 
 The Liberty models are written with the tree propagated, and the port budgets below are referenced to the
 register nearest the mean ``core_clk`` arrival. The stream path between two neighbours depends on their clock
 pins arriving together. The project's pair check times two abutted instances with both clock pins on one net,
-each lane with its own extracted parasitics. On run 34 it found 414.3 ps of flat setup slack with 5% OCV,
-and the models read at most 7.2 ps more than flat timing, at ``u_a/str_out_data[8]`` (limit 10 ps). Skew between the
+each lane with its own extracted parasitics. On run 35 it found 388.5 ps of flat setup slack with 5% OCV,
+and the models read at most 7.8 ps more than flat timing, at ``u_a/str_out_data[38]`` (limit 10 ps). Skew between the
 ``core_clk`` pins of neighbouring instances comes out of the flat slack. The pair check times setup only. Hold
 across the abutting edges has not been timed on a pair, and each instance's sign-off checks it against a minimum
 external delay of 0.
@@ -210,7 +210,7 @@ open during it. The project's reset check holds both resets low for five ``cfg_c
 running and releases them together. Icarus 13 cannot compile the packed arrays that the RTL indexes by a
 variable, so the check simulates the RTL after Yosys has flattened it into plain Verilog, in which an ``if`` on an
 unknown condition merges both branches instead of taking the ``else``. No control output was unknown after the
-reset on the hand-off RTL in run 34's check. A shorter reset has not been checked.
+reset on the hand-off RTL in run 35's check. A shorter reset has not been checked.
 
 Stream beats, credits and aborts sampled at the first three ``core_clk`` edges after ``core_rst_n`` rises may be
 lost, so the SoC sends them from the fourth edge on. A core reset sets CTRL, STATUS, LAMBDA, RATE and SLOT_RESULT to
@@ -236,7 +236,7 @@ With ``scan_en`` high the flip-flops form nine chains from ``scan_in[i]`` to ``s
 latch is needed. Every unit clock gate is open while ``scan_en`` is high. In shift mode the tester drives both
 clocks at 100 MHz.
 
-.. list-table:: Scan, run 34
+.. list-table:: Scan, run 35
    :header-rows: 1
 
    * - figure
@@ -288,9 +288,9 @@ The supply nets are ``VDD`` and ``VSS``. The macro's grid ends in straps on M8 a
      - cell supply
 
 The SRAMs take their supply from M4 rails crossed by the core's M5 straps. The specification allows a static IR
-drop of 2% per rail inside the macro, with 2 mW for each SRAM. On run 34 the sign-off command's ir check found
+drop of 2% per rail inside the macro, with 2 mW for each SRAM. On run 35 the sign-off command's ir check found
 at most 1.58% on either rail, static and with the supply ideal at the M9 pins. The SoC's grid down to
-M9 has its own share of the drop, and the two add. The power check gave 41.27 mW for one instance, of which the
+M9 has its own share of the drop, and the two add. The power check gave 40.94 mW for one instance, of which the
 SRAMs' share is their stated figures and an estimate.
 
 Routing over the macro
@@ -301,7 +301,7 @@ leaves the rest of M7 to the SoC for routes across the row. There are 12 straps,
 between x = 8.808 and 170.44 um and from y = 1.449 to 282.921 um.
 
 ``write_abstract_lef -bloat_occupied_layers`` obstructs every layer that holds a shape over the whole outline,
-and the flow cuts the LEF's M7 obstruction back to the 12 straps. Run 34's LEF leaves 49,651.2 of 51,486.1 um2 (96.44%) of M7 free,
+and the flow cuts the LEF's M7 obstruction back to the 12 straps. Run 35's LEF leaves 49,651.2 of 51,486.1 um2 (96.44%) of M7 free,
 as read by scripts/reports/lef_free_area.py.
 
 Views
@@ -345,13 +345,13 @@ of its own. ``make eco`` writes the GDS.
 A Liberty arc holds one delay table, so each corner is read as a pair, for example ``read_liberty -max
 mip_lane_SS.lib`` and ``read_liberty -min mip_lane_SS_early.lib``. With the late model alone, output hold was up to
 26 ps optimistic (runs/17). Shift mode has no model, so the scan ports can only be timed at the SoC with the netlist
-and SPEF. On run 34 the project's model check compared the models with flat extracted timing at 750 port checks per
+and SPEF. On run 35 the project's model check compared the models with flat extracted timing at 750 port checks per
 corner, and the largest difference was 0.6 ps.
 
 For gate-level simulation the netlist needs the kit's cell models and the SRAM models. The kit has none for
 fakeram7_128x64 and fakeram7_64x256, and sim/ holds the project's own. The kit's models of fakeram_256x128 and
 fakeram_256x64 OR a write into the old word, so the project's checks use a copy with a plain write. The
-sign-off testbench passed 24 of 24 runs on the synthesized and the final netlists of run 34.
+sign-off testbench passed 24 of 24 runs on the synthesized and the final netlists of run 35.
 
 Estimates
 ---------
@@ -370,17 +370,17 @@ port arcs do not rest on the SRAM views.
 Open items
 ----------
 
-signoff/pending lists the sign-off's remaining misses on run 34, and these items remain:
+signoff/pending lists the sign-off's remaining misses on run 35, and these items remain:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - clock insertion and skew, project check
-     - insertion 369.2 ps at SS against 350 ps; skew 122.3 ps at SS, 94.3 ps at TT, 90.5 ps at FF against 80 ps
-   * - slew at SS, both modes
-     - 2 pins over 0.32 ns, worst 0.3296 ns at u_forward/_19737_/B
+   * - hold at FF, both modes
+     - -0.9 ps at 1 of 37,226 endpoints, u_control.store_operation to u_control.store_read_valid
+   * - clock skew, project check
+     - 124.0 ps at SS, 100.3 ps at TT, 93.0 ps at FF against 80 ps
 
-Setup and hold are met at every corner in both modes on run 34: +10.0 ps of setup at SS and +7.9 ps of hold at
-FF, the stream outputs included.
+Setup is met at every corner in both modes on run 35, +10.1 ps at SS, the stream outputs included, and hold is met
+at TT and SS. Clock insertion is within 350 ps at every corner, and every pin is within the 0.32 ns slew limit.

@@ -3,12 +3,13 @@ Run 35: SLVT clock gates, trimmed balancing buffers and buffered long nets
 
 Input: ``make signoff`` from synthesis on in a clone of 379a394, on a machine with 15 cores, 47 GB and a 40 GB
 swap file, with ``.ci/run`` of the same commit in a second clone for its first 40 minutes. The RTL is that of
-run 34 (77a03a6), and synthesis to scan stitching gave run 34's figures.
+run 34 (77a03a6), and synthesis gave run 34's 161,880 cells.
 
-The run went through every stage, the ECO and the views. Insertion is within 350 ps at every corner on the
-project's clock check of the final database, and skew is over 80 ps and over run 24's 111.3 ps (124.0 ps at SS).
-After the ECO no pin is over the slew limit and setup is +10.1 ps at SS on the ECO's timing, with hold at -0.9 ps
-at FF on one path. Sign-off and the project's checks on the hand-off database are not in this record yet.
+The run went through every stage, the ECO and the views. Sign-off gave SIGNOFF FAIL: 26 checks pass, slack fails
+on one hold endpoint at FF (-0.9 ps in both modes), and electrical fails only on the pending row for slew that run
+34 needed, since no pin is over the slew limit. The rtl check passes, setup is +10.1 ps at SS with the outputs
+included, and the project's checks pass but the clock check, which meets insertion at every corner (345.4 ps at
+SS) and fails on skew (124.0 ps at SS).
 
 Before the run
 --------------
@@ -121,14 +122,90 @@ registers that launch into them, so it moved with the tree.
 Sign-off
 --------
 
-Not in this record yet.
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row mip_lane:electrical:slew/*: remove the row
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.000853 ns (at least 0), u_control.store_operation$_DFFE_PP_/QN to u_control.store_read_valid$_SDFFE_PP0P_/D; 1 of 37226 endpoints miss, by 0.000853 ns in all
+           fail hold/shift/FF: -0.000853 ns (at least 0), u_control.store_operation$_DFFE_PP_/QN to u_control.store_read_valid$_SDFFE_PP0P_/D; 1 of 37226 endpoints miss, by 0.000853 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lock, size, structure, design, coverage, equiv, crossings, placement, drc, lvs, power, grid, ir,
+         parasitics, corners, exceptions, constrained, sdc, macros, goals
+   SIGNOFF FAIL mip_lane (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off ran at ``-j 12`` (``make signoff SIGNOFF_JOBS=12``, restarted once the views were written; the
+stages were not redone) and took 2 h 4 min. It read signoff/pending as run 34 left it. Every slew item passes,
+the worst pin at 0.2959 ns at SS (``u_inverse/u_column_dct/_5881_/C``), so the slew row goes from
+signoff/pending and the hold miss takes its place. Setup is +10.1 ps at SS (``u_ctu_memory/free_row[2]`` to
+``free_row[0]``), hold +19.1 ps at SS and +12.5 ps at TT, and -0.9 ps at FF on the path that the flow's own report
+gave. Clock slew is 45.0 ps at worst at TT, power 40.94 mW, static IR drop 1.58% and 1.55% on the two rails, 161,880
+cells after synthesis, cell area 23,315.7 um2 after the ECO. The mutant check caught 28 of 30 and 17 of 20, with
+survivors 18, 26, 95, 98 and 99, as on run 34.
 
 Project checks
 --------------
 
-Not in this record yet, but for the clock check on the final database above.
+The project's checks ran on the hand-off database, the views' netlist and the views' SPEF, beside the sign-off
+(``make checks``, which stopped after the clock check, and then ``make -k check-models check-pair``):
+
+.. code-block:: text
+
+   reset_x: X or Z samples: str_out_valid 0, dec_valid 0, cfg_ack 0, scan_out 0
+   reset_x: PASS
+   scan_shift: 9 chains, 18298 flops, 2342 shift cycles at 10 ns
+   scan_shift: PASS
+   twin_pins: 113 of 113 stream pins with an east twin on the same layer and track   (database and LEF)
+   vt_share: 179058 standard cells (682937 fill left out), 2102 SLVT = 1.17% (limit 25%), 0 RVT
+   vt_share: utilization 57.95% = (cells 23315.7 + taps 148.4 + macros 5789.6 um2) / core 50483.4 um2
+   clock_tree: insertion max 345.4 ps at u_cost/magnitude[7]$_DFF_P_/CLK, mean 306.4 ps (limit 350 ps)
+   clock_tree: skew 124.0 ps, earliest 221.4 ps at u_ctu/u_macro/clk (limit 80 ps)
+   clock_tree: TT insertion max 284.5 ps, mean 248.4 ps, skew 100.3 ps, earliest 184.2 ps
+   clock_tree: FF insertion max 258.6 ps, mean 219.3 ps, skew 93.0 ps, earliest 165.6 ps
+   model_vs_flat: SS: 750 port checks, 0 differ by more than 10 ps (worst 0.6 ps at str_out_data[25], at every corner)
+   model_vs_flat: PASS
+   pair_timing: largest model - flat difference +7.8 ps at u_a/str_out_data[38] (limit 10 ps)
+   pair_timing: flat worst setup slack with 5% OCV 388.5 ps through u_a/str_out_data[75]
+   pair_timing: PASS
+
+The TT and FF clock lines and the model line are shortened from the script's three-line output per corner. The
+clock check reads the TT SPEF at every corner, and gives the figures of the final database's SPEF above but for
+258.6 against 258.5 ps and 93.0 against 92.9 ps at FF. The LEF leaves 49,651.2 of 51,486.1 um2 (96.44%) of M7 free
+(scripts/reports/lef_free_area.py).
+
+.. list-table:: Clock check at SS, before and after
+   :header-rows: 1
+
+   * - figure
+     - run 34
+     - run 35
+   * - largest insertion
+     - 369.2 ps
+     - 345.4 ps
+   * - mean insertion
+     - 330.6 ps
+     - 306.4 ps
+   * - earliest sink
+     - 246.8 ps (u_cand SRAM)
+     - 221.4 ps (u_ctu SRAM)
+   * - skew
+     - 122.3 ps
+     - 124.0 ps
+
+The SLVT gates and the trimmed delay buffers moved the whole tree about 24 ps earlier, and the SRAM clock pins
+with it, since the clock tree stage sets their lead against the registers that launch into them. Skew therefore
+stays where it was, and is not back to run 24's 111.3 ps. On the final SPEF at SS the registers alone span
+62.3 ps (283.1 to 345.4 ps) and the SRAM pins stand at 221.4 to 261.5 ps.
 
 Continuous integration
 ----------------------
 
 ``.ci/run`` on 379a394 passed all 9 steps in a fresh clone with an empty HOME, beside this run's first stages.
+
+Not done: no change to the SRAM clock lead, so skew still misses, and no hold fix for the one path at FF, since the
+ECO swaps only to faster cells and its RVT swaps are off.

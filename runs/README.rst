@@ -24,14 +24,15 @@ old operation queue, and the residual width changes (bc80ca9 to cd58955) answer 
 ``latency_limit`` and ``width_mix`` of ``make bench-widths``. Run 31 is the first run of the word map. The width
 changes leave W = 4's cycle behaviour as it was. Run 32 laid out both, at 9c1297e
 (runs/32). Run 33 laid out the packed register arrays and the stream forward register at ecdb543 (runs/33).
-The prediction queue's derived size (77a03a6) came next, and run 34 laid it out at b285190 and is the run of the
-hand-off database (runs/34).
+The prediction queue's derived size (77a03a6) came next, and run 34 laid it out at b285190 (runs/34). Run 35
+laid out the same RTL with the clock tree and long net changes of 379a394 and is the run of the hand-off database
+(runs/35).
 
 The outline at freeze is 179.388 x 287.010 um (51,486 um2, 1:1.60), sized so that cells with scan flip-flops
 counted, taps and macros fill 54.00% of the core (177.228 x 284.850 um) at the floorplan.
 
-runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 34's full run by ``make
-signoff``, whose sign-off ran with ``--record`` (runs/34). Run 19's full run, by ``make signoff``, was started
+runs/signoff.csv is written by ``signoff run --record``. The one committed is of run 35's full run by ``make
+signoff``, whose sign-off ran with ``--record`` (runs/35). Run 19's full run, by ``make signoff``, was started
 without ``--record``, which the Makefile now passes.
 
 Run table
@@ -355,13 +356,13 @@ Run table
      - 23,327.5 cells
    * - 35 make signoff of 379a394 (SLVT clock gates, trimmed delay buffers, long nets buffered)
      - 77a03a6
-     - views (sign-off not in the record yet)
-     - +10.1, ECO
+     - sign-off, SIGNOFF FAIL on slack (hold at FF, 1 endpoint) and electrical (the slew pending row left empty only)
+     - +10.1, sign-off
      - 0
-     - -0.9 (FF), ECO
+     - -0.9 (FF), sign-off
      - 0
-     - 0 router violations
-     - 
+     - none
+     - 23,315.7 cells
 
 Routed runs side by side
 ------------------------

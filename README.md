@@ -14,36 +14,27 @@ it (build/eco/reports/eco_layout.png). scripts/layout_picture.tcl draws the plac
 
 ## Status
 
-The design is **not signed off**. Run 35 laid out the flow of commit 379a394 (`make signoff` in a clone,
-runs/35): SLVT unit clock gates, balancing delay buffers trimmed off the latest register's path, and long nets
-buffered at 100 um with a stop at global route on any load over 120 um. It has routed with 0 violations, and its
-ECO and views are written. Its sign-off and the project's checks on it had not finished at this commit, so the
-figures below, the pending list and doc/integration.rst are still those of run 34 (b285190, runs/34), which gave
-SIGNOFF OPEN with 27 checks passing and electrical open on its pending row alone. What run 35 has measured so far:
-
-* the project's clock check on its final database: insertion 345.4 ps at SS, 284.5 ps at TT and 258.5 ps at FF,
-  within 350 ps; skew 124.0 ps at SS, 100.3 ps at TT and 92.9 ps at FF, over 80 ps and over run 24's 111.3 ps, with
-  the CTU store's SRAM clock pin the earliest sink (221.4 ps at SS).
-* after the ECO: setup +10.1 ps at SS, hold -0.9 ps at FF on one path in u_control, and no pin over the slew
-  limit, on the ECO's own timing (not sign-off's).
-
-On 379a394 `.ci/run` passed all 9 of its steps in a fresh clone with an empty HOME.
+The design is **not signed off**. Run 35 laid out the RTL of 77a03a6 with the flow of commit 379a394 (`make
+signoff` in a clone, runs/35), and the later commits change documents and records only. Sign-off gave
+SIGNOFF FAIL, with 26 checks passing and slack and electrical failing. Slack fails on one hold endpoint at FF,
+and electrical fails only on the pending row for slew that run 34 needed: every pin of run 35 is within the slew limit, so signoff/pending no longer has that
+row and lists the hold miss instead. Every figure below is run 35's unless another run is named. On 379a394
+`.ci/run` passed all 9 of its steps in a fresh clone with an empty HOME.
 
 W = 4 is the laid-out width. Only the testbench builds W = 8 and W = 2, and `make synth-width` synthesizes W = 8,
 which has nine SRAMs and reached only +4.0 ps at SS before placement (doc/design_review.rst, J1 and J2).
 
-Setup and hold are met at every corner in both modes (+10.0 ps at SS, +7.9 ps of hold at FF), the rtl check
-passes, and so do sign-off's clocks check (clock slew 43.1 ps at worst), the project's model, pair, scan, twin pin
-and four-state reset checks and the floorplan check (54.39% utilization at the floorplan). These items stay open,
-each listed in signoff/pending or below:
+Setup is met at every corner in both modes (+10.1 ps at SS), slew is within 0.32 ns on every pin, the rtl check
+passes, and so do sign-off's clocks check (clock slew 45.0 ps at worst), the project's model, pair, scan, twin pin
+and four-state reset checks and the floorplan check (54.39% utilization at the floorplan). Clock insertion is
+within 350 ps at every corner (345.4 ps at SS). These items stay open, each listed in signoff/pending or below:
 
-* clock insertion 369.2 ps at SS against 350 ps in the project's clock check (301.5 ps at TT, 273.9 ps at FF), and
-  skew 122.3 ps at SS, 94.3 ps at TT and 90.5 ps at FF against 80 ps. Both are worse than run 24's 339.7 ps and
-  111.3 ps. The clock tree of this placement came out about 35 ps later on average than run 33's (mean 330.6 ps
-  against 295.4 ps at SS): the free-running register tree starts behind a repair buffer on the port net and five
-  delay buffers from the builder's balancing, where run 33 had four and no port buffer (runs/34).
-* slew at SS in both modes, 2 pins over 0.32 ns, worst 0.3296 ns at `u_forward/_19737_/B`, the one load of a net
-  of about 150 um that no Vt swap can drive (electrical). The scan enable pins that missed on run 33 are met.
+* hold at FF in both modes, -0.9 ps at 1 of 37,226 endpoints (u_control.store_operation to
+  u_control.store_read_valid), which the flow's repair left after routing and the ECO, with no enabled hold fix,
+  does not reach (slack). Hold is met at TT and SS.
+* clock skew 124.0 ps at SS, 100.3 ps at TT and 93.0 ps at FF against 80 ps in the project's clock check, more than
+  run 24's 111.3 ps. The registers span 62.3 ps at SS, and the SRAM clock pins lead them by the flow's hold lead
+  (design review D1), with the CTU store's SRAM pin earliest at 221.4 ps (runs/35).
 * sign-off's mutant check passes (28 of 30, 17 of 20) with five survivors: 18 (the matrix clock gate held open),
   26 (u_weights1 chip enable stuck at 1), 95 (`position + W == 4` stuck at 1 in the inverse transform's short
   column path), 98 and 99 (terms of the row DCT's and the control port's clock enables). `make bench-idle` fails
@@ -53,7 +44,7 @@ each listed in signoff/pending or below:
 The cell count stays about three times the requirements' estimate, and the design review's clock schedule
 findings (G1 to G11) are open.
 
-| target | specification | run 34 |
+| target | specification | run 35 |
 | --- | --- | --- |
 | 8x8 CU of 16 candidates | at most 256 cycles | 256 cycles |
 | candidate latency | at most 120 cycles | 116 cycles |
@@ -66,13 +57,13 @@ findings (G1 to G11) are open.
 | four-state reset simulation | no unknown control output | none unknown in 51 samples, on the RTL flattened by Yosys |
 | cells | about 52,000 (the requirements' estimate) | 161,880 after synthesis, about three times the estimate |
 | outline | 1:1.6, die at most 51,487 um2 | 179.388 x 287.010 um, 51,486 um2 |
-| utilization | 54% at the floorplan | 54.39% at the floorplan, 57.97% after routing |
-| setup at SS | met | +10.0 ps |
-| hold | met | +7.9 ps at FF, +18.1 ps at TT, +27.2 ps at SS |
-| slew | at most 0.32 ns | 2 pins over at SS, worst 0.3296 ns |
-| clock slew at TT | at most 60 ps | 43.1 ps at worst |
-| clock insertion | at most 350 ps | 369.2 ps at SS (missed), 301.5 ps at TT, 273.9 ps at FF (project check) |
-| clock skew | at most 80 ps | 122.3 ps at SS, 94.3 ps at TT, 90.5 ps at FF (project check, missed) |
+| utilization | 54% at the floorplan | 54.39% at the floorplan, 57.95% after routing |
+| setup at SS | met | +10.1 ps |
+| hold | met | -0.9 ps at FF (missed, 1 of 37,226 endpoints), +12.5 ps at TT, +19.1 ps at SS |
+| slew | at most 0.32 ns | met, worst 0.2959 ns at SS |
+| clock slew at TT | at most 60 ps | 45.0 ps at worst |
+| clock insertion | at most 350 ps | 345.4 ps at SS, 284.5 ps at TT, 258.6 ps at FF (project check) |
+| clock skew | at most 80 ps | 124.0 ps at SS, 100.3 ps at TT, 93.0 ps at FF (project check, missed) |
 | global route overflow | none | none |
 | router violations | none | none |
 | routing check | clean | clean |
@@ -81,12 +72,12 @@ findings (G1 to G11) are open.
 | rtl check | the final netlist matches the RTL | passes |
 | equivalence | passes | passes |
 | static IR drop | at most 2% per rail | 1.58% on the worse rail |
-| power | | 41.27 mW, with the SRAMs at their stated figures (an estimate) |
-| SLVT share | at most 25% | 1.34%, no RVT |
+| power | | 40.94 mW, with the SRAMs at their stated figures (an estimate) |
+| SLVT share | at most 25% | 1.17%, no RVT |
 | stream twin pins | every west pin on its east twin's layer and track | 113 of 113 |
 | scan shift | passes through every chain | 9 chains, 18,298 flip-flops |
 | Liberty models against flat timing | within 10 ps | worst 0.6 ps in 750 port checks a corner |
-| two abutted instances, models against flat | within 10 ps | +7.2 ps at u_a/str_out_data[8], flat slack 414.3 ps with 5% OCV |
+| two abutted instances, models against flat | within 10 ps | +7.8 ps at u_a/str_out_data[38], flat slack 388.5 ps with 5% OCV |
 
 runs/README.rst gives the figures of earlier runs. Two trial changes of the clock tree stage stay in runs/ as
 patches, outside the build and CI, since no run kept them: runs/24_clock_trial.patch applies to the flow of
@@ -151,7 +142,7 @@ clock check on the clock tree stage with parasitics estimated from placement:
 checks, and fails while any of them fails. On run 32 it took 4 h 19 min on 15 cores. Note that `make -n signoff`
 starts the sign-off command, because the recipe line also calls make for the checks.
 
-Detailed routing needs about 48 GB of memory (48.9 GB at its peak on run 34), so on a 47 GB machine add a swap
+Detailed routing needs about 48 GB of memory (48.9 GB at its peak on runs 34 and 35), so on a 47 GB machine add a swap
 file first, as runs 22, 24 and 32 did with 40 GB (as root: `fallocate -l 40G /swapfile`, `chmod 600 /swapfile`, `mkswap
 /swapfile`, `swapon /swapfile`). Without it the route stage stops at once with a plain message, since
 scripts/check_memory.sh wants 50 GB of memory and swap together. The router's memory grows with the routed design
